@@ -1,0 +1,171 @@
+Suining-XTC interface
+=====================
+
+This page gives what is seen at the ports and in the registers of ``xtc``,
+fully enough to verify the block from. The behaviour behind it is in the
+specification (*Suining-XTC specification*).
+
+Ports
+-----
+
+=====================  =====  ======  ========  ========================================
+port                   dir    width   clock     function
+=====================  =====  ======  ========  ========================================
+clk_core               in     1                 core clock, 82.5 MHz
+rst_core_n             in     1       clk_core  core reset, active low
+tin_valid              in     1       clk_core  trace beat valid
+tin_ready              out    1       clk_core  trace beat accepted when valid and ready
+tin_data               in     64      clk_core  four 14-bit samples, one in each 16 bits
+tin_last               in     1       clk_core  last beat of an event (beat 665)
+tout_valid             out    1       clk_core  corrected beat valid
+tout_ready             in     1       clk_core  corrected beat accepted when valid and ready
+tout_data              out    64      clk_core  four 16-bit corrected samples
+tout_last              out    1       clk_core  last beat of an event, or the reset marker
+hclk                   in     1                 fabric clock, 50 MHz
+hresetn                in     1       hclk      fabric reset, active low
+hsel                   in     1       hclk      AHB-Lite select
+haddr                  in     16      hclk      byte address
+htrans                 in     2       hclk      transfer type
+hwrite                 in     1       hclk      write
+hsize                  in     3       hclk      transfer size (only 3'b010 is accepted)
+hready                 in     1       hclk      previous transfer complete
+hwdata                 in     32      hclk      write data
+hrdata                 out    32      hclk      read data
+hreadyout              out    1       hclk      transfer done
+hresp                  out    1       hclk      0 OKAY, 1 ERROR
+irq                    out    1       hclk      level interrupt
+scan_en                in     1       both      scan shift enable
+scan_mode              in     1       both      test mode, held at 1 in test
+scan_in                in     8       both      scan chain inputs
+scan_out               out    8       both      scan chain outputs
+=====================  =====  ======  ========  ========================================
+
+The AHB-Lite signals that a slave may ignore (HBURST, HPROT, HMASTLOCK) are not
+ports. In functional use ``scan_en`` and ``scan_mode`` are held at 0, and
+``scan_out`` is then undefined.
+
+Links
+-----
+
+A beat moves on a rising edge of ``clk_core`` where valid and ready are both
+high. Once valid is high, the sender holds valid, data and last until the beat
+moves. ``tin_ready`` may fall without a beat having moved. The output link
+keeps ``tout_valid``, ``tout_data`` and ``tout_last`` unchanged until the beat
+moves.
+
+A corrected event is 666 beats on ``tout_``, channel-major and in time order,
+with ``tout_last`` on beat 665. After each core reset one marker beat, with
+``tout_data`` zero and ``tout_last`` high, comes before the first event. The
+receiver discards every packet that is not 666 beats long.
+
+Events leave in the order in which they arrived. An event that arrives while
+the corrector is stopped waits until the next start.
+
+Register map
+------------
+
+Every access is a 32-bit word access on an aligned address. Any other size, an
+unaligned address, or an address outside the map gets an ERROR response. Reset
+values are those after ``hresetn``.
+
+=========  ==================  ======  ===========  ===============================================
+address    name                access  reset        domain and fields
+=========  ==================  ======  ===========  ===============================================
+0x0000     ID                  RO      0x58544331   fabric, constant "XTC1"
+0x0004     CTRL                RW      0x00000080   fabric, loaded into the core: [0] RUN, [1]
+                                                    ADAPT_EN, [7:4] RATE
+0x0008     THRESH              RW      0x00000200   fabric, loaded into the core: [14:0] amplitude
+                                                    threshold
+0x000C     STATUS              RO      see below    fabric: [0] IDLE, [1] CORE_RESET, [2] LOAD_BUSY
+0x0010     IRQ_STATUS          W1C     0x00000000   fabric: [0] FRAME_ERROR, [1] ADAPT_DONE
+0x0014     IRQ_ENABLE          RW      0x00000000   fabric: [1:0], one bit for each IRQ_STATUS bit
+0x0020     EVENTS              RO      0            core: events corrected, wraps at 2^32
+0x0024     FRAME_ERRORS        RO      0            core: [15:0] framing errors, saturates at 0xFFFF
+0x0028     ADAPT_COUNT         RO      0            core: [15:0] UPDATES written, [31:16] SKIPPED,
+                                                    each wraps at 2^16
+0x1000     CM0 window          RW      kept         core: word w of CM0 at 0x1000 + 4w, w = 0..511
+0x1800     CM1 window          RW      kept         core: word w of CM1 at 0x1800 + 4w, w = 0..511
+=========  ==================  ======  ===========  ===============================================
+
+Unlisted bits read as 0 and ignore writes. The core registers are cleared by a
+core reset. SRAM contents are undefined at power-up and kept over both resets.
+
+- ``RUN`` starts (1) and stops (0) the corrector.
+- ``ADAPT_EN`` lets single-segment events adapt the matrix.
+- ``RATE`` sets the update step 2^-RATE, 0 to 15. Its reset value is 8.
+- ``THRESH`` is compared with each trace's amplitude (``a_c >= THRESH``).
+- ``IDLE`` is 1 when the corrector is stopped and idle as the specification
+  defines it, seen through a synchronizer. It is 0 while the core is in reset.
+- ``CORE_RESET`` is 1 while the fabric side sees the core domain in reset. It is
+  1 after ``hresetn`` until the synchronizer has seen the core.
+- ``LOAD_BUSY`` is 1 while a load of ``CTRL`` and ``THRESH`` into the core is in
+  flight.
+- ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1.
+
+Timing of a transfer
+--------------------
+
+A transfer is taken in its address phase when ``hsel``, ``hready`` and
+``htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. ERROR is
+the two-cycle AHB-Lite response: ``hreadyout`` low with ``hresp`` high, then
+both high.
+
+===============================  ==========================  ==========================
+access                           outcome                     wait states
+===============================  ==========================  ==========================
+fabric register, read or write   OKAY                        none
+core register, read              OKAY, or ERROR in reset     at most 16 hclk cycles
+CM window, read                  OKAY, or ERROR in reset     at most 40 hclk cycles
+CM window, write                 OKAY when allowed, else     at most 40 hclk cycles
+                                 ERROR                       when allowed
+core register, write             ERROR                       one
+===============================  ==========================  ==========================
+
+A write to ``CTRL`` or ``THRESH`` completes at once. The register file then
+starts a load of both registers into the core, which ends within 8 hclk cycles
+and 4 clk_core cycles. A write during a load is loaded by a second load after
+the first. A coefficient write is allowed only while ``CTRL.RUN`` is 0, no load
+is in flight, ``STATUS.IDLE`` is 1 and the core is not in reset.
+
+Conflicts and their outcomes
+----------------------------
+
+==============================================  ================================================
+case                                            outcome
+==============================================  ================================================
+host read of a CM word while an adaptation      the old or the new value, order free; never a mix
+write of the same word is pending               of the two halves
+host read of CM and a parameter read or         served in the order parameter read, adaptation,
+adaptation access in the same cycle             host; the host waits
+host write of CM while running, stopping, not   ERROR, nothing written
+idle, during a load, or in core reset
+host access to a core register or CM while the  ERROR
+core domain is in reset
+core reset while a host access is in flight     ERROR; a write may or may not have landed, and
+                                                the word holds its old or its new value
+write to CTRL while a load is in flight         loaded after the first load ends
+write to CTRL while the core is in reset        accepted; loaded when the core leaves reset
+beat on ``tin_`` during a core reset            not accepted (``tin_ready`` low)
+stop (``RUN`` 0) during an event                the event completes; later events wait
+stop with an adaptation update pending          the update completes, then ``IDLE`` rises
+fabric reset during an event                    the corrector stops after that event and any
+                                                pending update, with the rate that the update
+                                                copied
+core reset during an event                      the event is lost, the output sends the marker
+                                                beat, beats are dropped through the next
+                                                ``tin_last``
+early ``tin_last``                              framing error; next beat starts a new event
+beat 665 without ``tin_last``                   framing error; beats dropped through the next
+                                                ``tin_last``
+==============================================  ================================================
+
+Resets
+------
+
+Each reset must stay low for at least 200 ns with both clocks running.
+``hresetn`` acts on the slave at once, and a transfer in the first ``hclk``
+cycle after it rises is served. ``rst_core_n`` acts two ``clk_core`` edges
+after it changes, in both directions. After a core reset the core's copy of
+``RUN`` is 0 until the register file has loaded it again, so ``tin_ready``
+stays low until then, and the first beats that move are dropped through the
+next ``tin_last``.

@@ -1,0 +1,418 @@
+Suining-XTC specification
+=========================
+
+Suining-XTC removes cross-talk and the preamplifier decay from the traces of a
+36-segment germanium crystal and its core. It takes each validated event from
+the front-end trigger buffer over a 64-bit valid/ready link, forms every
+corrected channel from all 37 traces and one row of the inverse cross-talk
+matrix, removes the preamplifier decay, and sends the corrected event out over a
+second 64-bit link. On events in which only one segment fires, it also adapts
+that segment's column of the matrix.
+
+The block is one flat level, ``xtc``, on sky130 (``sky130_fd_sc_hd``) with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The core clock runs at 82.5 MHz
+(12.12 ns). This page is the specification. The ports, registers and the
+outcome of every conflicting request are given in the interface description
+(*Suining-XTC interface*), which you verify against.
+
+Sizes
+-----
+
+=======================  =============  =========================================
+quantity                 value          derivation
+=======================  =============  =========================================
+channels                 37             segments 0 to 35, core 36
+samples a trace          72             14-bit two's complement
+input beats an event     666            37 x 72 / 4
+lanes (``LANES``)        12             one trace bank read returns 12 samples
+groups a channel         6              72 / 12
+frame                    38 cycles      37 reads and one adaptation slot
+correction               8,436 cycles   37 x 6 x 38
+event bound              8,700 cycles   FIGURE ``event_cycles`` of the workload
+events a second          9,770          82.5 MHz / (8,436 + fill)
+planned size             38,000 cells   logic cells of the synthesized netlist
+=======================  =============  =========================================
+
+``LANES`` stays at 12. With 8 to 11 lanes each group of twelve samples needs two
+passes, an event takes about 16,900 cycles, and the node's 6 kHz validated rate
+is missed.
+
+Number formats
+--------------
+
+=================  ====================================================
+value              format
+=================  ====================================================
+sample x           14-bit two's complement, sign-extended to 16 bits
+coefficient M      16-bit two's complement, 14 fraction bits
+pole               16-bit unsigned, 16 fraction bits
+gain               16-bit two's complement, 14 fraction bits
+output sample y    16-bit two's complement
+=================  ====================================================
+
+All arithmetic below is exact on integers. ``>>>`` is an arithmetic right
+shift, which rounds towards minus infinity. ``satN(z)`` clamps z to the range of
+an N-bit two's complement number.
+
+Event format and trace banks
+----------------------------
+
+An event is 666 beats of four consecutive samples of one channel, channel-major,
+with ``tin_last`` on beat 665. Beat n carries samples 4(n mod 18) to
+4(n mod 18)+3 of channel n div 18. Sample k of a beat is in
+``tin_data[16k+13:16k]``, and bits ``[16k+15:16k+14]`` are ignored.
+
+Six trace banks, TB0 to TB5, each hold two samples per 32-bit word. Sample s of
+channel c in slot e is in bank ``(s mod 12) div 2``, half ``s mod 2`` (half 0 is
+bits 15:0), word ``256e + 6c + s div 12``. Each input beat writes two banks
+in one cycle through port 0. One read of the same word in all six banks returns
+samples 12g to 12g+11 of a channel on the 192-bit trace read bus. A slot uses
+222 of its 256 words. Port 1 of every bank is read only by the correction
+pipeline.
+
+Two slots let the next event stream in while the current one is corrected. The
+corrector takes complete events in the order in which they arrived. A slot is
+released to the input only after the last read of its last frame has been
+captured.
+
+Input framing
+-------------
+
+The input counts accepted beats from 0 and checks ``tin_last`` against beat 665.
+
+- ``tin_last`` on beat 665 completes the event, which waits for correction.
+- ``tin_last`` on an earlier beat is a framing error. The event is discarded,
+  and the next accepted beat is beat 0 of a new event.
+- Beat 665 without ``tin_last`` is a framing error. The event is discarded, and
+  beats are dropped up to and including the next ``tin_last``.
+
+After each core reset, beats are dropped up to and including the first
+``tin_last``, because the link may be in the middle of an event. At most one
+good event is lost this way. A discarded event is never corrected or used for
+adaptation. Each framing error increments ``FRAME_ERRORS`` and sets
+``IRQ_STATUS.FRAME_ERROR``.
+
+``tin_ready`` is low while no slot is free, while the core domain is in reset,
+and while the corrector is stopped (``CTRL.RUN`` is 0). It is high while
+beats are being dropped, unless the corrector is stopped.
+
+Coefficient store
+-----------------
+
+Two macros, CM0 and CM1, hold the inverse cross-talk matrix and each channel's
+pole and gain.
+
+=======================  ==========  ==========================  ============
+content                  macro       word                        half
+=======================  ==========  ==========================  ============
+M[i][j], i even          CM0         19 (i div 2) + j div 2      j mod 2
+M[i][j], i odd           CM1         19 (i div 2) + j div 2      j mod 2
+pole of channel c        CM1         384 + c                     0
+gain of channel c        CM1         384 + c                     1
+=======================  ==========  ==========================  ============
+
+Half 0 is bits 15:0 and half 1 is bits 31:16. M[i][37] does not exist, so the
+high half of word 19 (i div 2) + 18 is never read. Other words are plain
+storage for the host.
+
+Port 1 of the coefficient macros serves the broadcast only. Port 0 serves three
+requesters with fixed priority: parameter reads first, then the adaptation unit,
+then the host. Port 0 never writes a word that port 1 is reading in the same
+cycle, because adaptation writes happen only between events and host writes only
+while the corrector is stopped and idle.
+
+Correction schedule
+-------------------
+
+Output channel i (0 to 36) is formed group by group (g = 0 to 5) in frames of 38
+cycles. In cycle j (0 to 36) of frame (i, g) the sequencer reads word
+``256e + 6j + g`` of all six trace banks and the word of CM(i mod 2) that holds
+M[i][j], and lane l accumulates M[i][j] times sample 12g+l of trace j. Cycle 37
+is the adaptation slot. Frames follow each other without gaps while the output
+has room. An event takes 37 x 6 x 38 = 8,436 cycles plus the pipeline fill.
+
+The coefficient path counts seven clock edges from the sequencer's read address
+register (edge 0).
+
+====  ====================================================================
+edge  register
+====  ====================================================================
+0     read address in the sequencer
+1     the macro samples the address
+2     read-data register beside the macro (the macro drives its data after
+      the falling edge)
+3     broadcast register near the lanes
+4     lane operand register (the trace sample reaches it at this edge too)
+5     multiplier pipeline register
+6     product register
+7     accumulator
+====  ====================================================================
+
+The coefficient path is a plain seven-stage pipeline, so every stage is timed in
+one cycle with no multicycle path. Each accumulate is one 40-bit addition in one
+cycle. For lane l in frame (i, g), with s = 12g + l::
+
+    acc  = sum over j = 0..36 of M[i][j] * x_j[s]
+    v[s] = sat18((acc + 8192) >>> 14)
+
+The twelve values v of a frame go to the deconvolution stage as one group.
+
+Deconvolution
+-------------
+
+The deconvolution stage processes each channel's 72 values v[0] to v[71] in time
+order. The baseline is the mean of the first eight corrected values, all of
+which arrive in frame (i, 0)::
+
+    bv   = (v[0] + ... + v[7]) >>> 3
+    u[n] = v[n] - bv                       u[-1] = u[0]
+    p[n] = u[n] - ((pole * u[n-1]) >>> 16)
+    y[n] = sat16(y[n-1] + ((gain * p[n]) >>> 14))     y[-1] = 0
+
+y[n] is the output sample. pole and gain are channel i's, read from CM1 through
+port 0 before the channel's first frame reaches the stage.
+
+Output link and credits
+-----------------------
+
+The packer sends four samples a beat, channel-major and in time order, sample k
+in ``tout_data[16k+15:16k]``, 666 beats an event, with ``tout_last`` on the
+last. The output FIFO holds 8 beats (32 samples).
+
+The sequencer keeps a credit count of free FIFO samples, 32 after reset. A frame
+start takes 12 credits, each beat sent returns 4, and a frame starts only with at
+least 12 credits. Back-pressure therefore stalls whole frames, never splits one,
+and counts the frames that are still in the pipeline.
+
+After each core reset, before any event, the packer sends one beat with
+``tout_data`` zero and ``tout_last`` high. The receiver ends any packet there and
+discards every packet that is not 666 beats long, so an event that a core reset
+cut short is never joined to the next one.
+
+Classification
+--------------
+
+The input classifies each event as it arrives. For each trace c::
+
+    b_c = (x_c[0] + ... + x_c[7]) >>> 3
+    a_c = ((x_c[64] + ... + x_c[71]) >>> 3) - b_c
+
+The 37 baselines b_c stay with the slot. An event is single-segment, with hit
+segment k, when exactly one segment c in 0 to 35 has a_c >= ``THRESH`` and the
+core has a_36 >= ``THRESH``.
+
+Adaptation
+----------
+
+An event is selected for adaptation when its first frame starts, and only if
+``CTRL.ADAPT_EN`` is 1, the event is single-segment, and the adaptation unit
+holds no sums, no division in progress and no pending write. A single-segment
+event that is not selected only because the unit is busy increments the skip
+count (``ADAPT_COUNT.SKIPPED``). When it selects an event, the adaptation unit
+copies ``CTRL.RATE`` and uses that copy until the column has been written.
+
+During frame (i, g) of a selected event each lane keeps two operands, taken from
+the trace read bus as the traces pass::
+
+    alpha_i = x_i[s] - b_i        alpha_k = x_k[s] - b_k
+
+In the frame's slot cycle each lane multiplies them, the cross-lane adder tree
+adds the twelve products, and the adaptation unit accumulates::
+
+    S_i = sum over s = 0..71 of alpha_i * alpha_k
+
+for every channel i from 0 to 36, so S_k is the denominator. After the event's
+last frame, for each segment i from 0 to 35 other than k, in increasing order,
+the unit reads row i through port 0 and computes::
+
+    N_i    = sum over j = 0..36, j != k of M[i][j] * S_j
+    q      = N_i / S_k, truncated towards zero, clamped to [-32768, 32767]
+    target = sat16(-q)
+    d      = target - M[i][k]
+    r      = lfsr & (2^rate - 1)
+    M'[i][k] = M[i][k] + ((d + r) >>> rate)
+
+The target is the value of M[i][k] that leaves corrected channel i without any
+component that follows segment k. It counts every other term of row i, the core
+term included, because the core carries the hit segment's full charge. With
+``r`` uniform over 0 to 2^rate - 1, the mean step equals d / 2^rate exactly, so
+small corrections are neither lost nor biased by the 14 fraction bits.
+
+``lfsr`` is a 16-bit Fibonacci register with feedback
+``lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]`` shifted in at bit 0. It is
+0xACE1 after a core reset and advances once after each entry is computed.
+
+M[k][k] and the core row M[36][k] are never updated. If S_k is zero, the update
+is abandoned and nothing is written.
+
+The 35 new entries are written through port 0 as soon as the sequencer is
+between events, and always before the next event's first frame, so an event
+never sees a partly updated matrix. The sequencer does not start an event while
+a write is pending. A completed write increments ``ADAPT_COUNT.UPDATES`` and
+sets ``IRQ_STATUS.ADAPT_DONE``. The computation takes at most 4,000 cycles. In
+back-to-back streaming the event after a selected one therefore finds the unit
+busy, and the one after that can be selected again.
+
+Run, stop and idle
+------------------
+
+``CTRL.RUN`` starts and stops the corrector. While it is 0, ``tin_ready`` is
+low, the event in correction is completed, and no new event starts. Complete
+events that wait in a slot are corrected after the next start. The corrector is
+idle when ``RUN`` is 0, no event is in correction or in the output pipeline, and
+the adaptation unit holds no sums, division or pending write. A stop therefore
+completes a pending update, division and write included, before
+``STATUS.IDLE`` rises.
+
+Host access
+-----------
+
+The host reaches the block through a 32-bit AHB-Lite slave on ``hclk``. Word
+accesses are the only ones accepted. The host can read the coefficient store at
+any time outside a core reset, and write it only while the corrector is stopped
+and idle. Otherwise the slave answers with an ERROR response. The register map
+and every conflict are in the interface description.
+
+Clocks
+------
+
+=========  ===========  ==============================================
+clock      frequency    domain
+=========  ===========  ==============================================
+clk_core   82.5 MHz     the whole datapath, the core side of crossings
+hclk       50 MHz       AHB-Lite slave and the fabric side of crossings
+=========  ===========  ==============================================
+
+The clocks are asynchronous. The lanes and the deconvolution stage run on clocks
+gated by ``sky130_fd_sc_hd__sdlclkp`` cells, enabled from the start of an event's
+first frame until its last sample has left the deconvolution stage.
+
+Crossings
+---------
+
+=======================  =========  ============================================
+crossing                 direction  scheme
+=======================  =========  ============================================
+register copies          to core    held bus, request and acknowledge
+coefficient and counter  both       held request, held answer, request and
+access                              acknowledge; ``hreadyout`` stays low
+status (idle, in reset)  to fabric  two-flop synchronizer of a level
+interrupt events         to fabric  toggle with acknowledge; events that meet
+                                    in flight merge
+fabric reset             to core    reset synchronizer
+=======================  =========  ============================================
+
+Every crossing path is bounded by ``set_max_delay`` of at most 12.0 ns, the
+specification's limit, with the hold check removed.
+
+Resets
+------
+
+``rst_core_n`` resets the core domain. It is sampled by a two-flop reset
+synchronizer on ``clk_core``, so both its assertion and its release act two
+clock edges later, in step with the clock. The registers that drive the
+coefficient macros therefore never change inside a macro's setup and hold
+window, and a core reset never corrupts the stored matrix.
+
+``hresetn`` resets the fabric domain. It is released synchronously to ``hclk``
+by the AHB-Lite protocol, so it clears the slave directly and the slave answers
+a transfer in the first cycle after it rises. A second reset synchronizer
+carries it into the core domain.
+
+==========================  ===================================================
+reset                       effect
+==========================  ===================================================
+core reset alone            Both slots are emptied and the sequencer stops. The
+                            lanes, the output FIFO, the credits, the counters,
+                            the random generator and any adaptation state are
+                            cleared. The SRAM contents are kept. The core's
+                            register copies return to their reset values and
+                            are loaded again from the register file when the
+                            core leaves reset. The fabric side answers every
+                            access that needs the core with ERROR while it sees
+                            the core in reset, and ends an access in flight with
+                            ERROR.
+fabric reset alone          The register file and the interrupt status are
+                            cleared. A synchronized copy returns the core's
+                            register copies to their reset values, so the
+                            corrector stops after the event in progress and
+                            completes any pending update with the rate that it
+                            copied. Counters and the adaptation unit's copy
+                            of the rate are kept.
+both together               Each domain as above.
+==========================  ===================================================
+
+Each reset must stay asserted for at least 200 ns with both clocks running. That
+is 8 cycles of ``hclk`` and 16 of ``clk_core``, enough for the other domain's
+synchronizers and every handshake to clear.
+
+Scan and clock gates
+--------------------
+
+Every flip-flop is a scan flip-flop except the first stage of each
+synchronizer. Eight chains are stitched by placement. Chains 0 to 6 hold
+``clk_core`` flip-flops and chain 7 holds ``hclk`` flip-flops, so no chain needs
+a lockup latch, and the chains of ``clk_core`` are balanced. ``scan_mode`` is
+held at 1 throughout test. It bypasses the reset synchronizers, opens every
+clock gate through its test enable, and holds every SRAM chip select inactive.
+The shift mode times both clock ports at 25 MHz with ``scan_en`` at 1.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 wide to 1 tall. The starting utilization of 45%
+is the standard-cell area of the synthesized netlist with scan flip-flops plus
+the area of the eight SRAMs, divided by the core area as OpenROAD's
+``initialize_floorplan`` counts it. The outline is fixed at RTL freeze from the
+measured cell area.
+
+The trace banks stand in two rows of three. The south row is in R0 and the north
+row in MX, so port 1 (read data on the macro's top edge) of all six faces the
+centre channel, where lanes 2b and 2b+1 sit against bank b. Port 0 faces the
+outer channels, which carry the write buses from the input. The two coefficient
+macros stand one above the other in a column at the east end of the centre
+channel, turned R90 so that port 1 faces west toward the lanes. The width needed
+is 3 x 683.1 + 416.5 + 3 x 60 + 2 x 20 = 2,686 um. Each SRAM keeps a 20 um
+placement halo and neighbours stand at least 60 um apart. The deconvolution
+stage, the packer and the ``tout`` pins use the strip east of the coefficient
+macros.
+
+Pins are on met2 on the north and south edges and on met3 on the east and west
+edges, in bus order: trace input on the west, corrected output on the east,
+AHB-Lite on the north, scan on the south, and ``clk_core`` with ``rst_core_n``
+at the south-west corner.
+
+Clock tree and power grid
+-------------------------
+
+``clk_core`` enters at the south-west corner. A trunk carries it to the centre
+of the lane channel, and a balanced tree spreads from there over both rows. Each
+SRAM clock pin is driven from the same leaf level as its read-data register and
+arrives no later than that register's clock. The insertion delay must be at
+most 3.5 ns and the skew at most 0.7 ns over all ``clk_core`` sinks, SRAM clock
+pins included, at every corner.
+
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps, and
+reaches each SRAM's met4 ring from met5. The met5 straps cover at most a fifth
+of met5. For static IR drop the supplies are fed at the ends of the met5 straps
+on the east and west edges, each SRAM adds 4 mW, and every rail must stay within
+3% of its supply.
+
+Timing budgets
+--------------
+
+Setup is judged at ss_100C_1v60 and hold at ff_n40C_1v95, with 5% OCV and 0.36
+ns of setup and 0.05 ns of hold uncertainty. A macro read leaves the half cycle
+after the falling edge, 6.06 ns, for the access, the wire to the read-data
+register, its setup and the uncertainty. The SRAMs have a typical view only, so
+that path keeps at least 2 ns of slack, and every figure that rests on it is an
+estimate. Placed timing at ss must be within 5% of the period before the clock
+tree. The frozen design keeps at least 0.3 ns of setup slack at ss.
+
+==========================  =========  =========  ===========
+interface                   input      output     against
+==========================  =========  =========  ===========
+trace link (``tin_``)       4.5 ns     4.5 ns     clk_core
+output link (``tout_``)     6.0 ns     6.0 ns     clk_core
+AHB-Lite (``h*``, ``irq``)  9.0 ns     9.0 ns     hclk
+==========================  =========  =========  ===========
