@@ -1,0 +1,118 @@
+// Lane array
+module xtc_lane_array
+  import xtc_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   gclk,
+  input  logic                   rst_n,
+  input  tag_t                   tag2,
+  input  logic [13:0]            base_i,
+  input  logic [13:0]            base_k,
+  input  logic [15:0]            coef,
+  input  logic [BANKS-1:0][31:0] trace,
+  // corrected samples of a frame
+  output logic [LANES-1:0][17:0] value,
+  output logic                   value_ready,
+  output logic [2:0]             value_group,
+  output logic                   value_final,
+  // adaptation products
+  output logic [LANES-1:0][29:0] product,
+  output logic                   product_valid,
+  output logic [5:0]             product_channel,
+  output logic                   product_final
+);
+
+  tag_t tag3;
+  tag_t tag4;
+  tag_t tag5;
+  tag_t tag6;
+  tag_t tag7;
+
+  logic [BANKS-1:0][15:0] broadcast;
+  logic [BANKS-1:0][13:0] frame_base_i;
+  logic [BANKS-1:0][13:0] frame_base_k;
+
+  logic operand_load;
+  logic multiply;
+  logic product_load;
+
+  // Keep the tags on the free-running clock, so that no valid bit is held
+  // behind a closed gate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag3 <= '0;
+      tag4 <= '0;
+      tag5 <= '0;
+      tag6 <= '0;
+      tag7 <= '0;
+      value_ready <= 1'b0;
+      value_group <= '0;
+      value_final <= 1'b0;
+    end else begin
+      tag3 <= tag2;
+      tag4 <= tag3;
+      tag5 <= tag4;
+      tag6 <= tag5;
+      tag7 <= tag6;
+      value_ready <= tag7.last;
+      value_group <= tag7.group;
+      value_final <= tag7.final_frame;
+    end
+  end
+
+  // One broadcast register for each pair of lanes, next to its bank
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      broadcast <= '0;
+    end else if (tag2.read) begin
+      for (int b = 0; b < BANKS; b++) begin
+        broadcast[b] <= coef;
+      end
+    end
+  end
+
+  // Hold the baselines of the frame, one copy for each pair of lanes
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_base_i <= '0;
+      frame_base_k <= '0;
+    end else if (tag2.first) begin
+      for (int b = 0; b < BANKS; b++) begin
+        frame_base_i[b] <= base_i;
+        frame_base_k[b] <= base_k;
+      end
+    end
+  end
+
+  assign operand_load = tag3.read || (tag3.slot_cycle && tag3.adapt);
+  assign multiply = tag4.read || (tag4.slot_cycle && tag4.adapt);
+  assign product_load = tag5.read || (tag5.slot_cycle && tag5.adapt);
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    xtc_lane u_lane (
+      .clk          (gclk),
+      .rst_n        (rst_n),
+      .trace        (trace[l / 2][16 * (l % 2) +: 16]),
+      .trace_load   (tag2.read),
+      .coef         (broadcast[l / 2]),
+      .base_i       (frame_base_i[l / 2]),
+      .base_k       (frame_base_k[l / 2]),
+      .operand_load (operand_load),
+      .use_alpha    (tag3.slot_cycle),
+      .take_i       (tag3.take_i && tag3.adapt),
+      .take_k       (tag3.take_k && tag3.adapt),
+      .multiply     (multiply),
+      .product_load (product_load),
+      .accumulate   (tag6.read),
+      .restart      (tag6.first),
+      .round        (tag7.last),
+      .product      (product[l]),
+      .value        (value[l])
+    );
+  end
+
+  assign product_valid = tag6.slot_cycle && tag6.adapt;
+  assign product_channel = tag6.channel;
+  assign product_final = tag6.final_frame;
+
+endmodule
