@@ -1,0 +1,28 @@
+# Synthesis of xtc
+
+set_thread_count $::env(THREADS)
+
+# libraries, slow corner first and the macro last
+foreach library $::env(SYNTH_LIBS) {
+  read_liberty $library
+}
+read_lef $::env(SYNTH_LEFS)
+set_dont_use $::env(DONT_USE)
+
+# registers as written, for the RTL and equivalence checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $::env(TOP) {*}$::env(SYNTH_SOURCES)
+link_design
+read_sdc -read_dir $::env(SDC_DIR) $::env(SYNTH_SDC)
+
+# keep the clock gates of the RTL, enabled or not
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ *__sdlclkp_*"]
+
+synthesize -stages $::env(SYNTH_DIR)/stages
+report_results
+report_cell_usage > $::env(SYNTH_DIR)/cells.rpt
+report_design_area > $::env(SYNTH_DIR)/area.rpt
+write_netlist $::env(SYNTH_DIR)/$::env(TOP).v

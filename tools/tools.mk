@@ -1,0 +1,41 @@
+# Tool commands
+
+SYNTH_SCRIPT := tools/synth.tcl
+
+# synthesis into $(SYNTH_DIR)
+define synthesize
+mkdir -p $(SYNTH_DIR)
+THREADS=$(THREADS) TOP=$(TOP) SYNTH_SOURCES="$(RTL)" SYNTH_SDC=$(SDC) SDC_DIR=$(SDC_DIR) \
+  SYNTH_LIBS="$(LIBS)" SYNTH_LEFS="$(LEFS)" DONT_USE="$(DONT_USE)" SYNTH_DIR=$(SYNTH_DIR) \
+  /usr/bin/time -f '%e s' -o $(SYNTH_DIR)/synth.seconds \
+  gatesyn $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
+endef
+
+# one layout stage: script, stage read, stage written; a constraint that matches nothing fails it
+define layout_stage
+mkdir -p $(LAYOUT_DIR) $(REPORT_DIR)
+$(if $(2),INPUT_DB=$(LAYOUT_DIR)/$(2).odb) OUTPUT_DB=$(LAYOUT_DIR)/$(3).odb OUTPUT_DEF=$(LAYOUT_DIR)/$(3).def \
+  OUTPUT_NETLIST=$(LAYOUT_DIR)/$(3).v /usr/bin/time -f '%e s' -o $(LAYOUT_DIR)/$(3).seconds \
+  laypnr -threads $(THREADS) -no_splash -exit $(1) > $(LAYOUT_DIR)/$(3).log 2>&1 \
+  || { tail -30 $(LAYOUT_DIR)/$(3).log; exit 1; }
+if grep -E '^\[WARNING STA-[0-9]+\] .* not found\.' $(LAYOUT_DIR)/$(3).log; then \
+  echo "$(3): a constraint matches nothing"; exit 1; fi
+endef
+
+# equivalence of a netlist to the RTL; the RTL ties the scan outputs low, so both lose them
+define prove_equivalence
+@set -e; dir=$$(readlink -f $(BUILD))/equiv; rm -rf $$dir; mkdir -p $$dir/in; \
+gatesyn ref --top $(TOP) $(foreach lib,$(LIBS),--lib $(lib)) --remove-port scan_out \
+  --findings $$dir/in/findings.txt -o $$dir/in/ref.v $(RTL) > $$dir/ref.log 2>&1; \
+sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(1) > $$dir/in/net.v; \
+cp -r $(SYNTH_DIR)/stages $$dir/in/stages; \
+libs=$$(readlink -f $(LIBS) | sed "s/.*/'&'/" | paste -sd, -); \
+printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(TOP)'" "verilog_design2_top: '$(TOP)'" "liberty_files: [$$libs]" \
+  "mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock: ['clk_core', 'hclk']" \
+  "control_rule: off" "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: 1800" \
+  "threads: $(THREADS)" "report_json: 'report.json'" > $$dir/job.yaml; \
+cd $$dir && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }; \
+grep -o 'Verdict: [A-Z]*' eqcheck.log
+endef
