@@ -1,0 +1,200 @@
+# Floorplan of xtc
+
+source [file dirname [info script]]/load.tcl
+set block [ord::get_db_block]
+set database_units [$block getDefUnits]
+foreach library [[ord::get_db] getLibs] {
+  if {[set site [$library findSite unithd]] ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {[$site getWidth] / double($database_units)}]
+set row_height [expr {[$site getHeight] / double($database_units)}]
+
+# measure cells with their scan twins
+set cell_area 0.0
+set macros {}
+foreach instance [$block getInsts] {
+  set master [$instance getMaster]
+  if {[$master getName] eq $sram_master} {
+    lappend macros $instance
+    set macro_area [expr {[$master getWidth] * [$master getHeight] / double($database_units) ** 2}]
+    continue
+  }
+  if {![sync_first_stage [$instance getName]] && [set twin [scan_twin $master]] ne ""} {
+    set master $twin
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($database_units) ** 2}]
+}
+if {[llength $macros] != 8} {
+  error "floorplan: expected 8 SRAM macros, found [llength $macros]"
+}
+set macros_total [expr {8 * $macro_area}]
+puts [format "floorplan: std cells with scan %.0f um2, SRAMs %.0f um2" $cell_area $macros_total]
+
+# size the core
+set core_area [expr {($cell_area + $macros_total) / $core_utilization}]
+set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
+set core_width [expr {$site_width * round($core_height * $core_aspect / $site_width)}]
+set margin_x [expr {$site_width * ceil($core_margin / $site_width)}]
+set margin_y [expr {$row_height * ceil($core_margin / $row_height)}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macros_total) / ($core_width * $core_height)}]]
+
+# find the macros by instance name
+proc find_macro {name} {
+  set found {}
+  foreach instance $::macros {
+    if {[regexp "(^|\[./\])${name}\[./\]u_macro\$" [$instance getName]]} {
+      lappend found $instance
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] macros match $name"
+  }
+  return [lindex $found 0]
+}
+
+# Top edges sit a fixed offset above the 6.9 um grid, where the SRAM pins were seen to route.
+proc snap_top {top} {
+  set grid $::macro_top_grid
+  return [expr {$grid * round(($top - $::macro_top_offset) / $grid) + $::macro_top_offset}]
+}
+
+proc snap_site {x} {
+  return [expr {$::site_width * ceil($x / $::site_width - 1e-9)}]
+}
+
+set sram_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($database_units)}]
+set sram_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($database_units)}]
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
+
+# columns of trace banks, then the coefficient column
+set column_x [snap_site [expr {$core_left + $macro_halo}]]
+set bank_columns {}
+for {set column 0} {$column < 3} {incr column} {
+  lappend bank_columns $column_x
+  set column_x [snap_site [expr {$column_x + $sram_width + $macro_spacing}]]
+}
+set coefficient_x $column_x
+set macros_right [expr {$coefficient_x + $sram_height + $macro_halo}]
+
+# rows of trace banks, port 1 toward the centre channel
+set south_top [snap_top [expr {$core_bottom + $outer_channel + $sram_height}]]
+set south_bottom [expr {$south_top - $sram_height}]
+set north_top [snap_top [expr {$core_top - $outer_channel}]]
+set north_bottom [expr {$north_top - $sram_height}]
+set centre_channel [expr {$north_bottom - $south_top}]
+
+# coefficient macros stacked about the centre line
+set centre_y [expr {($south_top + $north_bottom) / 2.0}]
+set cm1_top [snap_top [expr {$centre_y + $macro_spacing / 2.0 + $sram_width}]]
+set cm1_bottom [expr {$cm1_top - $sram_width}]
+
+# The turned macros' met4 rings run parallel to the met5 straps. A whole number of
+# strap pitches between the two keeps one strap pair on the ring of each.
+set cm0_bottom [expr {$cm1_bottom - $met5_strap_pitch * ceil(($sram_width + $macro_spacing) / $met5_strap_pitch)}]
+set cm0_top [expr {$cm0_bottom + $sram_width}]
+
+# check the arrangement against the core before placing anything
+set width_needed [expr {$macros_right - $core_left}]
+puts [format "floorplan: macro width needed %.2f um of %.2f um" $width_needed $core_width]
+if {$macros_right > $core_right} {
+  error [format "floorplan: core too narrow, three trace banks and the coefficient column with halos and spacing need %.2f um, the core is %.2f um wide" \
+    $width_needed $core_width]
+}
+if {$centre_channel < $macro_spacing} {
+  error [format "floorplan: core too low, centre channel of %.2f um is under the %.2f um spacing" \
+    $centre_channel $macro_spacing]
+}
+if {$cm0_bottom - $macro_halo < $core_bottom || $cm1_top + $macro_halo > $core_top} {
+  error [format "floorplan: core too low for the coefficient column, %.2f um needed, %.2f um high" \
+    [expr {$cm1_top - $cm0_bottom + 2 * $macro_halo}] $core_height]
+}
+if {$south_bottom - $core_bottom < $macro_halo || $core_top - $north_top < $macro_halo} {
+  error "floorplan: outer channel narrower than the halo"
+}
+
+# outline and rows
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+make_tracks
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# place the trace banks and coefficient macros
+foreach south [lrange $trace_banks 0 2] north [lrange $trace_banks 3 5] column $bank_columns {
+  place_macro -macro_name [[find_macro $south] getName] -location [list $column $south_bottom] -orientation R0 -exact
+  place_macro -macro_name [[find_macro $north] getName] -location [list $column $north_bottom] -orientation MX -exact
+}
+lassign $coefficient_macros cm0 cm1
+place_macro -macro_name [[find_macro $cm0] getName] -location [list $coefficient_x $cm0_bottom] -orientation R90 -exact
+place_macro -macro_name [[find_macro $cm1] getName] -location [list $coefficient_x $cm1_bottom] -orientation R90 -exact
+foreach instance $macros {
+  $instance setPlacementStatus FIRM
+  set box [$instance getBBox]
+  puts [format "floorplan: %-28s %-4s %9.2f %9.2f %9.2f %9.2f" [$instance getName] [$instance getOrient] \
+    [expr {[$box xMin] / double($database_units)}] [expr {[$box yMin] / double($database_units)}] \
+    [expr {[$box xMax] / double($database_units)}] [expr {[$box yMax] / double($database_units)}]]
+}
+
+# cut rows under the halos and add taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ports by name, scalars first, then each bus from bit 0
+proc ports {patterns} {
+  set names {}
+  foreach port [$::block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$port getName]]} {
+        lappend names [$port getName]
+      }
+    }
+  }
+  return [lsort -command {apply {{a b} {
+    regexp {^([^\[]*)(?:\[(\d+)\])?$} $a -> bus_a bit_a
+    regexp {^([^\[]*)(?:\[(\d+)\])?$} $b -> bus_b bit_b
+    if {($bit_a eq "") != ($bit_b eq "")} {
+      return [expr {$bit_a eq "" ? -1 : 1}]
+    }
+    if {$bus_a ne $bus_b} {
+      return [string compare $bus_a $bus_b]
+    }
+    return [expr {$bit_a - $bit_b}]
+  }}} $names]
+}
+
+# pins by edge, in bus order
+set trace_input [ports tin_*]
+set trace_output [ports tout_*]
+set host [ports {h* irq}]
+set scan [ports scan_*]
+set corner [ports {clk_core rst_core_n}]
+set grouped [concat $trace_input $trace_output $host $scan $corner]
+foreach port [$block getBTerms] {
+  if {[lsearch -exact $grouped [$port getName]] < 0} {
+    error "floorplan: port [$port getName] has no edge"
+  }
+}
+
+set centre_low [expr {$south_top + $macro_halo}]
+set centre_high [expr {$north_bottom - $macro_halo}]
+set_io_pin_constraint -pin_names $trace_input -region left:$centre_low-$centre_high
+set_io_pin_constraint -pin_names $trace_output -region right:$centre_low-$centre_high
+set_io_pin_constraint -pin_names $host -region top:[expr {$die_width * 0.25}]-[expr {$die_width * 0.75}]
+set_io_pin_constraint -pin_names $scan -region bottom:[expr {$die_width * 0.25}]-[expr {$die_width * 0.75}]
+set_io_pin_constraint -pin_names $corner -region bottom:[expr {$core_left}]-[expr {$core_left + 40}]
+foreach group [list $trace_input $trace_output $host $scan $corner] {
+  set_io_pin_constraint -group -order -pin_names $group
+}
+place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
+
+# report and save
+report_design_area
+write_db $::env(OUTPUT_DB)
