@@ -1,0 +1,408 @@
+"""Suining-XTC reference model"""
+
+import dataclasses
+
+SEGMENTS = 36
+CORE = 36
+CHANNELS = 37
+SAMPLES = 72
+BEATS = 666
+LANES = 12
+GROUPS = SAMPLES // LANES
+ROW_WORDS = 19
+PARAMETER_WORD = 384
+LFSR_SEED = 0xACE1
+
+ID_VALUE = 0x58544331
+CTRL_RESET = 0x00000080
+THRESH_RESET = 0x00000200
+
+ADDR_ID = 0x0000
+ADDR_CTRL = 0x0004
+ADDR_THRESH = 0x0008
+ADDR_STATUS = 0x000C
+ADDR_IRQ_STATUS = 0x0010
+ADDR_IRQ_ENABLE = 0x0014
+ADDR_EVENTS = 0x0020
+ADDR_FRAME_ERRORS = 0x0024
+ADDR_ADAPT_COUNT = 0x0028
+ADDR_CM0 = 0x1000
+ADDR_CM1 = 0x1800
+
+CTRL_RUN = 0x1
+CTRL_ADAPT_EN = 0x2
+CTRL_MASK = 0xF3
+THRESH_MASK = 0x7FFF
+STATUS_IDLE = 0x1
+STATUS_CORE_RESET = 0x2
+STATUS_LOAD_BUSY = 0x4
+IRQ_FRAME_ERROR = 0x1
+IRQ_ADAPT_DONE = 0x2
+
+
+# Integer helpers
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def unsigned(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+def ctrl_word(run=False, adapt=False, rate=8):
+    return (CTRL_RUN if run else 0) | (CTRL_ADAPT_EN if adapt else 0) | ((rate & 0xF) << 4)
+
+
+# Input and output framing
+
+def beats_from_traces(traces):
+    """Input beats (64-bit words) of one event, channel-major, four samples a beat."""
+    words = []
+    for channel in range(CHANNELS):
+        for first in range(0, SAMPLES, 4):
+            word = 0
+            for k in range(4):
+                word |= unsigned(traces[channel][first + k], 14) << (16 * k)
+            words.append(word)
+    return words
+
+
+def traces_from_beats(words):
+    """The 37 x 72 samples of 666 input beats; bits 15:14 of each lane are ignored."""
+    traces = [[0] * SAMPLES for _ in range(CHANNELS)]
+    for beat, word in enumerate(words):
+        channel, first = divmod(beat, SAMPLES // 4)
+        for k in range(4):
+            traces[channel][4 * first + k] = signed(word >> (16 * k), 14)
+    return traces
+
+
+def pack_output(outputs):
+    """Output beats of one corrected event from the 37 x 72 samples y."""
+    words = []
+    for channel in range(CHANNELS):
+        for first in range(0, SAMPLES, 4):
+            word = 0
+            for k in range(4):
+                word |= unsigned(outputs[channel][first + k], 16) << (16 * k)
+            words.append(word)
+    return words
+
+
+class InputFramer:
+    """Beat counting, tin_last checking and dropping of the input."""
+
+    def __init__(self):
+        self.count = 0
+        self.dropping = True
+        self.words = []
+
+    def reset(self):
+        self.count = 0
+        self.dropping = True
+        self.words = []
+
+    def accept(self, word, last):
+        """Take one accepted beat. Returns 'event' with the words, 'error', or None."""
+        if self.dropping:
+            if last:
+                self.dropping = False
+            return None, None
+        self.words.append(word)
+        self.count += 1
+        if self.count == BEATS:
+            words, self.words, self.count = self.words, [], 0
+            if last:
+                return "event", words
+            self.dropping = True
+            return "error", None
+        if last:
+            self.words, self.count = [], 0
+            return "error", None
+        return None, None
+
+
+# Classification
+
+@dataclasses.dataclass
+class Classification:
+    baselines: list
+    amplitudes: list
+    hit: object  # hit segment, or None
+
+
+def classify(traces, threshold):
+    baselines, amplitudes = [], []
+    for trace in traces:
+        baseline = sum(trace[0:8]) >> 3
+        baselines.append(baseline)
+        amplitudes.append((sum(trace[64:72]) >> 3) - baseline)
+    over = [c for c in range(SEGMENTS) if amplitudes[c] >= threshold]
+    hit = over[0] if len(over) == 1 and amplitudes[CORE] >= threshold else None
+    return Classification(baselines, amplitudes, hit)
+
+
+# Correction and deconvolution
+
+def correct(traces, matrix):
+    """Corrected values v[i][s] of every channel."""
+    corrected = []
+    for row in matrix:
+        values = []
+        for s in range(SAMPLES):
+            accumulator = sum(row[j] * traces[j][s] for j in range(CHANNELS))
+            values.append(saturate((accumulator + 8192) >> 14, 18))
+        corrected.append(values)
+    return corrected
+
+
+def deconvolve(values, pole, gain):
+    baseline = sum(values[0:8]) >> 3
+    free = [value - baseline for value in values]
+    outputs, previous_u, previous_y = [], free[0], 0
+    for u in free:
+        p = u - ((pole * previous_u) >> 16)
+        previous_y = saturate(previous_y + ((gain * p) >> 14), 16)
+        outputs.append(previous_y)
+        previous_u = u
+    return outputs
+
+
+def correct_event(traces, matrix, poles, gains):
+    corrected = correct(traces, matrix)
+    return [deconvolve(corrected[c], poles[c], gains[c]) for c in range(CHANNELS)]
+
+
+# Adaptation
+
+def adaptation_sums(traces, baselines, hit):
+    reference = [x - baselines[hit] for x in traces[hit]]
+    sums = []
+    for i in range(CHANNELS):
+        sums.append(sum((traces[i][s] - baselines[i]) * reference[s] for s in range(SAMPLES)))
+    return sums
+
+
+def lfsr_next(state):
+    feedback = ((state >> 15) ^ (state >> 13) ^ (state >> 12) ^ (state >> 10)) & 1
+    return ((state << 1) | feedback) & 0xFFFF
+
+
+def truncating_divide(numerator, denominator):
+    quotient = abs(numerator) // abs(denominator)
+    return quotient if (numerator >= 0) == (denominator > 0) else -quotient
+
+
+def column_update(matrix, sums, hit, rate, lfsr):
+    """New entries {row: value} of column hit and the random generator after them; None if S_k is zero."""
+    denominator = sums[hit]
+    if denominator == 0:
+        return None, lfsr
+    entries = {}
+    for i in range(SEGMENTS):
+        if i == hit:
+            continue
+        numerator = sum(matrix[i][j] * sums[j] for j in range(CHANNELS) if j != hit)
+        quotient = max(-32768, min(32767, truncating_divide(numerator, denominator)))
+        target = saturate(-quotient, 16)
+        step = target - matrix[i][hit]
+        dither = lfsr & ((1 << rate) - 1)
+        entries[i] = matrix[i][hit] + ((step + dither) >> rate)
+        lfsr = lfsr_next(lfsr)
+    return entries, lfsr
+
+
+# Coefficient store
+
+def matrix_location(i, j):
+    """(macro, word, half) of M[i][j]."""
+    return i % 2, ROW_WORDS * (i // 2) + j // 2, j % 2
+
+
+class CoefficientStore:
+    """The two coefficient macros as 512 words each; None marks a word never written."""
+
+    def __init__(self):
+        self.words = [[None] * 512, [None] * 512]
+
+    def half(self, macro, word, half):
+        return signed(self.words[macro][word] >> (16 * half), 16)
+
+    def set_half(self, macro, word, half, value):
+        old = self.words[macro][word] or 0
+        mask = 0xFFFF << (16 * half)
+        self.words[macro][word] = (old & ~mask) | (unsigned(value, 16) << (16 * half))
+
+    def matrix(self):
+        return [[self.half(*matrix_location(i, j)) for j in range(CHANNELS)] for i in range(CHANNELS)]
+
+    def poles(self):
+        return [self.words[1][PARAMETER_WORD + c] & 0xFFFF for c in range(CHANNELS)]
+
+    def gains(self):
+        return [signed(self.words[1][PARAMETER_WORD + c] >> 16, 16) for c in range(CHANNELS)]
+
+    def load(self, matrix, poles, gains, spare=0):
+        """Words of a complete load; spare fills the unused high half of each row's last word."""
+        writes = []
+        for i in range(CHANNELS):
+            for w in range(ROW_WORDS):
+                low = matrix[i][2 * w]
+                high = matrix[i][2 * w + 1] if 2 * w + 1 < CHANNELS else spare
+                macro, word, _ = matrix_location(i, 2 * w)
+                writes.append((macro, word, unsigned(low, 16) | (unsigned(high, 16) << 16)))
+        for c in range(CHANNELS):
+            writes.append((1, PARAMETER_WORD + c, unsigned(poles[c], 16) | (unsigned(gains[c], 16) << 16)))
+        for macro, word, value in writes:
+            self.words[macro][word] = value
+        return writes
+
+
+# Block model at the level of events and register accesses
+
+@dataclasses.dataclass
+class Update:
+    hit: int
+    sums: list
+    rate: int
+    phase: str  # sums, division, write
+
+
+class Corrector:
+    """State of xtc between events: registers, counters, coefficients and the adaptation unit."""
+
+    def __init__(self):
+        self.store = CoefficientStore()
+        self.ctrl = CTRL_RESET
+        self.thresh = THRESH_RESET
+        self.irq_status = 0
+        self.irq_enable = 0
+        self.core_ctrl = CTRL_RESET
+        self.core_thresh = THRESH_RESET
+        self.events = 0
+        self.frame_errors = 0
+        self.updates = 0
+        self.skipped = 0
+        self.lfsr = LFSR_SEED
+        self.update = None
+        self.framer = InputFramer()
+        self.slots = []
+        self.log = []
+
+    # registers
+    def load_core(self):
+        self.core_ctrl, self.core_thresh = self.ctrl, self.thresh
+
+    def write_register(self, address, data):
+        if address == ADDR_CTRL:
+            self.ctrl = data & CTRL_MASK
+            self.load_core()
+        elif address == ADDR_THRESH:
+            self.thresh = data & THRESH_MASK
+            self.load_core()
+        elif address == ADDR_IRQ_STATUS:
+            self.irq_status &= ~data & 0x3
+        elif address == ADDR_IRQ_ENABLE:
+            self.irq_enable = data & 0x3
+
+    def read_register(self, address):
+        return {
+            ADDR_ID: ID_VALUE,
+            ADDR_CTRL: self.ctrl,
+            ADDR_THRESH: self.thresh,
+            ADDR_IRQ_STATUS: self.irq_status,
+            ADDR_IRQ_ENABLE: self.irq_enable,
+            ADDR_EVENTS: self.events & 0xFFFFFFFF,
+            ADDR_FRAME_ERRORS: self.frame_errors,
+            ADDR_ADAPT_COUNT: (self.updates & 0xFFFF) | ((self.skipped & 0xFFFF) << 16),
+        }[address]
+
+    def irq(self):
+        return int(bool(self.irq_status & self.irq_enable))
+
+    # input
+    def arrive(self, words, lasts):
+        """Beats accepted by the input; complete events go to a slot with their classification."""
+        for word, last in zip(words, lasts):
+            kind, event = self.framer.accept(word, last)
+            if kind == "event":
+                traces = traces_from_beats(event)
+                self.slots.append((traces, classify(traces, self.core_thresh)))
+            elif kind == "error":
+                self.frame_errors = min(0xFFFF, self.frame_errors + 1)
+                self.irq_status |= IRQ_FRAME_ERROR
+                self.log.append("framing error")
+
+    # adaptation unit
+    def finish_update(self):
+        update, self.update = self.update, None
+        matrix = self.store.matrix()
+        entries, self.lfsr = column_update(matrix, update.sums, update.hit, update.rate, self.lfsr)
+        if entries is None:
+            return
+        for i, value in entries.items():
+            self.store.set_half(*matrix_location(i, update.hit), value)
+        self.updates += 1
+        self.irq_status |= IRQ_ADAPT_DONE
+        self.log.append(f"column {update.hit} written at rate {update.rate}")
+
+    def correct_next(self, back_to_back):
+        """Correct the oldest event in a slot. back_to_back: it starts as the previous event ends."""
+        traces, classification = self.slots.pop(0)
+
+        # write a finished column before the first frame
+        if self.update is not None and (not back_to_back or self.update.phase == "write"):
+            self.finish_update()
+
+        matrix = self.store.matrix()
+        outputs = correct_event(traces, matrix, self.store.poles(), self.store.gains())
+
+        # select for adaptation at the first frame
+        hit = classification.hit
+        selected = False
+        if self.core_ctrl & CTRL_ADAPT_EN and hit is not None:
+            if self.update is None:
+                sums = adaptation_sums(traces, classification.baselines, hit)
+                self.update = Update(hit, sums, (self.core_ctrl >> 4) & 0xF, "sums")
+                selected = True
+            else:
+                self.skipped += 1
+
+        # The division of a selected event runs through the next event, which takes
+        # longer than the 4,000 cycles allowed for it, so its write follows that event.
+        if self.update is not None:
+            self.update.phase = "division" if selected else "write"
+        self.events += 1
+        self.log.append(f"event hit={hit} selected={selected}")
+        return pack_output(outputs), selected, hit
+
+    def settle(self):
+        """The corrector stopped and idle: any update is completed."""
+        if self.update is not None:
+            self.finish_update()
+
+    def core_reset(self):
+        self.core_ctrl, self.core_thresh = CTRL_RESET, THRESH_RESET
+        self.events = self.frame_errors = self.updates = self.skipped = 0
+        self.lfsr = LFSR_SEED
+        self.update = None
+        self.framer.reset()
+        self.slots = []
+        self.load_core()
+
+    def fabric_reset(self):
+        self.ctrl, self.thresh = CTRL_RESET, THRESH_RESET
+        self.irq_status = self.irq_enable = 0
+        self.load_core()
+
+
+def hermite_check(step, rate):
+    """Mean of the dithered step over every dither value times 2^rate; equals step exactly."""
+    return sum((step + r) >> rate for r in range(1 << rate))
