@@ -285,7 +285,9 @@ hclk       50 MHz       AHB-Lite slave and the fabric side of crossings
 
 The clocks are asynchronous. The lanes and the deconvolution stage run on clocks
 gated by ``sky130_fd_sc_hd__sdlclkp`` cells, enabled from the start of an event's
-first frame until its last sample has left the deconvolution stage.
+first frame until its last sample has left the deconvolution stage. Both gates
+are also open during a core reset and for their drain time after it, so every
+register behind them is cleared.
 
 Crossings
 ---------

@@ -281,12 +281,14 @@ module xtc_seq
   end
 
   // Keep the gated clocks running until the pipelines drain
+  // The gates stay open in reset and for a drain time after it, so that every
+  // register behind them sees clock edges while its clear is asserted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_hold <= '0;
-      deconv_hold <= '0;
-      lane_clk_en <= 1'b0;
-      deconv_clk_en <= 1'b0;
+      lane_hold <= LANE_DRAIN;
+      deconv_hold <= DECONV_DRAIN;
+      lane_clk_en <= 1'b1;
+      deconv_clk_en <= 1'b1;
     end else begin
       lane_clk_en <= frame_on_next || lane_hold != 4'd0;
       deconv_clk_en <= frame_on_next || deconv_hold != 6'd0;
