@@ -1,0 +1,154 @@
+# Suining-XTC functional mode
+
+# Core clock
+set core_period 12.12
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+
+# Fabric clock
+set fabric_period 20.0
+create_clock -name hclk -period $fabric_period [get_ports hclk]
+
+# Clock margins
+set_clock_uncertainty -setup 0.36 [get_clocks {clk_core hclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core hclk}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs by 10%, because their only timing view is the typical one.
+set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Test inputs
+# Hold scan_mode and scan_en at 0, as the chip does outside test. The reset
+# synchronizers, clock gates and SRAM selects then work as in use, and no
+# flip-flop takes its scan input.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Slew limit
+# Hold every pin to 0.75 ns. The SRAM address and mask pins take this limit
+# in place of their own 40 ps, which is only the edge of the macro's
+# characterization, and their setup and hold tables are flat.
+set_max_transition 0.75 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# Trace input link
+set core_edge [at_mean_arrival clk_core]
+set trace_in [get_ports {tin_valid tin_last tin_data[*]}]
+set_input_delay {*}$core_edge -max 4.5 $trace_in
+set_input_delay {*}$core_edge -min 0.0 $trace_in
+set_output_delay {*}$core_edge -max 4.5 [get_ports tin_ready]
+set_output_delay {*}$core_edge -min 0.0 [get_ports tin_ready]
+
+# Corrected output link
+set trace_out [get_ports {tout_valid tout_last tout_data[*]}]
+set_output_delay {*}$core_edge -max 6.0 $trace_out
+set_output_delay {*}$core_edge -min 0.0 $trace_out
+set_input_delay {*}$core_edge -max 6.0 [get_ports tout_ready]
+set_input_delay {*}$core_edge -min 0.0 [get_ports tout_ready]
+
+# Core reset
+set_input_delay {*}$core_edge -max [expr {0.5 * $core_period}] [get_ports rst_core_n]
+set_input_delay {*}$core_edge -min 0.0 [get_ports rst_core_n]
+
+# Core scan chains
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_edge -max [expr {0.25 * $core_period}] $core_scan_in
+set_input_delay {*}$core_edge -min 0.0 $core_scan_in
+set_output_delay {*}$core_edge -max [expr {0.25 * $core_period}] $core_scan_out
+set_output_delay {*}$core_edge -min 0.0 $core_scan_out
+
+# AHB-Lite slave
+set fabric_edge [at_mean_arrival hclk]
+set host_in [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*]}]
+set host_out [get_ports {hrdata[*] hreadyout hresp irq}]
+set_input_delay {*}$fabric_edge -max 9.0 $host_in
+set_input_delay {*}$fabric_edge -min 0.0 $host_in
+set_output_delay {*}$fabric_edge -max 9.0 $host_out
+set_output_delay {*}$fabric_edge -min 0.0 $host_out
+
+# Fabric scan chain
+set_input_delay {*}$fabric_edge -max [expr {0.25 * $fabric_period}] [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric_edge -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric_edge -max [expr {0.25 * $fabric_period}] [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[7]}]
+
+# Crossings
+set crossing_delay 12.0
+
+# Register copies
+# Bound the load request toggle and drop its hold check, because it enters
+# clk_core through a two-flop synchronizer and has no phase to time against.
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_cdc.load_request*] -to [get_cells u_cdc.u_sync_load_request.stage1*]
+set_false_path -hold -from [get_cells u_cdc.load_request*] -to [get_cells u_cdc.u_sync_load_request.stage1*]
+
+# Bound the held register values and drop their hold check. They settle two
+# core cycles before the synchronized request lets the copies take them.
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_cdc.config_hold*] -to [get_cells u_cdc.config_copy*]
+set_false_path -hold -from [get_cells u_cdc.config_hold*] -to [get_cells u_cdc.config_copy*]
+
+# Bound the load acknowledge toggle and drop its hold check, because it
+# returns to hclk through a two-flop synchronizer.
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_cdc.load_ack*] -to [get_cells u_cdc.u_sync_load_ack.stage1*]
+set_false_path -hold -from [get_cells u_cdc.load_ack*] -to [get_cells u_cdc.u_sync_load_ack.stage1*]
+
+# Access handshake
+# Bound the access request toggle and drop its hold check, because it enters
+# clk_core through a two-flop synchronizer.
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_cdc.access_request*] -to [get_cells u_cdc.u_sync_access_request.stage1*]
+set_false_path -hold -from [get_cells u_cdc.access_request*] -to [get_cells u_cdc.u_sync_access_request.stage1*]
+
+# Bound the held write flag, address and data and drop their hold check.
+# They settle two core cycles before the synchronized request takes them.
+set access_held [get_cells {u_cdc.access_write* u_cdc.access_address* u_cdc.access_wdata*}]
+set access_taken [get_cells {u_cdc.request_write* u_cdc.request_address* u_cdc.request_wdata*}]
+set_max_delay $crossing_delay -ignore_clock_latency -from $access_held -to $access_taken
+set_false_path -hold -from $access_held -to $access_taken
+
+# Bound the access acknowledge toggle and drop its hold check, because it
+# returns to hclk through a two-flop synchronizer.
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_cdc.access_ack*] -to [get_cells u_cdc.u_sync_access_ack.stage1*]
+set_false_path -hold -from [get_cells u_cdc.access_ack*] -to [get_cells u_cdc.u_sync_access_ack.stage1*]
+
+# Bound the held answer and drop its hold check. It settles two hclk cycles
+# before the synchronized acknowledge takes it. The start is named by its
+# clock, because the fabric registers that take the answer share its names.
+set answer_taken [get_cells {u_cdc.answer_error_h* u_cdc.answer_data_h*}]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk_core] -to $answer_taken
+set_false_path -hold -from [get_clocks clk_core] -to $answer_taken
+
+# Status synchronizers
+# Bound the core-up and idle levels and drop their hold check, because hclk
+# samples them through two-flop synchronizers.
+set status_held [get_cells {u_cdc.core_up* u_cdc.idle_core*}]
+set status_taken [get_cells {u_cdc.u_sync_core_up.stage1* u_cdc.u_sync_idle.stage1*}]
+set_max_delay $crossing_delay -ignore_clock_latency -from $status_held -to $status_taken
+set_false_path -hold -from $status_held -to $status_taken
+
+# Interrupt toggles
+# Bound the event toggles and their acknowledges and drop their hold check,
+# because each bit crosses through a two-flop synchronizer.
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_cdc.event_toggle*] -to [get_cells u_cdc.u_sync_event.stage1*]
+set_false_path -hold -from [get_cells u_cdc.event_toggle*] -to [get_cells u_cdc.u_sync_event.stage1*]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_cdc.event_ack*] -to [get_cells u_cdc.u_sync_event_ack.stage1*]
+set_false_path -hold -from [get_cells u_cdc.event_ack*] -to [get_cells u_cdc.u_sync_event_ack.stage1*]
+
+# Reset synchronizer inputs
+# Bound both resets into their clk_core synchronizers and drop the hold
+# check. rst_core_n changes at any time, and hresetn is timed on hclk
+# everywhere else.
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells u_rst_core.stage1*]
+set_false_path -hold -from [get_ports rst_core_n] -to [get_cells u_rst_core.stage1*]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_cells u_rst_fab.stage1*]
+set_false_path -hold -from [get_ports hresetn] -to [get_cells u_rst_fab.stage1*]
