@@ -101,6 +101,15 @@ module xtc_tout (
     end
   end
 
-  assign beat_sent = move && !marker_out;
+  // Return a beat's credits in the cycle after it left
+  // The register keeps tout_ready off the sequencer's credit adder, which
+  // would otherwise follow the 6.0 ns input budget in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_sent <= 1'b0;
+    end else begin
+      beat_sent <= move && !marker_out;
+    end
+  end
 
 endmodule
