@@ -1,0 +1,170 @@
+Suining-XTC design review
+=========================
+
+The plan was reviewed against the requirements before any design work, and
+again later by reading the plan alone. Each row is a failing case that the
+review worked through, with its fix and the test or run that covers it. Bench
+runs are named by their plusargs (``test=...``) in the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The column update included the core row. The core sees the hit
+       segment's own charge, so its estimate is about 1 and M[36][k] moves
+       towards -1, and the corrected core loses most of its amplitude.
+     - serious
+     - Only segment rows 0 to 35 other than k are updated. M[k][k] and
+       M[36][k] never change, and the estimate is clamped to the coefficient
+       range.
+     - run ``test=adapt``
+   * - R2
+     - Samples carry their baseline. At 1,000 counts on every trace and 1%
+       cross-talk the least-squares estimate is 0.41 instead of 0.010, and a
+       flat input ramps in the deconvolution.
+     - serious
+     - The input keeps each trace's baseline with the slot, the adaptation
+       operands subtract it, and the deconvolution subtracts the mean of the
+       corrected v[0] to v[7].
+     - run ``test=baseline``
+   * - R3
+     - A frame started on FIFO room ignored the frame still in the pipeline,
+       and 12 samples were lost.
+     - serious
+     - A credit count of free FIFO samples: 12 taken at a frame start, 4
+       returned for each beat sent.
+     - run ``test=backpressure``
+   * - R4
+     - A pending update survived a stop and overwrote the host's new matrix,
+       or every host write answered ERROR until a reset.
+     - moderate
+     - A stop completes the pending update before idle is reported. Idle
+       includes the adaptation unit.
+     - run ``test=stop``
+   * - R5
+     - Eligibility was judged on arrival, so the next event's sums destroyed a
+       division in progress.
+     - moderate
+     - Eligibility is decided when the event's first frame starts, only with
+       the adaptation unit free.
+     - runs ``test=adapt`` (skip count) and ``test=workload``
+   * - R6
+     - A core reset in mid-event lost the input framing for every later event.
+     - serious
+     - tin_last is checked against beat 665. A framing error discards the
+       event, counts it and raises irq. After a core reset, beats are dropped
+       through the first tin_last.
+     - run ``test=framing``
+   * - R7
+     - Register values crossing as a toggle-qualified bus kept stale values
+       after a reset of one domain.
+     - serious
+     - Core copies are loaded by request and acknowledge, again when the core
+       leaves reset, and reset by a synchronized fabric reset.
+     - run ``test=crossing``
+   * - R8
+     - With hresetn released through a synchronizer, a write in the first
+       cycle after reset was lost with an OKAY response.
+     - serious
+     - hresetn clears the slave directly and is timed as an hclk input.
+       rst_core_n keeps its synchronizer.
+     - runs ``test=fabric_reset`` and ``test=core_reset``
+   * - R9
+     - Four macro widths do not fit across the 45% core.
+     - serious
+     - Trace banks in two rows of three, coefficient macros R90 in an east
+       column, 2,686 um needed.
+     - floorplan width check, seen failing on a narrow core; every placed run
+   * - R10
+     - tin_ready and tout_ready had no budget, so the constraint check would
+       fail on them.
+     - serious
+     - Each link's budget applies in both directions.
+     - ``signoff run --early`` in CI; the full run's sdc check
+   * - R11
+     - The throughput goal used the first clock's period.
+     - moderate
+     - The goal uses the period of clk_core.
+     - goals check of every full run
+   * - R12
+     - The locked cell ceiling lets a netlist of up to 114,000 cells pass.
+     - moderate
+     - None. The figure is a ceiling, and the planned 38,000 cells stand in the
+       specification.
+     - the first synthesis count against 38,000 (runs table)
+   * - R13
+     - The limits hold neither the insertion delay nor the skew target.
+     - moderate
+     - None in the limits. A project script measures both over every clk_core
+       sink, SRAM clock pins included, at every corner.
+     - not built yet (comes with the clock tree)
+
+Second review
+-------------
+
+These cases were found by reading the plan and the requirements. Each held for
+the plan as it stood, and the plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The update target -S_i/S_k ignores the other terms of row i. With a
+       correct matrix and 1% core cross-talk into segment i, repeated updates
+       drive M[i][k] to -0.01 and the corrected segment to -10 counts.
+     - serious
+     - The target is -(sum over j other than k of M[i][j] S_j) / S_k, core term
+       included.
+     - run ``test=adapt``
+   * - S2
+     - Steps below one LSB of the 14 fraction bits are lost, or biased
+       downwards by up to 255 LSB with an arithmetic shift.
+     - moderate
+     - A 16-bit LFSR adds a value uniform over 0 to 2^rate - 1 before the
+       shift, so the mean step is exact.
+     - run ``test=adapt``
+   * - S3
+     - An asynchronous core reset could change the coefficient macros' inputs
+       inside their setup and hold window during a write, and corrupt the
+       matrix that the reset must keep.
+     - serious
+     - rst_core_n is asserted and released synchronously to clk_core, so the
+       macro inputs change only after a clock edge.
+     - reset synchronizer structure (crossings check), recovery and removal
+       timing; runs ``test=core_reset`` and ``test=crossing``
+   * - S4
+     - After an early tin_last, beats were dropped through the next tin_last,
+       which discarded the following good event.
+     - moderate
+     - After an early tin_last the next beat is beat 0. Beats are dropped only
+       after beat 665 without tin_last.
+     - run ``test=framing``
+   * - S5
+     - A core reset left an output packet open, and the next event was joined
+       to it.
+     - serious
+     - After every core reset one marker beat with tout_last comes before the
+       first event. The receiver discards packets that are not 666 beats long.
+     - runs ``test=framing`` and ``test=core_reset``
+   * - S6
+     - A fabric reset returned the rate to its reset value while an update was
+       pending, so the step of that update changed.
+     - moderate
+     - The adaptation unit copies the rate when it selects an event and keeps
+       the copy through a fabric reset.
+     - run ``test=fabric_reset``
