@@ -16,8 +16,8 @@ endef
 define layout_stage
 mkdir -p $(LAYOUT_DIR) $(REPORT_DIR)
 $(if $(2),INPUT_DB=$(LAYOUT_DIR)/$(2).odb) OUTPUT_DB=$(LAYOUT_DIR)/$(3).odb OUTPUT_DEF=$(LAYOUT_DIR)/$(3).def \
-  OUTPUT_NETLIST=$(LAYOUT_DIR)/$(3).v /usr/bin/time -f '%e s' -o $(LAYOUT_DIR)/$(3).seconds \
-  laypnr -threads $(THREADS) -no_splash -exit $(1) > $(LAYOUT_DIR)/$(3).log 2>&1 \
+  OUTPUT_NETLIST=$(LAYOUT_DIR)/$(3).v THREADS=$(LAYOUT_THREADS) /usr/bin/time -f '%e s' -o $(LAYOUT_DIR)/$(3).seconds \
+  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(LAYOUT_DIR)/$(3).log 2>&1 \
   || { tail -30 $(LAYOUT_DIR)/$(3).log; exit 1; }
 if grep -E '^\[WARNING STA-[0-9]+\] .* not found\.' $(LAYOUT_DIR)/$(3).log; then \
   echo "$(3): a constraint matches nothing"; exit 1; fi
@@ -39,3 +39,12 @@ printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.
 cd $$dir && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }; \
 grep -o 'Verdict: [A-Z]*' eqcheck.log
 endef
+
+# simulation in four states with the kit's cell and SRAM models, for scripts/check_*.py
+# The checks fill in {files}, {top} and {args}.
+SIMULATOR = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads $(THREADS) \
+  $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v $(SRAM_DIR)/verilog/$(SRAM).v \
+  {files} --top {top} {args}
+
+# an OpenROAD script in the layout tool, for scripts/check_clock.py, which fills in {script}
+LAYOUT_TOOL = laypnr -threads $(THREADS) -no_splash -exit {script}
