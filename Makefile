@@ -1,6 +1,7 @@
 # Suining-XTC build
 
 THREADS := 4
+LAYOUT_THREADS := 8
 TOP := xtc
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -143,3 +144,81 @@ clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(STAMP_DIR)
 
 FORCE:
+
+# Own checks of the targets that sign-off does not measure. They read the
+# placed design until the final layout replaces it in these variables.
+OWN_DIR := $(BUILD)/ownchecks
+CHECK_STAGE ?= $(STAMP_DIR)/stitch.done
+CHECK_NETLIST ?= $(STITCH_NETLIST)
+CHECK_DEF ?= $(STITCH_DEF)
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+CLOCK_MAX_INSERTION := 3.5
+CLOCK_MAX_SKEW := 0.7
+START_UTILIZATION := 45
+
+.PHONY: check-scan check-xprop check-clock check-utilization
+
+# scan shift through every chain
+check-scan: $(CHECK_STAGE)
+	python3 scripts/check_scan.py --netlist $(CHECK_NETLIST) --lef $(LEFS) \
+	  --simulator "$(SIMULATOR)" --work $(OWN_DIR)/scan
+
+# control outputs known after reset, RTL and netlist
+check-xprop: $(CHECK_STAGE)
+	python3 scripts/check_xprop.py --rtl $(RTL) --netlist $(CHECK_NETLIST) \
+	  --simulator "$(SIMULATOR)" --work $(OWN_DIR)/xprop
+
+# insertion delay and skew of clk_core at every corner
+# A layout before extraction can be measured with CLOCK_PARASITICS=estimate, and then fails.
+check-clock: $(CHECK_STAGE)
+	python3 scripts/check_clock.py --design $(CHECK_DEF) --lef $(LEFS) --sdc $(SDC) \
+	  $(foreach corner,$(CLOCK_CORNERS),--corner $(corner) \
+	  $(CELL_DIR)/lib/sky130_fd_sc_hd__$(corner).lib,$(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib \
+	  $(if $(filter estimate,$(CLOCK_PARASITICS)),estimate,$(CLOCK_PARASITICS)/$(corner).spef)) \
+	  --rc $(RC_FILE) --tool "$(LAYOUT_TOOL)" --work $(OWN_DIR)/clock \
+	  --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW)
+
+# utilization at the floorplan and at the end
+check-utilization: $(CHECK_STAGE)
+	python3 scripts/check_utilization.py --floorplan-def $(SCAN_DEF) --final-def $(CHECK_DEF) \
+	  --lef $(LEFS) --target $(START_UTILIZATION)
+
+# Continuous integration: cases up to date, bench with coverage and mutants,
+# the flow through placement, equivalence, early sign-off and the floorplan check
+CI_DIR := $(BUILD)/ci
+CI_STEPS := ci-cases ci-signoff ci-place ci-equiv ci-early ci-floorplan
+
+.PHONY: check $(CI_STEPS)
+
+check:
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.passed $(CI_DIR)/*.failed
+	@for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then touch $(CI_DIR)/$$step.passed; \
+	  else touch $(CI_DIR)/$$step.failed; echo "$$step: FAILED"; fi; \
+	done
+	@passed=$$(ls $(CI_DIR)/*.passed 2>/dev/null | wc -l); failed=$$(ls $(CI_DIR)/*.failed 2>/dev/null | wc -l); \
+	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# the committed cases equal what the model generates
+ci-cases:
+	python3 model/make_cases.py > $(CI_DIR)/cases.log
+	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)"
+
+# The sign-off command runs without the flow's exported variables, because
+# the simulator's generated makefiles take LIBS as link libraries.
+SIGNOFF := env -u LIBS -u LEFS -u SDC -u NETLIST -u TOP -u THREADS -u REPORT_DIR -u RC_FILE signoff
+
+ci-signoff:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
+
+ci-place: place
+
+ci-equiv: equiv
+
+ci-early: place
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(STITCH_DEF) --out $(CI_DIR)/early
+
+ci-floorplan: check-floorplan

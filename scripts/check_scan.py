@@ -1,0 +1,383 @@
+#!/usr/bin/env python3
+"""Scan shift simulation"""
+
+import argparse
+import random
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_common import CheckError, finish, need_files, read_lef, run_tool, say
+
+CHECK = "check_scan"
+CHAINS = 8
+INVERTING = re.compile(r"__(clk)?inv(lp)?_\d+$|__bufinv_\d+$")
+BUFFERING = re.compile(r"__(clk)?buf(lp)?_\d+$|__bufbuf_\d+$|__dly\w+_\d+$|__clkdlybuf\w+_\d+$")
+SPACE = re.compile(r"\s*")
+TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+)|(\d+)|([()\[\]{}.,;:=])")
+
+
+def tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    position = 0
+    line = 1
+    while True:
+        match = SPACE.match(text, position)
+        line += text.count("\n", position, match.end())
+        position = match.end()
+        if position >= len(text):
+            return
+        match = TOKEN.match(text, position)
+        if match is None:
+            raise CheckError(f"netlist line {line}: cannot read '{text[position:position + 40].strip()}'")
+        kind = match.lastindex
+        value = match.group(kind)
+        yield (("name" if kind in (1, 2) else "const" if kind == 3 else "number" if kind == 4 else "mark"), value, line)
+        position = match.end()
+
+
+def constant_bits(text):
+    width, _, digits = text.partition("'")
+    base = digits.lstrip("sS")[0].lower()
+    digits = digits.lstrip("sS")[1:].replace("_", "")
+    if base != "b" and re.search(r"[xXzZ]", digits):
+        raise CheckError(f"constant {text} is not read")
+    value = digits if base == "b" else format(int(digits, {"h": 16, "d": 10, "o": 8}[base]), "b")
+    width = int(width) if width else max(len(value), 1)
+    value = value.rjust(width, "0")[-width:]
+    return [f"const:{bit}" for bit in value]
+
+
+class Netlist:
+    def __init__(self, path):
+        self.ranges = {}
+        self.ports = {}
+        self.instances = {}
+        self.aliases = {}
+        self.top = None
+        self.parse(list(tokens(Path(path).read_text())))
+
+    def find(self, bit):
+        while self.aliases.get(bit, bit) != bit:
+            bit = self.aliases[bit]
+        return bit
+
+    def parse(self, words):
+        index = 0
+        statement = []
+        while index < len(words):
+            kind, value, line = words[index]
+            index += 1
+            if not statement and kind == "name" and value == "endmodule":
+                continue
+            statement.append((kind, value, line))
+            if kind == "mark" and value == ";":
+                self.statement(statement)
+                statement = []
+        if statement:
+            raise CheckError(f"netlist line {statement[0][2]}: statement without an end")
+        if self.top is None:
+            raise CheckError("netlist has no module")
+
+    def statement(self, words):
+        head = words[0][1]
+        line = words[0][2]
+        if head == "module":
+            if self.top is not None:
+                raise CheckError(f"netlist line {line}: a second module, {words[1][1]}; a flat netlist is expected")
+            self.top = words[1][1]
+        elif head in ("input", "output", "inout", "wire"):
+            self.declaration(words)
+        elif head == "assign":
+            self.assign(words)
+        elif words[0][0] == "name" and len(words) > 3 and words[1][0] == "name" and words[2][1] == "(":
+            self.instance(words)
+        else:
+            raise CheckError(f"netlist line {line}: cannot read the statement starting '{' '.join(w[1] for w in words[:6])}'")
+
+    def declaration(self, words):
+        kind = words[0][1]
+        position = 1
+        bits = None
+        if words[position][1] == "[":
+            if [w[0] for w in words[position:position + 5]] != ["mark", "number", "mark", "number", "mark"]:
+                raise CheckError(f"netlist line {words[0][2]}: cannot read the range")
+            bits = (int(words[position + 1][1]), int(words[position + 3][1]))
+            position += 5
+        for kind_word, value, line in words[position:-1]:
+            if kind_word == "mark" and value == ",":
+                continue
+            if kind_word != "name":
+                raise CheckError(f"netlist line {line}: cannot read the declaration")
+            if bits is not None:
+                self.ranges[value] = bits
+            if kind != "wire":
+                self.ports[value] = kind.upper()
+
+    def expression(self, words, position):
+        kind, value, line = words[position]
+        if kind == "const":
+            return constant_bits(value), position + 1
+        if kind == "mark" and value == "{":
+            bits = []
+            position += 1
+            while True:
+                part, position = self.expression(words, position)
+                bits += part
+                if words[position][1] == ",":
+                    position += 1
+                elif words[position][1] == "}":
+                    return bits, position + 1
+                else:
+                    raise CheckError(f"netlist line {line}: cannot read the concatenation")
+        if kind != "name":
+            raise CheckError(f"netlist line {line}: cannot read '{value}'")
+        position += 1
+        if words[position][1] == "[":
+            if words[position + 2][1] == "]":
+                return [f"{value}[{words[position + 1][1]}]"], position + 3
+            if words[position + 2][1] == ":" and words[position + 4][1] == "]":
+                high, low = int(words[position + 1][1]), int(words[position + 3][1])
+                step = -1 if high >= low else 1
+                return [f"{value}[{n}]" for n in range(high, low + step, step)], position + 5
+            raise CheckError(f"netlist line {line}: cannot read the select of {value}")
+        if value in self.ranges:
+            high, low = self.ranges[value]
+            step = -1 if high >= low else 1
+            return [f"{value}[{n}]" for n in range(high, low + step, step)], position
+        return [value], position
+
+    def assign(self, words):
+        left, position = self.expression(words, 1)
+        if words[position][1] != "=":
+            raise CheckError(f"netlist line {words[0][2]}: cannot read the assignment")
+        right, position = self.expression(words, position + 1)
+        if words[position][1] != ";" or len(left) != len(right):
+            raise CheckError(f"netlist line {words[0][2]}: cannot read the assignment")
+        for target, source in zip(left, right):
+            self.aliases[self.find(target)] = self.find(source)
+
+    def instance(self, words):
+        master, name, line = words[0][1], words[1][1], words[0][2]
+        pins = {}
+        position = 3
+        while words[position][1] != ")":
+            if words[position][1] == ",":
+                position += 1
+                continue
+            if words[position][1] != "." or words[position + 2][1] != "(":
+                raise CheckError(f"netlist line {line}: cannot read the pins of {name}")
+            pin = words[position + 1][1]
+            position += 3
+            if words[position][1] == ")":
+                position += 1
+                continue
+            bits, position = self.expression(words, position)
+            if words[position][1] != ")":
+                raise CheckError(f"netlist line {line}: cannot read pin {pin} of {name}")
+            position += 1
+            if len(bits) == 1:
+                pins[pin] = bits[0]
+            else:
+                for offset, bit in enumerate(reversed(bits)):
+                    pins[f"{pin}[{offset}]"] = bit
+        if [w[1] for w in words[position:]] != [")", ";"]:
+            raise CheckError(f"netlist line {line}: cannot read the end of {name}")
+        if name in self.instances:
+            raise CheckError(f"netlist line {line}: instance {name} twice")
+        self.instances[name] = (master, pins)
+
+
+def port_bits(netlist, name):
+    if name in netlist.ranges:
+        high, low = netlist.ranges[name]
+        return [f"{name}[{n}]" for n in range(min(high, low), max(high, low) + 1)]
+    return [name]
+
+
+def connectivity(netlist, masters):
+    loads = {}
+    for name, (master, pins) in netlist.instances.items():
+        if master not in masters:
+            raise CheckError(f"no LEF view of {master} ({name})")
+        directions = masters[master]["pins"]
+        for pin, bit in pins.items():
+            if pin not in directions:
+                raise CheckError(f"{master} has no signal pin {pin} ({name})")
+            if directions[pin] == "INPUT":
+                loads.setdefault(netlist.find(bit), []).append((name, pin))
+    for port, direction in netlist.ports.items():
+        if direction == "OUTPUT":
+            for bit in port_bits(netlist, port):
+                loads.setdefault(netlist.find(bit), []).append(("PORT", bit))
+    return loads
+
+
+def trace_chains(netlist, masters):
+    loads = connectivity(netlist, masters)
+    scan_flops = {name for name, (master, pins) in netlist.instances.items()
+                  if {"SCD", "SCE"} <= set(masters[master]["pins"])}
+    say(CHECK, f"{len(scan_flops)} scan flip-flops, {len(netlist.instances)} instances")
+
+    # Follow a net through buffers and inverters to the next scan input or scan output.
+    def next_stages(bit, inverted):
+        found = []
+        frontier = [(netlist.find(bit), inverted)]
+        for _ in range(16):
+            following = []
+            for net, parity in frontier:
+                for owner, pin in loads.get(net, []):
+                    if owner == "PORT":
+                        if pin.startswith("scan_out["):
+                            found.append((pin, parity))
+                        continue
+                    master, pins = netlist.instances[owner]
+                    if owner in scan_flops:
+                        if pin == "SCD":
+                            found.append((owner, parity))
+                        continue
+                    inputs = [p for p, d in masters[master]["pins"].items() if d == "INPUT" and p in pins]
+                    outputs = [p for p, d in masters[master]["pins"].items() if d == "OUTPUT" and p in pins]
+                    if len(inputs) == 1 and len(outputs) == 1 and (BUFFERING.search(master) or INVERTING.search(master)):
+                        flip = bool(INVERTING.search(master))
+                        following.append((netlist.find(pins[outputs[0]]), parity ^ flip))
+            frontier = following
+            if not frontier:
+                break
+        return found
+
+    chains = {}
+    seen = {}
+    for chain in range(CHAINS):
+        start = f"scan_in[{chain}]"
+        if netlist.ports.get("scan_in") != "INPUT" or start not in port_bits(netlist, "scan_in"):
+            raise CheckError(f"netlist has no input port {start}")
+        members = []
+        inverted = False
+        found = next_stages(start, False)
+        problem = None
+        while True:
+            if len(found) != 1:
+                where = members[-1] if members else start
+                problem = (f"chain {chain} ends nowhere after {where}" if not found else
+                           f"chain {chain} forks after {where} into {', '.join(f[0] for f in found[:3])}")
+                break
+            target, inverted = found[0]
+            if target.startswith("scan_out["):
+                if target != f"scan_out[{chain}]":
+                    problem = f"chain {chain} comes out on {target}"
+                elif not members:
+                    problem = f"chain {chain} holds no flip-flop"
+                break
+            if target in seen:
+                problem = f"chain {chain} meets {target} a second time (chain {seen[target]})"
+                break
+            seen[target] = chain
+            members.append(target)
+            master, pins = netlist.instances[target]
+            found = []
+            for output, flip in (("Q", False), ("Q_N", True)):
+                if output in pins:
+                    found += next_stages(pins[output], inverted ^ flip)
+        chains[chain] = {"members": members, "inverted": inverted, "problem": problem}
+    unchained = scan_flops - set(seen)
+    return chains, unchained
+
+
+def simulate(args, chains, work):
+    lengths = [len(chain["members"]) for chain in chains.values()]
+    shifts = max(lengths) + args.extra_shifts
+    generator = random.Random(args.seed)
+    pattern = [generator.randrange(256) for _ in range(shifts)]
+    pattern_file = work / "scan_pattern.hex"
+    result_file = work / "scan_out.txt"
+    pattern_file.write_text("".join(f"{value:02x}\n" for value in pattern))
+    if result_file.exists():
+        result_file.unlink()
+
+    say(CHECK, f"shifting {shifts} cycles at 40 ns on both clocks, scan_mode and scan_en at 1")
+    fields = {
+        "files": " ".join(str(Path(f).resolve()) for f in [args.netlist, args.bench]),
+        "top": "scan_shift_tb",
+        "args": f"+shifts={shifts} +pattern={pattern_file.resolve()} +result={result_file.resolve()}",
+    }
+    log, _ = run_tool(CHECK, args.simulator, fields, work / "scan_sim.log", args.timeout)
+    if f"scan_shift_tb: done, {shifts} shifts" not in log:
+        raise CheckError("the simulation did not report its end")
+    samples = result_file.read_text().split() if result_file.exists() else []
+    if len(samples) != shifts or any(not re.fullmatch(r"[01xz]{8}", s) for s in samples):
+        raise CheckError(f"{result_file} holds {len(samples)} readable samples, {shifts} expected")
+    return pattern, samples
+
+
+def compare(chain, record, pattern, samples, minimum):
+    """Find the shift count after which scan_out repeats scan_in, and count mismatches there."""
+    column = [sample[7 - chain] for sample in samples]
+    expected = [str(((value >> chain) & 1) ^ int(record["inverted"])) for value in pattern]
+    length = len(record["members"])
+
+    def mismatches(delay):
+        return sum(1 for index in range(delay - 1, len(column)) if column[index] != expected[index - delay + 1])
+
+    simulated = None
+    for delay in range(1, len(column) - minimum + 2):
+        if all(column[index] == expected[index - delay + 1] for index in range(delay - 1, len(column))):
+            simulated = delay
+            break
+    compared = len(column) - length + 1
+    return simulated, compared, mismatches(length) if compared > 0 else None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a gate netlist.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--bench", default=str(Path(__file__).resolve().parent / "scan_shift_tb.sv"))
+    parser.add_argument("--simulator", required=True, help="command template with {files}, {top} and {args}")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--extra-shifts", type=int, default=128)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+
+    def body():
+        need_files([args.netlist, args.bench, *args.lef])
+        work = Path(args.work)
+        work.mkdir(parents=True, exist_ok=True)
+        failures = []
+
+        say(CHECK, f"reading {args.netlist}")
+        masters = read_lef(args.lef)
+        netlist = Netlist(args.netlist)
+        say(CHECK, "tracing the chains from scan_in to scan_out")
+        chains, unchained = trace_chains(netlist, masters)
+        for chain, record in chains.items():
+            members = record["members"]
+            say(CHECK, f"chain {chain}: {len(members)} flip-flops traced"
+                + (f", {members[0]} to {members[-1]}" if members else "")
+                + (", inverting" if record["inverted"] else ""))
+            if record["problem"]:
+                failures.append(record["problem"])
+                say(CHECK, f"chain {chain}: {record['problem']}")
+        if unchained:
+            failures.append(f"{len(unchained)} scan flip-flops on no chain, such as {sorted(unchained)[0]}")
+        if failures:
+            return failures
+
+        pattern, samples = simulate(args, chains, work)
+        say(CHECK, "chain  traced  simulated  bits compared  mismatches")
+        for chain, record in chains.items():
+            length = len(record["members"])
+            simulated, compared, wrong = compare(chain, record, pattern, samples, args.extra_shifts)
+            say(CHECK, f"{chain:5d}  {length:6d}  {simulated if simulated else 'none':>9}  {compared:13d}  {wrong:10d}")
+            if simulated != length or wrong:
+                failures.append(f"chain {chain}: traced {length}, simulated {simulated or 'no match'}, {wrong} bits wrong")
+        return failures
+
+    finish(CHECK, body)
+
+
+if __name__ == "__main__":
+    main()
