@@ -1,0 +1,193 @@
+Suining-XTC verification
+========================
+
+The top-level testbench ``xtc_tb`` (``tb/xtc_tb.sv``) checks ``xtc`` at its
+ports against the bit-exact reference model (``model/xtc_model.py``). It is
+written from the specification (*Suining-XTC specification*) and the interface
+description (*Suining-XTC interface*). Each run reads four
+files from its own folder in ``tests/cases/``: a script of host accesses, waits
+and resets, the input beats, the expected output beats and the list of expected
+packets. ``python3 model/make_cases.py`` writes all of them from the model, and
+you never edit them by hand.
+
+Running the bench
+-----------------
+
+Sign-off builds the bench with Verilator and runs it once for each entry of
+``bench.plusargs`` in ``design.json``::
+
+    signoff run signoff/xtc.toml --only design,bench
+
+After a change to the model or to the generator, regenerate the cases and commit
+them with the change, because continuous integration fails when the committed
+cases differ from what the generator writes. A run prints each packet as it is
+received and each section of its script as it starts, and ends with
+``BENCH PASS`` or ``BENCH FAIL``. The eleven runs take about 10 s together.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - rule
+   * - corrected events
+     - Every output beat equals the model's, and ``tout_last`` is on beat 665 of each event.
+   * - receiver
+     - A packet is kept only if it is 666 beats long. The kept packets are exactly the expected events, and every marker and every event cut by a core reset is discarded.
+   * - output hold
+     - ``tout_valid``, ``tout_data`` and ``tout_last`` do not change until the beat moves.
+   * - input
+     - Every offered beat is taken, and ``tin_ready`` is low while the core is in reset.
+   * - unknown values
+     - ``tin_ready``, ``tout_valid``, ``hreadyout``, ``hresp`` and ``irq`` are never unknown outside a reset, nor ``tout_data`` while valid.
+   * - AHB-Lite responses
+     - The expected OKAY or ERROR, a two-cycle ERROR, and no more wait states than the interface allows.
+   * - register and coefficient reads
+     - The read data equal the model's, or one of the two values that the interface allows.
+   * - watchdog
+     - A run fails after 200,000 core cycles without progress or after 12 ms of simulated time.
+
+Runs
+----
+
+Six runs start from random register values (``+verilator+rand+reset+2``) and
+take a seed of their own for the phase of ``hclk`` and of the resets. The
+remaining five start from zeros. The findings are those of the design review
+(*Suining-XTC design review*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - run
+     - what it drives
+     - findings
+   * - ``workload``
+     - 16 events back to back, single- and multi-segment, with adaptation at rate 4. It prints ``FIGURE event_cycles`` and gives the activity for power.
+     - R5
+   * - ``adapt``
+     - 14 single-segment events on segments 5, 12 and 30 at rate 2 with a read-back of the matrix, 6 at rate 5, then the sections core coupling and small steps.
+     - R1, R5, S1, S2
+   * - ``baseline``
+     - Flat inputs at -2,000 and +2,000 counts, one pulse at two baselines, and amplitudes at and one below ``THRESH``.
+     - R2
+   * - ``backpressure``
+     - ``tout_ready`` low for long stretches, then ready 4 of 5, 5 of 7, 2 of 19 and at random.
+     - R3
+   * - ``stop``
+     - A stop during a division, a refused coefficient write, a host matrix with saturating rows, and a restart.
+     - R4
+   * - ``framing``
+     - Early, late and missing ``tin_last``, ``tin_last`` on beat 0, a core reset after 300 beats with the source resuming at beat 300, and ``FRAME_ERRORS`` saturation.
+     - R6, S4, S5
+   * - ``core_reset``
+     - A core reset in a stream during a division, the marker held by ``tout_ready``, accesses during a long reset, and core resets around a column write.
+     - R8, S3, S5
+   * - ``fabric_reset``
+     - A fabric reset during a division at rate 2, and a write and a read in the first cycle after ``hresetn`` rises.
+     - R8, S6
+   * - ``both_resets``
+     - Both resets in a stream, then releases 60 ns apart in either order.
+     - R7, S5
+   * - ``crossing``
+     - Odd and even numbers of register writes before each reset alone, and a reset in each core cycle of a register load and of a coefficient access.
+     - R7, S3
+   * - ``host``
+     - Register map, refusals, pipelined transfers, IDLE and BUSY, an address phase behind another slave's wait states, writes during a load, reads while an update lands, and interrupts.
+     - none
+
+The findings R9 to R13 concern the floorplan, the constraints, the goals, the
+synthesized size and the clock tree. They are covered by the floorplan check,
+``signoff run --early`` and the full sign-off run, as the design review lists,
+and not by the bench.
+
+Second review cases
+-------------------
+
+Each case of the second review has a directed section in one run. The section
+name is the note that the run prints when the section starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 16 64
+
+   * - case
+     - run
+     - section
+     - check
+   * - S1
+     - ``adapt``
+     - core coupling
+     - A matrix that is exact for a core leaking 1% into segment 21 (M[21][21] = 16384, M[21][36] = -164, M[21][20] = 0). Four updates on segment 20 at rate 2 keep M[21][20] at 0, and corrected segment 21 stays within 12 counts. The column read back and every output beat equal the model's. The generator also shows that the first plan's target drives the entry to -113 and the segment to 59 counts.
+   * - S2
+     - ``adapt``
+     - small steps
+     - Rate 8, with every entry of column 14 set 20 to 50 LSB away from the exact inverse. Six updates move entries by one LSB in both directions, and the column read back equals the model's. The generator checks that the sum of the steps lies within three standard deviations of the exact mean, and that a plain shift would give a different column.
+   * - S3
+     - ``core_reset``
+     - reset in write
+     - Five selected events, each followed by a core reset before, at three points inside and after the 35 cycles of the column write. Every word of the column reads back as its old or its new value, and at least one reset must leave a mix of both. The whole matrix and every pole and gain word are read back at the end.
+   * - S4
+     - ``framing``
+     - early tin_last
+     - The complete event after an early ``tin_last`` is corrected and equals the model's.
+   * - S5
+     - every run
+     - none (receiver check)
+     - Markers and cut events are discarded by the receiver, and the kept packets are the expected events. The core_reset and both_resets runs cut an event at a random beat from 150 to 549.
+   * - S6
+     - ``fabric_reset``
+     - reset in update
+     - The reset lands 800 to 1,600 cycles into the division at rate 2, and the column read back equals the model's at rate 2. The generator checks that at least eight of the last ten entries would differ at the reset rate of 8.
+
+The core resets of the S3 section are placed by core cycles after the event's
+last output beat. The column write of an event corrected alone starts about
+2,295 cycles after that beat. If the RTL changes this timing, the check that at
+least one reset cut the write fails, and you must move the waits
+(``WRITE_RESET_WAITS`` in the generator) back into the write.
+
+Mutants
+-------
+
+With its default seed, the mutants check of sign-off draws 30 mutants over all
+modules and 20 in control logic. The runs catch 27 and 18 of them, against bars
+of 26 and 14. The mutant that keeps the first stage of the core-up synchronizer
+out of reset is caught only by the read of ``STATUS`` in the first cycle after
+``hresetn`` rises. The five survivors change nothing that a run can see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - outcome
+   * - ``u_seq.slot_release`` never reset
+     - Not observable. Its stale value is used once, at the first edge after a core reset, to free slot 0, which the reset has already emptied.
+   * - ``u_lanes.frame_base_k`` never reset
+     - Not observable. It is loaded in the first cycle of every frame, one cycle before its first use.
+   * - ``u_deconv.gain_low[7]`` inverted
+     - Not observable. Bit 7 of the gain product has no carry into bits 35 to 14, which are the only ones kept.
+   * - ``u_cdc.update_count[12]`` stuck at 0
+     - Not reachable. ``ADAPT_COUNT.UPDATES`` needs 4,096 updates, over 40 million core cycles.
+   * - ``lane_hold != 4'd0`` inverted in ``u_seq``
+     - Not observable. The lane clock gate then never closes, which changes power only, because every register behind it has an enable of its own.
+
+Known weaknesses
+----------------
+
+- A core reset that lands after exactly 665 output beats of an event makes the
+  marker close a packet of 666 beats, which the receiver keeps as an event. This
+  is an open limitation of the specification. No run places a reset there,
+  because the receiver check would fail.
+- ``EVENTS`` and ``ADAPT_COUNT`` are never run up to their wrap, nor
+  ``ADAPT_COUNT.SKIPPED`` past a few counts.
+- The bench holds ``scan_en`` and ``scan_mode`` at 0. Scan is left to the
+  project's scan shift simulation.
+- Every run uses the clock periods of the specification, 12.12 ns and 20 ns.
+  Only the phase of ``hclk`` varies with the seed.
+- The mean step of S2 is a statistical property. The bench sees it only as
+  equality with the model, and the generator checks it on the model's
+  numbers.
