@@ -157,6 +157,8 @@ core reset during an event                      the event is lost, the output se
 early ``tin_last``                              framing error; next beat starts a new event
 beat 665 without ``tin_last``                   framing error; beats dropped through the next
                                                 ``tin_last``
+core reset after exactly 665 beats of an event  the marker closes a packet of 666 beats, which
+have left                                       the receiver keeps; this is an open limitation
 ==============================================  ================================================
 
 Resets
