@@ -1,6 +1,8 @@
 # Tool commands
 
 SYNTH_SCRIPT := tools/synth.tcl
+CTS_HOOK := tools/hooks/clock_tree.tcl
+export CTS_HOOK
 
 # synthesis into $(SYNTH_DIR)
 define synthesize
