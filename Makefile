@@ -5,6 +5,7 @@ LAYOUT_THREADS := 8
 TOP := xtc
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 
 # folders
 BUILD := build
@@ -17,6 +18,7 @@ STAMP_DIR := $(BUILD)/flow/stamps
 # sources
 RTL := rtl/xtc_pkg.sv $(filter-out rtl/xtc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/xtc_func.sdc
+SHIFT_SDC := constraints/xtc_shift.sdc
 SDC_DIR := /opt/signoff
 FLOW_COMMON := flow/load.tcl flow/config.tcl flow/scan_cells.tcl
 
@@ -26,9 +28,21 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_SOURCES := $(SRAM_DIR)/lef/$(SRAM).lef $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 SLOW_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 LIBS := $(SLOW_LIB) $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
+FAST_LIBS := $(FAST_LIB) $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
 LEFS := $(CELL_DIR)/techlef/sky130_fd_sc_hd__nom.tlef $(CELL_DIR)/lef/sky130_fd_sc_hd.lef $(KIT_DIR)/$(SRAM).lef
 RC_FILE := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# The antenna check reads the platform's LEF views, as sign-off does. The
+# kit's cell LEF also counts a diode's area as gate area, which hid
+# side-area violations on met4 from the router's own check.
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(KIT_DIR)/$(SRAM).lef
+RC_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds
 DONT_USE := *lpflow* *probe_p_*
 
 # layout stages
@@ -41,17 +55,36 @@ PLACE_DB := $(LAYOUT_DIR)/4_place.odb
 STITCH_DB := $(LAYOUT_DIR)/5_stitch.odb
 STITCH_DEF := $(LAYOUT_DIR)/5_stitch.def
 STITCH_NETLIST := $(LAYOUT_DIR)/5_stitch.v
+CTS_DB := $(LAYOUT_DIR)/7_cts.odb
+GROUTE_DB := $(LAYOUT_DIR)/8_groute.odb
+ROUTE_DB := $(LAYOUT_DIR)/9_route.odb
+ANTENNA_DB := $(LAYOUT_DIR)/10_antenna.odb
+FINAL_DB := $(LAYOUT_DIR)/final.odb
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
+LAYOUT_PICTURE := $(LAYOUT_DIR)/layout.png
 PICTURE := doc/placement.png
 
-export THREADS TOP SDC RC_FILE LIBS LEFS NETLIST REPORT_DIR
+SPEF_DIR := $(LAYOUT_DIR)
+ANTENNA_LIST := $(REPORT_DIR)/9_route_antennas.list
+
+export THREADS TOP SDC SHIFT_SDC RC_FILE RC_RULES_MAX RC_RULES_MIN LIBS FAST_LIBS LEFS NETLIST REPORT_DIR SPEF_DIR ANTENNA_LIST
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place picture equiv check-floorplan clean FORCE
+.PHONY: synth floorplan place cts groute route finish gds layout-timing layout-picture picture equiv \
+  check-floorplan clean FORCE
 
 synth: $(STAMP_DIR)/synth.done
 floorplan: $(STAMP_DIR)/grid.done
 place: $(STAMP_DIR)/timing.done
+cts: $(STAMP_DIR)/cts.done
+groute: $(STAMP_DIR)/groute.done
+route: $(STAMP_DIR)/antenna.done
+finish: $(STAMP_DIR)/finish.done
+gds: $(STAMP_DIR)/gds.done
+layout-timing: $(STAMP_DIR)/final_timing.done
+layout-picture: $(STAMP_DIR)/layout_picture.done
 picture: $(STAMP_DIR)/picture.done
 equiv: $(STAMP_DIR)/equiv.done
 
@@ -118,6 +151,83 @@ $(STAMP_DIR)/timing.hash: $(STAMP_DIR)/stitch.done FORCE
 $(STAMP_DIR)/timing.done: $(STAMP_DIR)/timing.hash
 	$(call layout_stage,flow/place_timing.tcl,5_stitch,6_timing)
 	cat $(REPORT_DIR)/place_wns.rpt
+	touch $@
+
+# clock tree, then setup and hold repair of both modes at both corners
+$(STAMP_DIR)/cts.hash: $(STAMP_DIR)/stitch.done FORCE
+	$(call update_hash,flow/clock_tree.tcl flow/clock_figures.tcl $(CTS_HOOK) $(FLOW_COMMON) $(STITCH_DB) $(SDC) $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE))
+$(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.hash
+	$(call layout_stage,flow/clock_tree.tcl,5_stitch,7_cts)
+	cat $(REPORT_DIR)/cts_clock.rpt $(REPORT_DIR)/cts_wns.rpt
+	touch $@
+
+# global route, repair on its wires, antennas
+$(STAMP_DIR)/groute.hash: $(STAMP_DIR)/cts.done FORCE
+	$(call update_hash,flow/global_route.tcl $(FLOW_COMMON) $(CTS_DB) $(SDC) $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE))
+$(STAMP_DIR)/groute.done: $(STAMP_DIR)/groute.hash
+	$(call layout_stage,flow/global_route.tcl,7_cts,8_groute)
+	cat $(REPORT_DIR)/groute_wns.rpt
+	touch $@
+
+# decap and detailed route
+$(STAMP_DIR)/route.hash: $(STAMP_DIR)/groute.done FORCE
+	$(call update_hash,flow/detail_route.tcl $(FLOW_COMMON) $(GROUTE_DB) $(LAYOUT_DIR)/8_groute.guide $(SDC) $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE))
+$(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash
+	$(call layout_stage,flow/detail_route.tcl,8_groute,9_route)
+	grep -E '^route: ' $(LAYOUT_DIR)/9_route.log
+	touch $@
+
+# Antennas by the full rules of the technology LEF, side areas included, a
+# buffer at each gate over a limit, and the check again
+define antenna_check
+LEFS="$(PLATFORM_LEFS)" INPUT_DEF=$(LAYOUT_DIR)/$(1).def ANTENNA_REPORT=$(REPORT_DIR)/$(1)_antennas.rpt \
+  ANTENNA_LIST=$(REPORT_DIR)/$(1)_antennas.list $(2) \
+  openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/antenna_check.tcl \
+  > $(LAYOUT_DIR)/$(1)_antennas.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$(1)_antennas.log; exit 1; }
+grep -E '^antenna: ' $(LAYOUT_DIR)/$(1)_antennas.log
+endef
+
+$(STAMP_DIR)/antenna.hash: $(STAMP_DIR)/route.done FORCE
+	$(call update_hash,flow/antenna_check.tcl flow/antenna_fix.tcl $(FLOW_COMMON) $(ROUTE_DB) $(LAYOUT_DIR)/9_route.def $(PLATFORM_LEFS) \
+	  $(SDC) $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE))
+$(STAMP_DIR)/antenna.done: $(STAMP_DIR)/antenna.hash
+	$(call antenna_check,9_route)
+	$(call layout_stage,flow/antenna_fix.tcl,9_route,10_antenna)
+	grep -E '^(antenna|route): ' $(LAYOUT_DIR)/10_antenna.log
+	$(call antenna_check,10_antenna,ANTENNA_STRICT=1)
+	touch $@
+
+# fill, final database, DEF and netlist
+$(STAMP_DIR)/finish.hash: $(STAMP_DIR)/antenna.done FORCE
+	$(call update_hash,flow/finish.tcl $(FLOW_COMMON) $(ANTENNA_DB) $(LIBS))
+$(STAMP_DIR)/finish.done: $(STAMP_DIR)/finish.hash
+	$(call layout_stage,flow/finish.tcl,10_antenna,final)
+	touch $@
+
+# GDS merged from the final DEF and the cells' layouts
+$(STAMP_DIR)/gds.hash: $(STAMP_DIR)/finish.done FORCE
+	$(call update_hash,scripts/merge_gds.py $(FINAL_DEF) $(LEFS) $(CELL_GDS) $(KLAYOUT_TECH))
+$(STAMP_DIR)/gds.done: $(STAMP_DIR)/gds.hash
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) --tech $(KLAYOUT_TECH) --lef $(LEFS) \
+	  --gds $(CELL_GDS) --top $(TOP) --out $(FINAL_GDS) > $(LAYOUT_DIR)/gds.log 2>&1 || { tail $(LAYOUT_DIR)/gds.log; exit 1; }
+	cat $(LAYOUT_DIR)/gds.log
+	touch $@
+
+# timing of the routed block with extracted wires at both corners
+$(STAMP_DIR)/final_timing.hash: $(STAMP_DIR)/finish.done FORCE
+	$(call update_hash,flow/final_timing.tcl flow/clock_figures.tcl $(FLOW_COMMON) $(FINAL_DB) $(SDC) $(SHIFT_SDC) $(LIBS) \
+	  $(FAST_LIBS) $(RC_FILE) $(RC_RULES_MAX) $(RC_RULES_MIN))
+$(STAMP_DIR)/final_timing.done: $(STAMP_DIR)/final_timing.hash
+	$(call layout_stage,flow/final_timing.tcl,final,final_timing)
+	cat $(REPORT_DIR)/final_wns.rpt $(REPORT_DIR)/final_clock.rpt
+	touch $@
+
+# picture of the routed block
+$(STAMP_DIR)/layout_picture.hash: $(STAMP_DIR)/finish.done FORCE
+	$(call update_hash,flow/picture.tcl $(FINAL_DEF) $(LEFS))
+$(STAMP_DIR)/layout_picture.done: $(STAMP_DIR)/layout_picture.hash
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(FINAL_DEF) PICTURE=$(LAYOUT_PICTURE) PICTURE_WIDTH=800 \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LAYOUT_DIR)/layout_picture.log 2>&1
 	touch $@
 
 # placement picture

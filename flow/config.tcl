@@ -41,3 +41,29 @@ set sync_first_stages {*.stage1*}
 
 # placement
 set place_density 0.55
+set read_band 25.0
+set read_margin 5.0
+set lane_band 160.0
+set input_width 350.0
+set reset_box 30.0
+
+# clock tree
+set cts_max_slew 0.35
+set cts_leaf_slew 0.24
+set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_strong_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_strong_inverter sky130_fd_sc_hd__clkinv_16
+
+# timing repair
+set setup_margin 0.1
+set hold_margin 0.1
+
+# antennas
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set antenna_buffer sky130_fd_sc_hd__buf_8
+
+# decap and fill
+set decap_target 100.0
+set decap_cells {sky130_fd_sc_hd__decap_12 0.020 sky130_fd_sc_hd__decap_8 0.013 sky130_fd_sc_hd__decap_6 0.010 sky130_fd_sc_hd__decap_4 0.006 sky130_fd_sc_hd__decap_3 0.004}
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -5,8 +5,14 @@ source $flow_dir/config.tcl
 source $flow_dir/scan_cells.tcl
 set_thread_count $::env(THREADS)
 
-# libraries at the slow corner
-foreach liberty $::env(LIBS) {
+# libraries at the slow corner, and at the fast corner too once the clock
+# tree is built; the SRAMs have a typical view only, which serves both
+if {[info exists both_corners] && $both_corners} {
+  set liberty_files [lsort -unique [concat $::env(LIBS) $::env(FAST_LIBS)]]
+} else {
+  set liberty_files $::env(LIBS)
+}
+foreach liberty $liberty_files {
   read_liberty $liberty
 }
 
@@ -21,9 +27,39 @@ if {[info exists ::env(INPUT_DB)]} {
   link_design $::env(TOP)
 }
 
-# constraints, with on-chip variation, and the wire model of the timed stages
+# Constraints, with on-chip variation. Once both corners are read, each
+# mode is timed at the slow and the fast corner, so that repairs see the
+# scan shift mode too.
+proc read_constraints {} {
+  if {[info exists ::both_corners] && $::both_corners} {
+    foreach {scene mode libraries} [list slow func LIBS fast func FAST_LIBS \
+        shift_slow shift LIBS shift_fast shift FAST_LIBS] {
+      set_mode $mode
+      define_scene $scene -mode $mode -liberty $::env($libraries)
+    }
+    read_sdc -mode func $::env(SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    set_mode func
+  } else {
+    read_sdc $::env(SDC)
+  }
+}
+
+# Repair slew and load with scan_en free. Both modes hold it constant, so a
+# plain repair leaves its buffer tree alone however far cells have moved.
+proc repair_design_with_scan_enable {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $::scan_enable_port]
+  }
+  set_mode func
+  repair_design
+  read_constraints
+}
+
+# constraints and the wire model of the timed stages
 proc load_constraints {} {
-  read_sdc $::env(SDC)
+  read_constraints
   source $::env(RC_FILE)
 }
 if {[info exists ::env(INPUT_DB)]} {

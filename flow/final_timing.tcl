@@ -1,0 +1,56 @@
+# Timing of the routed block
+
+set both_corners 1
+source [file dirname [info script]]/load.tcl
+source $flow_dir/clock_figures.tcl
+set ::clock_tree_built 1
+load_constraints
+set reports $::env(REPORT_DIR)
+
+# Extract with the kit's rules, the largest capacitance for the slow corner
+# and the least for the fast one, and time each corner on its own file.
+foreach {scene rules} [list slow $::env(RC_RULES_MAX) fast $::env(RC_RULES_MIN)] {
+  extract_parasitics -ext_model_file $rules
+  write_spef $::env(SPEF_DIR)/final_$scene.spef
+}
+foreach {scene corner} {slow slow fast fast shift_slow slow shift_fast fast} {
+  read_spef -corner $scene $::env(SPEF_DIR)/final_$corner.spef
+}
+
+# every endpoint constrained
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
+  error "timing: the constraints leave endpoints untimed, see the log"
+}
+
+# slack at each corner
+set summary [open $reports/final_wns.rpt w]
+foreach scene {slow fast shift_slow shift_fast} {
+  foreach side {max min} {
+    set line [format "%s %s: worst %.3f ns, total %.3f ns" $scene [expr {$side eq "max" ? "setup" : "hold"}] \
+      [worst_slack -$side -scene $scene] [total_negative_slack -$side -scene $scene]]
+    puts $line
+    puts $summary $line
+  }
+}
+close $summary
+
+# SRAM clock pins and the registers that take their read data
+set macro_ports {}
+foreach bank $trace_banks {
+  lappend macro_ports $bank.u_macro/clk1 $bank.p1_rdata*
+}
+foreach cm $coefficient_macros {
+  lappend macro_ports u_coef.$cm.u_macro/clk1 u_coef.$cm.p1_rdata*
+  lappend macro_ports u_coef.$cm.u_macro/clk0 u_coef.$cm.p0_rdata*
+}
+report_clock_figures clk_core {slow fast} $macro_ports $reports/final_clock.rpt
+
+# paths and limits
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+  > $reports/final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $reports/final_hold.rpt
+report_checks -path_delay max -through [get_pins -hierarchical *u_macro/dout*] -group_path_count 5 \
+  -sort_by_slack -digits 3 > $reports/final_sram_reads.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
+report_clock_skew > $reports/final_skew.rpt
+report_design_area
