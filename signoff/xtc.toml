@@ -1,4 +1,4 @@
-include = "signoff/xtc.limits.toml"
+include = ["signoff/xtc.limits.toml", "signoff/xtc_sources.toml"]
 design = "design.json"
 
 [files]
@@ -90,9 +90,7 @@ names = ["htrans[0]"]
 reason = "An AHB-Lite slave only needs htrans[1] to tell a transfer from IDLE and BUSY, and answers SEQ and NONSEQ alike."
 
 # Power
-# Supplies are fed only at the ends of the met5 straps on the east and west
-# edges. Their feed points, one ["met5", x, y] entry at each end of every
-# strap, are filled in under sources once the outline is frozen, because the
-# strap positions follow the core height.
+# The feed points at the ends of the met5 straps are in signoff/xtc_sources.toml,
+# generated from the final layout by scripts/power_sources.py.
 [power]
 workload = "test=workload"
