@@ -20,7 +20,7 @@ RTL := rtl/xtc_pkg.sv $(filter-out rtl/xtc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/xtc_func.sdc
 SHIFT_SDC := constraints/xtc_shift.sdc
 SDC_DIR := /opt/signoff
-FLOW_COMMON := flow/load.tcl flow/config.tcl flow/scan_cells.tcl
+FLOW_COMMON := flow/load.tcl flow/config.tcl flow/scan_cells.tcl $(BUILD)/flow/stamps/dont_use.txt
 
 # kit views, the SRAM ones as run-time copies
 CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -43,7 +43,11 @@ RC_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max
 RC_RULES_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds
-DONT_USE := *lpflow* *probe_p_*
+# Cells that neither synthesis nor repair may use: the probe and low-power
+# cells, whose supply pins the grid does not reach, and and2_0, which breaks
+# the npc.2 spacing rule against some left neighbours (buf_1, o21ai_1) where
+# the router does not look.
+DONT_USE := *lpflow* *probe_p_* *probec_p_* sky130_fd_sc_hd__and2_0
 
 # layout stages
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -68,7 +72,9 @@ PICTURE := doc/placement.png
 SPEF_DIR := $(LAYOUT_DIR)
 ANTENNA_LIST := $(REPORT_DIR)/9_route_antennas.list
 
-export THREADS TOP SDC SHIFT_SDC RC_FILE RC_RULES_MAX RC_RULES_MIN LIBS FAST_LIBS LEFS NETLIST REPORT_DIR SPEF_DIR ANTENNA_LIST
+FLOW_EXPORTS := DONT_USE THREADS TOP SDC SHIFT_SDC RC_FILE RC_RULES_MAX RC_RULES_MIN LIBS FAST_LIBS LEFS NETLIST \
+  REPORT_DIR SPEF_DIR ANTENNA_LIST
+export $(FLOW_EXPORTS)
 
 include tools/tools.mk
 
@@ -95,6 +101,15 @@ define update_hash
 @{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
+
+# the cells kept out of the layout stages, rewritten only when the list changes
+$(STAMP_DIR)/dont_use.txt: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@echo '$(DONT_USE)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "dont_use.txt: list changed"; fi
+
+$(foreach stage,floorplan scan grid place stitch timing cts groute route antenna finish final_timing,$(STAMP_DIR)/$(stage).hash): \
+  $(STAMP_DIR)/dont_use.txt
 
 # kit views
 $(STAMP_DIR)/kit.hash: FORCE
@@ -319,7 +334,7 @@ ci-cases:
 
 # The sign-off command runs without the flow's exported variables, because
 # the simulator's generated makefiles take LIBS as link libraries.
-SIGNOFF := env -u LIBS -u LEFS -u SDC -u NETLIST -u TOP -u THREADS -u REPORT_DIR -u RC_FILE signoff
+SIGNOFF := env $(foreach name,$(FLOW_EXPORTS),-u $(name)) signoff
 
 ci-signoff:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
@@ -332,3 +347,42 @@ ci-early: place
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(STITCH_DEF) --out $(CI_DIR)/early
 
 ci-floorplan: check-floorplan
+
+# Sign-off of the final layout: the whole sign-off run, then the own checks
+# on the final netlist, with the parasitics that the run extracted.
+SIGNOFF_STEPS := signoff-sources signoff-run signoff-scan signoff-xprop signoff-clock signoff-utilization
+FINAL_CHECKS := CHECK_STAGE=$(STAMP_DIR)/gds.done CHECK_NETLIST=$(LAYOUT_DIR)/final.v CHECK_DEF=$(FINAL_DEF) \
+  CLOCK_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics
+SIGNOFF_DIR := $(BUILD)/signoff-steps
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+
+signoff: gds
+	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/*.passed $(SIGNOFF_DIR)/*.failed
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then touch $(SIGNOFF_DIR)/$$step.passed; \
+	  else touch $(SIGNOFF_DIR)/$$step.failed; echo "$$step: FAILED"; fi; \
+	done
+	@passed=$$(ls $(SIGNOFF_DIR)/*.passed 2>/dev/null | wc -l); failed=$$(ls $(SIGNOFF_DIR)/*.failed 2>/dev/null | wc -l); \
+	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# the committed feed points equal those of the final layout
+signoff-sources: gds
+	python3 scripts/power_sources.py $(FINAL_DEF) -o $(SIGNOFF_DIR)/xtc_sources.toml
+	diff signoff/xtc_sources.toml $(SIGNOFF_DIR)/xtc_sources.toml
+
+signoff-run: gds
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(LAYOUT_THREADS)
+
+signoff-scan:
+	$(MAKE) --no-print-directory check-scan $(FINAL_CHECKS)
+
+signoff-xprop:
+	$(MAKE) --no-print-directory check-xprop $(FINAL_CHECKS)
+
+signoff-clock:
+	$(MAKE) --no-print-directory check-clock $(FINAL_CHECKS)
+
+signoff-utilization:
+	$(MAKE) --no-print-directory check-utilization $(FINAL_CHECKS)

@@ -16,6 +16,9 @@ foreach liberty $liberty_files {
   read_liberty $liberty
 }
 
+# keep repair to the cells that synthesis may use
+set_dont_use $::env(DONT_USE)
+
 # previous stage or the netlist
 if {[info exists ::env(INPUT_DB)]} {
   read_db $::env(INPUT_DB)

@@ -1,2 +1,5 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 01,87ee946,global placement with scan,+0.157,0,,,,2806782,01_first_placement.rst
+02,ab1b1cf,global route with unit regions,+0.12,0,,0,,2933264,02_unit_regions.rst
+03,ab1b1cf,clock tree,+0.124,0,+0.100,,,2960754,03_clock_tree.rst
+04,ab1b1cf,routed and extracted,+0.683,0,+0.121,0,2,2976499,04_routing.rst
