@@ -67,7 +67,8 @@ FINAL_DB := $(LAYOUT_DIR)/final.odb
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 LAYOUT_PICTURE := $(LAYOUT_DIR)/layout.png
-PICTURE := doc/placement.png
+PICTURE := $(LAYOUT_DIR)/placement.png
+DOC_PICTURE := doc/layout.png
 
 SPEF_DIR := $(LAYOUT_DIR)
 ANTENNA_LIST := $(REPORT_DIR)/9_route_antennas.list
@@ -386,3 +387,8 @@ signoff-clock:
 
 signoff-utilization:
 	$(MAKE) --no-print-directory check-utilization $(FINAL_CHECKS)
+
+# the README's picture of the routed layout, made small
+.PHONY: doc-picture
+doc-picture: layout-picture
+	convert $(LAYOUT_PICTURE) -resize 640x -colors 64 $(DOC_PICTURE)

@@ -159,6 +159,42 @@ set macro_clock_cells {}
 foreach {macro_pin registers} $macro_ports {
   lappend macro_clock_cells {*}[drive_macro_clock $macro_pin $registers]
 }
+
+# Drop tree cells that drive nothing, level by level upwards. A dropped leaf
+# can leave its parent with no load, and such a cell serves no function.
+proc drop_unloaded_tree_cells {} {
+  set dropped 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$::block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+      set net [[lindex $outputs 0] getNet]
+      set loads 0
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        incr loads [llength [$net getBTerms]]
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr dropped
+        set found 1
+      }
+    }
+  }
+  puts "clock: $dropped tree cells without a load dropped"
+}
+drop_unloaded_tree_cells
 global_connect
 detailed_placement
 set_dont_touch [lmap cell $macro_clock_cells {get_cells [$cell getName]}]

@@ -49,13 +49,15 @@ set reset_box 30.0
 
 # clock tree
 set cts_max_slew 0.35
-set cts_leaf_slew 0.24
+set cts_leaf_slew 0.26
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_strong_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_strong_inverter sky130_fd_sc_hd__clkinv_16
 
 # timing repair
-set setup_margin 0.1
+# The plan keeps 0.3 ns of setup slack at ss for the ECO's added wire
+# capacitance, so repair aims a little above it.
+set setup_margin 0.35
 set hold_margin 0.1
 
 # antennas

@@ -40,7 +40,7 @@ IRQ_FRAME_ERROR = 0x1
 IRQ_ADAPT_DONE = 0x2
 
 
-# Integer helpers
+# Integer arithmetic
 
 def saturate(value, bits):
     high = (1 << (bits - 1)) - 1

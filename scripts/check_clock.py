@@ -80,14 +80,20 @@ def judge(corner, header, sinks, limits):
     if skew > limits.max_skew:
         failures.append(f"{corner}: skew {skew:.3f} ns over {limits.max_skew}")
 
-    # compare each SRAM clock pin with the port 1 read-data registers beside it
+    # Compare each SRAM clock pin with the read-data registers of its own port
+    # (clk0 with p0_rdata, clk1 with p1_rdata). Port 0 of a trace bank only
+    # writes, so it has no read-data register and no half-cycle read to keep.
     say(CHECK, f"{corner}: SRAM clock pin      arrival   read-data registers   margin")
     by_name = {s["pin"].rsplit("/", 1)[0]: s for s in registers if s["late"] is not None}
     for pin in sorted(macro_pins, key=lambda s: s["pin"]):
-        instance = pin["pin"].rsplit("/", 1)[0]
+        instance, clock_pin = pin["pin"].rsplit("/", 1)
         wrapper = instance[:-len("u_macro")] if instance.endswith("u_macro") else None
-        pattern = re.compile(re.escape(wrapper or "") + r"p1_rdata\[\d+\]")
+        port = clock_pin[-1]
+        pattern = re.compile(re.escape(wrapper or "") + r"p" + port + r"_rdata\[\d+\]")
         read_data = [s["late"] for name, s in by_name.items() if wrapper is not None and pattern.match(name)]
+        if not read_data and port == "0" and pin["late"] is not None and (wrapper or "").startswith("u_tb"):
+            say(CHECK, f"{corner}: {pin['pin']:<27} {pin['late']:6.3f}   write only, no read-data register")
+            continue
         if len(read_data) != READ_DATA_REGISTERS or pin["late"] is None:
             failures.append(f"{corner}: {len(read_data)} read-data registers found for {pin['pin']}, "
                             f"{READ_DATA_REGISTERS} expected")

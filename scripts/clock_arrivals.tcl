@@ -61,6 +61,7 @@ set bare_clock_nets 0
 foreach net [sta::find_all_clk_nets] {
   foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == output"] {
     if {[dict exists $unannotated [get_full_name $pin]]} {
+      puts "clock_arrivals: no parasitics on the clock net of [get_full_name $pin]"
       incr bare_clock_nets
     }
   }
