@@ -37,6 +37,7 @@ set met5_strap_pitch 41.4
 set clock_core_chains {0 1 2 3 4 5 6}
 set fabric_chains {7}
 set scan_enable_port scan_en
+set scan_mode_port scan_mode
 set sync_first_stages {*.stage1*}
 
 # placement

@@ -48,12 +48,13 @@ proc read_constraints {} {
   }
 }
 
-# Repair slew and load with scan_en free. Both modes hold it constant, so a
-# plain repair leaves its buffer tree alone however far cells have moved.
+# Repair slew and load with scan_en and scan_mode free. Both modes hold them
+# constant, so a plain repair leaves their nets alone however far cells have
+# moved (scan_mode once reached the clock gates' SCE pins at 4.3 ns).
 proc repair_design_with_scan_enable {} {
   foreach mode {func shift} {
     set_mode $mode
-    unset_case_analysis [get_ports $::scan_enable_port]
+    unset_case_analysis [get_ports [list $::scan_enable_port $::scan_mode_port]]
   }
   set_mode func
   repair_design
