@@ -106,7 +106,8 @@ First review
      - moderate
      - None in the limits. A project script measures both over every clk_core
        sink, SRAM clock pins included, at every corner.
-     - not built yet (comes with the clock tree)
+     - the clock check of ``make signoff`` (insertion, skew and SRAM pin
+       arrivals at every corner)
 
 Second review
 -------------
