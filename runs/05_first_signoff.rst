@@ -60,3 +60,7 @@ the ``scan_en`` tree before. The flow now lifts the case analysis of
 passed: scan shift through all eight chains, no unknown control output after
 reset, insertion 3.194 ns and skew 0.558 ns at ss, utilization 44.98% at the
 floorplan and 46.44% at the end.
+
+On the layout of ``5e2ce8a``, with ``scan_mode`` repaired, a partial run
+(``--only electrical,slack,clocks``) passed all three groups: setup +0.960 ns
+at ss, hold +0.110 ns at ff. No whole run has been made on that layout yet.

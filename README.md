@@ -15,12 +15,14 @@ flat block on sky130 (sky130_fd_sc_hd) with eight 512x32 SRAMs, clocked at
 The design is **not signed off**. The whole sign-off run on commit `d55ecab`
 passed every check but one: `electrical` found four pins over the 0.75 ns slew
 limit on the `scan_mode` net, which repair had skipped because both modes hold
-it constant (worst `u_lane_clk_gate.u_cell/SCE`, 4.31 ns at ss). The flow now
-repairs that net too; the miss stands in `signoff/pending` until a whole run
-on the new layout shows it gone. The project's own checks passed on the same
-layout. The RTL is frozen at commit `a83566b`; a later RTL change needs a
-reason from a report, a review or a failing test. The kit update is not yet
-carried through by ECO.
+it constant (worst `u_lane_clk_gate.u_cell/SCE`, 4.31 ns at ss). Commit
+`5e2ce8a` repairs that net too. On its layout a partial run
+(`--only electrical,slack,clocks`) passed all three groups, with setup
++0.960 ns at ss and hold +0.110 ns at ff, but no whole run has been made on it
+yet, so the pending list is empty and the verdict is still to come. The
+project's own checks passed on the layout of `d55ecab`. The RTL is frozen at
+commit `a83566b`; a later RTL change needs a reason from a report, a review or
+a failing test. The kit update is not yet carried through by ECO.
 
 ## Targets and results
 
@@ -34,7 +36,7 @@ estimates, because the SRAMs have a typical timing view only.
 | hold | at ff_n40C_1v95, 0.05 ns uncertainty | +0.102 ns at ff | met |
 | frozen setup margin | at least 0.3 ns at ss (plan) | +0.952 ns at ss | met |
 | fabric clock, scan shift | 50 MHz; 25 MHz in shift | all modes and corners pass | met |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 4 pins over on `scan_mode` | open |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 4 pins over on `scan_mode`; none on `5e2ce8a` (partial run) | met on `5e2ce8a`, whole run to come |
 | clock insertion and skew | at most 3.5 ns and 0.7 ns over all clk_core sinks with the SRAM pins | 3.194 ns and 0.558 ns at ss, derated (own check) | met |
 | SRAM clock pins | no later than their read-data registers | 38 to 74 ps ahead at ss (own check) | met |
 | port registers | within 0.5 ns of the mean arrival | 0.251 ns | met |
