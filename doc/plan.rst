@@ -365,8 +365,12 @@ Floorplan
 The outline is a rectangle 1.4 wide to 1 tall. The starting utilization of 45%
 is the standard-cell area of the synthesized netlist with scan flip-flops plus
 the area of the eight SRAMs, divided by the core area as OpenROAD's
-``initialize_floorplan`` counts it. The outline is fixed at RTL freeze from the
-measured cell area.
+``initialize_floorplan`` counts it. The outline was fixed at RTL freeze from the
+measured cell area (529,490 um2 of standard cells and 2,276,308 um2 of SRAM):
+a core of 2,955.04 x 2,110.72 um inside a die of 2,975.28 x 2,132.48 um
+(6.34 mm2). The floorplan takes these sizes as settings, so later netlists keep
+the outline, and the utilization check reports the share that the current
+netlist fills.
 
 The trace banks stand in two rows of three. The south row is in R0 and the north
 row in MX, so port 1 (read data on the macro's top edge) of all six faces the

@@ -2,9 +2,11 @@
 
 # floorplan
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-set core_utilization 0.45
-set core_aspect 1.4
-set core_margin 10.0
+# Outline fixed at RTL freeze from 45% utilization at 1.4 to 1
+set core_width 2955.04
+set core_height 2110.72
+set core_margin_x 10.12
+set core_margin_y 10.88
 set macro_halo 20.0
 set macro_spacing 60.0
 set outer_channel 100.0

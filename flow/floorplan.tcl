@@ -32,12 +32,13 @@ if {[llength $macros] != 8} {
 set macros_total [expr {8 * $macro_area}]
 puts [format "floorplan: std cells with scan %.0f um2, SRAMs %.0f um2" $cell_area $macros_total]
 
-# size the core
-set core_area [expr {($cell_area + $macros_total) / $core_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $core_aspect / $site_width)}]
-set margin_x [expr {$site_width * ceil($core_margin / $site_width)}]
-set margin_y [expr {$row_height * ceil($core_margin / $row_height)}]
+# take the fixed outline and report the utilization it gives
+set margin_x $core_margin_x
+set margin_y $core_margin_y
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "floorplan: core $core_width x $core_height is off the site grid"
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \

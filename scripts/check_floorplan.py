@@ -14,6 +14,9 @@ ORIENTATIONS = {
     "u_cm0": "W", "u_cm1": "W",
 }
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
+# outline fixed at RTL freeze
+CORE_SIZE = (2955.04, 2110.72)
+DIE_SIZE = (2975.28, 2132.48)
 failures = []
 
 
@@ -133,8 +136,11 @@ def macro_name(instance):
 
 
 def check_settings(settings):
-    check(float(settings["core_utilization"]) == 0.45, f"starting utilization setting {settings['core_utilization']}")
-    check(float(settings["core_aspect"]) == 1.4, f"aspect setting {settings['core_aspect']}")
+    core = (float(settings["core_width"]), float(settings["core_height"]))
+    die = (core[0] + 2 * float(settings["core_margin_x"]), core[1] + 2 * float(settings["core_margin_y"]))
+    check(core == CORE_SIZE, f"core setting {core[0]:.2f} x {core[1]:.2f} um (fixed {CORE_SIZE[0]} x {CORE_SIZE[1]})")
+    check(abs(die[0] - DIE_SIZE[0]) < 1e-6 and abs(die[1] - DIE_SIZE[1]) < 1e-6,
+          f"die from the settings {die[0]:.2f} x {die[1]:.2f} um (fixed {DIE_SIZE[0]} x {DIE_SIZE[1]})")
     check(float(settings["macro_halo"]) >= 20.0, f"macro halo setting {settings['macro_halo']} um")
     check(float(settings["macro_spacing"]) >= 60.0, f"macro spacing setting {settings['macro_spacing']} um")
     for name in ("signal_layers", "clock_layers"):
@@ -158,6 +164,9 @@ def check_utilization(design, masters):
     check(abs(utilization - 45.0) <= 1.0, f"utilization at the floorplan {utilization:.2f}% (45% +-1)")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     check(abs(aspect - 1.4) <= 0.014, f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, aspect {aspect:.3f}")
+    die = design["die"]
+    check(abs(die[2] - die[0] - DIE_SIZE[0]) < 1e-6 and abs(die[3] - die[1] - DIE_SIZE[1]) < 1e-6,
+          f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um (fixed {DIE_SIZE[0]} x {DIE_SIZE[1]})")
 
 
 def check_macros(design, masters, settings):
