@@ -65,7 +65,8 @@
       "+test=fabric_reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=both_resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=crossing +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=host +seed=13 +verilator+rand+reset+2 +verilator+seed+13"
+      "+test=host +seed=13 +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=idle"
     ]
   },
   "spec": "doc/plan.rst",

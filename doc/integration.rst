@@ -58,11 +58,13 @@ dropped.
 Links
 -----
 
-The event builder must discard every packet that is not 666 beats long. After
-each core reset the block sends one marker beat with ``tout_last``, which ends
-any packet that the reset cut short. A core reset that lands after exactly 665
-beats of an event have left makes a 666-beat packet, which the receiver cannot
-tell from a good one. This is an open limitation.
+The event builder must discard every packet that is not 666 beats long or whose
+last beat holds -32768 (0x8000) in any sample. After each core reset the block
+sends one marker beat, -32768 in all four samples with ``tout_last``, which ends
+any packet that the reset cut short. Corrected samples are clamped to
+[-32767, 32767] and never take that code, so a packet that ends in the marker is
+never an event, even when the reset landed after exactly 665 beats and the
+packet is 666 beats long.
 
 The input budgets assume 4.5 ns of the trace link's 12.12 ns period outside the
 block on each side, and 6.0 ns on the output link. Both budgets count from the

@@ -54,9 +54,11 @@ keeps ``tout_valid``, ``tout_data`` and ``tout_last`` unchanged until the beat
 moves.
 
 A corrected event is 666 beats on ``tout_``, channel-major and in time order,
-with ``tout_last`` on beat 665. After each core reset one marker beat, with
-``tout_data`` zero and ``tout_last`` high, comes before the first event. The
-receiver discards every packet that is not 666 beats long.
+with ``tout_last`` on beat 665. Corrected samples lie in [-32767, 32767]. After
+each core reset one marker beat comes before the first event. It holds -32768
+in all four samples (``tout_data`` 0x8000_8000_8000_8000), a code that
+corrected data never takes, with ``tout_last`` high. The receiver discards every
+packet that is not 666 beats long or whose last beat holds -32768 in any sample.
 
 Events leave in the order in which they arrived. An event that arrives while
 the corrector is stopped waits until the next start.
@@ -157,8 +159,10 @@ core reset during an event                      the event is lost, the output se
 early ``tin_last``                              framing error; next beat starts a new event
 beat 665 without ``tin_last``                   framing error; beats dropped through the next
                                                 ``tin_last``
-core reset after exactly 665 beats of an event  the marker closes a packet of 666 beats, which
-have left                                       the receiver keeps; this is an open limitation
+core reset after exactly 665 beats of an event  the marker is beat 666 of the packet, which the
+have left                                       receiver discards by the marker's code
+core reset after all 666 beats of an event      the event is kept, and the marker alone is a
+have left                                       packet of one beat, which is discarded
 ==============================================  ================================================
 
 Resets

@@ -47,12 +47,12 @@ sample x           14-bit two's complement, sign-extended to 16 bits
 coefficient M      16-bit two's complement, 14 fraction bits
 pole               16-bit unsigned, 16 fraction bits
 gain               16-bit two's complement, 14 fraction bits
-output sample y    16-bit two's complement
+output sample y    16-bit two's complement, -32767 to 32767
 =================  ====================================================
 
 All arithmetic below is exact on integers. ``>>>`` is an arithmetic right
 shift, which rounds towards minus infinity. ``satN(z)`` clamps z to the range of
-an N-bit two's complement number.
+an N-bit two's complement number, and ``sym16(z)`` clamps z to [-32767, 32767].
 
 Event format and trace banks
 ----------------------------
@@ -167,10 +167,12 @@ which arrive in frame (i, 0)::
     bv   = (v[0] + ... + v[7]) >>> 3
     u[n] = v[n] - bv                       u[-1] = u[0]
     p[n] = u[n] - ((pole * u[n-1]) >>> 16)
-    y[n] = sat16(y[n-1] + ((gain * p[n]) >>> 14))     y[-1] = 0
+    y[n] = sym16(y[n-1] + ((gain * p[n]) >>> 14))     y[-1] = 0
 
-y[n] is the output sample. pole and gain are channel i's, read from CM1 through
-port 0 before the channel's first frame reaches the stage.
+y[n] is the output sample, and y[n-1] is the clamped value of the sample before.
+The clamp is symmetric, so the code -32768 (0x8000) never occurs in corrected
+data and is left to the reset marker. pole and gain are channel i's, read from
+CM1 through port 0 before the channel's first frame reaches the stage.
 
 Output link and credits
 -----------------------
@@ -184,10 +186,14 @@ start takes 12 credits, each beat sent returns 4, and a frame starts only with a
 least 12 credits. Back-pressure therefore stalls whole frames, never splits one,
 and counts the frames that are still in the pipeline.
 
-After each core reset, before any event, the packer sends one beat with
-``tout_data`` zero and ``tout_last`` high. The receiver ends any packet there and
-discards every packet that is not 666 beats long, so an event that a core reset
-cut short is never joined to the next one.
+After each core reset, before any event, the packer sends one marker beat with
+-32768 in all four samples (``tout_data`` 0x8000_8000_8000_8000) and
+``tout_last`` high. The receiver ends any packet there. It discards every packet
+that is not 666 beats long or whose last beat holds -32768 in any sample, so an
+event that a core reset cut short is never joined to the next one or kept. This
+holds wherever the reset lands. After exactly 665 beats of an event the marker
+is beat 666 of the packet, which is discarded by its code. After all 666 beats
+the event is kept and the marker alone is discarded.
 
 Classification
 --------------
@@ -284,10 +290,11 @@ hclk       50 MHz       AHB-Lite slave and the fabric side of crossings
 =========  ===========  ==============================================
 
 The clocks are asynchronous. The lanes and the deconvolution stage run on clocks
-gated by ``sky130_fd_sc_hd__sdlclkp`` cells, enabled from the start of an event's
-first frame until its last sample has left the deconvolution stage. Both gates
-are also open during a core reset and for their drain time after it, so every
-register behind them is cleared.
+gated by ``sky130_fd_sc_hd__sdlclkp`` cells. Each gate is open while frames run
+and for a drain time after the last one, long enough for the last sample to
+leave the stage behind it. Both gates are also open during a core reset and for
+their drain time after it, so every register behind them is cleared. The exact
+cycles are given under Scan and clock gates.
 
 Crossings
 ---------
@@ -358,6 +365,32 @@ a lockup latch, and the chains of ``clk_core`` are balanced. ``scan_mode`` is
 held at 1 throughout test. It bypasses the reset synchronizers, opens every
 clock gate through its test enable, and holds every SRAM chip select inactive.
 The shift mode times both clock ports at 25 MHz with ``scan_en`` at 1.
+
+In functional mode each gate follows a registered enable in the sequencer
+(``lane_clk_en`` and ``deconv_clk_en`` in ``xtc_seq``). A frame takes the 38
+cycles in which ``frame_on`` is high, and the first cycle after a core reset
+counts as a frame cycle here. An enable is high in a cycle exactly when that
+cycle or one of the drain-time cycles before it is a frame cycle, and low in
+every other cycle.
+
+==============  =================  ============================  ===================
+gate            enable             drain time                    enable low from
+==============  =================  ============================  ===================
+lanes           ``lane_clk_en``    15 cycles (``LANE_DRAIN``)    the 16th cycle
+                                                                 after the last
+                                                                 frame cycle
+deconvolution   ``deconv_clk_en``  63 cycles (``DECONV_DRAIN``)  the 64th cycle
+                                                                 after the last
+                                                                 frame cycle
+==============  =================  ============================  ===================
+
+Each enable rises in the first cycle of a frame, because the sequencer knows
+one cycle ahead that a frame starts. Between events, while the corrector is
+stopped and while it is idle, no frame runs, so both gates close at the cycles
+in the table. A stall of the output that holds the next frame back for longer than
+a drain time closes that gate as well. During a core reset both enables are
+high, and they stay high for the first 16 (lanes) and 64 (deconvolution) cycles
+after it.
 
 Floorplan
 ---------

@@ -22,7 +22,8 @@ After a change to the model or to the generator, regenerate the cases and commit
 them with the change, because continuous integration fails when the committed
 cases differ from what the generator writes. A run prints each packet as it is
 received and each section of its script as it starts, and ends with
-``BENCH PASS`` or ``BENCH FAIL``. The eleven runs take about 10 s together.
+``BENCH PASS`` or ``BENCH FAIL``. The twelve runs take about 15 s together,
+against the 40 s that sign-off allows.
 
 Checks in every run
 -------------------
@@ -35,8 +36,12 @@ Checks in every run
      - rule
    * - corrected events
      - Every output beat equals the model's, and ``tout_last`` is on beat 665 of each event.
+   * - reset marker
+     - Every marker beat holds 0x8000_8000_8000_8000 with ``tout_last``, alone or at the end of an event that a core reset cut.
    * - receiver
-     - A packet is kept only if it is 666 beats long. The kept packets are exactly the expected events, and every marker and every event cut by a core reset is discarded.
+     - A packet is kept only if it is 666 beats long and no sample of its last beat is -32768. The kept packets are exactly the expected events, and every marker and every event cut by a core reset is discarded.
+   * - clock gates
+     - ``lane_clk_en`` and ``deconv_clk_en`` follow the rule of the specification (*Scan and clock gates*) in every cycle, checked by assertions in ``xtc_seq`` (see Clock gate assertions).
    * - output hold
      - ``tout_valid``, ``tout_data`` and ``tout_last`` do not change until the beat moves.
    * - input
@@ -55,8 +60,8 @@ Runs
 
 Six runs start from random register values (``+verilator+rand+reset+2``) and
 take a seed of their own for the phase of ``hclk`` and of the resets. The
-remaining five start from zeros. The findings are those of the design review
-(*Suining-XTC design review*).
+remaining six start from zeros. The findings are those of the design review
+(*Suining-XTC design review*). The clock gate assertions (C1) act in every run.
 
 .. list-table::
    :header-rows: 1
@@ -79,13 +84,13 @@ remaining five start from zeros. The findings are those of the design review
      - R3
    * - ``stop``
      - A stop during a division, a refused coefficient write, a host matrix with saturating rows, and a restart.
-     - R4
+     - R4, C3
    * - ``framing``
      - Early, late and missing ``tin_last``, ``tin_last`` on beat 0, a core reset after 300 beats with the source resuming at beat 300, and ``FRAME_ERRORS`` saturation.
      - R6, S4, S5
    * - ``core_reset``
-     - A core reset in a stream during a division, the marker held by ``tout_ready``, accesses during a long reset, and core resets around a column write.
-     - R8, S3, S5
+     - A core reset in a stream during a division, the marker held by ``tout_ready``, accesses during a long reset, core resets after exactly 664, 665 and 666 output beats of an event, and core resets around a column write.
+     - R8, S3, S5, C3
    * - ``fabric_reset``
      - A fabric reset during a division at rate 2, and a write and a read in the first cycle after ``hresetn`` rises.
      - R8, S6
@@ -98,6 +103,9 @@ remaining five start from zeros. The findings are those of the design review
    * - ``host``
      - Register map, refusals, pipelined transfers, IDLE and BUSY, an address phase behind another slave's wait states, writes during a load, reads while an update lands, and interrupts.
      - none
+   * - ``idle``
+     - Bring-up and start as in ``workload``, then 8,250 core cycles (100 us) with both clocks running and no event, then one event. It gives the activity for an idle-power figure.
+     - C1
 
 The findings R9 to R13 concern the floorplan, the constraints, the goals, the
 synthesized size and the clock tree. They are covered by the floorplan check,
@@ -149,14 +157,83 @@ last output beat. The column write of an event corrected alone starts about
 least one reset cut the write fails, and you must move the waits
 (``WRITE_RESET_WAITS`` in the generator) back into the write.
 
+Clock gate and marker cases
+---------------------------
+
+The marker cases each have a directed section. The sink takes exactly the given
+number of beats of the first of two waiting events, holds ``tout_ready`` low,
+and a core reset follows 100 cycles later. After each reset an event is sent
+and must equal the model's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 16 64
+
+   * - case
+     - run
+     - section
+     - check
+   * - C3
+     - ``core_reset``
+     - reset at 664
+     - The 664 beats and the marker form a packet of 665 beats, which the receiver discards by its length.
+   * - C3
+     - ``core_reset``
+     - reset at 665
+     - The marker is beat 666 of the packet, which the receiver discards by the marker's code alone.
+   * - C3
+     - ``core_reset``
+     - reset at 666
+     - The reset lands just after ``tout_last``. The event is kept, and the marker is a packet of one beat, which is discarded.
+   * - C3
+     - ``stop``
+     - host matrix
+     - Row 7 of the host's matrix saturates downwards, and its samples stop at -32767 as the model's do.
+   * - C1
+     - every run
+     - none (assertions)
+     - Both clock enables follow the rule of the specification in every cycle.
+
+The generator also checks its own model. The clamp stops at -32767 and 32767.
+The receiver keeps a packet of 666 beats, and discards 664 or 665 beats followed
+by the marker, the marker alone, and a packet whose last beat holds -32768 in
+one sample. On the RTL from before the change (marker of zeros, clamp at
+-32768) the ``core_reset`` run fails at every marker and at the reset at 665,
+where the receiver keeps the packet, and the ``stop`` run fails on a beat of
+four -32768 samples in row 7.
+
+Clock gate assertions
+~~~~~~~~~~~~~~~~~~~~~
+
+Two concurrent assertions beside the gate logic in ``xtc_seq``
+(``lane_gate_check`` and ``deconv_gate_check``) compare ``lane_clk_en`` and
+``deconv_clk_en`` in every cycle with the rule of the specification. An enable
+must be high exactly when a frame cycle (``frame_on``), or the first cycle
+after a core reset, lies in the last 16 or 64 cycles. The assertions read the
+frames, the reset and the enables, and never the drain counters. The windows
+are built by doubling from sampled values (``$past``), which synthesis ignores.
+The synthesized netlist is the same, byte for byte, with and without them.
+
+The assertions are off during a core reset and for the first two edges after
+it, because the two stages of the reset synchronizer are unknown after
+power-up. Verilator stops a run at the first failed assertion. The four-state
+simulation of ``make check-xprop`` evaluates them too, and exits with an error
+on a failure, which fails that check.
+
+A lane gate that never closes (the condition ``lane_hold != 4'd0`` inverted in
+``xtc_seq``) fails every run 16 cycles after the first reset, and so does a lane
+drain one cycle short. A deconvolution gate that never closes fails every run
+as well.
+
 Mutants
 -------
 
 With its default seed, the mutants check of sign-off draws 30 mutants over all
-modules and 20 in control logic. The runs catch 27 and 18 of them, against bars
+modules and 20 in control logic. The runs catch 28 and 18 of them, against bars
 of 26 and 14. The mutant that keeps the first stage of the core-up synchronizer
 out of reset is caught only by the read of ``STATUS`` in the first cycle after
-``hresetn`` rises. The five survivors change nothing that a run can see.
+``hresetn`` rises. Three of the four survivors change nothing that a run can
+see, and the fourth is caught by the clock gate assertions outside this check.
 
 .. list-table::
    :header-rows: 1
@@ -168,20 +245,22 @@ out of reset is caught only by the read of ``STATUS`` in the first cycle after
      - Not observable. Its stale value is used once, at the first edge after a core reset, to free slot 0, which the reset has already emptied.
    * - ``u_lanes.frame_base_k`` never reset
      - Not observable. It is loaded in the first cycle of every frame, one cycle before its first use.
-   * - ``u_deconv.gain_low[7]`` inverted
-     - Not observable. Bit 7 of the gain product has no carry into bits 35 to 14, which are the only ones kept.
    * - ``u_cdc.update_count[12]`` stuck at 0
      - Not reachable. ``ADAPT_COUNT.UPDATES`` needs 4,096 updates, over 40 million core cycles.
    * - ``lane_hold != 4'd0`` inverted in ``u_seq``
-     - Not observable. The lane clock gate then never closes, which changes power only, because every register behind it has an enable of its own.
+     - Survives this check only. The lane clock gate then never closes, and every run fails on ``lane_gate_check``. The mutants check reads the RTL with its assertions left out, and every register behind the gate has an enable of its own, so no port shows the change.
+
+An earlier survivor, ``u_deconv.gain_low[7]`` inverted, is gone and is caught by
+no test. The low byte of the gain's low partial product is no longer
+registered, because it cannot carry into the kept bits, so that register bit no
+longer exists. The draw names ``gain_low[7]`` again, but that is now the former
+bit 15, which reaches the result and is caught.
 
 Known weaknesses
 ----------------
 
-- A core reset that lands after exactly 665 output beats of an event makes the
-  marker close a packet of 666 beats, which the receiver keeps as an event. This
-  is an open limitation of the specification. No run places a reset there,
-  because the receiver check would fail.
+- The clock gate assertions do not count in the mutants check, which reads the
+  RTL without them. A mutant that only keeps a gate open survives there.
 - ``EVENTS`` and ``ADAPT_COUNT`` are never run up to their wrap, nor
   ``ADAPT_COUNT.SKIPPED`` past a few counts.
 - The bench holds ``scan_en`` and ``scan_mode`` at 0. Scan is left to the

@@ -23,10 +23,11 @@ OP = dict(END=0, WRITE=1, READ=2, POLL=3, WAIT_CORE=4, WAIT_HCLK=5, WAIT_PACKETS
 OKAY, ERROR, EITHER = 0, 1, 2
 CORE, FABRIC, BOTH = 1, 2, 3
 BACKGROUND, RANDOM_PHASE = 1, 2
-SINK_READY, SINK_PERIODIC, SINK_RANDOM, SINK_HOLD = 0, 1, 2, 3
+SINK_READY, SINK_PERIODIC, SINK_RANDOM, SINK_HOLD, SINK_UNTIL = 0, 1, 2, 3, 4
 PACKET_EVENT, PACKET_MARKER, PACKET_CUT = 1, 2, 3
 CORE_PERIOD_PS = 12120
 MINIMUM_RESET_PS = 200_000
+IDLE_CYCLES = 8250
 IDLE_STATUS = (xm.STATUS_IDLE, 0x7)
 
 
@@ -640,7 +641,7 @@ def run_stop(detector):
     corrected = xm.correct(strong, matrix)
     outputs = xm.correct_event(strong, matrix, detector.poles, gains)
     assert max(corrected[2]) == 131071 and min(corrected[7]) == -131072
-    assert max(outputs[2]) == 32767 and min(outputs[7]) == -32768
+    assert max(outputs[2]) == 32767 and min(outputs[7]) == -32767
     run.load_coefficients(matrix, detector.poles, gains, back_to_back=True)
     run.note("read-back")
     run.check_matrix()
@@ -804,8 +805,45 @@ def run_core_reset(detector):
     run.check_counters()
     run.check_column(7)
 
+    reset_at_beats(run)
     reset_in_write(run)
     return run
+
+
+def reset_at_beats(run):
+    """Core resets after exactly 664, 665 and 666 beats of an event, each followed by an event that must pass."""
+    for beats in (664, 665, xm.BEATS):
+        run.note(f"reset at {beats}")
+        run.offer_event(multiple(run))
+        run.offer_event(multiple(run))
+        run.arrive()
+        packet = len(run.packets)
+
+        # The sink takes exactly this many beats and holds the rest, marker included, until the reset is over.
+        run.command("SINK", SINK_UNTIL, packet, beats)
+        if beats < xm.BEATS:
+            run.cut_and_reset(back_to_back=False)
+        else:
+            run.correct(1, back_to_back=False)
+            run.chip.core_reset()
+            run.marker()
+        words = run.tout[run.packets[packet][1]:][:beats]
+        kept = xm.receiver_keeps(words) if beats == xm.BEATS else xm.receiver_keeps(words + [xm.MARKER_WORD])
+        assert kept == (beats == xm.BEATS)
+        run.wait_beat(packet, beats)
+        run.wait_core(100)
+        run.reset(CORE, flags=RANDOM_PHASE)
+        run.command("SINK", SINK_READY)
+        run.poll(xm.ADDR_STATUS, 0, xm.STATUS_CORE_RESET | xm.STATUS_LOAD_BUSY)
+        run.wait_packets()
+
+        # traffic after the reset
+        run.flush()
+        run.offer_event(multiple(run))
+        run.arrive()
+        run.correct(back_to_back=False)
+        run.settle_wait()
+        run.check_counters()
 
 
 # The column write of an event that is corrected alone starts about 2,295 core cycles after its last
@@ -1190,8 +1228,26 @@ def run_host(detector):
     return run
 
 
+def run_idle(detector):
+    run = Run("idle", 1212, detector)
+    run.bring_up(xm.ctrl_word(run=True, adapt=True, rate=4))
+
+    # about 100 us with both clocks running and nothing to correct
+    run.note("idle")
+    run.wait_core(IDLE_CYCLES)
+    run.command("CHECK_PACKETS", len(run.packets))
+    run.note("event")
+    run.offer_event(single(run))
+    run.arrive()
+    run.correct(back_to_back=False)
+    run.wait_packets()
+    run.stop_and_settle()
+    run.check_counters()
+    return run
+
+
 RUNS = [run_workload, run_adapt, run_baseline, run_backpressure, run_stop, run_framing,
-        run_core_reset, run_fabric_reset, run_both_resets, run_crossing, run_host]
+        run_core_reset, run_fabric_reset, run_both_resets, run_crossing, run_host, run_idle]
 
 
 def check_model():
@@ -1213,6 +1269,17 @@ def check_model():
             plain += (target - plain) >> rate
             lfsr = xm.lfsr_next(lfsr)
         assert abs(value - target) <= 1 and plain == 0
+
+    # check the symmetric clamp and the receiver's rule on the marker
+    assert xm.deconvolve([0] * 8 + [-131072] * 64, 0, 32767)[-1] == -xm.SAMPLE_LIMIT
+    assert xm.deconvolve([0] * 8 + [131071] * 64, 0, 32767)[-1] == xm.SAMPLE_LIMIT
+    event = [0x0001_7FFF_8001_0000] * xm.BEATS
+    assert xm.receiver_keeps(event)
+    assert not xm.receiver_keeps(event[:665] + [xm.MARKER_WORD])
+    assert not xm.receiver_keeps(event[:664] + [xm.MARKER_WORD])
+    assert not xm.receiver_keeps([xm.MARKER_WORD])
+    assert not xm.receiver_keeps(event[:665] + [(event[0] & ~(0xFFFF << 32)) | 0x8000 << 32])
+
     framer = xm.InputFramer()
     framer.dropping = False
     kinds = [framer.accept(n, n == 665)[0] for n in range(666)]

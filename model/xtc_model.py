@@ -13,6 +13,11 @@ ROW_WORDS = 19
 PARAMETER_WORD = 384
 LFSR_SEED = 0xACE1
 
+# Output samples clamp symmetrically, so that the code -32768 is left to the reset marker
+SAMPLE_LIMIT = 32767
+MARKER_SAMPLE = -32768
+MARKER_WORD = 0x8000_8000_8000_8000
+
 ID_VALUE = 0x58544331
 CTRL_RESET = 0x00000080
 THRESH_RESET = 0x00000200
@@ -45,6 +50,10 @@ IRQ_ADAPT_DONE = 0x2
 def saturate(value, bits):
     high = (1 << (bits - 1)) - 1
     return max(-high - 1, min(high, value))
+
+
+def saturate_sample(value):
+    return max(-SAMPLE_LIMIT, min(SAMPLE_LIMIT, value))
 
 
 def signed(value, bits):
@@ -94,6 +103,13 @@ def pack_output(outputs):
                 word |= unsigned(outputs[channel][first + k], 16) << (16 * k)
             words.append(word)
     return words
+
+
+def receiver_keeps(words):
+    """The event builder's rule: a packet is an event if it is 666 beats long and its last beat has no -32768."""
+    if len(words) != BEATS:
+        return False
+    return all(signed(words[-1] >> (16 * k), 16) != MARKER_SAMPLE for k in range(4))
 
 
 class InputFramer:
@@ -169,7 +185,7 @@ def deconvolve(values, pole, gain):
     outputs, previous_u, previous_y = [], free[0], 0
     for u in free:
         p = u - ((pole * previous_u) >> 16)
-        previous_y = saturate(previous_y + ((gain * p) >> 14), 16)
+        previous_y = saturate_sample(previous_y + ((gain * p) >> 14))
         outputs.append(previous_y)
         previous_u = u
     return outputs

@@ -249,7 +249,7 @@ module xtc
     .frame_err      (frame_err)
   );
 
-  xtc_sram u_tb0 (
+  xtc_sram #(.PORT0_READ(1'b0)) u_tb0 (
     .clk       (clk_core),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
@@ -264,7 +264,7 @@ module xtc
     .p1_rdata  (trace_data[0])
   );
 
-  xtc_sram u_tb1 (
+  xtc_sram #(.PORT0_READ(1'b0)) u_tb1 (
     .clk       (clk_core),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
@@ -279,7 +279,7 @@ module xtc
     .p1_rdata  (trace_data[1])
   );
 
-  xtc_sram u_tb2 (
+  xtc_sram #(.PORT0_READ(1'b0)) u_tb2 (
     .clk       (clk_core),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
@@ -294,7 +294,7 @@ module xtc
     .p1_rdata  (trace_data[2])
   );
 
-  xtc_sram u_tb3 (
+  xtc_sram #(.PORT0_READ(1'b0)) u_tb3 (
     .clk       (clk_core),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
@@ -309,7 +309,7 @@ module xtc
     .p1_rdata  (trace_data[3])
   );
 
-  xtc_sram u_tb4 (
+  xtc_sram #(.PORT0_READ(1'b0)) u_tb4 (
     .clk       (clk_core),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
@@ -324,7 +324,7 @@ module xtc
     .p1_rdata  (trace_data[4])
   );
 
-  xtc_sram u_tb5 (
+  xtc_sram #(.PORT0_READ(1'b0)) u_tb5 (
     .clk       (clk_core),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),

@@ -21,7 +21,7 @@ module xtc_deconv
   localparam logic [3:0] BASE_LAST = 4'd7;
   localparam logic [3:0] LANE_LAST = 4'(LANES - 1);
   localparam logic signed [22:0] SAMPLE_MAX = 23'sd32767;
-  localparam logic signed [22:0] SAMPLE_MIN = -23'sd32768;
+  localparam logic signed [22:0] SAMPLE_MIN = -23'sd32767;
 
   // Sample walk
   logic        busy;
@@ -49,13 +49,13 @@ module xtc_deconv
   logic               valid_1;
   logic               first_1;
   logic               last_1;
-  logic signed [26:0] pole_low;
+  logic signed [18:0] pole_low;
   logic signed [26:0] pole_high;
   logic signed [18:0] u_2;
   logic               valid_2;
   logic               first_2;
   logic               last_2;
-  logic signed [34:0] pole_product;
+  logic signed [26:0] pole_product;
   logic signed [18:0] pole_term;
   logic signed [18:0] u_3;
   logic               valid_3;
@@ -65,12 +65,12 @@ module xtc_deconv
   logic               valid_4;
   logic               first_4;
   logic               last_4;
-  logic signed [27:0] gain_low;
+  logic signed [19:0] gain_low;
   logic signed [27:0] gain_high;
   logic               valid_5;
   logic               first_5;
   logic               last_5;
-  logic signed [35:0] gain_product;
+  logic signed [27:0] gain_product;
   logic signed [21:0] gain_term;
   logic               valid_6;
   logic               first_6;
@@ -169,6 +169,8 @@ module xtc_deconv
   end
 
   // Pole term, multiplier split at its pipeline register
+  // The low byte of the low partial product is not registered, because it
+  // cannot carry into the kept bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pole_low <= '0;
@@ -182,14 +184,14 @@ module xtc_deconv
       first_2 <= first_1;
       last_2 <= last_1;
       if (valid_1) begin
-        pole_low <= 27'(u_prev) * $signed({19'd0, pole[7:0]});
+        pole_low <= 19'((27'(u_prev) * $signed({19'd0, pole[7:0]})) >>> 8);
         pole_high <= 27'(u_prev) * $signed({19'd0, pole[15:8]});
         u_2 <= u_now;
       end
     end
   end
 
-  assign pole_product = (35'(pole_high) <<< 8) + 35'(pole_low);
+  assign pole_product = pole_high + 27'(pole_low);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,7 +205,7 @@ module xtc_deconv
       first_3 <= first_2;
       last_3 <= last_2;
       if (valid_2) begin
-        pole_term <= pole_product[34:16];
+        pole_term <= pole_product[26:8];
         u_3 <= u_2;
       end
     end
@@ -238,13 +240,13 @@ module xtc_deconv
       first_5 <= first_4;
       last_5 <= last_4;
       if (valid_4) begin
-        gain_low <= 28'(p) * $signed({20'd0, gain[7:0]});
+        gain_low <= 20'((28'(p) * $signed({20'd0, gain[7:0]})) >>> 8);
         gain_high <= 28'(p) * 28'(signed'(gain[15:8]));
       end
     end
   end
 
-  assign gain_product = (36'(gain_high) <<< 8) + 36'(gain_low);
+  assign gain_product = gain_high + 28'(gain_low);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -257,12 +259,13 @@ module xtc_deconv
       first_6 <= first_5;
       last_6 <= last_5;
       if (valid_5) begin
-        gain_term <= gain_product[35:14];
+        gain_term <= gain_product[27:6];
       end
     end
   end
 
   // Integrate and saturate, starting from y[-1] = 0 on each channel
+  // The lower limit is -32767 because -32768 is reserved for the reset marker.
   assign y_sum = (first_6 ? 23'sd0 : 23'(signed'(sample))) + 23'(gain_term);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -277,7 +280,7 @@ module xtc_deconv
         if (y_sum > SAMPLE_MAX) begin
           sample <= 16'h7FFF;
         end else if (y_sum < SAMPLE_MIN) begin
-          sample <= 16'h8000;
+          sample <= 16'h8001;
         end else begin
           sample <= y_sum[15:0];
         end

@@ -22,11 +22,27 @@ module xtc_lane_array
   output logic                   product_final
 );
 
-  tag_t tag3;
-  tag_t tag4;
-  tag_t tag5;
-  tag_t tag6;
-  tag_t tag7;
+  // Fields of the tag that the lanes read after the trace read
+  typedef struct packed {
+    logic       read;
+    logic       first;
+    logic       last;
+    logic       slot_cycle;
+    logic       adapt;
+    logic       final_frame;
+    logic [5:0] channel;
+    logic [2:0] group;
+  } lane_tag_t;
+
+  lane_tag_t  tag3;
+  lane_tag_t  tag4;
+  lane_tag_t  tag5;
+  lane_tag_t  tag6;
+  logic       tag3_take_i;
+  logic       tag3_take_k;
+  logic       tag7_last;
+  logic       tag7_final_frame;
+  logic [2:0] tag7_group;
 
   logic [BANKS-1:0][15:0] broadcast;
   logic [BANKS-1:0][13:0] frame_base_i;
@@ -37,26 +53,41 @@ module xtc_lane_array
   logic product_load;
 
   // Keep the tags on the free-running clock, so that no valid bit is held
-  // behind a closed gate
+  // behind a closed gate. Each stage carries only the fields read at or after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag3 <= '0;
+      tag3_take_i <= 1'b0;
+      tag3_take_k <= 1'b0;
       tag4 <= '0;
       tag5 <= '0;
       tag6 <= '0;
-      tag7 <= '0;
+      tag7_last <= 1'b0;
+      tag7_final_frame <= 1'b0;
+      tag7_group <= '0;
       value_ready <= 1'b0;
       value_group <= '0;
       value_final <= 1'b0;
     end else begin
-      tag3 <= tag2;
+      tag3.read <= tag2.read;
+      tag3.first <= tag2.first;
+      tag3.last <= tag2.last;
+      tag3.slot_cycle <= tag2.slot_cycle;
+      tag3.adapt <= tag2.adapt;
+      tag3.final_frame <= tag2.final_frame;
+      tag3.channel <= tag2.channel;
+      tag3.group <= tag2.group;
+      tag3_take_i <= tag2.take_i;
+      tag3_take_k <= tag2.take_k;
       tag4 <= tag3;
       tag5 <= tag4;
       tag6 <= tag5;
-      tag7 <= tag6;
-      value_ready <= tag7.last;
-      value_group <= tag7.group;
-      value_final <= tag7.final_frame;
+      tag7_last <= tag6.last;
+      tag7_final_frame <= tag6.final_frame;
+      tag7_group <= tag6.group;
+      value_ready <= tag7_last;
+      value_group <= tag7_group;
+      value_final <= tag7_final_frame;
     end
   end
 
@@ -99,13 +130,13 @@ module xtc_lane_array
       .base_k       (frame_base_k[l / 2]),
       .operand_load (operand_load),
       .use_alpha    (tag3.slot_cycle),
-      .take_i       (tag3.take_i && tag3.adapt),
-      .take_k       (tag3.take_k && tag3.adapt),
+      .take_i       (tag3_take_i && tag3.adapt),
+      .take_k       (tag3_take_k && tag3.adapt),
       .multiply     (multiply),
       .product_load (product_load),
       .accumulate   (tag6.read),
       .restart      (tag6.first),
-      .round        (tag7.last),
+      .round        (tag7_last),
       .product      (product[l]),
       .value        (value[l])
     );

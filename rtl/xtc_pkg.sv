@@ -24,7 +24,6 @@ package xtc_pkg;
     logic       macro;
     logic       adapt;
     logic       final_frame;
-    logic       event_slot;
     logic [5:0] channel;
     logic [2:0] group;
   } tag_t;

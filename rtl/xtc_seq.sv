@@ -72,6 +72,7 @@ module xtc_seq
   logic [5:0] deconv_hold;
   tag_t       tag0;
   tag_t       tag1;
+  logic       tag1_slot;
 
   logic       frame_end;
   logic       last_frame;
@@ -199,7 +200,6 @@ module xtc_seq
     tag0.macro = channel[0];
     tag0.adapt = adapt_on;
     tag0.final_frame = last_frame;
-    tag0.event_slot = event_slot;
     tag0.channel = channel;
     tag0.group = group;
   end
@@ -208,9 +208,11 @@ module xtc_seq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag1 <= '0;
+      tag1_slot <= 1'b0;
       tag2 <= '0;
     end else begin
       tag1 <= tag0;
+      tag1_slot <= event_slot;
       tag2 <= tag1;
     end
   end
@@ -249,7 +251,7 @@ module xtc_seq
       event_done <= 1'b0;
     end else begin
       slot_release <= tag1.read && tag1.last && tag1.final_frame;
-      release_slot <= tag1.event_slot;
+      release_slot <= tag1_slot;
       event_done <= tag1.read && tag1.last && tag1.final_frame;
     end
   end
@@ -305,6 +307,24 @@ module xtc_seq
       end
     end
   end
+
+  // Check the clock enables against the frames
+  // An enable must be high exactly when a frame cycle, or the first cycle after a
+  // reset, lies in the last LANE_DRAIN + 1 or DECONV_DRAIN + 1 cycles. The windows
+  // use sampled values only, so the checks leave no register in the netlist. They
+  // wait two edges after each reset, because the synchronizer is unknown at power-up.
+  let active = frame_on || !$past(rst_n);
+  let active_2 = active || $past(active, 1);
+  let active_4 = active_2 || $past(active_2, 2);
+  let active_8 = active_4 || $past(active_4, 4);
+  let active_16 = active_8 || $past(active_8, 8);
+  let active_32 = active_16 || $past(active_16, 16);
+  let active_64 = active_32 || $past(active_32, 32);
+
+  lane_gate_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, 2) === 1'b1 |-> lane_clk_en == active_16);
+  deconv_gate_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, 2) === 1'b1 |-> deconv_clk_en == active_64);
 
   // Report idle when stopped with nothing in flight
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,5 +1,7 @@
 // SRAM macro with read-data registers
-module xtc_sram (
+module xtc_sram #(
+  parameter bit PORT0_READ = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
@@ -18,10 +20,13 @@ module xtc_sram (
 
   logic        p0_select;
   logic        p1_select;
-  logic        p0_read_issued;
   logic        p1_read_issued;
-  logic [31:0] p0_dout;
   logic [31:0] p1_dout;
+
+  // A bank whose port 0 is only written leaves the port's read data unused.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] p0_dout;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Hold both chip selects inactive in test
   assign p0_select = p0_en & ~scan_mode;
@@ -44,10 +49,8 @@ module xtc_sram (
   // Track the reads that the macro has taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p0_read_issued <= 1'b0;
       p1_read_issued <= 1'b0;
     end else begin
-      p0_read_issued <= p0_select & ~p0_we;
       p1_read_issued <= p1_select;
     end
   end
@@ -56,18 +59,33 @@ module xtc_sram (
   // dout only from the falling edge until just after the next rising edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p0_rdata <= '0;
-    end else if (p0_read_issued) begin
-      p0_rdata <= p0_dout;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       p1_rdata <= '0;
     end else if (p1_read_issued) begin
       p1_rdata <= p1_dout;
     end
+  end
+
+  // Register port 0 read data only where port 0 is read
+  if (PORT0_READ) begin : g_port0_read
+    logic p0_read_issued;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        p0_read_issued <= 1'b0;
+      end else begin
+        p0_read_issued <= p0_select & ~p0_we;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        p0_rdata <= '0;
+      end else if (p0_read_issued) begin
+        p0_rdata <= p0_dout;
+      end
+    end
+  end else begin : g_port0_write
+    assign p0_rdata = '0;
   end
 
 endmodule

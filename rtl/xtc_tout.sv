@@ -18,6 +18,9 @@ module xtc_tout (
   // Seven entries and the output register hold the eight beats of the FIFO
   localparam int DEPTH = 7;
 
+  // The marker carries -32768 in every sample, a code that data never takes
+  localparam logic [63:0] MARKER = {4{16'h8000}};
+
   logic [2:0][15:0]        held;
   logic [1:0]              position;
   logic                    push;
@@ -83,7 +86,7 @@ module xtc_tout (
         marker_pending <= 1'b0;
         marker_out <= 1'b1;
         tout_valid <= 1'b1;
-        tout_data <= '0;
+        tout_data <= MARKER;
         tout_last <= 1'b1;
       end else if (count != 3'd0) begin
         marker_out <= 1'b0;
