@@ -50,3 +50,13 @@ SIMULATOR = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads $(THREADS)
 
 # an OpenROAD script in the layout tool, for scripts/check_clock.py, which fills in {script}
 LAYOUT_TOOL = laypnr -threads $(THREADS) -no_splash -exit {script}
+
+# Hand-off views
+
+# one script of the views in the layout tool: script, log; the script reads
+# its inputs from the environment, and a constraint that matches nothing fails it
+define view_session
+/usr/bin/time -f '%e s' -o $(basename $(2)).seconds \
+  laypnr -threads $(LAYOUT_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+if grep -E '^\[WARNING STA-[0-9]+\] .* not found\.' $(2); then echo "$(notdir $(2)): a constraint matches nothing"; exit 1; fi
+endef
