@@ -392,3 +392,6 @@ signoff-utilization:
 .PHONY: doc-picture
 doc-picture: layout-picture
 	convert $(LAYOUT_PICTURE) -resize 640x -colors 64 $(DOC_PICTURE)
+
+# hand-off views of the frozen design and the ECO
+include flow/views.mk

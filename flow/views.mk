@@ -1,0 +1,118 @@
+# Hand-off views
+
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
+VIEW_MACRO_LIB := $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
+RC_RULES_NOM := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+
+# frozen design on the kit of the Makefile
+FROZEN_DIR := $(LAYOUT_DIR)
+FROZEN_LIB_ss_100C_1v60 := $(SLOW_LIB)
+FROZEN_LIB_tt_025C_1v80 := $(CELL_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+FROZEN_LIB_ff_n40C_1v95 := $(FAST_LIB)
+FROZEN_RC_ss_100C_1v60 := $(RC_RULES_MAX)
+FROZEN_RC_tt_025C_1v80 := $(RC_RULES_NOM)
+FROZEN_RC_ff_n40C_1v95 := $(RC_RULES_MIN)
+
+# ECO on the updated kit, with the withdrawn cells and the raised capacitance
+ECO_DIR ?= $(BUILD)/eco
+ECO_KIT_DIR ?= $(BUILD)/kit_update
+ECO_LIB_ss_100C_1v60 ?= $(ECO_KIT_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+ECO_LIB_tt_025C_1v80 ?= $(ECO_KIT_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+ECO_LIB_ff_n40C_1v95 ?= $(ECO_KIT_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+ECO_RC_ss_100C_1v60 ?= $(ECO_KIT_DIR)/rules.openrcx.sky130A.max.calibre
+ECO_RC_tt_025C_1v80 ?= $(ECO_KIT_DIR)/rules.openrcx.sky130A.nom.calibre
+ECO_RC_ff_n40C_1v95 ?= $(ECO_KIT_DIR)/rules.openrcx.sky130A.min.calibre
+
+# Each set is made by make again, with the makefile that was given, the
+# design folder, Liberty and extraction rules of the set named by its prefix.
+VIEW_MAKE_FLAGS := --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+view_inputs = VIEW_DESIGN=$($(1)_DIR) \
+  $(foreach corner,$(VIEW_CORNERS),VIEW_LIB_$(corner)=$($(1)_LIB_$(corner)) VIEW_RC_$(corner)=$($(1)_RC_$(corner)))
+
+.PHONY: views views-frozen views-eco view-set
+
+views: views-frozen
+	@if [ -f $(ECO_DIR)/final.odb ]; then $(MAKE) $(VIEW_MAKE_FLAGS) views-eco; \
+	  else echo "views: no ECO database in $(ECO_DIR), so only the frozen design's views"; fi
+
+views-frozen: $(STAMP_DIR)/gds.done
+	$(MAKE) $(VIEW_MAKE_FLAGS) view-set VIEW_NAME=frozen $(call view_inputs,FROZEN)
+
+views-eco:
+	$(MAKE) $(VIEW_MAKE_FLAGS) view-set VIEW_NAME=eco $(call view_inputs,ECO)
+
+# One set of views, for the design in VIEW_DESIGN, into VIEW_DIR/VIEW_NAME
+ifdef VIEW_NAME
+VIEW_OUT := $(VIEW_DIR)/$(VIEW_NAME)
+VIEW_LOGS := $(VIEW_OUT)/logs
+VIEW_WORK := $(VIEW_OUT)/work
+VIEW_DB := $(VIEW_DESIGN)/final.odb
+VIEW_CELL_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIB_$(corner)))
+VIEW_RC_RULES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_RC_$(corner)))
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/$(TOP)_$(corner).spef)
+VIEW_CORNER_FILES := $(foreach corner,$(VIEW_CORNERS),VIEW_LIB_$(corner)=$(VIEW_LIB_$(corner)) \
+  VIEW_SPEF_$(corner)=$(VIEW_OUT)/$(TOP)_$(corner).spef)
+VIEW_SDC_func := $(SDC)
+VIEW_SDC_shift := $(SHIFT_SDC)
+VIEW_FILES := $(VIEW_OUT)/$(TOP).gds $(VIEW_OUT)/$(TOP).lef $(VIEW_OUT)/$(TOP).v $(VIEW_OUT)/$(TOP)_power.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/$(TOP)_$(corner).lib) $(VIEW_SPEFS) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_OUT)/$(TOP)_$(mode).sdc) $(VIEW_OUT)/$(TOP)_pins.csv
+
+view-set: $(VIEW_FILES)
+	@for seconds in $(VIEW_LOGS)/*.seconds; do echo "views: $(VIEW_NAME) $$(basename $$seconds .seconds), $$(cat $$seconds)"; done
+	python3 scripts/check_views.py --views $(VIEW_OUT) --top $(TOP) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
+
+# GDS as merged by the flow
+$(VIEW_OUT)/$(TOP).gds: $(VIEW_DESIGN)/final.gds
+	mkdir -p $(VIEW_OUT)
+	cp $< $@
+
+# abstract
+$(VIEW_OUT)/$(TOP).lef: flow/views/abstract.tcl flow/config.tcl $(VIEW_DB)
+	mkdir -p $(VIEW_LOGS)
+	VIEW_DB=$(VIEW_DB) VIEW_LEF=$@ $(call view_session,$<,$(VIEW_LOGS)/lef.log)
+
+# netlist without and with supply pins
+$(VIEW_OUT)/$(TOP).v: flow/views/netlist.tcl flow/config.tcl $(VIEW_DB)
+	mkdir -p $(VIEW_LOGS)
+	VIEW_DB=$(VIEW_DB) VIEW_SUPPLY_PINS=0 VIEW_NETLIST=$@ $(call view_session,$<,$(VIEW_LOGS)/netlist.log)
+
+$(VIEW_OUT)/$(TOP)_power.v: flow/views/netlist.tcl flow/config.tcl $(VIEW_DB)
+	mkdir -p $(VIEW_LOGS)
+	VIEW_DB=$(VIEW_DB) VIEW_SUPPLY_PINS=1 VIEW_NETLIST=$@ $(call view_session,$<,$(VIEW_LOGS)/netlist_power.log)
+
+# parasitics at each corner with that corner's extraction rules
+$(VIEW_OUT)/$(TOP)_%.spef: flow/views/parasitics.tcl $(VIEW_DB) $(VIEW_RC_RULES)
+	mkdir -p $(VIEW_LOGS)
+	VIEW_DB=$(VIEW_DB) VIEW_RC_RULES=$(VIEW_RC_$*) VIEW_SPEF=$@ $(call view_session,$<,$(VIEW_LOGS)/spef_$*.log)
+
+# constraints of each mode with the reference pins resolved at all corners
+$(VIEW_OUT)/$(TOP)_%.sdc: flow/views/constraints.tcl $(VIEW_DB) $(VIEW_SPEFS) $(VIEW_CELL_LIBS) $(VIEW_MACRO_LIB) \
+  $(SDC) $(SHIFT_SDC)
+	mkdir -p $(VIEW_LOGS)
+	VIEW_DB=$(VIEW_DB) VIEW_CORNERS="$(VIEW_CORNERS)" $(VIEW_CORNER_FILES) VIEW_MACRO_LIB=$(VIEW_MACRO_LIB) \
+	  VIEW_SDC=$(VIEW_SDC_$*) VIEW_OUTPUT=$@ $(call view_session,$<,$(VIEW_LOGS)/sdc_$*.log)
+
+# functional constraints for the timing model, without the driving cells
+$(VIEW_WORK)/$(TOP)_func_model.sdc: $(VIEW_OUT)/$(TOP)_func.sdc
+	mkdir -p $(VIEW_WORK)
+	grep -v '^set_driving_cell ' $< > $@
+
+# timing model at each corner, one session a corner
+$(VIEW_OUT)/$(TOP)_%.lib: flow/views/timing_model.tcl $(VIEW_DB) $(VIEW_OUT)/$(TOP)_%.spef \
+  $(VIEW_WORK)/$(TOP)_func_model.sdc $(VIEW_CELL_LIBS) $(VIEW_MACRO_LIB)
+	mkdir -p $(VIEW_LOGS)
+	VIEW_DB=$(VIEW_DB) VIEW_CORNER=$* VIEW_LIB=$(VIEW_LIB_$*) VIEW_MACRO_LIB=$(VIEW_MACRO_LIB) \
+	  VIEW_SPEF=$(VIEW_OUT)/$(TOP)_$*.spef VIEW_SDC=$(VIEW_WORK)/$(TOP)_func_model.sdc \
+	  VIEW_OUTPUT=$@ $(call view_session,$<,$(VIEW_LOGS)/lib_$*.log)
+
+# pin order from the DEF
+$(VIEW_OUT)/$(TOP)_pins.csv: scripts/pin_order.py $(VIEW_DESIGN)/final.def
+	mkdir -p $(VIEW_OUT)
+	python3 scripts/pin_order.py $(VIEW_DESIGN)/final.def -o $@
+else
+view-set:
+	@echo "view-set: give VIEW_NAME, VIEW_DESIGN and each corner's VIEW_LIB_ and VIEW_RC_, or make views"; exit 1
+endif
