@@ -267,7 +267,8 @@ check-floorplan: $(STAMP_DIR)/stitch.done
 	  --lef $(LEFS) --config flow/config.tcl
 
 clean:
-	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(STAMP_DIR)
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(STAMP_DIR) $(BUILD)/kit_update $(BUILD)/eco \
+	  $(BUILD)/eco_check $(BUILD)/views
 
 FORCE:
 
@@ -279,6 +280,7 @@ CHECK_NETLIST ?= $(STITCH_NETLIST)
 CHECK_DEF ?= $(STITCH_DEF)
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+CLOCK_LIB_DIR ?= $(CELL_DIR)/lib
 CLOCK_MAX_INSERTION := 3.5
 CLOCK_MAX_SKEW := 0.7
 START_UTILIZATION := 45
@@ -300,7 +302,7 @@ check-xprop: $(CHECK_STAGE)
 check-clock: $(CHECK_STAGE)
 	python3 scripts/check_clock.py --design $(CHECK_DEF) --lef $(LEFS) --sdc $(SDC) \
 	  $(foreach corner,$(CLOCK_CORNERS),--corner $(corner) \
-	  $(CELL_DIR)/lib/sky130_fd_sc_hd__$(corner).lib,$(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib \
+	  $(CLOCK_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib,$(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib \
 	  $(if $(filter estimate,$(CLOCK_PARASITICS)),estimate,$(CLOCK_PARASITICS)/$(corner).spef)) \
 	  --rc $(RC_FILE) --tool "$(LAYOUT_TOOL)" --work $(OWN_DIR)/clock \
 	  --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW)
@@ -351,14 +353,19 @@ ci-floorplan: check-floorplan
 
 # Sign-off of the final layout: the whole sign-off run, then the own checks
 # on the final netlist, with the parasitics that the run extracted.
-SIGNOFF_STEPS := signoff-sources signoff-run signoff-scan signoff-xprop signoff-clock signoff-utilization
+# The ECO follows on the frozen layout, with its own configuration and the
+# same own checks on its netlist, the updated Liberty and the raised rules.
+SIGNOFF_STEPS := signoff-sources signoff-run signoff-scan signoff-xprop signoff-clock signoff-utilization \
+  eco-sources check-eco signoff-eco-run signoff-eco-scan signoff-eco-xprop signoff-eco-clock signoff-eco-utilization
 FINAL_CHECKS := CHECK_STAGE=$(STAMP_DIR)/gds.done CHECK_NETLIST=$(LAYOUT_DIR)/final.v CHECK_DEF=$(FINAL_DEF) \
   CLOCK_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics
+ECO_CHECKS := CHECK_STAGE=$(STAMP_DIR)/eco_gds.done CHECK_NETLIST=$(BUILD)/eco/final.v CHECK_DEF=$(BUILD)/eco/final.def \
+  CLOCK_PARASITICS=$(BUILD)/signoff/$(TOP)_eco/parasitics CLOCK_LIB_DIR=$(BUILD)/kit_update OWN_DIR=$(BUILD)/ownchecks_eco
 SIGNOFF_DIR := $(BUILD)/signoff-steps
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
-signoff: gds
+signoff: gds eco
 	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/*.passed $(SIGNOFF_DIR)/*.failed
 	@for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -388,10 +395,28 @@ signoff-clock:
 signoff-utilization:
 	$(MAKE) --no-print-directory check-utilization $(FINAL_CHECKS)
 
+signoff-eco-run: eco
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(LAYOUT_THREADS)
+
+signoff-eco-scan:
+	$(MAKE) --no-print-directory check-scan $(ECO_CHECKS)
+
+signoff-eco-xprop:
+	$(MAKE) --no-print-directory check-xprop $(ECO_CHECKS)
+
+signoff-eco-clock:
+	$(MAKE) --no-print-directory check-clock $(ECO_CHECKS)
+
+signoff-eco-utilization:
+	$(MAKE) --no-print-directory check-utilization $(ECO_CHECKS)
+
 # the README's picture of the routed layout, made small
 .PHONY: doc-picture
 doc-picture: layout-picture
 	convert $(LAYOUT_PICTURE) -resize 640x -colors 64 $(DOC_PICTURE)
+
+# the kit update and its ECO on the frozen layout
+include eco/eco.mk
 
 # hand-off views of the frozen design and the ECO
 include flow/views.mk

@@ -1,0 +1,15 @@
+# Power of the frozen layout over an idle stretch: clocks running, the
+# corrector started and no event to correct. Run with --only power.
+include = ["signoff/xtc.limits.toml", "signoff/xtc_design.toml", "signoff/xtc_sources.toml"]
+design = "design.json"
+
+[files]
+synth = "build/synth/xtc.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+# The run's idle section starts at 135.5 us and its event at 235.5 us.
+[power]
+workload = "test=idle"
+from_ns = 140000
+to_ns = 235000
