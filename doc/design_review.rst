@@ -169,3 +169,69 @@ the plan as it stood, and the plan was changed as stated.
      - The adaptation unit copies the rate when it selects an event and keeps
        the copy through a fabric reset.
      - run ``test=fabric_reset``
+
+Review of the implementation
+----------------------------
+
+These cases were found by reading what had landed: the RTL, the bench, the
+layout scripts and the run records. Each row gives the commit or run that
+settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Nothing checked the clock gates of the lanes and the deconvolution
+       stage. A sequencer fault that left the lane gate open for ever changed
+       no output, because every register behind the gate has its own enable,
+       and the mutant that makes it survived.
+     - moderate
+     - The plan gives the exact cycles in which each enable is high, and two
+       assertions in the sequencer hold both enables to them in every run. The
+       assertions fail every run on that fault. The sign-off mutant check reads
+       the RTL without assertions, and the bench may not look inside the
+       design, so that mutant still survives there and is listed.
+     - every run; 103.3 mW idle against 136.3 mW on the workload (run 06)
+   * - C2
+     - Sixteen registers of the deconvolution stage (``pole_low[7:0]`` and
+       ``gain_low[7:0]``) can never reach an output.
+     - minor
+     - The split products register only the bits that reach the result, and
+       every other register that reaches no output was removed from the RTL
+       (232 more bits in the tag pipeline and the trace banks' port 0 read
+       path). Synthesis had already dropped all of them from the netlist, so
+       no cell changed function. ``scripts/dead_registers.py`` lists the
+       registers of a netlist that reach no output and finds none.
+     - ``scripts/dead_registers.py``; sign-off checks equiv and rtl
+   * - C3
+     - A core reset after exactly 665 output beats of an event let the
+       marker beat close a 666-beat packet, which the receiver kept as an
+       event whose last beat is not data.
+     - serious
+     - Corrected samples are clamped to [-32767, 32767], the marker carries
+       -32768 in all four samples, and the receiver discards a packet whose
+       last beat holds -32768.
+     - run ``test=core_reset`` (resets after 664, 665 and 666 beats)
+   * - C4
+     - The clock tree leaves the ECO no room. With the kit update's 10% more
+       wire capacitance the frozen tree measures 3.673 ns of insertion and
+       0.668 ns of skew at ss, over the 3.5 ns limit.
+     - serious
+     - Seven changes of the tree stage and one split of the late nets in the
+       ECO were tried, and none shortened the tree (runs 07 and 08). Open: the
+       ECO measures 3.673 ns, and its clock check stands in the pending list.
+     - runs 06 to 08; the own clock check on the ECO
+   * - C5
+     - The run table's area column mixed several measures (with and without
+       taps and decap) and gave no utilization.
+     - minor
+     - The column now holds standard cells without taps, decap and fill plus
+       the eight SRAMs, with the utilization over the core beside it. Rows
+       whose layouts are no longer kept are left empty.
+     - ``runs/runs.csv``

@@ -25,7 +25,8 @@ scan                   south   met2
 ``rst_core_n``         west
 =====================  ======  =======  ==========================================
 
-The pin order of the hand-off is written by the flow with the other views.
+The pin order of the hand-off is written with the other views (see Hand-off
+views below).
 
 Signals use met1 to met4 only. met5 carries the block's power straps, which
 cover at most a fifth of it, so your own met5 routes can cross the block
@@ -35,10 +36,16 @@ Power
 -----
 
 The supplies are ``vccd1`` and ``vssd1`` at 1.8 V. Connect them at the ends of
-the block's met5 straps on the east and west edges. The static IR-drop figures
-of the block assume exactly those feed points, at most 3% of the supply on
-each rail inside the block. The limit is shared between the levels, so keep the
-chip's own drop to the feed points within what remains of your budget.
+the block's met5 straps on the east and west edges. The feed points are the
+204 strap ends listed in ``signoff/xtc_sources.toml`` (the ECO's grid is the
+same, ``signoff/xtc_eco_sources.toml``). The static IR-drop figures of the
+block assume exactly those feed points.
+
+The limit of 3% of the supply is shared between the levels, because the drops
+add. Inside the block the worst rail drops 0.76% (13.8 mV) at the workload's
+power, with 4 mW for each SRAM, on the frozen design and on the ECO alike. The
+block therefore uses about a quarter of the limit, and your grid may drop the
+remaining 2.2% (40 mV) to the feed points.
 
 Clocks and resets
 -----------------
@@ -79,3 +86,171 @@ select inactive. The eight chains run from ``scan_in[n]`` to ``scan_out[n]``.
 Chains 0 to 6 are clocked by ``clk_core`` and chain 7 by ``hclk``. Shift at
 25 MHz on both clocks with ``scan_en`` at 1. The SRAMs are not tested through
 scan.
+
+Hand-off views
+--------------
+
+You get one set of views for the frozen design and one for the ECO on the
+updated kit. ``make views`` writes the frozen design's set to
+``build/views/frozen`` and, once the ECO's database ``build/eco/final.odb``
+exists, the ECO's set to ``build/views/eco``. ``make views-eco`` makes the
+second set alone. Both sets hold the same files, and none of them is kept in
+the repository.
+
+=====================================  ==========================================================
+file                                   contents
+=====================================  ==========================================================
+``xtc.gds``                            the layout as merged by the flow
+``xtc.lef``                            abstract with the signal pins, met1 to met4 blocked over
+                                       the whole block and the met5 straps as the supply pins
+``xtc.v``                              netlist without supply pins
+``xtc_power.v``                        netlist with ``vccd1`` and ``vssd1`` as ports and on
+                                       every cell
+``xtc_CORNER.lib``                     timing model at one corner
+``xtc_CORNER.spef``                    parasitics at one corner
+``xtc_func.sdc``, ``xtc_shift.sdc``    constraints of each mode
+``xtc_pins.csv``                       pin order
+=====================================  ==========================================================
+
+CORNER is one of the three corners below. The supply pins are ``vccd1`` and
+``vssd1`` on the met5 straps, as in the abstract's power pins and the Liberty's
+``pg_pin`` groups. Neither netlist
+contains the fill cells, because they have neither function nor devices. Taps
+and decap cells are in both.
+
+Corners
+~~~~~~~
+
+Every corner is extracted from the routed database with its own rules and
+timed with its own cell library.
+
+================  ======================  ================  ===================
+corner            cell library            extraction        judged there
+================  ======================  ================  ===================
+``ss_100C_1v60``  ``ss_100C_1v60``        maximum RC        setup
+``tt_025C_1v80``  ``tt_025C_1v80``        nominal RC        typical figures
+``ff_n40C_1v95``  ``ff_n40C_1v95``        minimum RC        hold
+================  ======================  ================  ===================
+
+The ECO's set takes both from the updated kit, whose libraries lack the
+withdrawn cells and whose rules carry 10% more capacitance on met1 to met4. The
+SRAMs have a typical timing view only, which every corner uses with a 10%
+derate, so every figure on a path through an SRAM is an estimate.
+
+Timing model
+~~~~~~~~~~~~
+
+Each Liberty file holds one cell, ``xtc``, in a library named after its corner
+(for example ``xtc_ss_100C_1v60``), with that corner's nominal voltage and
+temperature. It gives the clock tree delay from ``clk_core`` and ``hclk`` to
+the registers, the minimum period and pulse width of both clocks, setup and
+hold at every timed input and the clock-to-output delay of every output, all
+in the functional mode.
+
+Each model is written from the routed database in a session of its own, with
+only that corner's cell library, the SRAM view and that corner's SPEF loaded.
+With several corners loaded, every model gets the slow corner's
+clock-to-output, which hides hold misses at the chip. The constraints are those of
+``xtc_func.sdc`` without ``set_driving_cell``, because the tool counts the
+driving cell into every arc. The clocks are propagated through the routed tree.
+
+The SPEF files and the models come from the layout tool's extraction. On the
+same layout it reads the clock insertion delay at ss about 0.2 ns lower than
+the block's sign-off extraction (3.28 against 3.48 ns on the frozen design),
+so allow for that much more clock latency at ss than the models give.
+
+The setup, hold, period and pulse-width figures contain the block's on-chip
+variation (5%, and 10% on the SRAMs). The clock tree and clock-to-output delays
+do not, so your own derate of the ``xtc`` cell applies to them.
+
+The model leaves out the following:
+
+- Every path inside the block is left out, among them all paths between
+  ``clk_core`` and ``hclk``. The block's sign-off bounds each of those to
+  12.0 ns.
+- The scan shift mode is left out. ``scan_mode`` and ``scan_en`` are held at 0
+  and have no arcs. Time test with ``xtc.v``, the SPEF and ``xtc_shift.sdc``.
+- The inputs that the block never reads (``tin_data`` bits 14, 15, 30, 31, 46,
+  47, 62 and 63, and ``htrans[0]``) have no arcs.
+- The exceptions on the reset synchronizers are lost, as described below.
+
+The block bounds ``rst_core_n`` and ``hresetn`` into the first stage of their
+``clk_core`` synchronizers with a maximum delay of 12.0 ns and no hold check.
+The tool does not carry such an exception into the model, so both pins show
+ordinary setup and hold arcs against ``clk_core``. Both resets may still change
+at any time relative to ``clk_core``. Treat these two arcs at the chip as the
+block does, with a maximum delay in place of setup and no hold check.
+
+Constraints
+~~~~~~~~~~~
+
+The two SDC files stand alone. They are written out from the block's own
+constraints on the routed database, with every number resolved and without the
+procedures or file paths of the build. The port budgets count from the mean
+clock arrival at the port registers, so each ``set_input_delay`` and
+``set_output_delay`` names as its ``-reference_pin`` the register clock pin
+nearest that mean at all three corners. The driving cell
+(``sky130_fd_sc_hd__buf_4``) names no library, so the files serve every
+corner. On the frozen design they gave the same setup slack at ss and ff as
+the block's own constraints, and hold slack within 2 ps, because the
+reference pin is chosen over three corners and not one.
+
+Pin order
+~~~~~~~~~
+
+``xtc_pins.csv`` lists every signal pin, edge by edge in the order west,
+north, east and south, and along each edge from its south or west end.
+
+===============  ============================================================
+column           meaning
+===============  ============================================================
+``pin``          port name, one bit a row
+``direction``    ``input`` or ``output``
+``edge``         ``west``, ``north``, ``east`` or ``south``
+``position_um``  distance of the pin's centre from the edge's south or west
+                 end, in um
+``layer``        ``met2`` or ``met3``
+``x_um``         centre of the pin shape, in um from the block's origin
+``y_um``
+===============  ============================================================
+
+======  =====  =======  =============================================
+edge    pins   layer    ports
+======  =====  =======  =============================================
+west    67     met3     ``tin_`` trace input
+north   93     met2     AHB-Lite, ``hclk`` and ``irq``
+east    67     met3     ``tout_`` corrected output
+south   20     met2     scan, ``clk_core`` and ``rst_core_n``
+======  =====  =======  =============================================
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+Each set ends with ``scripts/check_views.py``, which holds the views to each
+other and prints what it compares. The LEF, the three Liberty files, both
+netlists, the three SPEF files and the pin order must have the same pins by
+name and direction, and the pin order the LEF's layer and shape for each.
+Each Liberty file must be at the corner that its name gives, the abstract must
+block met1 to met4 and carry the supplies on met5 alone, the capacitance must
+fall from ss to tt to ff, and each SDC may name only the block's ports and no
+procedure or file path. The check fails on a mismatch and on a missing or
+unreadable file.
+
+ECO on the updated kit
+----------------------
+
+The kit update withdraws ``sky130_fd_sc_hd__mux2_1``, ``__mux4_1``,
+``__clkbuf_1``, ``__clkinv_1`` and ``__dlygate4sd1_1``, and raises the wire
+capacitance of met1 to met4 by 10%. The ECO carries the frozen layout onto it
+without moving the SRAMs or rebuilding the clock tree. ``make eco`` swaps each
+withdrawn cell for an allowed one of the same function (``buf_1``, ``inv_1``,
+``mux2_2``, ``dlygate4sd2_1``, and a wider cell where timing needs it),
+repairs timing on the raised capacitance, routes only the nets that changed
+and writes the database, DEF, netlist and GDS to ``build/eco``.
+
+The ports, pins, pin order, outline and logic are those of the frozen design,
+so both sets of views have the same pins and functions. Run 08 lists the cells
+that the ECO swapped, resized, added and moved. Its clock tree is the frozen
+one, and with the raised capacitance its insertion delay at ss is over the
+3.5 ns limit (run 07), so clock latency at the block's ports is 0.19 ns later
+than on the frozen design. The Liberty files of the ECO set carry it.

@@ -1,5 +1,5 @@
 Run 03: clock tree with the SRAM clock pins on their read registers' leaves
-==========================================================================
+===========================================================================
 
 Commit ``ab1b1cf``, ``make cts``, 8 threads.
 

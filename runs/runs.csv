@@ -1,8 +1,16 @@
-run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
-01,87ee946,global placement with scan,+0.157,0,,,,2806782,01_first_placement.rst
-02,ab1b1cf,global route with unit regions,+0.12,0,,0,,2933264,02_unit_regions.rst
-03,ab1b1cf,clock tree,+0.124,0,+0.100,,,2960754,03_clock_tree.rst
-04,ab1b1cf,routed and extracted,+0.683,0,+0.121,0,2,2976499,04_routing.rst
-05a,0375667,whole sign-off,+0.536,0,+0.131,0,0,2976000,05_first_signoff.rst
-05b,d55ecab,whole sign-off,+0.952,0,+0.102,0,0,2976000,05_first_signoff.rst
-05c,5e2ce8a,partial sign-off (electrical slack clocks),+0.960,0,+0.110,,,,05_first_signoff.rst
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,record
+01,87ee946,global placement with scan,+0.157,0,,,,,,01_first_placement.rst
+02,ab1b1cf,global route with unit regions,+0.12,0,,0,,,,02_unit_regions.rst
+03,ab1b1cf,clock tree,+0.124,0,+0.100,,,,,03_clock_tree.rst
+04,ab1b1cf,routed and extracted,+0.683,0,+0.121,0,2,,,04_routing.rst
+05a,0375667,whole sign-off,+0.536,0,+0.131,0,0,,,05_first_signoff.rst
+05b,d55ecab,whole sign-off,+0.952,0,+0.102,0,0,,,05_first_signoff.rst
+05c,5e2ce8a,partial sign-off (electrical slack clocks),+0.960,0,+0.110,,,2896530,46.44,05_first_signoff.rst
+06a,2565451,placement and scan stitching,+0.009,0,,,,2869318,46.00,06_closure.rst
+06b,2565451,clock tree and repair,-0.086,-0.139,+0.103,,,2882548,46.21,06_closure.rst
+06c,2565451,global route and repair,+1.000,0,+0.115,10,,,,06_closure.rst
+06d,2565451,routed and extracted,+0.900,0,+0.111,,0,2894603,46.41,06_closure.rst
+06e,ffa378b,whole sign-off,+1.096,0,+0.099,,0,2894603,46.41,06_closure.rst
+07,ffa378b,clock tree attempts on the frozen netlist (a1 to a7),,,,,,,,07_clock_tree_attempts.rst
+08a,55f6aab,ECO swap repair and route,+0.847,0,+0.152,,0,2894809,46.41,08_eco.rst
+08b,55f6aab,ECO whole sign-off,+1.034,0,+0.150,,0,2894809,46.41,08_eco.rst

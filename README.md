@@ -12,58 +12,72 @@ flat block on sky130 (sky130_fd_sc_hd) with eight 512x32 SRAMs, clocked at
 
 ![layout](doc/layout.png)
 
-The design is **not signed off**. The whole sign-off run on commit `d55ecab`
-passed every check but one: `electrical` found four pins over the 0.75 ns slew
-limit on the `scan_mode` net, which repair had skipped because both modes hold
-it constant (worst `u_lane_clk_gate.u_cell/SCE`, 4.31 ns at ss). Commit
-`5e2ce8a` repairs that net too. On its layout a partial run
-(`--only electrical,slack,clocks`) passed all three groups, with setup
-+0.960 ns at ss and hold +0.110 ns at ff, but no whole run has been made on it
-yet, so the pending list is empty and the verdict is still to come. The
-project's own checks passed on the layout of `d55ecab`. The RTL is frozen at
-commit `a83566b`; a later RTL change needs a reason from a report, a review or
-a failing test. The kit update is not yet carried through by ECO.
+The design is **not signed off**. The frozen design passes: the sign-off
+command gave SIGNOFF PASS at `xtc` and every own check passed (run 06). The
+ECO onto the updated kit gave SIGNOFF PASS at `xtc_eco` (run 08), and all
+of its own checks passed but one: with the kit update's
+10% more wire capacitance the clock tree's insertion delay at ss is 3.673 ns,
+over the 3.5 ns limit. That miss stands in `signoff/pending`; runs 07 and 08
+record the attempts to shorten the tree. The RTL is frozen at commit
+`2565451`, which moved the freeze for the implementation review's findings
+(the reset marker's code and registers that reached no output).
 
 ## Targets and results
 
-Figures are from the whole sign-off run on commit `d55ecab` (run 05 in `runs/`),
-except where a row names another source. Figures on paths through the SRAMs are
-estimates, because the SRAMs have a typical timing view only.
+Frozen figures are from run 06 (RTL `2565451`, flow `ffa378b`), ECO figures
+from run 08 (commit `55f6aab`). Figures on paths through the SRAMs, and power
+and IR drop, are estimates, because the SRAMs have a typical view only.
 
-| target | specification | measured | status |
-|---|---|---|---|
-| core clock, setup | 12.12 ns at ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | +0.952 ns at ss | met |
-| hold | at ff_n40C_1v95, 0.05 ns uncertainty | +0.102 ns at ff | met |
-| frozen setup margin | at least 0.3 ns at ss (plan) | +0.952 ns at ss | met |
-| fabric clock, scan shift | 50 MHz; 25 MHz in shift | all modes and corners pass | met |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 4 pins over on `scan_mode`; none on `5e2ce8a` (partial run) | met on `5e2ce8a`, whole run to come |
-| clock insertion and skew | at most 3.5 ns and 0.7 ns over all clk_core sinks with the SRAM pins | 3.194 ns and 0.558 ns at ss, derated (own check) | met |
-| SRAM clock pins | no later than their read-data registers | 38 to 74 ps ahead at ss (own check) | met |
-| port registers | within 0.5 ns of the mean arrival | 0.251 ns | met |
-| cycles per event | at most 8,700 | 8,449 (workload run) | met |
-| events per second | at least 6,000 | 9,765 | met |
-| size | 38,000 cells planned, 76,000 ceiling | 41,391 logic cells (41,851 synthesized) | within the ceiling, +9% on plan |
-| outline | 1.4 : 1, 45% starting utilization | 2,975.28 x 2,132.48 um die, 44.98% (own check) | met |
-| static IR drop | at most 3% per rail, fed at the met5 strap ends, 4 mW per SRAM | 0.76% (13.7 mV) | met (estimate) |
-| signal layers | met1 to met4 | routing check passes | met |
-| DRC, LVS | no marker | pass | met |
-| testbench, coverage, mutants | every run; 90% lines and branches; 85% and 70% | 11 runs; pass | met |
-| scan | eight chains, full scan | 7 x 1,260 clk_core and 155 hclk flip-flops shift through (own check) | met |
+| target | specification | frozen design | ECO, updated kit | status |
+|---|---|---|---|---|
+| core clock, setup | 12.12 ns at ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | +1.096 ns | +1.034 ns | met |
+| hold | at ff_n40C_1v95, 0.05 ns uncertainty | +0.099 ns | +0.150 ns | met |
+| setup kept for the ECO | at least 0.3 ns at ss (plan) | +1.096 ns | | met |
+| fabric clock, scan shift | 50 MHz; 25 MHz in shift | every mode and corner passes | every mode and corner passes | met |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | none over | none over | met |
+| clock insertion delay | at most 3.5 ns over all clk_core sinks with the SRAM pins (own check, derated) | 3.481 ns at ss | **3.673 ns at ss** | **missed on the ECO** |
+| clock skew | at most 0.7 ns, same sinks | 0.625 ns | 0.691 ns | met |
+| SRAM clock pins | no later than their read-data registers | all ahead at ss | all ahead at ss | met |
+| cycles per event | at most 8,700 | 8,449 | 8,449 | met |
+| events per second | at least 6,000 | 9,765 | 9,765 | met |
+| outline | 1.4 : 1, 45% at the floorplan, fixed at RTL freeze | die 2,975.28 x 2,132.48 um, 45.00% | same die | met |
+| static IR drop | at most 3% per rail, fed at the met5 strap ends, 4 mW per SRAM | 0.76% (13.8 mV) | 0.77% (13.8 mV) | met |
+| signal layers | met1 to met4 | routing check passes | routing check passes | met |
+| DRC, LVS | no marker | pass | pass | met |
+| withdrawn cells | none left in netlist, DEF and GDS | | none (own check) | met |
+| SRAMs and standard cells in place | every SRAM, at least 95% of cells | | every SRAM, 54,731 of 54,734 logic and clock cells (99.99%) | met |
+| testbench, coverage, mutants | 12 runs; 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% lines, 99.4% branches, 28 of 30 and 18 of 20 | same RTL | met |
+| scan | eight chains, full scan (own check) | every chain shifts | every chain shifts | met |
+| size | about 38,000 cells | 41,732 logic cells (42,194 synthesized) | | +10% on the estimate |
 
-Power on the workload run is 136.5 mW, SRAMs included.
+Power on the workload run is 136.3 mW on the frozen design and 137.4 mW on the
+ECO. Over an idle stretch (clocks running, corrector started, no event) the
+frozen design takes 103.3 mW, so the clock gating of the lanes and the
+deconvolution stage shows as the difference (`signoff/xtc_idle.toml`, run 06).
 
 ## Open items
 
-- The kit update (withdrawn cells, 10% more wire capacitance) is not yet
-  carried through by ECO, and the hand-off views (LEF, Liberty, SPEF, pin
-  order) are not yet built by the Makefile.
-- The plan's aims for the clock tree (3.0 ns insertion, 0.4 ns skew) are missed
-  at ss. The specification's limits are met.
-- A core reset that lands after exactly 665 beats of an event have left makes
-  the marker close a 666-beat packet, which the receiver keeps. The interface
-  description states this limitation.
-- Five mutant survivors cannot be shown by any test within the bench's budget;
-  the verification notes list them with their reasons.
+- The ECO's clock insertion delay is over the limit with the raised
+  capacitance (pending row `eco_check_clock`). The plan's aims for the tree
+  (3.0 ns insertion, 0.4 ns skew) are missed on both designs.
+- The lane-gate mutant of the sign-off command survives. The assertions in the
+  sequencer catch it in every run, but the mutant check reads the RTL without
+  assertions, and the bench may not look inside the design.
+- Three other mutant survivors (two registers without reset that nothing
+  observes, and a bit of a 16-bit counter that needs 4,096 updates) are listed
+  in the verification notes.
+- The hand-off's parasitics and timing models come from the layout tool's
+  extraction, which reads the clock insertion delay about 0.2 ns lower than
+  the sign-off command's on the same layout (run 07).
+
+## Hand-off views
+
+`make views` writes the views of the frozen design to `build/views/frozen` and
+those of the ECO to `build/views/eco`, and checks them against each other.
+Each set holds the GDS, a LEF abstract, a Liberty timing model and SPEF at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist with and without
+supply pins, a stand-alone SDC for each mode and the pin order
+(`xtc_pins.csv`). The integration notes describe them.
 
 ## Using it
 
@@ -75,8 +89,10 @@ Only its verdict SIGNOFF PASS counts as signed off.
 |---|---|
 | `make check` | the test command of continuous integration |
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages through placement |
-| `make gds` | the layout through the final GDS |
-| `make signoff` | the whole sign-off run and the own checks on the final layout |
+| `make gds` | the frozen layout through the final GDS |
+| `make eco` | the kit update and the ECO on the frozen layout (`build/eco`) |
+| `make views` | the hand-off views of both designs |
+| `make signoff` | both layouts, both sign-off runs and the own checks on both |
 | `make doc-picture` | the routed layout picture in `doc/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `python3 model/make_cases.py` | regenerates the testbench cases in `tests/cases/` |
@@ -92,9 +108,10 @@ of its inputs changes.
 | `tb/`, `tests/cases/` | top-level testbench and its generated cases |
 | `model/` | bit-exact reference model and case generator |
 | `constraints/` | SDC for the modes func and shift |
-| `flow/` | floorplan, scan, power grid and placement scripts and settings |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing and view scripts and settings, and the kit scripts |
+| `eco/` | the ECO's stages on the frozen layout |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, verification notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
