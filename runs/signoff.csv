@@ -1,19 +1,19 @@
 name,figure,value
 xtc,bench_event_cycles,8449
-xtc,cell_area_um2,620205
+xtc,cell_area_um2,618295
 xtc,core_area_um2,6.23726e+06
 xtc,die_area_um2,6.34473e+06
 xtc,events_per_s,9765.45
 xtc,excepted_endpoints,436
 xtc,exceptions,49
-xtc,hold_slack_ns,0.102433
+xtc,hold_slack_ns,0.099394
 xtc,max_delays_ns,12
 xtc,period_ns,12.12
-xtc,power_mw,136.471
-xtc,setup_slack_ns,0.951846
-xtc,synth_cells,41851
+xtc,power_mw,136.334
+xtc,setup_slack_ns,1.09635
+xtc,synth_cells,42194
 xtc,timed_endpoints,54721
-xtc,wire_length_um,3.29669e+06
+xtc,wire_length_um,3.32619e+06
 xtc_eco,bench_event_cycles,8449
 xtc_eco,cell_area_um2,618501
 xtc_eco,core_area_um2,6.23726e+06
