@@ -14,3 +14,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 07,ffa378b,clock tree attempts on the frozen netlist (a1 to a7),,,,,,,,07_clock_tree_attempts.rst
 08a,55f6aab,ECO swap repair and route,+0.847,0,+0.152,,0,2894809,46.41,08_eco.rst
 08b,55f6aab,ECO whole sign-off,+1.034,0,+0.150,,0,2894809,46.41,08_eco.rst
+09a,c580cf5,release: make signoff from a fresh checkout (frozen),+1.096,0,+0.099,,0,2894603,46.41,09_release.rst
+09b,c580cf5,release: make signoff from a fresh checkout (ECO),+1.034,0,+0.150,,0,2894809,46.41,09_release.rst

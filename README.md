@@ -13,7 +13,7 @@ flat block on sky130 (sky130_fd_sc_hd) with eight 512x32 SRAMs, clocked at
 ![layout](doc/layout.png)
 
 The design is **not signed off**. The frozen design passes: the sign-off
-command gave SIGNOFF PASS at `xtc` and every own check passed (run 06). The
+command gave SIGNOFF PASS at `xtc` and every own check passed (runs 06 and 09). The
 ECO onto the updated kit gave SIGNOFF PASS at `xtc_eco` (run 08), and all
 of its own checks passed but one: with the kit update's
 10% more wire capacitance the clock tree's insertion delay at ss is 3.673 ns,
@@ -24,9 +24,10 @@ record the attempts to shorten the tree. The RTL is frozen at commit
 
 ## Targets and results
 
-Frozen figures are from run 06 (RTL `2565451`, flow `ffa378b`), ECO figures
-from run 08 (commit `55f6aab`). Figures on paths through the SRAMs, and power
-and IR drop, are estimates, because the SRAMs have a typical view only.
+Figures are from the release run (run 09, commit `c580cf5`, rebuilt from a
+fresh checkout), which gave the same layouts and figures as runs 06 and 08.
+Figures on paths through the SRAMs, and power and IR drop, are estimates,
+because the SRAMs have a typical view only.
 
 | target | specification | frozen design | ECO, updated kit | status |
 |---|---|---|---|---|
@@ -50,10 +51,19 @@ and IR drop, are estimates, because the SRAMs have a typical view only.
 | scan | eight chains, full scan (own check) | every chain shifts | every chain shifts | met |
 | size | about 38,000 cells | 41,732 logic cells (42,194 synthesized) | | +10% on the estimate |
 
-Power on the workload run is 136.3 mW on the frozen design and 137.4 mW on the
+Power on the workload run is 136.3 mW on the frozen design and 137.3 mW on the
 ECO. Over an idle stretch (clocks running, corrector started, no event) the
 frozen design takes 103.3 mW, so the clock gating of the lanes and the
 deconvolution stage shows as the difference (`signoff/xtc_idle.toml`, run 06).
+
+## Release 1.0
+
+Release 1.0 is commit `c580cf5`: the RTL frozen at `2565451`, the flow, the
+ECO on the updated kit and the hand-off views of both designs. From a fresh
+checkout, `make signoff` rebuilt both layouts and gave SIGNOFF PASS at `xtc`
+and at `xtc_eco`, with every own check passing but the ECO's clock check.
+`signoff run --release` then gave SIGNOFF PASS on both configurations. It is
+released with that miss open and is not signed off (run 09).
 
 ## Open items
 
