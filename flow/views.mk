@@ -14,6 +14,7 @@ FROZEN_LIB_ff_n40C_1v95 := $(FAST_LIB)
 FROZEN_RC_ss_100C_1v60 := $(RC_RULES_MAX)
 FROZEN_RC_tt_025C_1v80 := $(RC_RULES_NOM)
 FROZEN_RC_ff_n40C_1v95 := $(RC_RULES_MIN)
+FROZEN_SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics
 
 # ECO on the updated kit, with the withdrawn cells and the raised capacitance
 ECO_DIR ?= $(BUILD)/eco
@@ -24,11 +25,18 @@ ECO_LIB_ff_n40C_1v95 ?= $(ECO_KIT_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 ECO_RC_ss_100C_1v60 ?= $(ECO_KIT_DIR)/rules.openrcx.sky130A.max.calibre
 ECO_RC_tt_025C_1v80 ?= $(ECO_KIT_DIR)/rules.openrcx.sky130A.nom.calibre
 ECO_RC_ff_n40C_1v95 ?= $(ECO_KIT_DIR)/rules.openrcx.sky130A.min.calibre
+ECO_SIGNOFF_SPEF ?= $(BUILD)/signoff/$(TOP)_eco/parasitics
+
+# Agreement with sign-off's extraction of the same layout: each corner's total
+# capacitance and resistance in percent, and the clock arrivals at ss in ns.
+VIEW_MAX_TOTAL_DIFFERENCE := 1.0
+VIEW_MAX_ARRIVAL_DIFFERENCE := 0.020
 
 # Each set is made by make again, with the makefile that was given, the
-# design folder, Liberty and extraction rules of the set named by its prefix.
+# design folder, Liberty, extraction rules and sign-off parasitics of the set
+# named by its prefix.
 VIEW_MAKE_FLAGS := --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-view_inputs = VIEW_DESIGN=$($(1)_DIR) \
+view_inputs = VIEW_DESIGN=$($(1)_DIR) VIEW_SIGNOFF_SPEF=$($(1)_SIGNOFF_SPEF) \
   $(foreach corner,$(VIEW_CORNERS),VIEW_LIB_$(corner)=$($(1)_LIB_$(corner)) VIEW_RC_$(corner)=$($(1)_RC_$(corner)))
 
 .PHONY: views views-frozen views-eco view-set
@@ -62,7 +70,11 @@ VIEW_FILES := $(VIEW_OUT)/$(TOP).gds $(VIEW_OUT)/$(TOP).lef $(VIEW_OUT)/$(TOP).v
 
 view-set: $(VIEW_FILES)
 	@for seconds in $(VIEW_LOGS)/*.seconds; do echo "views: $(VIEW_NAME) $$(basename $$seconds .seconds), $$(cat $$seconds)"; done
-	python3 scripts/check_views.py --views $(VIEW_OUT) --top $(TOP) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
+	python3 scripts/check_views.py --views $(VIEW_OUT) --top $(TOP) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
+	  --signoff-parasitics $(VIEW_SIGNOFF_SPEF) --max-total-difference $(VIEW_MAX_TOTAL_DIFFERENCE) \
+	  --design $(VIEW_DB) --sdc $(SDC) --timed-corner $(firstword $(VIEW_CORNERS)) \
+	  --timed-libs $(VIEW_LIB_$(firstword $(VIEW_CORNERS))) $(VIEW_MACRO_LIB) \
+	  --max-arrival-difference $(VIEW_MAX_ARRIVAL_DIFFERENCE) --tool "$(LAYOUT_TOOL)" --work $(VIEW_WORK)/agreement
 
 # GDS as merged by the flow
 $(VIEW_OUT)/$(TOP).gds: $(VIEW_DESIGN)/final.gds
@@ -83,10 +95,15 @@ $(VIEW_OUT)/$(TOP)_power.v: flow/views/netlist.tcl flow/config.tcl $(VIEW_DB)
 	mkdir -p $(VIEW_LOGS)
 	VIEW_DB=$(VIEW_DB) VIEW_SUPPLY_PINS=1 VIEW_NETLIST=$@ $(call view_session,$<,$(VIEW_LOGS)/netlist_power.log)
 
-# parasitics at each corner with that corner's extraction rules
-$(VIEW_OUT)/$(TOP)_%.spef: flow/views/parasitics.tcl $(VIEW_DB) $(VIEW_RC_RULES)
+# Parasitics at each corner with that corner's extraction rules. OpenROAD
+# extracts the routed DEF, as sign-off does, because the router's own
+# extraction read the clock insertion delay at ss 0.2 ns early (run 10).
+$(VIEW_OUT)/$(TOP)_%.spef: flow/views/parasitics.tcl $(VIEW_DESIGN)/final.def $(LEFS) $(VIEW_RC_RULES)
 	mkdir -p $(VIEW_LOGS)
-	VIEW_DB=$(VIEW_DB) VIEW_RC_RULES=$(VIEW_RC_$*) VIEW_SPEF=$@ $(call view_session,$<,$(VIEW_LOGS)/spef_$*.log)
+	VIEW_LEFS="$(LEFS)" VIEW_DEF=$(VIEW_DESIGN)/final.def VIEW_RC_RULES=$(VIEW_RC_$*) VIEW_SPEF=$@ \
+	  /usr/bin/time -f '%e s' -o $(VIEW_LOGS)/spef_$*.seconds \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit $< > $(VIEW_LOGS)/spef_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_LOGS)/spef_$*.log; exit 1; }
 
 # constraints of each mode with the reference pins resolved at all corners
 $(VIEW_OUT)/$(TOP)_%.sdc: flow/views/constraints.tcl $(VIEW_DB) $(VIEW_SPEFS) $(VIEW_CELL_LIBS) $(VIEW_MACRO_LIB) \
@@ -114,5 +131,5 @@ $(VIEW_OUT)/$(TOP)_pins.csv: scripts/pin_order.py $(VIEW_DESIGN)/final.def
 	python3 scripts/pin_order.py $(VIEW_DESIGN)/final.def -o $@
 else
 view-set:
-	@echo "view-set: give VIEW_NAME, VIEW_DESIGN and each corner's VIEW_LIB_ and VIEW_RC_, or make views"; exit 1
+	@echo "view-set: give VIEW_NAME, VIEW_DESIGN, VIEW_SIGNOFF_SPEF and each corner's VIEW_LIB_ and VIEW_RC_, or make views"; exit 1
 endif

@@ -4,12 +4,14 @@
 import argparse
 import csv
 import math
+import os
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_common import CheckError, finish, need_files, say
+from check_clock import read_arrivals
+from check_common import CheckError, finish, need_files, run_tool, say
 
 CHECK = "check_views"
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
@@ -191,41 +193,73 @@ def read_pin_order(path):
     return rows
 
 
+SPEF_SCALES = {"PF": 1.0, "FF": 1e-3, "NF": 1e3, "OHM": 1.0, "KOHM": 1e3}
+
+
+def spef_scale(path, line):
+    """Factor to pF or ohm of a *C_UNIT or *R_UNIT line."""
+    words = line.split()
+    try:
+        return float(words[1]) * SPEF_SCALES[words[2].upper()]
+    except (IndexError, ValueError, KeyError):
+        raise CheckError(f"{path}: cannot read '{line.strip()}'")
+
+
 def read_spef(path, top):
-    """Design name, ports with directions, the total net capacitance, its unit and the net count."""
+    """Ports with directions, and each net's total capacitance in pF and summed resistance in ohm."""
     design = None
-    unit = None
+    scales = {}
+    names = {}
     ports = {}
-    total = 0.0
-    nets = 0
+    nets = {}
     section = None
+    figures = None
     with open(path) as handle:
         for line in handle:
-            if line.startswith("*C_UNIT "):
-                unit = " ".join(line.split()[1:])
-            elif line.startswith("*DESIGN "):
-                design = line.split(None, 1)[1].strip().strip('"')
-            elif line.startswith("*PORTS"):
-                section = "ports"
-            elif line.startswith("*D_NET "):
-                section = None
+            keyword = line.split(None, 1)[0] if line.startswith("*") else None
+            if keyword == "*D_NET":
                 words = line.split()
+                if "C" not in scales or "R" not in scales:
+                    raise CheckError(f"{path}: a net comes before the units")
                 try:
-                    total += float(words[2])
+                    figures = [float(words[2]) * scales["C"], 0.0]
                 except (IndexError, ValueError):
                     raise CheckError(f"{path}: cannot read '{line.strip()}'")
-                nets += 1
+                nets[names.get(words[1], words[1]).replace("\\", "")] = figures
+                section = None
+            elif keyword == "*RES":
+                section = "resistors"
+            elif section == "resistors" and keyword is None and line.strip():
+                words = line.split()
+                try:
+                    figures[1] += float(words[3]) * scales["R"]
+                except (IndexError, ValueError):
+                    raise CheckError(f"{path}: cannot read '{line.strip()}'")
+            elif keyword == "*C_UNIT":
+                scales["C"] = spef_scale(path, line)
+            elif keyword == "*R_UNIT":
+                scales["R"] = spef_scale(path, line)
+            elif keyword == "*DESIGN":
+                design = line.split(None, 1)[1].strip().strip('"')
+            elif keyword == "*NAME_MAP":
+                section = "names"
+            elif keyword == "*PORTS":
+                section = "ports"
+            elif section == "names" and keyword is not None and keyword[1:].isdigit():
+                names[keyword] = line.split()[1]
             elif section == "ports" and line.strip():
                 words = line.split()
                 if len(words) < 2 or words[1] not in SPEF_DIRECTIONS:
                     section = None
                     continue
                 ports[words[0]] = SPEF_DIRECTIONS[words[1]]
+            elif keyword is not None and keyword not in ("*I", "*P"):
+                section = None
     if design != top:
         raise CheckError(f"{path}: design {design}, expected {top}")
-    if not nets or unit is None:
-        raise CheckError(f"{path}: no net or no capacitance unit")
-    return ports, total, unit, nets
+    if not nets:
+        raise CheckError(f"{path}: no net")
+    return ports, nets
 
 
 def read_sdc(path):
@@ -260,12 +294,92 @@ def compare(label, pins, reference, failures, what="direction"):
     say(CHECK, f"{label}: {len(pins)} pins by name and {what} against the LEF's {len(reference)}: {state}")
 
 
+def compare_parasitics(corner, nets, reference, limit, failures):
+    """Compare the views' nets of one corner with sign-off's: names, total capacitance and resistance."""
+    missing = sorted(set(reference) - set(nets))
+    extra = sorted(set(nets) - set(reference))
+    if missing:
+        failures.append(f"{corner}: {len(missing)} nets of sign-off's SPEF are missing, such as {missing[0]}")
+    if extra:
+        failures.append(f"{corner}: {len(extra)} nets are not in sign-off's SPEF, such as {extra[0]}")
+    common = set(nets) & set(reference)
+    for index, (quantity, unit) in enumerate((("capacitance", "pF"), ("resistance", "ohm"))):
+        ours = sum(nets[name][index] for name in common)
+        theirs = sum(reference[name][index] for name in common)
+        difference = 100.0 * (ours - theirs) / theirs if theirs else math.inf
+        say(CHECK, f"{corner}: {quantity} of {len(common)} nets {ours:.6g} {unit}, sign-off {theirs:.6g} {unit}, "
+                   f"{difference:+.3f}% (limit {limit}%)")
+        if not abs(difference) <= limit:
+            failures.append(f"{corner}: {quantity} {difference:+.3f}% from sign-off's, over {limit}%")
+
+
+def clock_arrivals(label, spef, args, work):
+    """Late clock arrival of every sink at the timed corner, from one SPEF."""
+    out = work / f"arrivals_{label}.tsv"
+    if out.exists():
+        out.unlink()
+    os.environ.update({
+        "CLOCK_DESIGN": str(Path(args.design).resolve()),
+        "CLOCK_LEFS": "",
+        "CLOCK_LIBS": " ".join(str(Path(path).resolve()) for path in args.timed_libs),
+        "CLOCK_SDC": str(Path(args.sdc).resolve()),
+        "CLOCK_PARASITICS": str(Path(spef).resolve()),
+        "CLOCK_RC": "",
+        "CLOCK_NAME": args.clock,
+        "CLOCK_CORNER": args.timed_corner,
+        "CLOCK_OUT": str(out.resolve()),
+    })
+    script = Path(__file__).resolve().parent / "clock_arrivals.tcl"
+    log, _ = run_tool(CHECK, args.tool, {"script": str(script)}, work / f"arrivals_{label}.log", args.timeout)
+    if re.search(r"^\[WARNING STA-\d+\] .* not found\.", log, re.M):
+        raise CheckError(f"{label}: the constraints or parasitics name objects that are not found, see the log")
+    header, sinks = read_arrivals(out, args.timed_corner)
+    if header["parasitics"][0] != "spef" or int(header["unannotated"][0]):
+        raise CheckError(f"{label}: {header['unannotated'][0]} clock nets without parasitics")
+    return {sink["pin"]: sink["late"] for sink in sinks}
+
+
+def compare_arrivals(ours, theirs, limit, failures):
+    """Compare the insertion delay and each sink's arrival with those on sign-off's parasitics."""
+    corner = "clock arrivals"
+    if set(ours) != set(theirs) or not ours:
+        failures.append(f"{corner}: {len(ours)} sinks on the views' parasitics, {len(theirs)} on sign-off's")
+        return
+    unclocked = sorted(pin for pin in ours if ours[pin] is None or theirs[pin] is None)
+    if unclocked:
+        failures.append(f"{corner}: {len(unclocked)} sinks without an arrival, such as {unclocked[0]}")
+        return
+    insertion, reference = max(ours.values()), max(theirs.values())
+    worst = max(ours, key=lambda pin: abs(ours[pin] - theirs[pin]))
+    spread = ours[worst] - theirs[worst]
+    say(CHECK, f"{corner}: insertion delay {insertion:.3f} ns, on sign-off's parasitics {reference:.3f} ns, "
+               f"{1000 * (insertion - reference):+.1f} ps (limit {1000 * limit:.0f} ps)")
+    say(CHECK, f"{corner}: largest difference of {len(ours)} sinks {1000 * spread:+.1f} ps at {worst}")
+    if not abs(insertion - reference) <= limit:
+        failures.append(f"{corner}: insertion delay {1000 * (insertion - reference):+.1f} ps from sign-off's")
+    if not abs(spread) <= limit:
+        failures.append(f"{corner}: arrival at {worst} {1000 * spread:+.1f} ps from sign-off's")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of one set of views")
     parser.add_argument("--top", default="xtc")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--signoff-parasitics", required=True, help="folder of sign-off's SPEF, one CORNER.spef each")
+    parser.add_argument("--max-total-difference", type=float, required=True,
+                        help="percent by which a corner's total capacitance or resistance may differ from sign-off's")
+    parser.add_argument("--design", required=True, help="layout database that the views were written from")
+    parser.add_argument("--sdc", required=True, help="functional constraints of the block")
+    parser.add_argument("--timed-corner", required=True, help="corner at which the clock arrivals are compared")
+    parser.add_argument("--timed-libs", nargs="+", required=True, help="cell and SRAM Liberty of that corner")
+    parser.add_argument("--clock", default="clk_core")
+    parser.add_argument("--max-arrival-difference", type=float, required=True,
+                        help="ns by which the insertion delay or a sink's arrival may differ from sign-off's")
+    parser.add_argument("--tool", required=True, help="command template of the layout tool with {script}")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
     folder = Path(args.views)
@@ -281,8 +395,11 @@ def main():
         netlist = folder / f"{top}.v"
         power_netlist = folder / f"{top}_power.v"
         pin_order = folder / f"{top}_pins.csv"
+        signoff = {corner: Path(args.signoff_parasitics) / f"{corner}.spef" for corner in args.corners}
+        if args.timed_corner not in args.corners:
+            raise CheckError(f"timed corner {args.timed_corner} is not one of {args.corners}")
         need_files([gds, lef, netlist, power_netlist, pin_order, *libraries.values(), *parasitics.values(),
-                    *constraints.values()])
+                    *constraints.values(), *signoff.values(), args.design, args.sdc, *args.timed_libs])
         say(CHECK, f"views in {folder}")
 
         # GDS with the block's cell
@@ -360,15 +477,28 @@ def main():
         say(CHECK, f"{pin_order.name}: {len(rows) - len(outside)} of {len(rows)} positions inside the LEF's pin shapes")
 
         # parasitics, one file a corner, capacitance falling from the slow to the fast corner
+        # and each corner's totals close to those of sign-off's extraction
         totals = []
         for corner, path in parasitics.items():
-            ports, total, unit, nets = read_spef(path, top)
-            say(CHECK, f"{path.name}: {nets} nets, {total:.1f} x {unit} of capacitance")
+            ports, nets = read_spef(path, top)
+            total = sum(figures[0] for figures in nets.values())
+            say(CHECK, f"{path.name}: {len(nets)} nets, {total:.2f} pF of capacitance")
             compare(path.name, ports, directions, failures)
             totals.append((corner, total))
+            say(CHECK, f"{corner}: against {signoff[corner]}")
+            _, reference = read_spef(signoff[corner], top)
+            compare_parasitics(corner, nets, reference, args.max_total_difference, failures)
         for (slower, more), (faster, less) in zip(totals, totals[1:]):
             if not more > less:
-                failures.append(f"{slower} parasitics have {more:.1f} of capacitance, no more than {faster} with {less:.1f}")
+                failures.append(f"{slower} parasitics have {more:.2f} pF of capacitance, no more than {faster} with {less:.2f}")
+
+        # clock arrivals at the timed corner on the views' parasitics and on sign-off's
+        work = Path(args.work)
+        work.mkdir(parents=True, exist_ok=True)
+        say(CHECK, f"{args.timed_corner}: timing {args.clock} on {args.design}")
+        ours = clock_arrivals("views", parasitics[args.timed_corner], args, work)
+        theirs = clock_arrivals("signoff", signoff[args.timed_corner], args, work)
+        compare_arrivals(ours, theirs, args.max_arrival_difference, failures)
 
         # constraints that stand alone and name only pins of the block
         for mode, path in constraints.items():
