@@ -121,8 +121,12 @@ and decap cells are in both.
 Corners
 ~~~~~~~
 
-Every corner is extracted from the routed database with its own rules and
-timed with its own cell library.
+Every corner is extracted from the routed DEF with its own rules and timed
+with its own cell library. The extraction is the same as in the block's
+sign-off. OpenROAD reads the DEF on the kit's LEF views, whose cut layers
+carry the kit's via resistances (9.3 ohm for mcon, 4.5 ohm for via, 3.41 ohm
+for via2 and via3, 0.38 ohm for via4), and extracts it with the corner's
+rules.
 
 ================  ======================  ================  ===================
 corner            cell library            extraction        judged there
@@ -154,10 +158,11 @@ clock-to-output, which hides hold misses at the chip. The constraints are those 
 ``xtc_func.sdc`` without ``set_driving_cell``, because the tool counts the
 driving cell into every arc. The clocks are propagated through the routed tree.
 
-The SPEF files and the models come from the layout tool's extraction. On the
-same layout it reads the clock insertion delay at ss about 0.2 ns lower than
-the block's sign-off extraction (3.28 against 3.48 ns on the frozen design),
-so allow for that much more clock latency at ss than the models give.
+The models are timed on the SPEF files of the set, so their clock tree delays
+are those that sign-off sees. The views of release 1.0 (``c580cf5``) took
+their SPEF and models from the layout tool's own extraction, which reads the
+clock insertion delay at ss about 0.2 ns lower. If you hold such a set,
+build it again.
 
 The setup, hold, period and pulse-width figures contain the block's on-chip
 variation (5%, and 10% on the SRAMs). The clock tree and clock-to-output delays
@@ -191,9 +196,10 @@ clock arrival at the port registers, so each ``set_input_delay`` and
 ``set_output_delay`` names as its ``-reference_pin`` the register clock pin
 nearest that mean at all three corners. The driving cell
 (``sky130_fd_sc_hd__buf_4``) names no library, so the files serve every
-corner. On the frozen design they gave the same setup slack at ss and ff as
-the block's own constraints, and hold slack within 2 ps, because the
-reference pin is chosen over three corners and not one.
+corner. On the frozen design, with the set's SPEF, they gave a worst setup
+slack at ss of +1.093 ns against +1.097 ns with the block's own constraints,
+and the same worst hold slack at ff (+0.099 ns). The setup slack differs
+because the reference pin is chosen over three corners and not one.
 
 Pin order
 ~~~~~~~~~
@@ -235,6 +241,31 @@ block met1 to met4 and carry the supplies on met5 alone, the capacitance must
 fall from ss to tt to ff, and each SDC may name only the block's ports and no
 procedure or file path. The check fails on a mismatch and on a missing or
 unreadable file.
+
+The check also holds the SPEF files to sign-off's extraction of the same
+layout, which it reads from ``build/signoff/xtc/parasitics`` for the frozen
+design and from ``build/signoff/xtc_eco/parasitics`` for the ECO. Run
+``make views`` after the sign-off runs, because a missing sign-off SPEF fails
+the check. The following must hold:
+
+- At every corner the views' SPEF has the same nets as sign-off's, and its
+  total capacitance and total resistance are each within 1% of sign-off's.
+- At ``ss_100C_1v60`` the layout tool times ``clk_core`` once on each file.
+  The insertion delay and the arrival at every register and SRAM clock pin
+  must agree within 20 ps.
+
+Run 10 (commit ``ee9d18c``) gave these figures:
+
+====================================  ====================  ====================
+figure at ``ss_100C_1v60``            frozen design         ECO
+====================================  ====================  ====================
+total capacitance, views / sign-off   575.82 / 575.82 pF    633.85 / 633.85 pF
+total resistance, difference          +0.000%               +0.000%
+insertion delay, views / sign-off     3.481 / 3.481 ns      3.673 / 3.673 ns
+largest difference of 8,842 sinks     0.1 ps                0.1 ps
+====================================  ====================  ====================
+
+At tt and ff the totals differ from sign-off's by less than 0.001% as well.
 
 ECO on the updated kit
 ----------------------

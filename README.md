@@ -76,14 +76,12 @@ released with that miss open and is not signed off (run 09).
 - Three other mutant survivors (two registers without reset that nothing
   observes, and a bit of a 16-bit counter that needs 4,096 updates) are listed
   in the verification notes.
-- The hand-off's parasitics and timing models come from the layout tool's
-  extraction, which reads the clock insertion delay about 0.2 ns lower than
-  the sign-off command's on the same layout (run 07).
 
 ## Hand-off views
 
 `make views` writes the views of the frozen design to `build/views/frozen` and
-those of the ECO to `build/views/eco`, and checks them against each other.
+those of the ECO to `build/views/eco`, checks them against each other, and
+holds their parasitics to those of the sign-off run (run 10).
 Each set holds the GDS, a LEF abstract, a Liberty timing model and SPEF at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist with and without
 supply pins, a stand-alone SDC for each mode and the pin order
