@@ -37,12 +37,12 @@ OpenROAD, DEF on the platform LEF, via resistances set (sign-off)         3.481 
 The routed database carries the via resistances of the platform's RC script
 (0.377 ohm for via3 and 0.006 ohm for via4, against 3.41 and 0.38 ohm in the
 kit's LEF). Setting the kit's values moved the insertion delay by 5 ps only.
-The rules files hold a single model, so the process corner changes nothing,
-and the LEF read changes nothing in either tool. The gap lies in the router's
-extraction itself. Against sign-off's SPEF its 67 clock nets above the leaves
-had 12.3% less resistance and 7.2% less capacitance, and its 375 leaf nets
-17.4% more capacitance. Over all nets it had 5.5% more capacitance and 3.5%
-less resistance.
+The rules files hold a single model (``DensityModel 0``), which the process
+corner selects in both tools, and the LEF read changed nothing in either tool.
+The gap lies in the router's extraction itself. Against sign-off's SPEF its 67
+clock nets above the leaves had 12.3% less resistance and 7.2% less
+capacitance, and its 375 leaf nets 17.4% more capacitance. Over all nets it
+had 5.5% more capacitance and 3.5% less resistance.
 
 Fix
 ---
