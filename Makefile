@@ -49,6 +49,12 @@ CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds
 # the router does not look.
 DONT_USE := *lpflow* *probe_p_* *probec_p_* sky130_fd_sc_hd__and2_0
 
+# Cells without a function. Fill, decap and tap cells have no signal pin, and
+# an antenna diode only loads its net. The equivalence proofs fail unless these
+# are exactly the cells that the checker leaves out.
+PHYSICAL_CELLS := sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_*
+ANTENNA_CELLS := sky130_fd_sc_hd__diode_*
+
 # layout stages
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_DB := $(LAYOUT_DIR)/1_floorplan.odb
@@ -66,6 +72,7 @@ ANTENNA_DB := $(LAYOUT_DIR)/10_antenna.odb
 FINAL_DB := $(LAYOUT_DIR)/final.odb
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 LAYOUT_PICTURE := $(LAYOUT_DIR)/layout.png
 PICTURE := $(LAYOUT_DIR)/placement.png
 DOC_PICTURE := doc/layout.png
@@ -80,7 +87,7 @@ export $(FLOW_EXPORTS)
 include tools/tools.mk
 
 .PHONY: synth floorplan place cts groute route finish gds layout-timing layout-picture picture equiv \
-  check-floorplan clean FORCE
+  equiv-final check-floorplan clean FORCE
 
 synth: $(STAMP_DIR)/synth.done
 floorplan: $(STAMP_DIR)/grid.done
@@ -94,6 +101,7 @@ layout-timing: $(STAMP_DIR)/final_timing.done
 layout-picture: $(STAMP_DIR)/layout_picture.done
 picture: $(STAMP_DIR)/picture.done
 equiv: $(STAMP_DIR)/equiv.done
+equiv-final: $(STAMP_DIR)/equiv_final.done
 
 # A stage runs again when the content of its inputs changes, not their dates:
 # the hash file is rewritten only when the sums differ.
@@ -256,9 +264,16 @@ $(STAMP_DIR)/picture.done: $(STAMP_DIR)/picture.hash
 
 # equivalence of the placed netlist
 $(STAMP_DIR)/equiv.hash: $(STAMP_DIR)/stitch.done FORCE
-	$(call update_hash,$(STITCH_NETLIST) $(RTL) $(LIBS) $(SYNTH_DIR)/$(TOP).v,$(TOP) $(RTL))
+	$(call update_hash,$(STITCH_NETLIST) $(RTL) $(LIBS) $(SYNTH_DIR)/$(TOP).v $(EQUIV_FILES),$(TOP) $(RTL) $(PHYSICAL_CELLS) $(ANTENNA_CELLS))
 $(STAMP_DIR)/equiv.done: $(STAMP_DIR)/equiv.hash
 	$(call prove_equivalence,$(STITCH_NETLIST))
+	touch $@
+
+# equivalence of the final netlist, with clock tree, repair, diodes and fill
+$(STAMP_DIR)/equiv_final.hash: $(STAMP_DIR)/finish.done FORCE
+	$(call update_hash,$(FINAL_NETLIST) $(RTL) $(LIBS) $(SYNTH_DIR)/$(TOP).v $(EQUIV_FILES),$(TOP) $(RTL) $(PHYSICAL_CELLS) $(ANTENNA_CELLS))
+$(STAMP_DIR)/equiv_final.done: $(STAMP_DIR)/equiv_final.hash
+	$(call prove_equivalence,$(FINAL_NETLIST),$(LIBS),equiv_final)
 	touch $@
 
 # floorplan and scan targets of the placed design
@@ -267,8 +282,8 @@ check-floorplan: $(STAMP_DIR)/stitch.done
 	  --lef $(LEFS) --config flow/config.tcl
 
 clean:
-	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(STAMP_DIR) $(BUILD)/kit_update $(BUILD)/eco \
-	  $(BUILD)/eco_check $(BUILD)/views
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(BUILD)/equiv_final $(BUILD)/equiv_eco $(STAMP_DIR) \
+	  $(BUILD)/kit_update $(BUILD)/eco $(BUILD)/eco_check $(BUILD)/views
 
 FORCE:
 
@@ -352,11 +367,13 @@ ci-early: place
 ci-floorplan: check-floorplan
 
 # Sign-off of the final layout: the whole sign-off run, then the own checks
-# on the final netlist, with the parasitics that the run extracted.
-# The ECO follows on the frozen layout, with its own configuration and the
-# same own checks on its netlist, the updated Liberty and the raised rules.
-SIGNOFF_STEPS := signoff-sources signoff-run signoff-scan signoff-xprop signoff-clock signoff-utilization \
-  eco-sources check-eco signoff-eco-run signoff-eco-scan signoff-eco-xprop signoff-eco-clock signoff-eco-utilization
+# on the final netlist, with the parasitics that the run extracted, and its
+# proof against the RTL. The ECO follows on the frozen layout, with its own
+# configuration and the same own checks and proof on its netlist, the updated
+# Liberty and the raised rules.
+SIGNOFF_STEPS := signoff-sources signoff-run equiv-final signoff-scan signoff-xprop signoff-clock signoff-utilization \
+  eco-sources check-eco equiv-eco signoff-eco-run signoff-eco-scan signoff-eco-xprop signoff-eco-clock \
+  signoff-eco-utilization
 FINAL_CHECKS := CHECK_STAGE=$(STAMP_DIR)/gds.done CHECK_NETLIST=$(LAYOUT_DIR)/final.v CHECK_DEF=$(FINAL_DEF) \
   CLOCK_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics
 ECO_CHECKS := CHECK_STAGE=$(STAMP_DIR)/eco_gds.done CHECK_NETLIST=$(BUILD)/eco/final.v CHECK_DEF=$(BUILD)/eco/final.def \

@@ -23,11 +23,14 @@ ECO_START ?= $(basename $(FINAL_DB))
 ECO_START_STAMP ?= $(STAMP_DIR)/finish.done
 ECO_CHECK_DIR := $(BUILD)/eco_check
 
-.PHONY: kit-update eco eco-timing check-eco eco-sources
+ECO_NETLIST := $(ECO_DIR)/final.v
+
+.PHONY: kit-update eco eco-timing check-eco eco-sources equiv-eco
 
 kit-update: $(STAMP_DIR)/kit_update.done
 eco: $(STAMP_DIR)/eco_gds.done $(STAMP_DIR)/eco_timing.done
 eco-timing: $(STAMP_DIR)/eco_timing.done
+equiv-eco: $(STAMP_DIR)/equiv_eco.done
 
 $(STAMP_DIR)/kit_update.hash: FORCE
 	$(call update_hash,flow/kit/update_kit.py $(KIT_UPDATE_SOURCES),$(WITHDRAWN_CELLS) $(KIT_CORNERS))
@@ -135,3 +138,10 @@ eco-sources: $(STAMP_DIR)/eco_finish.done
 	mkdir -p $(ECO_CHECK_DIR)
 	python3 scripts/power_sources.py $(ECO_DIR)/final.def -o $(ECO_CHECK_DIR)/xtc_eco_sources.toml
 	diff -I "^#" signoff/xtc_eco_sources.toml $(ECO_CHECK_DIR)/xtc_eco_sources.toml
+
+# equivalence of the ECO's netlist, read with the updated Liberty
+$(STAMP_DIR)/equiv_eco.hash: $(STAMP_DIR)/eco_finish.done FORCE
+	$(call update_hash,$(ECO_NETLIST) $(RTL) $(LIBS) $(ECO_LIBS) $(SYNTH_DIR)/$(TOP).v $(EQUIV_FILES),$(TOP) $(RTL) $(PHYSICAL_CELLS) $(ANTENNA_CELLS))
+$(STAMP_DIR)/equiv_eco.done: $(STAMP_DIR)/equiv_eco.hash
+	$(call prove_equivalence,$(ECO_NETLIST),$(ECO_LIBS),equiv_eco)
+	touch $@

@@ -105,6 +105,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make signoff` | both layouts, both sign-off runs and the own checks on both |
 | `make doc-picture` | the routed layout picture in `doc/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
+| `make equiv-final`, `make equiv-eco` | equivalence of the frozen design's and the ECO's final netlists with the RTL |
 | `python3 model/make_cases.py` | regenerates the testbench cases in `tests/cases/` |
 
 Every build output goes to `build/`. A stage runs again only when the content
