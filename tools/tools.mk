@@ -25,22 +25,29 @@ if grep -E '^\[WARNING STA-[0-9]+\] .* not found\.' $(LAYOUT_DIR)/$(3).log; then
   echo "$(3): a constraint matches nothing"; exit 1; fi
 endef
 
-# equivalence of a netlist to the RTL; the RTL ties the scan outputs low, so both lose them
+# Equivalence of a netlist to the RTL: netlist, libraries (LIBS if empty),
+# folder under $(BUILD) (equiv if empty). The RTL ties the scan outputs low,
+# so both lose them. The checker leaves out cells without pins and lets off
+# cells that only load a net, so the report must show exactly the netlist's
+# PHYSICAL_CELLS and ANTENNA_CELLS there.
 define prove_equivalence
-@set -e; dir=$$(readlink -f $(BUILD))/equiv; rm -rf $$dir; mkdir -p $$dir/in; \
+@echo "equivalence: $(1) against the RTL"
+@set -e; dir=$$(readlink -f $(BUILD))/$(or $(3),equiv); rm -rf $$dir; mkdir -p $$dir/in; \
 gatesyn ref --top $(TOP) $(foreach lib,$(LIBS),--lib $(lib)) --remove-port scan_out \
   --findings $$dir/in/findings.txt -o $$dir/in/ref.v $(RTL) > $$dir/ref.log 2>&1; \
 sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(1) > $$dir/in/net.v; \
 cp -r $(SYNTH_DIR)/stages $$dir/in/stages; \
-libs=$$(readlink -f $(LIBS) | sed "s/.*/'&'/" | paste -sd, -); \
+libs=$$(readlink -f $(or $(2),$(LIBS)) | sed "s/.*/'&'/" | paste -sd, -); \
 printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
   "verilog_design1_top: '$(TOP)'" "verilog_design2_top: '$(TOP)'" "liberty_files: [$$libs]" \
   "mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock: ['clk_core', 'hclk']" \
   "control_rule: off" "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: 1800" \
   "threads: $(THREADS)" "report_json: 'report.json'" > $$dir/job.yaml; \
 cd $$dir && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }; \
-grep -o 'Verdict: [A-Z]*' eqcheck.log
+python3 $(CURDIR)/tools/equiv_report.py report.json --netlist in/net.v \
+  --physical $(foreach cell,$(PHYSICAL_CELLS),'$(cell)') --antenna $(foreach cell,$(ANTENNA_CELLS),'$(cell)')
 endef
+EQUIV_FILES := tools/tools.mk tools/equiv_report.py
 
 # simulation in four states with the kit's cell and SRAM models, for scripts/check_*.py
 # The checks fill in {files}, {top} and {args}.
