@@ -256,6 +256,138 @@ registered, because it cannot carry into the kept bits, so that register bit no
 longer exists. The draw names ``gain_low[7]`` again, but that is now the former
 bit 15, which reaches the result and is caught.
 
+Equivalence
+-----------
+
+The netlists are proved equal to the RTL by the equivalence checker, on three
+netlists. Each proof compares every output and every SRAM input pin, with the
+registers free to differ in name and number, and is guided by the inner stages
+of synthesis. Only a complete proof passes. An undecided proof, a refused
+netlist or a crash fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 20 28
+
+   * - command
+     - netlist
+     - where it runs
+     - cells left out
+   * - ``make equiv``
+     - placed and stitched (``build/layout/5_stitch.v``)
+     - ``make check``
+     - 47,954 taps
+   * - ``make equiv-final``
+     - frozen design, final (``build/layout/final.v``)
+     - ``make signoff``
+     - 430,608 fill, decap and tap cells, and 46 antenna diodes
+   * - ``make equiv-eco``
+     - ECO, final (``build/eco/final.v``), read with the updated Liberty
+     - ``make signoff``
+     - 430,600 fill, decap and tap cells, and 46 antenna diodes
+
+Fill, decap and tap cells have no signal pin, and an antenna diode only loads
+its net, so the checker leaves them out. A proof fails unless the cells left
+out are exactly these (``PHYSICAL_CELLS`` and ``ANTENNA_CELLS`` in the
+Makefile). Clock tree buffers and inverters, hold delay cells and repair
+buffers are part of the proof. A withdrawn cell in the ECO's netlist is refused,
+because the updated Liberty no longer has it.
+
+The proofs hold ``scan_en`` at 0 and leave ``scan_out`` out, because the RTL has
+no scan chains. ``scan_mode`` is left free. The netlist may power up in any
+state, and each of its states must act as some state of the RTL. Glitches on
+clocks and resets and the clock-domain crossings are not judged here, and are
+left to the crossings and timing checks of sign-off. Shift mode is covered by
+the scan shift simulation (``make check-scan``).
+
+The sign-off command compares the final netlist twice, register by register,
+with the next state, clock and reset of each register. Its ``equiv`` check
+compares it with the synthesized netlist and decides every point. Its ``rtl``
+check compares it with the RTL and decides 26,860 of the 27,535 compare points.
+The other 675 are the next states of registers fed by multipliers and adders
+that synthesis restructured. The check's SAT sweep (ABC, at most 3,000
+conflicts a point) leaves them undecided and lists them in ``build/signoff/xtc/rtl/points.txt``. They then rest on 64 random
+runs of 20,000 cycles, and the check passes with the note "not a full proof:
+675 of 27535 compare points rest on 20000 random cycles". The ECO's run lists
+the same 675 registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - registers
+     - bits
+     - what feeds them
+   * - ``u_lanes.g_lane[*].u_lane.partial_low``, ``partial_high``
+     - 480
+     - coefficient times sample, 20 bits of each byte product in 12 lanes
+   * - ``u_adapt.product_low``, ``product_high``
+     - 82
+     - coefficient times channel sum
+   * - ``u_deconv.pole_low``, ``pole_high``, ``gain_low``, ``gain_high``
+     - 86
+     - pole and gain products
+   * - ``u_tin.beat_sum``
+     - 13
+     - sum of the four samples of a beat
+   * - ``u_tin.hit_base``
+     - 12
+     - baseline of the channel that crossed the threshold
+   * - ``u_adapt.entries``
+     - 2
+     - bits 552 and 553 of the queued column entries
+
+The three proofs above compare the outputs and SRAM pins that these registers
+feed, so a difference in them that can reach a port or an SRAM fails the
+proofs. The registers themselves are not compared one to one there.
+
+The figures below come from the layouts of release 1.0 (the final netlists are
+the same files that its sign-off runs read). Each proof ran with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - proof
+     - result
+     - compare points
+     - registers (RTL, netlist)
+     - time
+   * - ``make equiv``
+     - equivalent
+     - 580 of 580
+     - 8,989, 8,989
+     - 10 s
+   * - ``make equiv-final``
+     - equivalent
+     - 580 of 580
+     - 8,989, 8,989
+     - 12 s
+   * - ``make equiv-eco``
+     - equivalent
+     - 580 of 580
+     - 8,989, 8,989
+     - 11 s
+   * - sign-off ``equiv``, frozen
+     - pass
+     - 27,535 of 27,535
+     - 8,987
+     - 207 s
+   * - sign-off ``rtl``, frozen
+     - pass, 675 points by simulation
+     - 26,860 of 27,535
+     - 8,987
+     - 744 s
+
+The 580 compare points are the 102 outputs, the 472 SRAM input pins and the 6
+inputs of the two clock gate cells. Each proof was seen to fail on a copy of its
+netlist with one gate changed. A ``nand2_1`` turned into a ``nor2_1`` in the
+final netlist and an ``and2_1`` turned into an ``or2_1`` in the ECO's netlist
+both ended as not equivalent, with the changed gate named as the suspect. A
+clock tree buffer turned into an inverter ended the same way. With the diodes
+left out of ``ANTENNA_CELLS``, ``make equiv-final`` failed on the 46 loads that
+were let off.
+
 Known weaknesses
 ----------------
 
@@ -270,3 +402,5 @@ Known weaknesses
 - The mean step of S2 is a statistical property. The bench sees it only as
   equality with the model, and the generator checks it on the model's
   numbers.
+- The 675 compare points of the sign-off ``rtl`` check rest on random cycles
+  there. The equivalence proofs cover them only at the outputs and SRAM pins.
