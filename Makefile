@@ -437,3 +437,28 @@ include eco/eco.mk
 
 # hand-off views of the frozen design and the ECO
 include flow/views.mk
+
+# Clock tree diagnosis of the frozen layout at ss, with the kit's and the
+# updated extraction rules, extracted as the views are
+DIAG_DIR := $(BUILD)/diagnosis
+DIAG_RECORD ?= $(DIAG_DIR)/clock_diagnosis.rst
+DIAG_DEF ?= $(FINAL_DEF)
+DIAG_MACRO_LIB := $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
+
+.PHONY: clock-diagnosis
+clock-diagnosis: kit-update
+	mkdir -p $(DIAG_DIR)
+	VIEW_LEFS="$(LEFS)" VIEW_DEF=$(DIAG_DEF) VIEW_RC_RULES=$(RC_RULES_MAX) VIEW_SPEF=$(DIAG_DIR)/kit.spef \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/views/parasitics.tcl > $(DIAG_DIR)/kit_spef.log 2>&1
+	VIEW_LEFS="$(LEFS)" VIEW_DEF=$(DIAG_DEF) VIEW_RC_RULES=$(BUILD)/kit_update/rules.openrcx.sky130A.max.calibre \
+	  VIEW_SPEF=$(DIAG_DIR)/updated.spef \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/views/parasitics.tcl > $(DIAG_DIR)/updated_spef.log 2>&1
+	TREE_LEFS="$(LEFS)" TREE_DEF=$(DIAG_DEF) TREE_SDC=$(SDC) TREE_CLOCK=clk_core TREE_SPEF=$(DIAG_DIR)/kit.spef \
+	  TREE_LIBS="$(SLOW_LIB) $(DIAG_MACRO_LIB)" TREE_OUT=$(DIAG_DIR)/tree_kit.tsv \
+	  $(subst {script},scripts/clock_tree_levels.tcl,$(LAYOUT_TOOL)) > $(DIAG_DIR)/tree_kit.log 2>&1
+	TREE_LEFS="$(LEFS)" TREE_DEF=$(DIAG_DEF) TREE_SDC=$(SDC) TREE_CLOCK=clk_core TREE_SPEF=$(DIAG_DIR)/updated.spef \
+	  TREE_LIBS="$(BUILD)/kit_update/sky130_fd_sc_hd__ss_100C_1v60.lib $(BUILD)/kit_update/sky130_fd_sc_hd__ss_100C_1v60_withdrawn.lib $(DIAG_MACRO_LIB)" \
+	  TREE_OUT=$(DIAG_DIR)/tree_updated.tsv \
+	  $(subst {script},scripts/clock_tree_levels.tcl,$(LAYOUT_TOOL)) > $(DIAG_DIR)/tree_updated.log 2>&1
+	python3 scripts/clock_diagnosis.py --tree "Kit rules" $(DIAG_DIR)/tree_kit.tsv \
+	  --tree "Updated rules" $(DIAG_DIR)/tree_updated.tsv --output $(DIAG_RECORD)

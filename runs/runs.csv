@@ -17,3 +17,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 09a,c580cf5,release: make signoff from a fresh checkout (frozen),+1.096,0,+0.099,,0,2894603,46.41,09_release.rst
 09b,c580cf5,release: make signoff from a fresh checkout (ECO),+1.034,0,+0.150,,0,2894809,46.41,09_release.rst
 10,ee9d18c,hand-off views against sign-off's extraction,,,,,,,,10_view_parasitics.rst
+11,adc3e47,clock tree diagnosis of the frozen layout (sign-off extraction; kit and updated rules),,,,,,,,11_clock_diagnosis.rst
