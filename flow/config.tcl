@@ -51,11 +51,34 @@ set input_width 350.0
 set reset_box 30.0
 
 # clock tree
+# Leaves take as many registers as a slew of 0.45 ns at ss allows. The tree
+# builder then aims at 0.36 ns, fills its leaves to 64 pins or less and needs
+# 6 to 8 cells from the port to a register where 0.26 ns gave 8 to 10 (run 12).
 set cts_max_slew 0.35
-set cts_leaf_slew 0.26
+set cts_leaf_slew 0.45
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_strong_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_strong_inverter sky130_fd_sc_hd__clkinv_16
+
+# Structures tried in run 12 beside the tree builder's own (builder): an own
+# upper tree over the builder's leaves (upper), an own trunk to four taps with
+# the builder below them (trunk), and inverting leaf pairs (inverted).
+# CLOCK_STRUCTURE selects one, in a build folder of its own.
+set clock_structure builder
+if {[info exists ::env(CLOCK_STRUCTURE)]} {
+  set clock_structure $::env(CLOCK_STRUCTURE)
+}
+set clock_node_cell sky130_fd_sc_hd__clkinv_16
+set clock_trunk_span 1300
+set clock_taps 4
+set clock_bottom_fanout 4
+set clock_repeater_span 1400
+set clock_gate_levels 2
+set clock_node_load 0.3
+set clock_input_pf 0.038
+set clock_wire_pf_um 0.17
+set clock_parent_inverter sky130_fd_sc_hd__clkinv_16
+set clock_leaf_inverter sky130_fd_sc_hd__clkinv_8
 
 # timing repair
 # The plan keeps 0.3 ns of setup slack at ss for the ECO's added wire
