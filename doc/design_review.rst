@@ -224,9 +224,13 @@ settles it.
        0.668 ns of skew at ss, over the 3.5 ns limit.
      - serious
      - Seven changes of the tree stage and one split of the late nets in the
-       ECO were tried, and none shortened the tree (runs 07 and 08). Open: the
-       ECO measures 3.673 ns, and its clock check stands in the pending list.
-     - runs 06 to 08; the own clock check on the ECO
+       ECO did not shorten the tree (runs 07 and 08). The diagnosis of run 11
+       puts most of the delay in the number and cost of levels. Of four
+       structures (run 12), only fuller leaves shortened it enough (3.361 ns
+       under the raised capacitance), and they broke sign-off's limit of
+       150 ps of clock-pin slew at typical. Open: the ECO measures 3.673 ns,
+       and its clock check stands in the pending list.
+     - runs 06 to 08, 11 and 12; the own clock check on the ECO
    * - C5
      - The run table's area column mixed several measures (with and without
        taps and decap) and gave no utilization.

@@ -51,22 +51,27 @@ set input_width 350.0
 set reset_box 30.0
 
 # clock tree
-# Leaves take as many registers as a slew of 0.45 ns at ss allows. The tree
-# builder then aims at 0.36 ns, fills its leaves to 64 pins or less and needs
-# 6 to 8 cells from the port to a register where 0.26 ns gave 8 to 10 (run 12).
+# Leaves aim at a slew of 0.26 ns at ss. The tree builder then reaches about
+# 0.21 ns, which is 0.14 ns at typical against sign-off's limit of 0.15 ns on
+# register clock pins. Fuller leaves (0.45 ns) took a level off the tree but
+# broke that limit (run 12).
 set cts_max_slew 0.35
-set cts_leaf_slew 0.45
+set cts_leaf_slew 0.26
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_strong_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_strong_inverter sky130_fd_sc_hd__clkinv_16
 
 # Structures tried in run 12 beside the tree builder's own (builder): an own
 # upper tree over the builder's leaves (upper), an own trunk to four taps with
-# the builder below them (trunk), and inverting leaf pairs (inverted).
-# CLOCK_STRUCTURE selects one, in a build folder of its own.
+# the builder below them (trunk), fuller leaves (leaves) and inverting leaf
+# pairs on them (inverted). CLOCK_STRUCTURE selects one, in a build folder of
+# its own.
 set clock_structure builder
 if {[info exists ::env(CLOCK_STRUCTURE)]} {
   set clock_structure $::env(CLOCK_STRUCTURE)
+}
+if {$clock_structure in {upper leaves inverted}} {
+  set cts_leaf_slew 0.45
 }
 set clock_node_cell sky130_fd_sc_hd__clkinv_16
 set clock_trunk_span 1300

@@ -24,7 +24,7 @@ B. Own trunk to four taps (``trunk``, ``flow/clock_trunk.tcl``)
     split twice at the median to four tap points, with the clock gates on the
     trunk's end. The builder then builds below each tap and each clock gate
     only (``-clk_nets``). This build kept the leaf slew aim of 0.26 ns.
-C. Full leaves (the default now, ``builder``)
+C. Full leaves (``leaves``)
     The builder's leaves are filled to a slew aim of 0.45 ns at ss in place
     of 0.26 ns. It then aims at 0.36 ns, fills a leaf with up to 64 pins, and
     needs 206 leaves where it had 388, and 6 to 8 cells where it had 8 to 10.
@@ -56,14 +56,38 @@ tree stage it was not run again. D shortened the insertion by 0.1 ns at the
 tree stage but not once routed, and the paired leaves became up to 0.65 ns
 earlier than the rest, so its skew doubled.
 
-C is kept. Fewer, fuller leaves take up to two levels off the paths. The
-latest pin is now
-``u_xsum.pair_sum[174]`` at 3.190 ns and the earliest 2.677 ns. Under the
-updated rules the same layout measures 3.361 ns and 0.545 ns. The slew at the
-registers rises from 0.21 to 0.33 ns at the tree stage, well inside the cells'
-limits. Setup at ss after routing falls from +0.900 to +0.699 ns by the flow's
-extraction. The ECO built on C's layout (``make eco`` in the same folder)
-measured 3.361 ns and 0.546 ns under the updated rules.
+C met every clock figure that the kit update needs. Fewer, fuller leaves take
+up to two levels off the paths. The latest pin was ``u_xsum.pair_sum[174]`` at
+3.190 ns and the earliest 2.677 ns, and under the updated rules the same
+layout measured 3.361 ns and 0.545 ns. Setup at ss after routing fell from
++0.900 to +0.699 ns by the flow's extraction. The ECO built on C's layout
+(``make eco`` in the same folder) measured 3.361 ns and 0.546 ns under the
+updated rules, and its cell check passed (448 clkbuf_1, 24 clkinv_1,
+9 dlygate4sd1_1 and 8 mux2_1 swapped, 185 hold buffers added, 1 cell resized
+and 1 moved, 100.00% in place).
+
+C then failed sign-off. The whole sign-off run of its layout (commit
+``113abee``, ``signoff run signoff/xtc.toml --record``) passed 28 checks and
+failed ``clocks``::
+
+    FAIL  clocks       14 of 16 items passed, 354 s
+            fail slew/func/tt_025C_1v80: 228.6 ps (at most 150), u_adapt.sums[3][21]$_DFFE_PP0P_/CLK; 8388 of 8987 pins over
+    SIGNOFF FAIL xtc (not signed off): 28 passed; failed: clocks
+
+Sign-off holds every register clock pin to 150 ps of slew at typical. The
+slew aim of 0.45 ns at ss became 0.33 ns at the tree stage and 0.229 ns at
+typical once routed. The tree of release 1.0 reaches 0.208 ns at the tree
+stage and 0.137 ns at typical, 13 ps inside the limit, so the leaves cannot be
+filled further. With inverting leaves, which give sharper edges, the builder
+needed 10 to 12 cells (3.688 ns at the tree stage with the aim of 0.26 ns).
+An aim of 0.28 ns gave 3.318 ns and 0.482 ns at the tree stage, 28 ps shorter
+than release 1.0, and D on the tree of release 1.0 gave 3.292 ns and 0.640 ns.
+Neither promised the 0.2 ns that the updated rules need, and neither was
+routed.
+
+No structure met both the clock-pin slew and the insertion delay under the
+updated rules, so the tree of release 1.0 stays (``builder``, aim 0.26 ns),
+and the ECO's clock check stays open at 3.673 ns.
 
 A pin move, the third kind of change that the diagnosis allowed, is in run 13.
 It gave a shorter tree (2.999 and 3.140 ns) with a skew of 0.738 and 0.783 ns
@@ -88,6 +112,7 @@ C, then the cells above the leaves at their strongest           3.208 / 0.841 ns
 D, then the layout tool's ``repair_clock_tree``                 3.160 / 0.984 ns
 ==============================================================  ==================
 
-The plan's aims of 3.0 ns and 0.4 ns are still missed at ss, by 0.19 ns and
-0.11 ns with the kit's rules. The release figures of both designs are those of
-run 14, from the same settings at 8 layout threads.
+The plan's aims of 3.0 ns and 0.4 ns stay missed at ss (3.481 ns and
+0.625 ns on the frozen design). The settings above were judged before the
+clock-pin slew limit was known to bind, so every row after C's with a leaf
+aim of 0.45 ns would fail it too.

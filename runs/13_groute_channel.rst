@@ -119,10 +119,10 @@ stand below TB5, beside the new mouth of the host bus. Whether the host logic
 crowds them there, or the placement simply drew differently, was not
 examined.
 
-With the tree of run 12
------------------------
+With structure C of run 12
+--------------------------
 
-The adopted tree of run 12 (leaves filled to a slew aim of 0.45 ns) was built
+The tree of run 12's structure C (leaves filled to a slew aim of 0.45 ns) was built
 once on the released floorplan and once on the moved pins, both routed and
 extracted as sign-off does. Its global route still prints overflowing edges in
 the rounds of its second start (12, then 2 in the last reported round), and
@@ -142,7 +142,8 @@ clock skew at ss, kit / updated rules               0.514 / 0.545 ns  0.738 / 0.
 With the pins moved, the tree drew differently. It came out 0.2 ns shorter,
 but its skew rose over the 0.7 ns limit under both rules and hold at ff fell
 below the 0.1 ns that repair aims at. The move also changes the frozen
-design's pin order and costs setup margin. The released pins stay, and the
+design's pin order and costs setup margin, and structure C itself fails the
+clock-pin slew limit (run 12). The released pins stay, and the
 overflow stays as the diagnosis above explains it: the router's intermediate
 rounds are one track short at the mouth of the TB5 to CM1 channel, its final
 table shows no overflow, and detailed routing is clean.

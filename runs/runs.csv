@@ -20,10 +20,11 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 11,adc3e47,clock tree diagnosis of the frozen layout (sign-off extraction; kit and updated rules),,,,,,,,11_clock_diagnosis.rst
 12a,113abee,clock structure A: own upper tree over the builder's leaves (routed; sign-off extraction),,,,,,,,12_clock_structures.rst
 12b,113abee,clock structure B: own trunk to four taps with the builder below (tree stage only),,,,,,,,12_clock_structures.rst
-12c,113abee,clock structure C: leaves filled to a slew aim of 0.45 ns (routed; kept),+0.699,0,+0.127,,0,,,12_clock_structures.rst
+12c,113abee,clock structure C: leaves filled to a slew aim of 0.45 ns (routed; fails the clock-pin slew limit at tt),+0.699,0,+0.127,,0,,,12_clock_structures.rst
 12d,113abee,clock structure D: inverting leaf pairs (routed),,,,,0,,,12_clock_structures.rst
 13a,adc3e47,global route again on the frozen layout of release 1.0,+1.000,0,+0.115,10,,,,13_groute_channel.rst
 13b,adc3e47,global route with the east channels blocked (not kept),-0.590,-0.590,+0.100,227,,,,13_groute_channel.rst
 13c,adc3e47,global route with the host pins over the TB4 to TB5 channel (trial),+0.523,0,+0.125,2,,,,13_groute_channel.rst
 13d,adc3e47,routed with the host pins moved (trial; flow extraction),+0.315,0,+0.131,,0,,,13_groute_channel.rst
-13e,113abee,routed with the host pins moved and the tree of run 12 (trial; flow extraction),+0.531,0,+0.079,1,0,,,13_groute_channel.rst
+13e,113abee,routed with the host pins moved and structure C of run 12 (trial; flow extraction),+0.531,0,+0.079,1,0,,,13_groute_channel.rst
+12e,113abee,whole sign-off of structure C: SIGNOFF FAIL (clocks: 228.6 ps of clock-pin slew at tt),+0.939,0,+0.057,,0,,,12_clock_structures.rst
