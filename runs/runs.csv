@@ -28,3 +28,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 13d,adc3e47,routed with the host pins moved (trial; flow extraction),+0.315,0,+0.131,,0,,,13_groute_channel.rst
 13e,113abee,routed with the host pins moved and structure C of run 12 (trial; flow extraction),+0.531,0,+0.079,1,0,,,13_groute_channel.rst
 12e,113abee,whole sign-off of structure C: SIGNOFF FAIL (clocks: 228.6 ps of clock-pin slew at tt),+0.939,0,+0.057,,0,,,12_clock_structures.rst
+14a,5da3166,release 1.1: make signoff from a fresh checkout (frozen),+1.096,0,+0.099,,0,2894603,46.41,14_release.rst
+14b,5da3166,release 1.1: make signoff from a fresh checkout (ECO),+1.034,0,+0.150,,0,2894809,46.41,14_release.rst

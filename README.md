@@ -13,19 +13,22 @@ flat block on sky130 (sky130_fd_sc_hd) with eight 512x32 SRAMs, clocked at
 ![layout](doc/layout.png)
 
 The design is **not signed off**. The frozen design passes: the sign-off
-command gave SIGNOFF PASS at `xtc` and every own check passed (runs 06 and 09). The
-ECO onto the updated kit gave SIGNOFF PASS at `xtc_eco` (run 08), and all
-of its own checks passed but one: with the kit update's
-10% more wire capacitance the clock tree's insertion delay at ss is 3.673 ns,
-over the 3.5 ns limit. That miss stands in `signoff/pending`; runs 07 and 08
-record the attempts to shorten the tree. The RTL is frozen at commit
+command gave SIGNOFF PASS at `xtc` and every own check passed. The ECO onto
+the updated kit gave SIGNOFF PASS at `xtc_eco`, and all of its own checks
+passed but one: with the kit update's 10% more wire capacitance the clock
+tree's insertion delay at ss is 3.673 ns, over the 3.5 ns limit. That miss
+stands in `signoff/pending`. Run 11 found that the tree's levels set most of
+that delay, and of four tree structures tried in run 12 the only one short
+enough under the updated rules broke sign-off's 150 ps limit on clock-pin
+slew, so the tree of release 1.0 stays. The RTL is frozen at commit
 `2565451`, which moved the freeze for the implementation review's findings
 (the reset marker's code and registers that reached no output).
 
 ## Targets and results
 
-Figures are from the release run (run 09, commit `c580cf5`, rebuilt from a
-fresh checkout), which gave the same layouts and figures as runs 06 and 08.
+Figures are from the release run of release 1.1 (run 14, commit `5da3166`,
+rebuilt from a fresh checkout), whose layouts are byte for byte those of
+release 1.0 (run 09).
 Figures on paths through the SRAMs, and power and IR drop, are estimates,
 because the SRAMs have a typical view only.
 
@@ -53,8 +56,26 @@ because the SRAMs have a typical view only.
 
 Power on the workload run is 136.3 mW on the frozen design and 137.3 mW on the
 ECO. Over an idle stretch (clocks running, corrector started, no event) the
-frozen design takes 103.3 mW, so the clock gating of the lanes and the
-deconvolution stage shows as the difference (`signoff/xtc_idle.toml`, run 06).
+frozen design takes 103.3 mW and the ECO 103.7 mW, so the clock gating of the
+lanes and the deconvolution stage shows as the difference
+(`signoff/xtc_idle.toml` and `signoff/xtc_eco_idle.toml`, runs 06 and 14).
+
+## Release 1.1
+
+Release 1.1 is commit `5da3166`. Its layouts are those of release 1.0. Since
+1.0 it has:
+
+- hand-off SPEF and Liberty extracted in OpenROAD as the sign-off command
+  extracts, held to sign-off's parasitics within 1% and its clock arrivals
+  within 20 ps by the views' check (run 10);
+- equivalence proofs of the final netlists of both designs, which are the
+  netlists handed off, as steps of `make signoff`;
+- the diagnosis of the clock tree (`make clock-diagnosis`, run 11), the tree
+  structures that were tried (run 12), and the cause of the global route's
+  intermediate overflow (run 13);
+- the ECO's idle power.
+
+Release 1.0 remains commit `c580cf5` and builds from it.
 
 ## Release 1.0
 
@@ -68,8 +89,22 @@ released with that miss open and is not signed off (run 09).
 ## Open items
 
 - The ECO's clock insertion delay is over the limit with the raised
-  capacitance (pending row `eco_check_clock`). The plan's aims for the tree
-  (3.0 ns insertion, 0.4 ns skew) are missed on both designs.
+  capacitance (pending row `eco_check_clock`). Fuller leaves reached 3.361 ns
+  and 0.545 ns under the updated rules but failed the clock-pin slew limit
+  (228.6 ps at typical); an own upper tree, an own trunk to four taps and
+  inverting leaf pairs came out later or skewed over 0.7 ns (run 12). The
+  plan's aims for the tree (3.0 ns insertion, 0.4 ns skew) are missed on both
+  designs, and so are the 3.2 ns and 0.55 ns that the frozen tree would need
+  to hold the kit update.
+- The global route prints overflowing gcell edges in its intermediate rounds
+  (10 in the last one) at the mouth of the channel between TB5 and CM1, where
+  the host bus and the lane results meet. Its final table shows none and
+  detailed routing is clean. Moving the host pins cleared the rounds but cost
+  setup and skew, and was not adopted (run 13).
+- The sign-off command's RTL check leaves 675 of 27,535 compare points,
+  products of the lanes, the adaptation unit and the deconvolution stage, to
+  20,000 random cycles. The project's equivalence proofs compare the outputs
+  and SRAM pins that they feed (verification notes).
 - The lane-gate mutant of the sign-off command survives. The assertions in the
   sequencer catch it in every run, but the mutant check reads the RTL without
   assertions, and the bench may not look inside the design.
@@ -104,6 +139,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make doc-picture` | the routed layout picture in `doc/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make equiv-final`, `make equiv-eco` | equivalence of the frozen design's and the ECO's final netlists with the RTL |
+| `make clock-diagnosis` | tables of the frozen clock tree at ss under the kit's and the updated rules |
 | `python3 model/make_cases.py` | regenerates the testbench cases in `tests/cases/` |
 
 Every build output goes to `build/`. A stage runs again only when the content
