@@ -179,7 +179,7 @@ $(STAMP_DIR)/timing.done: $(STAMP_DIR)/timing.hash
 
 # clock tree, then setup and hold repair of both modes at both corners
 $(STAMP_DIR)/cts.hash: $(STAMP_DIR)/stitch.done FORCE
-	$(call update_hash,flow/clock_tree.tcl flow/clock_figures.tcl flow/clock_trunk.tcl flow/clock_upper.tcl flow/clock_leaves.tcl $(CTS_HOOK) $(FLOW_COMMON) $(STITCH_DB) $(SDC) $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE))
+	$(call update_hash,flow/clock_tree.tcl flow/clock_figures.tcl flow/clock_levels.tcl flow/clock_plan.py flow/liberty_tables.py flow/clock_trunk.tcl flow/clock_upper.tcl flow/clock_leaves.tcl $(CTS_HOOK) $(FLOW_COMMON) $(STITCH_DB) $(SDC) $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE))
 $(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.hash
 	$(call layout_stage,flow/clock_tree.tcl,5_stitch,7_cts)
 	cat $(REPORT_DIR)/cts_clock.rpt $(REPORT_DIR)/cts_wns.rpt

@@ -201,6 +201,8 @@ drop_unloaded_tree_cells
 set macro_clock_names [lmap cell $macro_clock_cells {$cell getName}]
 if {$clock_structure eq "upper"} {
   source $flow_dir/clock_upper.tcl
+} elseif {$clock_structure eq "levels"} {
+  source $flow_dir/clock_levels.tcl
 } elseif {$clock_structure eq "inverted"} {
   source $flow_dir/clock_leaves.tcl
 }

@@ -19,6 +19,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC)
 set_propagated_clock [all_clocks]
 if {$::env(TREE_SPEF) eq "estimate"} {
+  # the flow's estimate: its layer RC and routing layers, which price the
+  # clock's wires by the layers that they will be routed on
+  set_routing_layers -signal $::env(TREE_SIGNAL_LAYERS) -clock $::env(TREE_CLOCK_LAYERS)
   source $::env(TREE_RC)
   estimate_parasitics -placement
 } else {
