@@ -41,7 +41,7 @@ libs=$$(readlink -f $(or $(2),$(LIBS)) | sed "s/.*/'&'/" | paste -sd, -); \
 printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
   "verilog_design1_top: '$(TOP)'" "verilog_design2_top: '$(TOP)'" "liberty_files: [$$libs]" \
   "mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock: ['clk_core', 'hclk']" \
-  "control_rule: off" "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: 1800" \
+  "control_rule: off" "cloned_gates: allow" "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: 1800" \
   "threads: $(THREADS)" "report_json: 'report.json'" > $$dir/job.yaml; \
 cd $$dir && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }; \
 python3 $(CURDIR)/tools/equiv_report.py report.json --netlist in/net.v \
