@@ -462,3 +462,31 @@ clock-diagnosis: kit-update
 	  $(subst {script},scripts/clock_tree_levels.tcl,$(LAYOUT_TOOL)) > $(DIAG_DIR)/tree_updated.log 2>&1
 	python3 scripts/clock_diagnosis.py --tree "Kit rules" $(DIAG_DIR)/tree_kit.tsv \
 	  --tree "Updated rules" $(DIAG_DIR)/tree_updated.tsv --output $(DIAG_RECORD)
+
+# Budget of the core clock tree, level by level, from the leaves that the
+# clock tree stage planned on: at ss with the kit's Liberty and the wire
+# capacitance per um of release 1.0's extracted trunk, and with the updated
+# Liberty and rules for the ECO. Each budget is set beside the built tree: at
+# the clock tree stage by the flow's own estimate, and routed as
+# clock-diagnosis extracts it (run that first).
+BUDGET_RECORD ?= runs/16_clock_budget_tables.rst
+BUDGET_WIRE_KIT := 0.00016
+BUDGET_WIRE_UPDATED := 0.000175
+TYPICAL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+.PHONY: clock-budget
+clock-budget: $(STAMP_DIR)/cts.done kit-update
+	mkdir -p $(DIAG_DIR)
+	TREE_LEFS="$(LEFS)" TREE_DEF=$(LAYOUT_DIR)/7_cts.def TREE_SDC=$(SDC) TREE_CLOCK=clk_core TREE_SPEF=estimate \
+	  TREE_RC=$(RC_FILE) TREE_SIGNAL_LAYERS=met1-met4 TREE_CLOCK_LAYERS=met3-met4 \
+	  TREE_LIBS="$(SLOW_LIB) $(DIAG_MACRO_LIB)" TREE_OUT=$(DIAG_DIR)/tree_stage.tsv \
+	  $(subst {script},scripts/clock_tree_levels.tcl,$(LAYOUT_TOOL)) > $(DIAG_DIR)/tree_stage.log 2>&1
+	python3 scripts/clock_budget.py --ends $(REPORT_DIR)/clock_levels_ends.tsv \
+	  --options $(REPORT_DIR)/clock_levels_options.txt \
+	  --budget "kit" $(SLOW_LIB) $(TYPICAL_LIB) $(BUDGET_WIRE_KIT) \
+	  --budget "updated" $(BUILD)/kit_update/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	    $(BUILD)/kit_update/sky130_fd_sc_hd__tt_025C_1v80.lib $(BUDGET_WIRE_UPDATED) \
+	  --built "kit" "clock tree stage, flow estimate" $(DIAG_DIR)/tree_stage.tsv \
+	  --built "kit" "routed, kit rules" $(DIAG_DIR)/tree_kit.tsv \
+	  --built "updated" "routed, updated rules" $(DIAG_DIR)/tree_updated.tsv \
+	  --output $(BUDGET_RECORD)

@@ -168,6 +168,9 @@ set plan_command [list python3 $flow_dir/clock_plan.py $dump_file --liberty $clo
   --port-arrival $clock_plan_port_arrival \
   --plan $plan_file --report $::env(REPORT_DIR)/clock_levels_budget.txt]
 puts [exec {*}$plan_command]
+set options [open $::env(REPORT_DIR)/clock_levels_options.txt w]
+puts $options [join [lrange $plan_command 3 end] \n]
+close $options
 
 # take out the tree between the port and the leaves
 foreach entry $levels_leaves {

@@ -59,10 +59,13 @@ Two changes were tried, each rebuilt on a copy up to global route.
   not. The overflow grew to over 900 edges in the early rounds and setup
   failed after repair. It was not kept.
 * The AHB-Lite pins in a 200 um stretch of the north edge centred over the
-  channel between TB4 and TB5 (``host_pin_span`` in ``flow/config.tcl``). The
+  channel between TB4 and TB5, set by a ``host_pin_span`` entry in
+  ``flow/config.tcl`` on a trial branch (commit ``2fd99c7``). The
   pins then stood at x = 1,497 to 1,582 um and the host bus came down that
   channel. This trial was taken to the end of the flow, and then again with
-  the clock tree of run 12 (below). It was not adopted.
+  the clock tree of run 12 (below). It was not adopted, and neither the
+  setting nor its branch was kept in this repository: commit ``2fd99c7`` is
+  not reachable from its history, and this record is what remains of it.
 
 With the pins moved, the TB5 to CM1 channel carried 71 nets and the TB4 to
 TB5 channel 100. Both routes converged on the tracks in one round, and the
