@@ -237,10 +237,29 @@ $(STAMP_DIR)/gds.done: $(STAMP_DIR)/gds.hash
 	cat $(LAYOUT_DIR)/gds.log
 	touch $@
 
-# timing of the routed block with extracted wires at both corners
-$(STAMP_DIR)/final_timing.hash: $(STAMP_DIR)/finish.done FORCE
-	$(call update_hash,flow/final_timing.tcl flow/clock_figures.tcl $(FLOW_COMMON) $(FINAL_DB) $(SDC) $(SHIFT_SDC) $(LIBS) \
-	  $(FAST_LIBS) $(RC_FILE) $(RC_RULES_MAX) $(RC_RULES_MIN))
+# Parasitics of a routed block from its DEF, in OpenROAD as sign-off extracts
+# them: DEF, rules, log. The router's own extraction reads the clock at ss
+# about 0.2 ns early (run 10). A SPEF that differs from the last one only in
+# its date is kept, so that the stages that hash it do not run again.
+define routed_parasitics
+VIEW_LEFS="$(LEFS)" VIEW_DEF=$(1) VIEW_RC_RULES=$(2) VIEW_SPEF=$@.new \
+  /usr/bin/time -f '%e s' -o $(basename $(3)).seconds \
+  openroad -no_init -no_splash -threads $(THREADS) -exit flow/views/parasitics.tcl > $(3) 2>&1 \
+  || { tail -20 $(3); exit 1; }
+if [ -f $@ ] && diff -q -I '^\*DATE ' $@ $@.new > /dev/null; then rm $@.new; touch $@; else mv $@.new $@; fi
+endef
+
+# routed parasitics, the largest capacitance for the slow scenes and the least for the fast ones
+FINAL_SPEFS := $(SPEF_DIR)/final_max.spef $(SPEF_DIR)/final_min.spef
+$(SPEF_DIR)/final_max.spef: $(STAMP_DIR)/finish.done flow/views/parasitics.tcl $(FINAL_DEF) $(LEFS) $(RC_RULES_MAX)
+	$(call routed_parasitics,$(FINAL_DEF),$(RC_RULES_MAX),$(SPEF_DIR)/final_max_spef.log)
+$(SPEF_DIR)/final_min.spef: $(STAMP_DIR)/finish.done flow/views/parasitics.tcl $(FINAL_DEF) $(LEFS) $(RC_RULES_MIN)
+	$(call routed_parasitics,$(FINAL_DEF),$(RC_RULES_MIN),$(SPEF_DIR)/final_min_spef.log)
+
+# timing of the routed block on those parasitics at both corners
+$(STAMP_DIR)/final_timing.hash: $(STAMP_DIR)/finish.done $(FINAL_SPEFS) FORCE
+	$(call update_hash,flow/final_timing.tcl flow/clock_figures.tcl $(FLOW_COMMON) $(FINAL_DB) $(FINAL_SPEFS) $(SDC) \
+	  $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE))
 $(STAMP_DIR)/final_timing.done: $(STAMP_DIR)/final_timing.hash
 	$(call layout_stage,flow/final_timing.tcl,final,final_timing)
 	cat $(REPORT_DIR)/final_wns.rpt $(REPORT_DIR)/final_clock.rpt

@@ -73,7 +73,10 @@ $(STAMP_DIR)/eco_swap_route.done: $(STAMP_DIR)/eco_swap_route.hash
 	grep -E '^route: ' $(ECO_DIR)/2_swap_route.log
 	touch $@
 
-# setup, hold, slew and load on the raised capacitance
+# Setup, hold, slew and load on the raised capacitance. Repair keeps the
+# router's own extraction of its input database, so its slacks rest on a clock
+# that reads about 0.2 ns early at ss. The ECO's figures are those of the
+# timing stage at the end.
 $(STAMP_DIR)/eco_repair.hash: $(STAMP_DIR)/eco_swap_route.done FORCE
 	$(call update_hash,eco/repair.tcl eco/changes.tcl $(ECO_COMMON) $(ECO_RULES_MAX) $(ECO_RULES_MIN) $(ECO_DIR)/2_swap_route.odb)
 $(STAMP_DIR)/eco_repair.done: $(STAMP_DIR)/eco_repair.hash
@@ -118,10 +121,16 @@ $(STAMP_DIR)/eco_gds.done: $(STAMP_DIR)/eco_gds.hash
 	cat $(ECO_DIR)/gds.log
 	touch $@
 
-# routed timing with the raised rules
-$(STAMP_DIR)/eco_timing.hash: $(STAMP_DIR)/eco_finish.done FORCE
-	$(call update_hash,flow/final_timing.tcl flow/clock_figures.tcl $(ECO_COMMON) $(ECO_RULES_MAX) $(ECO_RULES_MIN) \
-	  $(ECO_DIR)/final.odb)
+# routed parasitics with the raised rules, extracted as in the flow
+ECO_SPEFS := $(ECO_DIR)/final_max.spef $(ECO_DIR)/final_min.spef
+$(ECO_DIR)/final_max.spef: $(STAMP_DIR)/eco_finish.done flow/views/parasitics.tcl $(ECO_DIR)/final.def $(LEFS) $(ECO_RULES_MAX)
+	$(call routed_parasitics,$(ECO_DIR)/final.def,$(ECO_RULES_MAX),$(ECO_DIR)/final_max_spef.log)
+$(ECO_DIR)/final_min.spef: $(STAMP_DIR)/eco_finish.done flow/views/parasitics.tcl $(ECO_DIR)/final.def $(LEFS) $(ECO_RULES_MIN)
+	$(call routed_parasitics,$(ECO_DIR)/final.def,$(ECO_RULES_MIN),$(ECO_DIR)/final_min_spef.log)
+
+# routed timing on those parasitics
+$(STAMP_DIR)/eco_timing.hash: $(STAMP_DIR)/eco_finish.done $(ECO_SPEFS) FORCE
+	$(call update_hash,flow/final_timing.tcl flow/clock_figures.tcl $(ECO_COMMON) $(ECO_DIR)/final.odb $(ECO_SPEFS))
 $(STAMP_DIR)/eco_timing.done: $(STAMP_DIR)/eco_timing.hash
 	$(call layout_stage,flow/final_timing.tcl,final,final_timing)
 	cat $(ECO_DIR)/reports/final_wns.rpt $(ECO_DIR)/reports/final_clock.rpt

@@ -7,14 +7,10 @@ set ::clock_tree_built 1
 load_constraints
 set reports $::env(REPORT_DIR)
 
-# Extract with the kit's rules, the largest capacitance for the slow corner
-# and the least for the fast one, and time each corner on its own file.
-foreach {scene rules} [list slow $::env(RC_RULES_MAX) fast $::env(RC_RULES_MIN)] {
-  extract_parasitics -ext_model_file $rules
-  write_spef $::env(SPEF_DIR)/final_$scene.spef
-}
-foreach {scene corner} {slow slow fast fast shift_slow slow shift_fast fast} {
-  read_spef -corner $scene $::env(SPEF_DIR)/final_$corner.spef
+# Time the slow scenes on the SPEF of the maximum rules and the fast ones on
+# that of the minimum rules, both extracted by make from the routed DEF.
+foreach {scene rules} {slow max fast min shift_slow max shift_fast min} {
+  read_spef -corner $scene $::env(SPEF_DIR)/final_$rules.spef
 }
 
 # every endpoint constrained
