@@ -4,11 +4,24 @@ set both_corners 1
 source [file dirname [info script]]/load.tcl
 source $flow_dir/clock_figures.tcl
 set ::clock_tree_built 1
-load_constraints
 set reports $::env(REPORT_DIR)
 
-# Time the slow scenes on the SPEF of the maximum rules and the fast ones on
+# Read the parasitics before the constraints, because the SDC picks the
+# register that the port budgets count from by the clock arrivals as it is
+# read. The slow scenes take the SPEF of the maximum rules and the fast ones
 # that of the minimum rules, both extracted by make from the routed DEF.
+foreach {scene mode libraries rules} {slow func LIBS max fast func FAST_LIBS min \
+    shift_slow shift LIBS max shift_fast shift FAST_LIBS min} {
+  set_mode $mode
+  define_scene $scene -mode $mode -liberty $::env($libraries)
+  read_spef -corner $scene $::env(SPEF_DIR)/final_$rules.spef
+}
+read_sdc -mode func $::env(SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_mode func
+
+# Read the parasitics again, so that the loads that the SDC sets on the
+# outputs are timed.
 foreach {scene rules} {slow max fast min shift_slow max shift_fast min} {
   read_spef -corner $scene $::env(SPEF_DIR)/final_$rules.spef
 }
