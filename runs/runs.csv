@@ -30,3 +30,9 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 12e,113abee,whole sign-off of structure C: SIGNOFF FAIL (clocks: 228.6 ps of clock-pin slew at tt),+0.939,0,+0.057,,0,,,12_clock_structures.rst
 14a,5da3166,release 1.1: make signoff from a fresh checkout (frozen),+1.096,0,+0.099,,0,2894603,46.41,14_release.rst
 14b,5da3166,release 1.1: make signoff from a fresh checkout (ECO),+1.034,0,+0.150,,0,2894809,46.41,14_release.rst
+15a,5b15883,routed timing stage of the frozen layout (router's extraction),+0.900,0,+0.111,,,,,15_flow_timing.rst
+15b,c45c320,routed timing stage of the frozen layout (OpenROAD's SPEF; constraints read first),+1.021,0,+0.099,,,,,15_flow_timing.rst
+15c,46bbce3,routed timing stage of the frozen layout (OpenROAD's SPEF; constraints read after it),+1.093,0,+0.099,,,,,15_flow_timing.rst
+15d,5b15883,routed timing stage of the ECO (router's extraction),+0.846,0,+0.152,,,,,15_flow_timing.rst
+15e,c45c320,routed timing stage of the ECO (OpenROAD's SPEF; constraints read first),+1.033,0,+0.150,,,,,15_flow_timing.rst
+15f,46bbce3,routed timing stage of the ECO (OpenROAD's SPEF; constraints read after it),+1.033,0,+0.150,,,,,15_flow_timing.rst
