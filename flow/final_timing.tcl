@@ -4,17 +4,26 @@ set both_corners 1
 source [file dirname [info script]]/load.tcl
 source $flow_dir/clock_figures.tcl
 set ::clock_tree_built 1
-load_constraints
 set reports $::env(REPORT_DIR)
 
-# Extract with the kit's rules, the largest capacitance for the slow corner
-# and the least for the fast one, and time each corner on its own file.
-foreach {scene rules} [list slow $::env(RC_RULES_MAX) fast $::env(RC_RULES_MIN)] {
-  extract_parasitics -ext_model_file $rules
-  write_spef $::env(SPEF_DIR)/final_$scene.spef
+# Read the parasitics before the constraints, because the SDC picks the
+# register that the port budgets count from by the clock arrivals as it is
+# read. The slow scenes take the SPEF of the maximum rules and the fast ones
+# that of the minimum rules, both extracted by make from the routed DEF.
+foreach {scene mode libraries rules} {slow func LIBS max fast func FAST_LIBS min \
+    shift_slow shift LIBS max shift_fast shift FAST_LIBS min} {
+  set_mode $mode
+  define_scene $scene -mode $mode -liberty $::env($libraries)
+  read_spef -corner $scene $::env(SPEF_DIR)/final_$rules.spef
 }
-foreach {scene corner} {slow slow fast fast shift_slow slow shift_fast fast} {
-  read_spef -corner $scene $::env(SPEF_DIR)/final_$corner.spef
+read_sdc -mode func $::env(SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_mode func
+
+# Read the parasitics again, so that the loads that the SDC sets on the
+# outputs are timed.
+foreach {scene rules} {slow max fast min shift_slow max shift_fast min} {
+  read_spef -corner $scene $::env(SPEF_DIR)/final_$rules.spef
 }
 
 # every endpoint constrained
