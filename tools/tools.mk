@@ -29,7 +29,10 @@ endef
 # folder under $(BUILD) (equiv if empty). The RTL ties the scan outputs low,
 # so both lose them. The checker leaves out cells without pins and lets off
 # cells that only load a net, so the report must show exactly the netlist's
-# PHYSICAL_CELLS and ANTENNA_CELLS there.
+# PHYSICAL_CELLS and ANTENNA_CELLS there. Registers are compared one to one
+# from the first cycle. The clock tree gives each few leaves behind a clock
+# gate a copy of the gate; the checker takes each copy as the RTL's gate and
+# assumes that the copies power up alike (cloned_gates).
 define prove_equivalence
 @echo "equivalence: $(1) against the RTL"
 @set -e; dir=$$(readlink -f $(BUILD))/$(or $(3),equiv); rm -rf $$dir; mkdir -p $$dir/in; \
@@ -40,7 +43,7 @@ cp -r $(SYNTH_DIR)/stages $$dir/in/stages; \
 libs=$$(readlink -f $(or $(2),$(LIBS)) | sed "s/.*/'&'/" | paste -sd, -); \
 printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
   "verilog_design1_top: '$(TOP)'" "verilog_design2_top: '$(TOP)'" "liberty_files: [$$libs]" \
-  "mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock: ['clk_core', 'hclk']" \
+  "registers: paired" "coarse_cells: true" "clock: ['clk_core', 'hclk']" \
   "control_rule: off" "cloned_gates: allow" "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: 1800" \
   "threads: $(THREADS)" "report_json: 'report.json'" > $$dir/job.yaml; \
 cd $$dir && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }; \
