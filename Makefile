@@ -179,7 +179,7 @@ $(STAMP_DIR)/timing.done: $(STAMP_DIR)/timing.hash
 
 # clock tree, then setup and hold repair of both modes at both corners
 $(STAMP_DIR)/cts.hash: $(STAMP_DIR)/stitch.done FORCE
-	$(call update_hash,flow/clock_tree.tcl flow/clock_figures.tcl flow/clock_levels.tcl flow/clock_plan.py flow/liberty_tables.py flow/clock_trunk.tcl flow/clock_upper.tcl flow/clock_leaves.tcl $(CTS_HOOK) $(FLOW_COMMON) $(STITCH_DB) $(SDC) $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE))
+	$(call update_hash,flow/clock_tree.tcl flow/clock_figures.tcl flow/clock_levels.tcl flow/clock_plan.py flow/liberty_tables.py $(CTS_HOOK) $(FLOW_COMMON) $(STITCH_DB) $(SDC) $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE))
 $(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.hash
 	$(call layout_stage,flow/clock_tree.tcl,5_stitch,7_cts)
 	cat $(REPORT_DIR)/cts_clock.rpt $(REPORT_DIR)/cts_wns.rpt
@@ -416,8 +416,9 @@ signoff-sources: gds
 	python3 scripts/power_sources.py $(FINAL_DEF) -o $(SIGNOFF_DIR)/xtc_sources.toml
 	diff signoff/xtc_sources.toml $(SIGNOFF_DIR)/xtc_sources.toml
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, after a change that moves the figures
 signoff-run: gds
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(LAYOUT_THREADS)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-scan:
 	$(MAKE) --no-print-directory check-scan $(FINAL_CHECKS)
@@ -432,7 +433,7 @@ signoff-utilization:
 	$(MAKE) --no-print-directory check-utilization $(FINAL_CHECKS)
 
 signoff-eco-run: eco
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(LAYOUT_THREADS)
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-eco-scan:
 	$(MAKE) --no-print-directory check-scan $(ECO_CHECKS)

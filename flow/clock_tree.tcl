@@ -29,9 +29,6 @@ set cts_options {}
 if {[info exists ::env(CTS_HOOK)]} {
   source $::env(CTS_HOOK)
 }
-if {$clock_structure eq "trunk"} {
-  source $flow_dir/clock_trunk.tcl
-}
 clock_tree_synthesis -sink_clustering_buffer $cts_leaf_buffer {*}$cts_options
 
 # Port budgets follow the tree from here on: read the constraints again.
@@ -199,12 +196,8 @@ proc drop_unloaded_tree_cells {} {
 }
 drop_unloaded_tree_cells
 set macro_clock_names [lmap cell $macro_clock_cells {$cell getName}]
-if {$clock_structure eq "upper"} {
-  source $flow_dir/clock_upper.tcl
-} elseif {$clock_structure eq "levels"} {
+if {$clock_structure eq "levels"} {
   source $flow_dir/clock_levels.tcl
-} elseif {$clock_structure eq "inverted"} {
-  source $flow_dir/clock_leaves.tcl
 }
 global_connect
 detailed_placement

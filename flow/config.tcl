@@ -61,26 +61,24 @@ set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_strong_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_strong_inverter sky130_fd_sc_hd__clkinv_16
 
-# The tree above the leaves is built by level to a budget (levels,
-# clock_levels.tcl and clock_plan.py): a trunk, upper levels of strong
-# inverters with a driver of its own at each branch point, and over each few
-# leaves a strong buffer or a copy of their clock gate. The plan splits the
-# pre-leaf groups until a buffer's load is within clock_plan_buffer_load and a
-# gate copy's within clock_plan_gate_load (pF, estimated at
-# clock_plan_wire_pf_per_um, the capacitance per um of release 1.0's routed
-# clock trunk as sign-off extracts it), splits the upper levels into the given
-# parts from the top, and keeps each trunk wire within clock_plan_trunk_span.
-# The structures of run 12 stay selectable through CLOCK_STRUCTURE in a build
-# folder of their own: the tree builder's own (builder), an own upper tree over
-# the builder's leaves (upper), an own trunk to four taps with the builder below
-# them (trunk), fuller leaves (leaves) and inverting leaf pairs on them
-# (inverted).
+# The tree above the leaves is built by level to a budget (clock_levels.tcl
+# and clock_plan.py): a trunk, upper levels of strong inverters with a driver
+# of its own at each branch point, and over each few leaves a strong buffer or
+# a copy of their clock gate. The plan splits the pre-leaf groups until a
+# buffer's load is within clock_plan_buffer_load and a gate copy's within
+# clock_plan_gate_load (pF, at clock_plan_wire_pf_per_um, the capacitance per
+# um of release 1.0's routed clock trunk as sign-off extracts it), splits the
+# upper levels into the given parts from the top, keeps each trunk wire within
+# clock_plan_trunk_span, and starts from the port's arrival at the trunk's
+# first inverter as the first build read it (run 16). CLOCK_STRUCTURE=builder
+# keeps the tree builder's own tree of releases 1.0 and 1.1; the other
+# structures of run 12 are in the history at release 1.1.
 set clock_structure levels
 if {[info exists ::env(CLOCK_STRUCTURE)]} {
   set clock_structure $::env(CLOCK_STRUCTURE)
 }
-if {$clock_structure in {upper leaves inverted}} {
-  set cts_leaf_slew 0.45
+if {$clock_structure ni {levels builder}} {
+  error "config: CLOCK_STRUCTURE is levels or builder"
 }
 set clock_plan_buffer_load 0.17
 set clock_plan_gate_load 0.04
@@ -88,17 +86,6 @@ set clock_plan_arities {2 4 4}
 set clock_plan_trunk_span 850
 set clock_plan_wire_pf_per_um 0.00016
 set clock_plan_port_arrival 0.15
-set clock_node_cell sky130_fd_sc_hd__clkinv_16
-set clock_trunk_span 1300
-set clock_taps 4
-set clock_bottom_fanout 4
-set clock_repeater_span 1400
-set clock_gate_levels 2
-set clock_node_load 0.3
-set clock_input_pf 0.038
-set clock_wire_pf_um 0.17
-set clock_parent_inverter sky130_fd_sc_hd__clkinv_16
-set clock_leaf_inverter sky130_fd_sc_hd__clkinv_8
 
 # timing repair
 # The plan keeps 0.3 ns of setup slack at ss for the ECO's added wire

@@ -8,8 +8,10 @@ were built on the placement of release 1.0 and judged twice: at the clock-tree
 stage by the flow's own estimate (``cts_clock.rpt``, before timing repair),
 and routed, extracted in OpenROAD as sign-off extracts (run 10) with the kit's
 and the updated rules, by the tables of ``make clock-diagnosis``. Every build
-had a folder of its own and 6 layout threads. ``CLOCK_STRUCTURE`` in
-``flow/config.tcl`` selects each one again.
+had a folder of its own and 6 layout threads. At commit ``5da3166``
+(release 1.1), ``CLOCK_STRUCTURE`` in ``flow/config.tcl`` selects each one
+again; the scripts named below were taken out of the flow after release 1.1,
+when the tree of run 16 replaced them.
 
 A. Own upper tree (``upper``, ``flow/clock_upper.tcl``)
     The builder's leaves stay and everything above them is rebuilt: a trunk of
