@@ -260,9 +260,10 @@ Equivalence
 -----------
 
 The netlists are proved equal to the RTL by the equivalence checker, on three
-netlists. Each proof compares every output and every SRAM input pin, with the
-registers free to differ in name and number, and is guided by the inner stages
-of synthesis. Only a complete proof passes. An undecided proof, a refused
+netlists. Each proof compares every output, every SRAM input pin and the
+clock gates' pins, and pairs the registers one to one with those of the RTL
+from the first cycle. It is guided by the inner stages of synthesis. Only a
+complete proof passes. An undecided proof, a refused
 netlist or a crash fails the target.
 
 .. list-table::
@@ -280,11 +281,11 @@ netlist or a crash fails the target.
    * - ``make equiv-final``
      - frozen design, final (``build/layout/final.v``)
      - ``make signoff``
-     - 430,608 fill, decap and tap cells, and 46 antenna diodes
+     - 431,022 fill, decap and tap cells, and 47 antenna diodes
    * - ``make equiv-eco``
      - ECO, final (``build/eco/final.v``), read with the updated Liberty
      - ``make signoff``
-     - 430,600 fill, decap and tap cells, and 46 antenna diodes
+     - 431,025 fill, decap and tap cells, and 49 antenna diodes
 
 Fill, decap and tap cells have no signal pin, and an antenna diode only loads
 its net, so the checker leaves them out. A proof fails unless the cells left
@@ -293,9 +294,21 @@ Makefile). Clock tree buffers and inverters, hold delay cells and repair
 buffers are part of the proof. A withdrawn cell in the ECO's netlist is refused,
 because the updated Liberty no longer has it.
 
+From release 1.2 the clock tree gives each few leaves behind a clock gate a
+copy of that gate (run 16): 66 copies of the lanes' gate and 7 of the
+deconvolution stage's, beside the two gates of the RTL, each on the gate's
+enable and test enable. The checker is told that a register may take its clock
+from a copy of a clock gate (its cloned-gates setting). It then takes each
+copy for the RTL's gate and assumes that the copies' latches power up alike,
+which its pass line names; the final netlists show 9,062 registers and latches
+against the RTL's 8,989, the difference being the 73 copies. Without that
+setting the copies stood without a partner and the proof of the final netlist
+stayed undecided, as it did with the registers free to differ.
+
 The proofs hold ``scan_en`` at 0 and leave ``scan_out`` out, because the RTL has
-no scan chains. ``scan_mode`` is left free. The netlist may power up in any
-state, and each of its states must act as some state of the RTL. Glitches on
+no scan chains. ``scan_mode`` is left free. Registers are paired from the first cycle,
+so each register of the netlist must power up and act as its partner in the
+RTL. Glitches on
 clocks and resets and the clock-domain crossings are not judged here, and are
 left to the crossings and timing checks of sign-off. Shift mode is covered by
 the scan shift simulation (``make check-scan``).

@@ -13,10 +13,15 @@
 #             the clock gate for a few leaves behind that gate, at their centre
 #   leaf      the builder's buffers at about 25 register clock pins each
 #
-# Every register is the same number of stages from the port. Each copy of a
-# clock gate keeps the gate's enable (GATE) and test enable (SCE); the copy
-# nearest the gate's old place keeps the gate's name. clock_plan.py also
-# writes the budget of the plan, level by level, next to the reports.
+# Every register is the same number of stages from the port, with an even
+# count of inversions. The trunk's inverters stand evenly along a way round the
+# SRAMs. Each copy of a clock gate keeps the gate's enable (GATE) and test
+# enable (SCE); the copy nearest the gate's old place keeps the gate's name.
+# Pre-leaf cells and leaves then take the size, of their family, that brings
+# their clock pins nearest the plan's latest pin without passing it, which
+# narrows the spread; leaves keep within the clock-pin slew limit at typical.
+# clock_plan.py writes the budget of the plan, level by level, next to the
+# reports, and the ends and options that make clock-budget plans from again.
 
 # --- walk of the existing tree ---------------------------------------------
 
