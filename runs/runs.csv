@@ -36,3 +36,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 15d,5b15883,routed timing stage of the ECO (router's extraction),+0.846,0,+0.152,,,,,15_flow_timing.rst
 15e,c45c320,routed timing stage of the ECO (OpenROAD's SPEF; constraints read first),+1.033,0,+0.150,,,,,15_flow_timing.rst
 15f,46bbce3,routed timing stage of the ECO (OpenROAD's SPEF; constraints read after it),+1.033,0,+0.150,,,,,15_flow_timing.rst
+16a,1d76c31,clock tree stage of the tree by level on release 1.0's placement (flow estimate; 3.004 / 0.374 ns before repair),+1.059,0,+0.106,,,,,16_clock_levels.rst
+16b,3af2194,routed frozen layout with the tree by level (flow timing on sign-off's extraction; 3.061 / 0.533 ns),+0.952,0,+0.129,0,0,,,16_clock_levels.rst
+16c,3af2194,ECO on the new frozen layout (flow timing on sign-off's extraction; 3.189 / 0.562 ns),+0.832,0,+0.151,,,,,16_clock_levels.rst
