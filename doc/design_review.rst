@@ -226,11 +226,13 @@ settles it.
      - Seven changes of the tree stage and one split of the late nets in the
        ECO did not shorten the tree (runs 07 and 08). The diagnosis of run 11
        puts most of the delay in the number and cost of levels. Of four
-       structures (run 12), only fuller leaves shortened it enough (3.361 ns
-       under the raised capacitance), and they broke sign-off's limit of
-       150 ps of clock-pin slew at typical. Open: the ECO measures 3.673 ns,
-       and its clock check stands in the pending list.
-     - runs 06 to 08, 11 and 12; the own clock check on the ECO
+       structures (run 12), only fuller leaves shortened it enough, and they
+       broke sign-off's limit of 150 ps of clock-pin slew at typical. Closed
+       in release 1.2: a tree built level by level to a written budget, with
+       copies of the clock gates over the leaves (run 16), gives 3.061 ns and
+       0.533 ns on the frozen design and 3.189 ns and 0.562 ns on the ECO, and
+       the ECO's clock check passes (run 17).
+     - runs 06 to 08, 11, 12, 16 and 17; the own clock check on the ECO
    * - C5
      - The run table's area column mixed several measures (with and without
        taps and decap) and gave no utilization.

@@ -254,7 +254,10 @@ the check. The following must hold:
   The insertion delay and the arrival at every register and SRAM clock pin
   must agree within 20 ps.
 
-Run 10 (commit ``ee9d18c``) gave these figures:
+Run 10 (commit ``ee9d18c``, release 1.0's layouts) gave these figures; on
+release 1.2's layouts run 17 gave +0.000% on every total and 0.0 ps on every
+sink, with insertion delays of 3.061 ns (frozen) and 3.189 ns (ECO) in both
+files:
 
 ====================================  ====================  ====================
 figure at ``ss_100C_1v60``            frozen design         ECO
@@ -280,8 +283,9 @@ repairs timing on the raised capacitance, routes only the nets that changed
 and writes the database, DEF, netlist and GDS to ``build/eco``.
 
 The ports, pins, pin order, outline and logic are those of the frozen design,
-so both sets of views have the same pins and functions. Run 08 lists the cells
-that the ECO swapped, resized, added and moved. Its clock tree is the frozen
-one, and with the raised capacitance its insertion delay at ss is over the
-3.5 ns limit (run 07), so clock latency at the block's ports is 0.19 ns later
-than on the frozen design. The Liberty files of the ECO set carry it.
+so both sets of views have the same pins and functions. Run 17 lists the
+cells that the ECO of release 1.2 swapped, resized, added and moved. Its clock
+tree is the frozen one; with the raised capacitance its insertion delay at ss
+is 3.189 ns, within the 3.5 ns limit, so clock latency at the block's ports is
+about 0.13 ns later than on the frozen design (3.061 ns). The Liberty files of
+the ECO set carry it.

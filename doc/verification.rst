@@ -316,13 +316,13 @@ the scan shift simulation (``make check-scan``).
 The sign-off command compares the final netlist twice, register by register,
 with the next state, clock and reset of each register. Its ``equiv`` check
 compares it with the synthesized netlist and decides every point. Its ``rtl``
-check compares it with the RTL and decides 26,860 of the 27,535 compare points.
-The other 675 are the next states of registers fed by multipliers and adders
+check compares it with the RTL and decides 26,860 of the 27,535 compare points
+(26,861 on release 1.2's layout, run 17). The other 675 (674) are the next states of registers fed by multipliers and adders
 that synthesis restructured. The check's SAT sweep (ABC, at most 3,000
 conflicts a point) leaves them undecided and lists them in ``build/signoff/xtc/rtl/points.txt``. They then rest on 64 random
 runs of 20,000 cycles, and the check passes with the note "not a full proof:
 675 of 27535 compare points rest on 20000 random cycles". The ECO's run lists
-the same 675 registers.
+the same 675 registers. On release 1.2 both runs list 674.
 
 .. list-table::
    :header-rows: 1
@@ -415,5 +415,5 @@ Known weaknesses
 - The mean step of S2 is a statistical property. The bench sees it only as
   equality with the model, and the generator checks it on the model's
   numbers.
-- The 675 compare points of the sign-off ``rtl`` check rest on random cycles
+- The 674 to 675 compare points of the sign-off ``rtl`` check rest on random cycles
   there. The equivalence proofs cover them only at the outputs and SRAM pins.

@@ -39,3 +39,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 16a,1d76c31,clock tree stage of the tree by level on release 1.0's placement (flow estimate; 3.004 / 0.374 ns before repair),+1.059,0,+0.106,,,,,16_clock_levels.rst
 16b,3af2194,routed frozen layout with the tree by level (flow timing on sign-off's extraction; 3.061 / 0.533 ns),+0.952,0,+0.129,0,0,,,16_clock_levels.rst
 16c,3af2194,ECO on the new frozen layout (flow timing on sign-off's extraction; 3.189 / 0.562 ns),+0.832,0,+0.151,,,,,16_clock_levels.rst
+17a,65de570,release 1.2: make signoff from a fresh checkout (frozen),+0.953,0,+0.130,,0,2898712,46.47,17_release.rst
+17b,65de570,release 1.2: make signoff from a fresh checkout (ECO),+0.832,0,+0.151,,0,2898765,46.47,17_release.rst

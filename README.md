@@ -12,53 +12,79 @@ flat block on sky130 (sky130_fd_sc_hd) with eight 512x32 SRAMs, clocked at
 
 ![layout](doc/layout.png)
 
-The design is **not signed off**. The frozen design passes: the sign-off
-command gave SIGNOFF PASS at `xtc` and every own check passed. The ECO onto
-the updated kit gave SIGNOFF PASS at `xtc_eco`, and all of its own checks
-passed but one: with the kit update's 10% more wire capacitance the clock
-tree's insertion delay at ss is 3.673 ns, over the 3.5 ns limit. That miss
-stands in `signoff/pending`. Run 11 found that the tree's levels set most of
-that delay, and of four tree structures tried in run 12 the only one short
-enough under the updated rules broke sign-off's 150 ps limit on clock-pin
-slew, so the tree of release 1.0 stays. The RTL is frozen at commit
-`2565451`, which moved the freeze for the implementation review's findings
-(the reset marker's code and registers that reached no output).
+*The routed frozen layout of release 1.2 (`make doc-picture`, runs 16 and 17: the same DEF).*
+
+The design is **signed off**. From a fresh checkout of release 1.2 (commit
+`65de570`), `make signoff` gave SIGNOFF PASS at `xtc` (the frozen design) and
+at `xtc_eco` (the ECO onto the updated kit), every own check passed on both,
+and `signoff run --release` gave SIGNOFF PASS on both configurations (run
+17). Release 1.2 replaced the tree builder's clock tree by one built level by
+level to a written budget, with copies of the clock gates over the leaves
+(run 16): under the kit update's raised capacitance the ECO's clock insertion
+delay is 3.189 ns, within the 3.5 ns limit that releases 1.0 and 1.1 missed.
+The RTL is frozen at commit `2565451`, which moved the freeze for the
+implementation review's findings (the reset marker's code and registers that
+reached no output).
 
 ## Targets and results
 
-Figures are from the release run of release 1.1 (run 14, commit `5da3166`,
-rebuilt from a fresh checkout), whose layouts are byte for byte those of
-release 1.0 (run 09).
+Figures are from the release run of release 1.2 (run 17, commit `65de570`,
+rebuilt from a fresh checkout); the idle power was measured on the same
+layouts in the development build.
 Figures on paths through the SRAMs, and power and IR drop, are estimates,
 because the SRAMs have a typical view only.
 
 | target | specification | frozen design | ECO, updated kit | status |
 |---|---|---|---|---|
-| core clock, setup | 12.12 ns at ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | +1.096 ns | +1.034 ns | met |
-| hold | at ff_n40C_1v95, 0.05 ns uncertainty | +0.099 ns | +0.150 ns | met |
-| setup kept for the ECO | at least 0.3 ns at ss (plan) | +1.096 ns | | met |
+| core clock, setup | 12.12 ns at ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | +0.953 ns | +0.832 ns | met |
+| hold | at ff_n40C_1v95, 0.05 ns uncertainty | +0.130 ns | +0.151 ns | met |
+| setup kept for the ECO | at least 0.3 ns at ss (plan) | +0.953 ns | | met |
 | fabric clock, scan shift | 50 MHz; 25 MHz in shift | every mode and corner passes | every mode and corner passes | met |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | none over | none over | met |
-| clock insertion delay | at most 3.5 ns over all clk_core sinks with the SRAM pins (own check, derated) | 3.481 ns at ss | **3.673 ns at ss** | **missed on the ECO** |
-| clock skew | at most 0.7 ns, same sinks | 0.625 ns | 0.691 ns | met |
+| clock insertion delay | at most 3.5 ns over all clk_core sinks with the SRAM pins (own check, derated); 3.2 ns frozen and 3.4 ns on the ECO aimed at | 3.061 ns at ss | 3.189 ns at ss | met |
+| clock skew | at most 0.7 ns, same sinks; 0.55 ns frozen aimed at | 0.533 ns | 0.562 ns | met |
+| clock-pin slew | at most 150 ps at tt_025C_1v80 (sign-off) | 141.7 ps | 146.7 ps | met |
 | SRAM clock pins | no later than their read-data registers | all ahead at ss | all ahead at ss | met |
 | cycles per event | at most 8,700 | 8,449 | 8,449 | met |
 | events per second | at least 6,000 | 9,765 | 9,765 | met |
 | outline | 1.4 : 1, 45% at the floorplan, fixed at RTL freeze | die 2,975.28 x 2,132.48 um, 45.00% | same die | met |
-| static IR drop | at most 3% per rail, fed at the met5 strap ends, 4 mW per SRAM | 0.76% (13.8 mV) | 0.77% (13.8 mV) | met |
+| static IR drop | at most 3% per rail, fed at the met5 strap ends, 4 mW per SRAM | 0.77% (13.8 mV) | 0.77% (13.9 mV) | met |
 | signal layers | met1 to met4 | routing check passes | routing check passes | met |
 | DRC, LVS | no marker | pass | pass | met |
 | withdrawn cells | none left in netlist, DEF and GDS | | none (own check) | met |
-| SRAMs and standard cells in place | every SRAM, at least 95% of cells | | every SRAM, 54,731 of 54,734 logic and clock cells (99.99%) | met |
+| SRAMs and standard cells in place | every SRAM, at least 95% of cells | | every SRAM, 54,567 of 54,567 logic and clock cells (100%) | met |
 | testbench, coverage, mutants | 12 runs; 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% lines, 99.4% branches, 28 of 30 and 18 of 20 | same RTL | met |
 | scan | eight chains, full scan (own check) | every chain shifts | every chain shifts | met |
 | size | about 38,000 cells | 41,732 logic cells (42,194 synthesized) | | +10% on the estimate |
 
-Power on the workload run is 136.3 mW on the frozen design and 137.3 mW on the
+Power on the workload run is 137.4 mW on the frozen design and 138.4 mW on the
 ECO. Over an idle stretch (clocks running, corrector started, no event) the
-frozen design takes 103.3 mW and the ECO 103.7 mW, so the clock gating of the
+frozen design takes 104.7 mW and the ECO 105.2 mW, so the clock gating of the
 lanes and the deconvolution stage shows as the difference
-(`signoff/xtc_idle.toml` and `signoff/xtc_eco_idle.toml`, runs 06 and 14).
+(`signoff/xtc_idle.toml` and `signoff/xtc_eco_idle.toml`, run 17). The idle
+figures are 1.4 and 1.5 mW above release 1.1's; the 73 copies of the clock
+gates and the tree's other cells were not measured apart.
+
+## Release 1.2
+
+Release 1.2 is commit `65de570`. Since 1.1 it has:
+
+- a core clock tree built by level to a written budget (run 16): a trunk of
+  three strong inverters round TB0, three levels of strong inverters with a
+  driver of its own at each branch point, and over each few leaves a strong
+  buffer or one of 73 copies of the lanes' and the deconvolution stage's clock
+  gates, so that every register is eight cells from the pin; light branches
+  are sized to the latest pin. The insertion delay at ss fell from 3.481 to
+  3.061 ns on the frozen design and from 3.673 to 3.189 ns on the ECO;
+- equivalence proofs that pair the registers one to one and take each gate
+  copy for the RTL's gate (verification notes);
+- the flow's routed timing, of the frozen design and of the ECO, on SPEF
+  extracted as sign-off extracts it, so that its clock figures equal the clock
+  check's (run 15);
+- `make clock-budget`, which sets the tree's budget beside the built tree.
+
+Releases 1.0 (`c580cf5`) and 1.1 (`5da3166`) remain buildable from their
+commits.
 
 ## Release 1.1
 
@@ -88,20 +114,19 @@ released with that miss open and is not signed off (run 09).
 
 ## Open items
 
-- The ECO's clock insertion delay is over the limit with the raised
-  capacitance (pending row `eco_check_clock`). Fuller leaves reached 3.361 ns
-  and 0.545 ns under the updated rules but failed the clock-pin slew limit
-  (228.6 ps at typical); an own upper tree, an own trunk to four taps and
-  inverting leaf pairs came out later or skewed over 0.7 ns (run 12). The
-  plan's aims for the tree (3.0 ns insertion, 0.4 ns skew) are missed on both
-  designs, and so are the 3.2 ns and 0.55 ns that the frozen tree would need
-  to hold the kit update.
 - The global route prints overflowing gcell edges in its intermediate rounds
-  (10 in the last one) at the mouth of the channel between TB5 and CM1, where
-  the host bus and the lane results meet. Its final table shows none and
-  detailed routing is clean. Moving the host pins cleared the rounds but cost
+  (5 in the last one on release 1.2, 10 on release 1.1) at the mouth of the
+  channel between TB5 and CM1, where the host bus and the lane results meet.
+  Its final table shows none and detailed routing is clean. Moving the host pins cleared the rounds but cost
   setup and skew, and was not adopted (run 13).
-- The sign-off command's RTL check leaves 675 of 27,535 compare points,
+- The ECO's clock-pin slew at typical is 146.7 ps, 3.3 ps inside sign-off's
+  150 ps limit (frozen 141.7 ps). The leaves are the tree builder's; a leaf
+  aim below 0.26 ns would buy margin at the cost of insertion delay, and was
+  not tried.
+- The clock budget's wire model (a spanning tree at 0.16 fF a um) fell 25 to
+  55 ps short at the three lowest levels once routed (run 16); it was not
+  calibrated again, since the tree met its aims.
+- The sign-off command's RTL check leaves 674 of 27,535 compare points,
   products of the lanes, the adaptation unit and the deconvolution stage, to
   20,000 random cycles. The project's equivalence proofs compare the outputs
   and SRAM pins that they feed (verification notes).
@@ -140,6 +165,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make equiv-final`, `make equiv-eco` | equivalence of the frozen design's and the ECO's final netlists with the RTL |
 | `make clock-diagnosis` | tables of the frozen clock tree at ss under the kit's and the updated rules |
+| `make clock-budget` | the clock tree's budget beside the built tree, level by level (after `make clock-diagnosis`) |
 | `python3 model/make_cases.py` | regenerates the testbench cases in `tests/cases/` |
 
 Every build output goes to `build/`. A stage runs again only when the content
@@ -156,7 +182,7 @@ of its inputs changes.
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing and view scripts and settings, and the kit scripts |
 | `eco/` | the ECO's stages on the frozen layout |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations, the specification's limits and the pending list (empty since release 1.2) |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, integration notes, verification notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
