@@ -69,3 +69,8 @@ rest on 20,000 random cycles.
 Every own check and every sign-off check passed on both designs, and the
 pending row ``eco_check_clock`` was taken out with this record: the design is
 signed off.
+
+Continuous integration (``.ci/run`` with an empty ``HOME``, on a fresh clone
+of the commit that records this run) gave 6 passed, 0 failed, in 281 s.
+Releases 1.0 and 1.1 were not built again in this run; their commits are
+unchanged.
