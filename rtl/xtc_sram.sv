@@ -22,6 +22,16 @@ module xtc_sram #(
   logic        p1_select;
   logic        p1_read_issued;
   logic [31:0] p1_dout;
+  logic [31:0] p1_rdata_next;
+
+  // Clock gates
+  logic reset_window;
+  logic p0_clk_en;
+  logic p1_clk_en;
+  logic p1_data_clk_en;
+  logic p0_clk;
+  logic p1_clk;
+  logic p1_data_clk;
 
   // A bank whose port 0 is only written leaves the port's read data unused.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -32,15 +42,42 @@ module xtc_sram #(
   assign p0_select = p0_en & ~scan_mode;
   assign p1_select = p1_en & ~scan_mode;
 
+  // Keep the gates open in reset and in the first cycle after it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_window <= 1'b1;
+    end else begin
+      reset_window <= 1'b0;
+    end
+  end
+
+  // Open each port only in the cycles in which it is selected
+  assign p0_clk_en = p0_en | reset_window;
+  assign p1_clk_en = p1_en | reset_window;
+
+  xtc_clk_gate u_p0_clk_gate (
+    .clk     (clk),
+    .en      (p0_clk_en),
+    .test_en (scan_mode),
+    .gclk    (p0_clk)
+  );
+
+  xtc_clk_gate u_p1_clk_gate (
+    .clk     (clk),
+    .en      (p1_clk_en),
+    .test_en (scan_mode),
+    .gclk    (p1_clk)
+  );
+
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (p0_clk),
     .csb0   (~p0_select),
     .web0   (~p0_we),
     .wmask0 (p0_wmask),
     .addr0  (p0_addr),
     .din0   (p0_wdata),
     .dout0  (p0_dout),
-    .clk1   (clk),
+    .clk1   (p1_clk),
     .csb1   (~p1_select),
     .addr1  (p1_addr),
     .dout1  (p1_dout)
@@ -55,19 +92,61 @@ module xtc_sram #(
     end
   end
 
+  // Gate the read-data register like the macro pin, so that the clock tree
+  // sees one gate on each side of the read path and balances the two.
+  assign p1_data_clk_en = p1_read_issued | reset_window;
+
+  xtc_clk_gate u_p1_data_gate (
+    .clk     (clk),
+    .en      (p1_data_clk_en),
+    .test_en (scan_mode),
+    .gclk    (p1_data_clk)
+  );
+
   // Capture read data on the edge after the read, because the macro drives
-  // dout only from the falling edge until just after the next rising edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p1_rdata <= '0;
-    end else if (p1_read_issued) begin
-      p1_rdata <= p1_dout;
+  // dout only from the falling edge until just after its next rising edge
+  always_comb begin
+    p1_rdata_next = p1_rdata;
+    if (p1_read_issued) begin
+      p1_rdata_next = p1_dout;
     end
   end
 
+  always_ff @(posedge p1_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_rdata <= '0;
+    end else begin
+      p1_rdata <= p1_rdata_next;
+    end
+  end
+
+  // Check the port 1 gates
+  // The first edge after power-up is skipped, because the simulators start the
+  // sampled history of rst_n at 0 or X, and only a known history can be judged.
+  let history_known = $past(rst_n) === 1'b1 || $past(!rst_n) === 1'b1;
+  let after_reset = $past(rst_n) !== 1'b1;
+
+  p1_select_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !p1_clk_en |-> !p1_select);
+  p1_gate_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    history_known |-> p1_clk_en == (p1_en || after_reset));
+  p1_data_hold_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !p1_data_clk_en |-> p1_rdata_next == p1_rdata);
+  p1_data_gate_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    history_known |-> p1_data_clk_en == ($past(p1_select) || after_reset));
+
+  // Check the port 0 gate
+  p0_select_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !p0_clk_en |-> !p0_select);
+  p0_gate_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    history_known |-> p0_clk_en == (p0_en || after_reset));
+
   // Register port 0 read data only where port 0 is read
   if (PORT0_READ) begin : g_port0_read
-    logic p0_read_issued;
+    logic        p0_read_issued;
+    logic        p0_data_clk_en;
+    logic        p0_data_clk;
+    logic [31:0] p0_rdata_next;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -77,13 +156,34 @@ module xtc_sram #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        p0_rdata <= '0;
-      end else if (p0_read_issued) begin
-        p0_rdata <= p0_dout;
+    assign p0_data_clk_en = p0_read_issued | reset_window;
+
+    xtc_clk_gate u_p0_data_gate (
+      .clk     (clk),
+      .en      (p0_data_clk_en),
+      .test_en (scan_mode),
+      .gclk    (p0_data_clk)
+    );
+
+    always_comb begin
+      p0_rdata_next = p0_rdata;
+      if (p0_read_issued) begin
+        p0_rdata_next = p0_dout;
       end
     end
+
+    always_ff @(posedge p0_data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        p0_rdata <= '0;
+      end else begin
+        p0_rdata <= p0_rdata_next;
+      end
+    end
+
+    p0_data_hold_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !p0_data_clk_en |-> p0_rdata_next == p0_rdata);
+    p0_data_gate_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      history_known |-> p0_data_clk_en == ($past(p0_select && !p0_we) || after_reset));
   end else begin : g_port0_write
     assign p0_rdata = '0;
   end
