@@ -63,6 +63,8 @@ module xtc
   logic [1:0][5:0]        slot_segment;
   logic [1:0][13:0]       slot_base_k;
   logic [1:0][13:0]       slot_base_head;
+  logic                   ring_clk_en;
+  logic                   ring_clk;
   logic                   slot_release;
   logic                   release_slot;
   logic                   base_rotate;
@@ -114,6 +116,8 @@ module xtc
   logic                   product_final;
 
   // Adaptation
+  logic               adapt_clk_en;
+  logic               adapt_clk;
   logic               select;
   logic [5:0]         hit_segment;
   logic               adapt_busy;
@@ -133,6 +137,8 @@ module xtc
   logic        sample_valid;
   logic        sample_last;
   logic        beat_sent;
+  logic        tout_clk_en;
+  logic        tout_clk;
 
   // Status
   logic idle;
@@ -226,6 +232,7 @@ module xtc
 
   xtc_tin u_tin (
     .clk            (clk_core),
+    .ring_clk       (ring_clk),
     .rst_n          (rst_n),
     .run            (run),
     .thresh         (thresh),
@@ -246,7 +253,15 @@ module xtc
     .release_slot   (release_slot),
     .base_rotate    (base_rotate),
     .rotate_slot    (rotate_slot),
-    .frame_err      (frame_err)
+    .frame_err      (frame_err),
+    .ring_clk_en    (ring_clk_en)
+  );
+
+  xtc_clk_gate u_ring_clk_gate (
+    .clk     (clk_core),
+    .en      (ring_clk_en),
+    .test_en (scan_mode),
+    .gclk    (ring_clk)
   );
 
   xtc_sram #(.PORT0_READ(1'b0)) u_tb0 (
@@ -372,7 +387,8 @@ module xtc
     .idle           (idle),
     .event_done     (event_done),
     .lane_clk_en    (lane_clk_en),
-    .deconv_clk_en  (deconv_clk_en)
+    .deconv_clk_en  (deconv_clk_en),
+    .adapt_clk_en   (adapt_clk_en)
   );
 
   xtc_coef u_coef (
@@ -431,8 +447,17 @@ module xtc
     .product_final   (product_final)
   );
 
+  xtc_clk_gate u_adapt_clk_gate (
+    .clk     (clk_core),
+    .en      (adapt_clk_en),
+    .test_en (scan_mode),
+    .gclk    (adapt_clk)
+  );
+
   xtc_xsum u_xsum (
     .clk             (clk_core),
+    .gclk            (adapt_clk),
+    .clk_en          (adapt_clk_en),
     .rst_n           (rst_n),
     .product         (product),
     .product_valid   (product_valid),
@@ -446,6 +471,8 @@ module xtc
 
   xtc_adapt u_adapt (
     .clk           (clk_core),
+    .gclk          (adapt_clk),
+    .clk_en        (adapt_clk_en),
     .rst_n         (rst_n),
     .select        (select),
     .hit_segment   (hit_segment),
@@ -489,8 +516,16 @@ module xtc
     .sample_last  (sample_last)
   );
 
+  xtc_clk_gate u_tout_clk_gate (
+    .clk     (clk_core),
+    .en      (tout_clk_en),
+    .test_en (scan_mode),
+    .gclk    (tout_clk)
+  );
+
   xtc_tout u_tout (
     .clk          (clk_core),
+    .gclk         (tout_clk),
     .rst_n        (rst_n),
     .sample       (sample),
     .sample_valid (sample_valid),
@@ -499,7 +534,8 @@ module xtc
     .tout_ready   (tout_ready),
     .tout_data    (tout_data),
     .tout_last    (tout_last),
-    .beat_sent    (beat_sent)
+    .beat_sent    (beat_sent),
+    .tout_clk_en  (tout_clk_en)
   );
 
 endmodule

@@ -42,7 +42,8 @@ module xtc_seq
   output logic             idle,
   output logic             event_done,
   output logic             lane_clk_en,
-  output logic             deconv_clk_en
+  output logic             deconv_clk_en,
+  output logic             adapt_clk_en
 );
 
   localparam logic [5:0] LAST_CYCLE = 6'(FRAME_CYCLES - 1);
@@ -57,6 +58,10 @@ module xtc_seq
   localparam logic [3:0] LANE_DRAIN = 4'd15;
   localparam logic [5:0] DECONV_DRAIN = 6'd63;
 
+  // Run the adaptation unit 7 cycles past its busy flag, so that its
+  // self-clearing flags and the cross-lane sum settle before the gate closes
+  localparam logic [2:0] ADAPT_DRAIN = 3'd7;
+
   logic       frame_on;
   logic [5:0] cycle;
   logic [5:0] channel;
@@ -70,6 +75,7 @@ module xtc_seq
   logic [8:0] row_base;
   logic [3:0] lane_hold;
   logic [5:0] deconv_hold;
+  logic [2:0] adapt_hold;
   tag_t       tag0;
   tag_t       tag1;
   logic       tag1_slot;
@@ -90,6 +96,8 @@ module xtc_seq
   logic       read_next;
   logic       read_macro;
   logic       chosen_single;
+  logic       select_next;
+  logic       adapt_demand;
 
   // Start a frame when the output has room for it. A new event also needs RUN,
   // a complete slot and no column write waiting.
@@ -266,6 +274,8 @@ module xtc_seq
   end
 
   // Choose events for adaptation
+  assign select_next = start_event && adapt_en && chosen_single && !adapt_busy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select <= 1'b0;
@@ -273,7 +283,7 @@ module xtc_seq
       hit_segment <= '0;
       write_allow <= 1'b0;
     end else begin
-      select <= start_event && adapt_en && chosen_single && !adapt_busy;
+      select <= select_next;
       adapt_skip <= start_event && adapt_en && chosen_single && adapt_busy;
       if (start_event) begin
         hit_segment <= slot_segment[next_slot];
@@ -308,6 +318,25 @@ module xtc_seq
     end
   end
 
+  // Keep the adaptation clock running from the choice of an event until the unit drains
+  // The hold counts from one below the drain time, because the enable register
+  // already covers the first cycle after the last busy one.
+  assign adapt_demand = select || adapt_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adapt_hold <= ADAPT_DRAIN;
+      adapt_clk_en <= 1'b1;
+    end else begin
+      adapt_clk_en <= select_next || adapt_demand || adapt_hold != 3'd0;
+      if (adapt_demand) begin
+        adapt_hold <= ADAPT_DRAIN - 3'd1;
+      end else if (adapt_hold != 3'd0) begin
+        adapt_hold <= adapt_hold - 3'd1;
+      end
+    end
+  end
+
   // Check the clock enables against the frames
   // An enable must be high exactly when a frame cycle, or the first cycle after a
   // reset, lies in the last LANE_DRAIN + 1 or DECONV_DRAIN + 1 cycles. The windows
@@ -325,6 +354,17 @@ module xtc_seq
     $past(rst_n, 2) === 1'b1 |-> lane_clk_en == active_16);
   deconv_gate_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(rst_n, 2) === 1'b1 |-> deconv_clk_en == active_64);
+
+  // Check the adaptation enable against select and the busy flag
+  // It must be high exactly when that cycle or one of the ADAPT_DRAIN cycles
+  // before it has select or adapt_busy high, or is the first after a reset.
+  let adapt_active = select || adapt_busy || !$past(rst_n);
+  let adapt_active_2 = adapt_active || $past(adapt_active, 1);
+  let adapt_active_4 = adapt_active_2 || $past(adapt_active_2, 2);
+  let adapt_active_8 = adapt_active_4 || $past(adapt_active_4, 4);
+
+  adapt_gate_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, 2) === 1'b1 |-> adapt_clk_en == adapt_active_8);
 
   // Report idle when stopped with nothing in flight
   always_ff @(posedge clk or negedge rst_n) begin

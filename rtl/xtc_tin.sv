@@ -3,6 +3,7 @@ module xtc_tin
   import xtc_pkg::*;
 (
   input  logic             clk,
+  input  logic             ring_clk,
   input  logic             rst_n,
   input  logic             run,
   input  logic [14:0]      thresh,
@@ -26,13 +27,17 @@ module xtc_tin
   input  logic             release_slot,
   input  logic             base_rotate,
   input  logic             rotate_slot,
-  // status
-  output logic             frame_err
+  // status and clock enable
+  output logic             frame_err,
+  output logic             ring_clk_en
 );
 
   localparam logic [5:0] LAST_CHANNEL = 6'(CHANNELS - 1);
   localparam logic [4:0] LAST_BEAT = 5'(SAMPLES / 4 - 1);
   localparam logic [5:0] CORE = LAST_CHANNEL;
+
+  // Open the ring's gate for the first three cycles after a reset
+  localparam logic [1:0] RING_SETTLE = 2'd3;
 
   // Link and framing state
   logic       fill_slot;
@@ -82,6 +87,9 @@ module xtc_tin
   logic [5:0]  hit_channel;
   logic [13:0] hit_base;
   logic [1:0][36:0][13:0] base_ring;
+  logic [1:0][36:0][13:0] base_ring_next;
+  logic                   ring_load;
+  logic [1:0]             ring_settle;
 
   assign accept = tin_valid && tin_ready;
   assign final_beat = channel == LAST_CHANNEL && beat == LAST_BEAT;
@@ -257,19 +265,45 @@ module xtc_tin
 
   // Keep the baselines of each slot in arrival order with the oldest at the head.
   // The input shifts them in and the sequencer rotates them out.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      base_ring <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (take_c && beat_c == 5'd1 && slot_c == 1'(s)) begin
-          base_ring[s] <= {mean, base_ring[s][36:1]};
-        end else if (base_rotate && rotate_slot == 1'(s)) begin
-          base_ring[s] <= {base_ring[s][0], base_ring[s][36:1]};
-        end
+  always_comb begin
+    base_ring_next = base_ring;
+    for (int s = 0; s < 2; s++) begin
+      if (take_c && beat_c == 5'd1 && slot_c == 1'(s)) begin
+        base_ring_next[s] = {mean, base_ring[s][36:1]};
+      end else if (base_rotate && rotate_slot == 1'(s)) begin
+        base_ring_next[s] = {base_ring[s][0], base_ring[s][36:1]};
       end
     end
   end
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_ring <= '0;
+    end else begin
+      base_ring <= base_ring_next;
+    end
+  end
+
+  // Clock the ring only when a baseline enters or rotates
+  assign ring_load = (take_c && beat_c == 5'd1) || base_rotate;
+  assign ring_clk_en = ring_load || ring_settle != 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_settle <= RING_SETTLE;
+    end else if (ring_settle != 2'd0) begin
+      ring_settle <= ring_settle - 2'd1;
+    end
+  end
+
+  // Check the ring's gate in both directions
+  let ring_reset = !$past(rst_n);
+  let ring_recent_reset = ring_reset || $past(ring_reset, 1) || $past(ring_reset, 2);
+
+  ring_hold_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, 2) === 1'b1 && !ring_clk_en |-> base_ring_next == base_ring);
+  ring_gate_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, 2) === 1'b1 |-> ring_clk_en == ((take_c && beat_c == 5'd1) || base_rotate || ring_recent_reset));
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
