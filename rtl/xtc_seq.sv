@@ -58,9 +58,9 @@ module xtc_seq
   localparam logic [3:0] LANE_DRAIN = 4'd15;
   localparam logic [5:0] DECONV_DRAIN = 6'd63;
 
-  // Run the adaptation unit 7 cycles past its busy flag, so that its
-  // self-clearing flags and the cross-lane sum settle before the gate closes
-  localparam logic [2:0] ADAPT_DRAIN = 3'd7;
+  // Run the adaptation unit 3 cycles past its busy flag, so that update_done
+  // and the multiplier's last stage settle before the gate closes
+  localparam logic [1:0] ADAPT_DRAIN = 2'd3;
 
   logic       frame_on;
   logic [5:0] cycle;
@@ -75,7 +75,7 @@ module xtc_seq
   logic [8:0] row_base;
   logic [3:0] lane_hold;
   logic [5:0] deconv_hold;
-  logic [2:0] adapt_hold;
+  logic [1:0] adapt_hold;
   tag_t       tag0;
   tag_t       tag1;
   logic       tag1_slot;
@@ -328,11 +328,11 @@ module xtc_seq
       adapt_hold <= ADAPT_DRAIN;
       adapt_clk_en <= 1'b1;
     end else begin
-      adapt_clk_en <= select_next || adapt_demand || adapt_hold != 3'd0;
+      adapt_clk_en <= select_next || adapt_demand || adapt_hold != 2'd0;
       if (adapt_demand) begin
-        adapt_hold <= ADAPT_DRAIN - 3'd1;
-      end else if (adapt_hold != 3'd0) begin
-        adapt_hold <= adapt_hold - 3'd1;
+        adapt_hold <= ADAPT_DRAIN - 2'd1;
+      end else if (adapt_hold != 2'd0) begin
+        adapt_hold <= adapt_hold - 2'd1;
       end
     end
   end
@@ -361,10 +361,9 @@ module xtc_seq
   let adapt_active = select || adapt_busy || !$past(rst_n);
   let adapt_active_2 = adapt_active || $past(adapt_active, 1);
   let adapt_active_4 = adapt_active_2 || $past(adapt_active_2, 2);
-  let adapt_active_8 = adapt_active_4 || $past(adapt_active_4, 4);
 
   adapt_gate_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $past(rst_n, 2) === 1'b1 |-> adapt_clk_en == adapt_active_8);
+    $past(rst_n, 2) === 1'b1 |-> adapt_clk_en == adapt_active_4);
 
   // Report idle when stopped with nothing in flight
   always_ff @(posedge clk or negedge rst_n) begin
