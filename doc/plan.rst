@@ -121,6 +121,19 @@ then the host. Port 0 never writes a word that port 1 is reading in the same
 cycle, because adaptation writes happen only between events and host writes only
 while the corrector is stopped and idle.
 
+The clock of each macro port, in the coefficient macros and the trace banks
+alike, runs only in the cycles in which that port is selected and during a core
+reset and the cycle after it. The macro samples its inputs on the rising edge,
+drives the read word from the falling edge and, in its simulation model, makes
+``dout`` unknown one time unit after every rising edge of the port's clock. While
+a port is closed its ``dout`` keeps what the port's last clocked cycle left: the
+word of the last read, or an unknown value if that cycle was a write or an
+unselected cycle of the reset window. You must not rely on ``dout`` after the
+rising edge that ends the read cycle. The read-data register of the wrapper
+(``p1_rdata``, and ``p0_rdata`` on CM0 and CM1) loads on that edge and
+then keeps the word of the last read, or 0 after a core reset, until the next
+read of its port.
+
 Correction schedule
 -------------------
 
@@ -391,6 +404,28 @@ in the table. A stall of the output that holds the next frame back for longer th
 a drain time closes that gate as well. During a core reset both enables are
 high, and they stay high for the first 16 (lanes) and 64 (deconvolution) cycles
 after it.
+
+Each SRAM wrapper (``xtc_sram``) also gates every macro port and every
+read-data register, as the next table gives. The read-data register has a gate
+of its own so that the clock tree can match it to the slower gated macro pin.
+``reset_window`` is high during a core reset and in the first cycle after it.
+
+.. table:: SRAM port gates
+
+   ==================  ==========  ======================  ================================  ====  =====  ======================  ==================
+   gate                instances   behind each gate        enable high                       lead  drain  enable low from         reset
+   ==================  ==========  ======================  ================================  ====  =====  ======================  ==================
+   ``u_p0_clk_gate``   8           macro pin ``clk0``      ``p0_clk_en``: ``p0_en``          0     0      the first cycle         open, and for one
+                                   (port 0)                or ``reset_window``                            without ``p0_en``       cycle after it
+   ``u_p1_clk_gate``   8           macro pin ``clk1``      ``p1_clk_en``: ``p1_en``          0     0      the first cycle         open, and for one
+                                   (port 1)                or ``reset_window``                            without ``p1_en``       cycle after it
+   ``u_p1_data_gate``  8           ``p1_rdata``,           ``p1_data_clk_en``:               0     0      the first cycle that    open, and for one
+                                   32 flip-flops           ``p1_read_issued`` or                          does not follow a       cycle after it
+                                                           ``reset_window``                               port 1 read
+   ``u_p0_data_gate``  2 (CM0,     ``p0_rdata``,           ``p0_data_clk_en``:               0     0      the first cycle that    open, and for one
+                       CM1)        32 flip-flops           ``p0_read_issued`` or                          does not follow a       cycle after it
+                                                           ``reset_window``                               port 0 read
+   ==================  ==========  ======================  ================================  ====  =====  ======================  ==================
 
 Floorplan
 ---------
