@@ -415,10 +415,12 @@ of its own so that the clock tree can match it to the slower gated macro pin.
    ==================  ==========  ======================  ================================  ====  =====  ======================  ==================
    gate                instances   behind each gate        enable high                       lead  drain  enable low from         reset
    ==================  ==========  ======================  ================================  ====  =====  ======================  ==================
-   ``u_p0_clk_gate``   8           macro pin ``clk0``      ``p0_clk_en``: ``p0_en``          0     0      the first cycle         open, and for one
-                                   (port 0)                or ``reset_window``                            without ``p0_en``       cycle after it
-   ``u_p1_clk_gate``   8           macro pin ``clk1``      ``p1_clk_en``: ``p1_en``          0     0      the first cycle         open, and for one
-                                   (port 1)                or ``reset_window``                            without ``p1_en``       cycle after it
+   ``u_p0_clk_gate``   8           macro pin ``clk0``      ``p0_clk_en``: ``p0_en``,         0     1      the second cycle        open, and for one
+                                   (port 0)                ``p0_accessed`` or                             without ``p0_en``       cycle after it
+                                                           ``reset_window``
+   ``u_p1_clk_gate``   8           macro pin ``clk1``      ``p1_clk_en``: ``p1_en``,         0     1      the second cycle        open, and for one
+                                   (port 1)                ``p1_read_issued`` or                          without ``p1_en``       cycle after it
+                                                           ``reset_window``
    ``u_p1_data_gate``  8           ``p1_rdata``,           ``p1_data_clk_en``:               0     0      the first cycle that    open, and for one
                                    32 flip-flops           ``p1_read_issued`` or                          does not follow a       cycle after it
                                                            ``reset_window``                               port 1 read
@@ -426,6 +428,15 @@ of its own so that the clock tree can match it to the slower gated macro pin.
                        CM1)        32 flip-flops           ``p0_read_issued`` or                          does not follow a       cycle after it
                                                            ``reset_window``                               port 0 read
    ==================  ==========  ======================  ================================  ====  =====  ======================  ==================
+
+A port gate stays open for one cycle after the port's last access
+(``p0_accessed`` and ``p1_read_issued`` are the chip selects of the cycle
+before). The macro registers its chip select on the rising edge and keeps the
+selected row's word line and its sense or write enable on while the clock is
+low, which its netlist shows and its behavioural model and timing view do not.
+Without that edge a port would rest selected on its last row until its next
+access, with the other port free to write that row. The deselect edge costs
+one clock edge a burst of accesses.
 
 Floorplan
 ---------

@@ -26,6 +26,7 @@ module xtc_sram #(
 
   // Clock gates
   logic reset_window;
+  logic p0_accessed;
   logic p0_clk_en;
   logic p1_clk_en;
   logic p1_data_clk_en;
@@ -51,9 +52,22 @@ module xtc_sram #(
     end
   end
 
-  // Open each port only in the cycles in which it is selected
-  assign p0_clk_en = p0_en | reset_window;
-  assign p1_clk_en = p1_en | reset_window;
+  // Track the accesses of port 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_accessed <= 1'b0;
+    end else begin
+      p0_accessed <= p0_select;
+    end
+  end
+
+  // Open each port in the cycles in which it is selected and in the cycle
+  // after the last one. The macro registers its chip select on the clock and
+  // keeps the word line and the sense or write enable of a selected port on
+  // while its clock is low, so a port stopped right after an access would
+  // rest selected on that row. The extra edge registers the deselect.
+  assign p0_clk_en = p0_en | p0_accessed | reset_window;
+  assign p1_clk_en = p1_en | p1_read_issued | reset_window;
 
   xtc_clk_gate u_p0_clk_gate (
     .clk     (clk),
@@ -129,7 +143,7 @@ module xtc_sram #(
   p1_select_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !p1_clk_en |-> !p1_select);
   p1_gate_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    history_known |-> p1_clk_en == (p1_en || after_reset));
+    history_known |-> p1_clk_en == (p1_en || $past(p1_select) || after_reset));
   p1_data_hold_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !p1_data_clk_en |-> p1_rdata_next == p1_rdata);
   p1_data_gate_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
@@ -139,7 +153,7 @@ module xtc_sram #(
   p0_select_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !p0_clk_en |-> !p0_select);
   p0_gate_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    history_known |-> p0_clk_en == (p0_en || after_reset));
+    history_known |-> p0_clk_en == (p0_en || $past(p0_select) || after_reset));
 
   // Register port 0 read data only where port 0 is read
   if (PORT0_READ) begin : g_port0_read
