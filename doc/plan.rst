@@ -289,12 +289,17 @@ clk_core   82.5 MHz     the whole datapath, the core side of crossings
 hclk       50 MHz       AHB-Lite slave and the fabric side of crossings
 =========  ===========  ==============================================
 
-The clocks are asynchronous. The lanes and the deconvolution stage run on clocks
-gated by ``sky130_fd_sc_hd__sdlclkp`` cells. Each gate is open while frames run
-and for a drain time after the last one, long enough for the last sample to
-leave the stage behind it. Both gates are also open during a core reset and for
-their drain time after it, so every register behind them is cleared. The exact
-cycles are given under Scan and clock gates.
+The clocks are asynchronous. Five units run on clocks gated by
+``sky130_fd_sc_hd__sdlclkp`` cells: the lanes, the deconvolution stage, the
+adaptation unit with its divider and the cross-lane sum, the baseline ring of
+the input, and the output packer. The lanes' and the deconvolution stage's gates
+are open while frames run and for a drain time after the last one, long enough
+for the last sample to leave the stage behind them. The adaptation gate is open
+while the unit works on a selected event and for a short drain time after it.
+The ring and packer gates are open only in the cycles in which their registers
+can change. Every gate is also open during a core reset and for a few cycles
+after it, so every register behind it is cleared. The exact cycles are given
+under Scan and clock gates.
 
 Crossings
 ---------
@@ -366,31 +371,76 @@ held at 1 throughout test. It bypasses the reset synchronizers, opens every
 clock gate through its test enable, and holds every SRAM chip select inactive.
 The shift mode times both clock ports at 25 MHz with ``scan_en`` at 1.
 
-In functional mode each gate follows a registered enable in the sequencer
-(``lane_clk_en`` and ``deconv_clk_en`` in ``xtc_seq``). A frame takes the 38
-cycles in which ``frame_on`` is high, and the first cycle after a core reset
-counts as a frame cycle here. An enable is high in a cycle exactly when that
-cycle or one of the drain-time cycles before it is a frame cycle, and low in
-every other cycle.
+In functional mode each gate follows an enable formed from registers of
+``clk_core``, never from an input port. ``lane_clk_en``, ``deconv_clk_en`` and
+``adapt_clk_en`` are registers in the sequencer. ``ring_clk_en`` in
+``xtc_tin`` and ``tout_clk_en`` in ``xtc_tout`` are the OR of the load
+conditions of the registers behind them, so they need no drain time. A register
+that decides when a gate opens is either on the free-running clock or behind the
+gate and unable to change while it is closed (``adapt_busy``, ``tout_valid``).
 
-==============  =================  ============================  ===================
-gate            enable             drain time                    enable low from
-==============  =================  ============================  ===================
-lanes           ``lane_clk_en``    15 cycles (``LANE_DRAIN``)    the 16th cycle
-                                                                 after the last
-                                                                 frame cycle
-deconvolution   ``deconv_clk_en``  63 cycles (``DECONV_DRAIN``)  the 64th cycle
-                                                                 after the last
-                                                                 frame cycle
-==============  =================  ============================  ===================
+A cycle is active for a gate when the condition in its row holds. An enable is
+high in a cycle exactly when that cycle or one of the drain-time cycles before
+it is active, or when the cycle is among the first cycles after a core reset
+that the last column counts, and low in every other cycle. A frame takes the 38
+cycles in which ``frame_on`` is high.
 
-Each enable rises in the first cycle of a frame, because the sequencer knows
-one cycle ahead that a frame starts. Between events, while the corrector is
-stopped and while it is idle, no frame runs, so both gates close at the cycles
-in the table. A stall of the output that holds the next frame back for longer than
-a drain time closes that gate as well. During a core reset both enables are
-high, and they stay high for the first 16 (lanes) and 64 (deconvolution) cycles
-after it.
+=============  ======================  =================  ========================  ============================  ================  =============
+gate           registers behind it     enable             active cycle              drain time                    enable low from   after a core
+                                                                                                                                    reset
+=============  ======================  =================  ========================  ============================  ================  =============
+lanes          2,856 bits: the lanes   ``lane_clk_en``    ``frame_on`` high         15 cycles (``LANE_DRAIN``)    the 16th cycle    16 cycles
+               with their broadcast                                                                               after the last    open
+               and baseline copies                                                                                active cycle
+deconvolution  383 bits: the           ``deconv_clk_en``  ``frame_on`` high         63 cycles (``DECONV_DRAIN``)  the 64th cycle    64 cycles
+               deconvolution stage                                                                                after the last    open
+                                                                                                                  active cycle
+adaptation     2,915 bits: the         ``adapt_clk_en``   ``select`` or             3 cycles (``ADAPT_DRAIN``)    the 4th cycle     4 cycles
+               adaptation unit                            ``adapt_busy`` high                                     after the last    open
+               (2,453), its divider                                                                               active cycle
+               (122) and the
+               cross-lane sum (340)
+baseline ring  1,036 bits:             ``ring_clk_en``    ``take_c`` with           none                          the first cycle   3 cycles
+               ``base_ring``, 2 slots                     ``beat_c`` = 1, or                                      without a load    open
+               of 37 baselines of 14                      ``base_rotate``
+               bits
+packer         583 bits: the packer,   ``tout_clk_en``    ``sample_valid``,         none                          the first cycle   3 cycles
+               the FIFO and the                           ``tout_valid``,                                         in which all of   open
+               output register                            ``marker_pending``,                                     them are low
+                                                          ``marker_out`` or
+                                                          ``beat_sent`` high, or
+                                                          a FIFO count above 0
+=============  ======================  =================  ========================  ============================  ================  =============
+
+The lanes' and the deconvolution stage's enables rise in the first cycle of a
+frame, because the sequencer knows one cycle ahead that a frame starts. Between
+events, while the corrector is stopped and while it is idle, no frame runs, so
+both gates close at the cycles in the table. A stall of the output that holds
+the next frame back for longer than a drain time closes that gate as well.
+
+The adaptation enable rises in the cycle in which ``select`` is high, because
+the sequencer forms it one cycle ahead from the same choice of event. The gate
+then stays open through the sums, the division and the column write, including
+any wait for ``write_allow`` between events, and closes 3 cycles after
+``adapt_busy`` falls, once ``update_done`` and the multiplier's last stage have
+settled. It stays closed through every event that is not adapted, because the
+cross-lane sum loads its channel and final flag only together with a valid
+product.
+
+The ring gate is open only in the cycles in which a baseline enters a slot (the
+beat-1 take) or the sequencer rotates one (``base_rotate``), which is 37 cycles
+as an event arrives and 37 while it is corrected. The rest of the input unit stays on ``clk_core``,
+because it drives ``tin_ready`` through stops and resets.
+
+The packer gate is open while a sample arrives, while a beat waits in the FIFO
+or in the output register, while the reset marker is pending or out, and in the
+cycle after a beat leaves, while ``beat_sent`` returns its credits. A beat can
+leave only while ``tout_valid`` is high, so ``tout_ready`` takes no part in the
+enable. If you hold ``tout_ready`` low, the gate stays open for as long as
+``tout_valid`` waits.
+
+During a core reset every enable is high, and each stays high for the number of
+cycles in the last column after it.
 
 Floorplan
 ---------
