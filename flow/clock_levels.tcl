@@ -17,9 +17,13 @@
 # count of inversions. The trunk's inverters stand evenly along a way round the
 # SRAMs. Each copy of a clock gate keeps the gate's enable (GATE) and test
 # enable (SCE); the copy nearest the gate's old place keeps the gate's name.
-# Pre-leaf cells and leaves then take the size, of their family, that brings
-# their clock pins nearest the plan's latest pin without passing it, which
-# narrows the spread; leaves keep within the clock-pin slew limit at typical.
+# Sizes are then balanced in three passes. Every pre-leaf cell and leaf first
+# takes its fastest size, which sets the latest pin. An upper-level inverter
+# whose branch then ends early takes a weaker size. Pre-leaf cells and leaves
+# last take the size, of their family, that brings their clock pins nearest
+# the latest pin without passing it; a leaf with few pins may become a delay
+# buffer, and leaves keep within the clock-pin slew limit at typical. Each
+# SRAM port's pre-leaf buffer keeps the pin ahead of its read-data registers.
 # clock_plan.py writes the budget of the plan, level by level, next to the
 # reports, and the ends and options that make clock-budget plans from again.
 
@@ -139,13 +143,21 @@ foreach gate $levels_gates {
   puts $dump [join [list gate [$gate getName] [[$gate getMaster] getName] \
     [expr {double($gx) / $levels_units}] [expr {double($gy) / $levels_units}]] \t]
 }
-foreach entry $levels_leaves {
+# The SRAM ports' own gates hang below the tree as leaves of the main clock,
+# each with a pre-leaf buffer of its own.
+set levels_pin_leaves {}
+if {[info exists ::levels_pin_gates]} {
+  foreach gate $::levels_pin_gates {
+    lappend levels_pin_leaves [list [$gate findITerm CLK] main]
+  }
+}
+foreach entry [concat $levels_leaves $levels_pin_leaves] {
   lassign $entry iterm domain
   set leaf [$iterm getInst]
   set name [$leaf getName]
   set bundle -
-  if {[regexp {^(clkbuf_.*_clk[01])(_read_[ab])?$} $name -> base]} {
-    set bundle $base
+  if {[levels_is_gate $leaf]} {
+    set bundle [string map {. _} $name]
   }
   lassign [levels_centre [$leaf getBBox]] lx ly
   puts $dump [join [list leaf $name [[$leaf getMaster] getName] [expr {double($lx) / $levels_units}] \
@@ -212,6 +224,9 @@ foreach line $plan_lines {
   }
   lassign $fields - name master x y gate loads
   set inst [$levels_block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
   if {$inst eq "NULL"} {
     set inst [odb::dbInst_create $levels_block [[ord::get_db] findMaster $master] $name]
     if {$gate ne "-"} {

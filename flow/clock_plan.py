@@ -4,8 +4,10 @@
 Input: the tree's ends as the layout script dumps them (clock_levels.tcl):
 the clock port, the leaves (cells that drive only register and SRAM clock
 pins) with their sinks, the domain of each leaf (the main clock, or the clock
-gate that it sits behind) and the SRAM bundles (a pin cell and two read-data
-leaves that share a parent, which the SRAM rule keeps together).
+gate that it sits behind) and the SRAM ports' own clock gates, which stand at
+the pins as leaves of the main clock. Each port gate gets a pre-leaf buffer of
+its own, whose size keeps the pin ahead of its read-data registers; those sit
+behind the port's data gate, whose copies stand at the pre-leaf level.
 
 The tree is planned by level, from the leaves up:
 
@@ -37,6 +39,7 @@ follow.
 
 import argparse
 import math
+import re
 import statistics
 import sys
 
@@ -249,10 +252,14 @@ class Plan:
                 bundles.setdefault(leaf.bundle, []).append(leaf)
             else:
                 by_domain.setdefault(leaf.domain, []).append(leaf)
-        # SRAM bundles: one pre-leaf buffer each
+        # SRAM ports: a pre-leaf buffer for each port gate. Where the port has
+        # read-data registers, the buffer stands at their leaves' centre, so
+        # that the upper levels bring the pin and its registers the same way.
         for key in sorted(bundles):
             group = sorted(bundles[key], key=lambda l: l.name)
-            pre.append(self.new("clkplan_pre_%s" % key, a.buffer, centre([l.place for l in group]), "pre-leaf, SRAM", 0, group))
+            reads = [r for l in group for r in self.read_leaves(l)]
+            place = centre([r.place for r in reads]) if reads else centre([l.place for l in group])
+            pre.append(self.new("clkplan_pre_%s" % key, a.buffer, place, "pre-leaf, SRAM", 0, group))
         for domain in sorted(by_domain):
             group_list = by_domain[domain]
             if domain == "main":
@@ -261,7 +268,12 @@ class Plan:
                     pre.append(self.new("clkplan_pre_%d" % k, a.buffer, centre([l.place for l in g]), "pre-leaf, buffer", 0, g))
             else:
                 master = self.gates[domain]["master"]
-                groups = self.pre_leaf_groups(group_list, master, a.gate_load)
+                # A data gate's two read leaves stay under one copy, so that
+                # the read-data registers are not clocked ahead of their pin.
+                if "_data_gate" in domain:
+                    groups = [group_list]
+                else:
+                    groups = self.pre_leaf_groups(group_list, master, a.gate_load)
                 groups.sort(key=lambda g: centre([l.place for l in g]))
                 # the gate nearest its first group keeps its name; the rest are copies
                 for k, g in enumerate(groups):
@@ -323,6 +335,15 @@ class Plan:
             self.trunk.insert(0, cell)
         self.first = self.trunk[0]
 
+    def read_leaves(self, pin_leaf):
+        """the leaves of an SRAM port gate's read-data registers, under the port's data gate"""
+        match = re.match(r"(.*)\bu_p([01])_clk_gate\b", pin_leaf.name)
+        if not match:
+            return []
+        prefix, port = match.groups()
+        domains = [g for g in self.gates if g.startswith(prefix) and "u_p%s_data_gate" % port in g]
+        return [l for l in self.leaves.values() if l.domain in domains]
+
     # ----------------------------------------------------------------------
     # balance: the weakest size of each pre-leaf buffer, gate copy and leaf
     # that keeps its clock pins no later than the latest pin of the plan
@@ -339,12 +360,54 @@ class Plan:
             for n in names:
                 leaf_sizes[n] = names
         timing = lambda library: self.time(library, a.wire_pf_per_um, a.wire_kohm_per_um, a.port_arrival, a.port_slew)
+        # The first round gives every cell its fastest size, so that the
+        # latest pin is as early as the sizes allow; the later rounds slow the
+        # early cells down towards it.
         changes = 0
-        for _ in range(a.balance_rounds):
+        upper = {}
+        for family in a.upper_sizes:
+            names = [PREFIX + n for n in family.split(",")]
+            for n in names:
+                upper[n] = names
+        for mode in ["fastest", "upper"] + ["balance"] * a.balance_rounds:
+            # The upper levels' branches differ in length. With every cell
+            # below at its fastest, a branch whose latest pin is early gets
+            # a weaker inverter at its head, from the lowest level up.
+            if mode == "upper":
+                for level in range(self.upper_count, 0, -1):
+                    ss = timing(lib)
+                    target = max(t["sink_arrival"] for t in ss.values() if "sink_arrival" in t)
+                    below = {}
+
+                    def latest_below(c):
+                        if c.name not in below:
+                            if isinstance(c, Cell):
+                                below[c.name] = max(latest_below(l) for l in c.loads)
+                            else:
+                                below[c.name] = ss[c.name]["sink_arrival"]
+                        return below[c.name]
+                    for c in self.cells:
+                        if c.role != "upper level %d" % level or c.master not in upper:
+                            continue
+                        t = ss[c.name]
+                        now_delay, now_slew, _ = cell_arc(lib, c.master)(t["rises"], t["slew"], t["load"])
+                        chosen, best = c.master, None
+                        for m in upper[c.master]:
+                            d, out_slew, _ = cell_arc(lib, m)(t["rises"], t["slew"], t["load"])
+                            # a slower edge also slows the next level, by about a third of its change
+                            latest = latest_below(c) + d - now_delay + (out_slew - now_slew) / 3
+                            if latest <= target - a.upper_margin and out_slew <= a.max_slew and (best is None or latest > best + 0.002):
+                                chosen, best = m, latest
+                        if chosen != c.master:
+                            c.master = chosen
+                            changes += 1
+                continue
             for stage in ("pre-leaf", "leaf"):
                 ss = timing(lib)
                 tt = timing(typical) if typical else None
                 target = max(t["sink_arrival"] for t in ss.values() if "sink_arrival" in t)
+                if mode == "fastest":
+                    target = math.inf
                 if stage == "pre-leaf":
                     cells = list(self.pre)
                 else:
@@ -354,6 +417,13 @@ class Plan:
                     if not options:
                         continue
                     t = ss[c.name]
+                    # an SRAM pin stays ahead of its read-data registers
+                    bound = target
+                    if getattr(c, "role", "") == "pre-leaf, SRAM" and mode == "balance":
+                        for l in c.loads:
+                            firsts = [ss[r.name]["sink_first"] for r in self.read_leaves(l)]
+                            if firsts:
+                                bound = min(bound, min(firsts) - a.macro_lead)
                     # the size that brings the latest pin nearest the target, not past it
                     chosen, best = c.master, None
                     for m in options:
@@ -365,14 +435,17 @@ class Plan:
                                 slew_l = math.sqrt(out_slew ** 2 + (2.2 * w) ** 2)
                                 ld = cell_arc(lib, l.master)(out_rises, slew_l, tl["load"])[0]
                                 latest = max(latest, t["arrival"] + d + w + ld + tl["sink_wire"])
-                            ok = latest <= target and out_slew <= a.max_slew
+                            ok = latest <= bound and out_slew <= a.max_slew
                         else:
                             latest = t["arrival"] + d + t["sink_wire"]
                             ok = latest <= target
                             if ok and tt is not None:
                                 u = tt[c.name]
                                 ok = cell_arc(typical, m)(u["rises"], u["slew"], u["load"])[1] <= a.leaf_slew_typical
-                        if ok and (best is None or latest > best + 0.002):
+                        if mode == "fastest":
+                            if ok and (best is None or latest < best - 0.002):
+                                chosen, best = m, latest
+                        elif ok and (best is None or latest > best + 0.002):
                             chosen, best = m, latest
                     if chosen != c.master:
                         c.master = chosen
@@ -599,10 +672,15 @@ def parser():
     p.add_argument("--port-slew", type=float, default=0.15)
     p.add_argument("--sizes", nargs="*",
                    default=["clkbuf_2,clkbuf_4,clkbuf_8,clkbuf_16,clkdlybuf4s15_2,clkdlybuf4s18_2,clkdlybuf4s25_2,clkdlybuf4s50_2",
-                            "sdlclkp_2,sdlclkp_4"],
+                            "sdlclkp_1,sdlclkp_2,sdlclkp_4"],
                    help="families of cells from which the pre-leaf cells are balanced")
-    p.add_argument("--leaf-sizes", nargs="*", default=["clkbuf_2,clkbuf_4,clkbuf_8,clkbuf_16"],
+    p.add_argument("--leaf-sizes", nargs="*",
+                   default=["clkbuf_2,clkbuf_4,clkbuf_8,clkbuf_16,clkdlybuf4s15_2,clkdlybuf4s18_2,clkdlybuf4s25_2,clkdlybuf4s50_2"],
                    help="families of cells from which the leaves are balanced")
+    p.add_argument("--upper-sizes", nargs="*", default=["clkinv_4,clkinv_8,clkinv_16"],
+                   help="families of inverters from which the upper levels are balanced")
+    p.add_argument("--upper-margin", type=float, default=0.02, help="distance from the latest pin that an upper branch keeps, ns")
+    p.add_argument("--macro-lead", type=float, default=0.05, help="least lead of an SRAM pin on its read-data registers, ns")
     p.add_argument("--max-slew", type=float, default=0.35, help="largest slew above the leaves at ss, ns")
     p.add_argument("--balance-rounds", type=int, default=2)
     p.add_argument("--leaf-slew-typical", type=float, default=0.13, help="largest leaf output slew at typical, ns")
@@ -669,6 +747,17 @@ def report(plan, lib, typical, a, wire_pf_per_um, measured=()):
         out.append("")
         out.append("Leaf output slew at typical: median %.3f ns, largest %.3f ns." % (
             statistics.median(leaf_slews), leaf_slews[-1]))
+    leads = []
+    for l in plan.leaves.values():
+        firsts = [ss[r.name]["sink_first"] for r in plan.read_leaves(l)]
+        if firsts:
+            leads.append((min(firsts) - ss[l.name]["sink_arrival"], l.name))
+    if leads:
+        lead, name = min(leads)
+        figures["macro_lead"] = lead
+        out.append("")
+        out.append("SRAM pins ahead of their read-data registers by %.3f ns at least (%s), over %d ports." % (
+            lead, name, len(leads)))
     for label, path in measured:
         out.append("")
         out.append(compare(plan, ss, label, path))

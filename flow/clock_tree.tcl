@@ -17,6 +17,10 @@ foreach cm $coefficient_macros {
   lappend macro_ports u_coef.$cm.u_macro/clk1 u_coef.$cm.p1_rdata*
   lappend macro_ports u_coef.$cm.u_macro/clk0 u_coef.$cm.p0_rdata*
 }
+set macro_write_pins {}
+foreach bank $trace_banks {
+  lappend macro_write_pins $bank.u_macro/clk0
+}
 
 # put a buffer on each port, then give scan_en its buffer tree
 buffer_ports -inputs -outputs
@@ -36,55 +40,91 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Give each SRAM port leaves of its own for its read-data registers and a
-# cell of its own at the clock pin, all of the kind of the leaf that clocked
-# most of those registers and all on that leaf's input net. The pin then
-# sits at the registers' leaf level and, with one load, is clocked ahead of
-# them, so the half cycle after the falling edge is never shortened. Moving
-# the registers onto an existing leaf overloaded it (170 ps of clock slew at
-# typical). The net above takes the long wire to the pin, so its driver gets
-# the strongest cell of its kind: a weak one made the registers 0.6 ns late.
-proc drive_macro_clock {macro_pin registers} {
-  set leaves [dict create]
-  foreach register [get_cells $registers] {
-    set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
-    set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
-    dict incr leaves [get_full_name [get_cells -of_objects $driver]]
-  }
-  set leaf [$::block findInst [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isInputSignal]} {
-      set parent [$iterm getNet]
-      set input_pin [[$iterm getMTerm] getName]
-    } elseif {[$iterm isOutputSignal]} {
-      set output_pin [[$iterm getMTerm] getName]
+# Each SRAM port's clock pin is driven by the port's own clock gate, and its
+# read-data registers sit behind a data gate of their own, so that both carry
+# one gate. The port gate stands at the pin as a leaf of the tree, fed by a
+# pre-leaf buffer of its own, and any tree cell that the builder put between
+# the gate and the pin is taken out. The read-data registers get two leaves of
+# their own under their data gate, each at the centre of its half of the row
+# along the pins. One leaf for all 32 left 154 ps of clock slew at typical.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
+  return ""
+}
+
+proc clock_input_net {inst} {
+  set pin [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  return [[$inst findITerm $pin] getNet]
+}
+
+proc is_clock_gate {inst} {
+  return [string match *dlclkp* [[$inst getMaster] getName]]
+}
+
+proc drive_macro_clock {macro_pin registers} {
   lassign [split $macro_pin /] macro_name pin_name
   set name [string map {. _} $macro_name]_$pin_name
+  set macro [$::block findInst $macro_name]
+  set macro_iterm [$macro findITerm $pin_name]
 
-  # Two leaves for the read-data registers, each at the centre of its half of
-  # the row along the pins, of the strongest cell of their kind. One leaf for
-  # all 32 left 154 ps of clock slew at typical.
-  set strongest [expr {[string match *inv* [[$leaf getMaster] getName]] ? $::cts_strong_inverter : $::cts_strong_buffer}]
+  # the port gate straight at the pin
+  set gate [clock_driver [$macro_iterm getNet]]
+  set taken 0
+  while {$gate ne "" && ![is_clock_gate $gate]} {
+    set gate [clock_driver [clock_input_net $gate]]
+    incr taken
+  }
+  if {$gate eq ""} {
+    error "clock: no clock gate drives $macro_pin"
+  }
+  if {$taken} {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    $macro_iterm disconnect
+    $macro_iterm connect $gate_net
+  }
+  [$gate findITerm CLK] disconnect
+  $gate swapMaster [[ord::get_db] findMaster $::cts_pin_gate]
+  set box [$macro_iterm getBBox]
+  $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $gate setPlacementStatus PLACED
+  lappend ::levels_pin_gates $gate
+  set cells [list $gate]
+  if {$registers eq ""} {
+    puts [format "clock: %-26s on its gate %s" $macro_pin [$gate getName]]
+    return $cells
+  }
+
+  # two leaves under the data gate
+  set data_gate ""
   set placed {}
   foreach register [get_cells $registers] {
     set instance [$::block findInst [get_full_name $register]]
+    set driver [clock_driver [[$instance findITerm CLK] getNet]]
+    while {$driver ne "" && ![is_clock_gate $driver]} {
+      set driver [clock_driver [clock_input_net $driver]]
+    }
+    if {$driver eq "" || ($data_gate ne "" && $driver ne $data_gate)} {
+      error "clock: the read-data registers of $macro_pin are not behind one clock gate"
+    }
+    set data_gate $driver
     lappend placed [list $instance {*}[$instance getLocation]]
   }
+  set gated_net [[$data_gate findITerm GCLK] getNet]
   set xs [lmap entry $placed {lindex $entry 1}]
   set ys [lmap entry $placed {lindex $entry 2}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set placed [lsort -integer -index $axis $placed]
   set half [expr {[llength $placed] / 2}]
-  set count [llength $placed]
-  set read_cells {}
   foreach part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] suffix {a b} {
-    set read_cell [odb::dbInst_create $::block [[ord::get_db] findMaster $strongest] clkbuf_${name}_read_$suffix]
+    set read_cell [odb::dbInst_create $::block [[ord::get_db] findMaster $::cts_leaf_buffer] clkbuf_${name}_read_$suffix]
     set read_net [odb::dbNet_create $::block clknet_${name}_read_$suffix]
     $read_net setSigType CLOCK
-    [$read_cell findITerm $input_pin] connect $parent
-    [$read_cell findITerm $output_pin] connect $read_net
+    [$read_cell findITerm A] connect $gated_net
+    [$read_cell findITerm X] connect $read_net
     set x 0
     set y 0
     foreach entry $part {
@@ -97,67 +137,19 @@ proc drive_macro_clock {macro_pin registers} {
     }
     $read_cell setLocation [expr {round($x / [llength $part])}] [expr {round($y / [llength $part])}]
     $read_cell setPlacementStatus PLACED
-    lappend read_cells $read_cell
+    lappend cells $read_cell
   }
-
-  # cell of the clock pin at the pin
-  set macro [$::block findInst $macro_name]
-  set macro_iterm [$macro findITerm $pin_name]
-  set old_net [$macro_iterm getNet]
-  set pin_cell [odb::dbInst_create $::block [$leaf getMaster] clkbuf_$name]
-  set pin_net [odb::dbNet_create $::block clknet_$name]
-  $pin_net setSigType CLOCK
-  [$pin_cell findITerm $input_pin] connect $parent
-  [$pin_cell findITerm $output_pin] connect $pin_net
-  $macro_iterm disconnect
-  $macro_iterm connect $pin_net
-  set box [$macro_iterm getBBox]
-  $pin_cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $pin_cell setPlacementStatus PLACED
-
-  # strongest driver of its kind above
-  foreach iterm [$parent getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      set strongest [expr {[string match *inv* [[$driver getMaster] getName]] ? $::cts_strong_inverter : $::cts_strong_buffer}]
-      $driver swapMaster [[ord::get_db] findMaster $strongest]
-    }
-  }
-
-  # drop the cells left with no load
-  set old_drivers [dict keys $leaves]
-  foreach iterm [$old_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend old_drivers [[$iterm getInst] getName]
-    }
-  }
-  set dropped 0
-  foreach old_name [lsort -unique $old_drivers] {
-    set old [$::block findInst $old_name]
-    foreach iterm [$old getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      odb::dbInst_destroy $old
-      odb::dbNet_destroy $net
-      incr dropped
-    }
-  }
-  puts [format "clock: %-26s %d registers from %d leaves on two leaves of their own, pin on %s, %d empty leaves dropped" \
-    $macro_pin $count [dict size $leaves] [$pin_cell getName] $dropped]
-  return [list {*}$read_cells $pin_cell]
+  puts [format "clock: %-26s on its gate %s, %d read-data registers on two leaves under %s" \
+    $macro_pin [$gate getName] [llength $placed] [$data_gate getName]]
+  return $cells
 }
+set levels_pin_gates {}
 set macro_clock_cells {}
 foreach {macro_pin registers} $macro_ports {
   lappend macro_clock_cells {*}[drive_macro_clock $macro_pin $registers]
+}
+foreach macro_pin $macro_write_pins {
+  lappend macro_clock_cells {*}[drive_macro_clock $macro_pin ""]
 }
 
 # Drop tree cells that drive nothing, level by level upwards. A dropped leaf

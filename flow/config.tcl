@@ -60,6 +60,9 @@ set cts_leaf_slew 0.26
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_strong_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_strong_inverter sky130_fd_sc_hd__clkinv_16
+# Repair before the tree sizes the SRAM port gates for their bare pin; at the
+# pin they take the wrapper's size again.
+set cts_pin_gate sky130_fd_sc_hd__sdlclkp_4
 
 # The tree above the leaves is built by level to a budget (clock_levels.tcl
 # and clock_plan.py): a trunk, upper levels of strong inverters with a driver
@@ -72,7 +75,9 @@ set cts_strong_inverter sky130_fd_sc_hd__clkinv_16
 # clock_plan_trunk_span, and starts from the port's arrival at the trunk's
 # first inverter as the first build read it (run 16). CLOCK_STRUCTURE=builder
 # keeps the tree builder's own tree of releases 1.0 and 1.1; the other
-# structures of run 12 are in the history at release 1.1.
+# structures of run 12 are in the history at release 1.1. A gate copy over
+# one leaf is faster than one over two, so the gate load is set low enough
+# that most copies drive a single leaf and arrive alike (run 19).
 set clock_structure levels
 if {[info exists ::env(CLOCK_STRUCTURE)]} {
   set clock_structure $::env(CLOCK_STRUCTURE)
@@ -81,7 +86,7 @@ if {$clock_structure ni {levels builder}} {
   error "config: CLOCK_STRUCTURE is levels or builder"
 }
 set clock_plan_buffer_load 0.17
-set clock_plan_gate_load 0.04
+set clock_plan_gate_load 0.025
 set clock_plan_arities {2 4 4}
 set clock_plan_trunk_span 850
 set clock_plan_wire_pf_per_um 0.00016
