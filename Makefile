@@ -21,6 +21,9 @@ SDC := constraints/xtc_func.sdc
 SHIFT_SDC := constraints/xtc_shift.sdc
 SDC_DIR := /opt/signoff
 FLOW_COMMON := flow/load.tcl flow/config.tcl flow/scan_cells.tcl $(BUILD)/flow/stamps/dont_use.txt
+# The clock tree's settings go to its stage alone, so that their change reruns
+# the flow from the clock tree and not from the floorplan.
+CLOCK_CONFIG := flow/clock_config.tcl
 
 # kit views, the SRAM ones as run-time copies
 CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -177,9 +180,10 @@ $(STAMP_DIR)/timing.done: $(STAMP_DIR)/timing.hash
 	cat $(REPORT_DIR)/place_wns.rpt
 	touch $@
 
-# clock tree, then setup and hold repair of both modes at both corners
+# Clock tree, then setup and hold repair of both modes at both corners. The
+# hash takes CLOCK_STRUCTURE too, because the stage reads it from the environment.
 $(STAMP_DIR)/cts.hash: $(STAMP_DIR)/stitch.done FORCE
-	$(call update_hash,flow/clock_tree.tcl flow/clock_figures.tcl flow/clock_levels.tcl flow/clock_plan.py flow/liberty_tables.py $(CTS_HOOK) $(FLOW_COMMON) $(STITCH_DB) $(SDC) $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE))
+	$(call update_hash,flow/clock_tree.tcl flow/clock_figures.tcl flow/clock_levels.tcl flow/clock_plan.py flow/liberty_tables.py $(CTS_HOOK) $(CLOCK_CONFIG) $(FLOW_COMMON) $(STITCH_DB) $(SDC) $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE),$(CLOCK_STRUCTURE))
 $(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.hash
 	$(call layout_stage,flow/clock_tree.tcl,5_stitch,7_cts)
 	cat $(REPORT_DIR)/cts_clock.rpt $(REPORT_DIR)/cts_wns.rpt

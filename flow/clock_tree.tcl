@@ -2,6 +2,7 @@
 
 set both_corners 1
 source [file dirname [info script]]/load.tcl
+source $flow_dir/clock_config.tcl
 source $flow_dir/clock_figures.tcl
 load_constraints
 set block [ord::get_db_block]

@@ -1,0 +1,39 @@
+# Clock tree settings of xtc
+
+# tree builder
+# Leaves aim at a slew of 0.26 ns at ss. The tree builder then reaches about
+# 0.21 ns, which is 0.14 ns at typical against sign-off's limit of 0.15 ns on
+# register clock pins. Fuller leaves (0.45 ns) took a level off the tree but
+# broke that limit (run 12).
+set cts_max_slew 0.35
+set cts_leaf_slew 0.26
+set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_strong_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_strong_inverter sky130_fd_sc_hd__clkinv_16
+
+# levels above the leaves
+# The tree above the leaves is built by level to a budget (clock_levels.tcl
+# and clock_plan.py): a trunk, upper levels of strong inverters with a driver
+# of its own at each branch point, and over each few leaves a strong buffer or
+# a copy of their clock gate. The plan splits the pre-leaf groups until a
+# buffer's load is within clock_plan_buffer_load and a gate copy's within
+# clock_plan_gate_load (pF, at clock_plan_wire_pf_per_um, the capacitance per
+# um of release 1.0's routed clock trunk as sign-off extracts it), splits the
+# upper levels into the given parts from the top, keeps each trunk wire within
+# clock_plan_trunk_span, and starts from the port's arrival at the trunk's
+# first inverter as the first build read it (run 16). CLOCK_STRUCTURE=builder
+# keeps the tree builder's own tree of releases 1.0 and 1.1; the other
+# structures of run 12 are in the history at release 1.1.
+set clock_structure levels
+if {[info exists ::env(CLOCK_STRUCTURE)]} {
+  set clock_structure $::env(CLOCK_STRUCTURE)
+}
+if {$clock_structure ni {levels builder}} {
+  error "clock_config: CLOCK_STRUCTURE is levels or builder"
+}
+set clock_plan_buffer_load 0.17
+set clock_plan_gate_load 0.04
+set clock_plan_arities {2 4 4}
+set clock_plan_trunk_span 850
+set clock_plan_wire_pf_per_um 0.00016
+set clock_plan_port_arrival 0.15
