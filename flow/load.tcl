@@ -5,10 +5,14 @@ source $flow_dir/config.tcl
 source $flow_dir/scan_cells.tcl
 set_thread_count $::env(THREADS)
 
-# libraries at the slow corner, and at the fast corner too once the clock
-# tree is built; the SRAMs have a typical view only, which serves both
+# Libraries at the slow corner, and at the fast corner too once the clock
+# tree is built. The SRAMs have a typical view only, which serves both. It is
+# read last, because the first library read sets the slew thresholds at the
+# ports, and the SRAM's 10% to 90% would state each port's slew 4/3 of the
+# cells' 20% to 80%, which sign-off keeps.
 if {[info exists both_corners] && $both_corners} {
-  set liberty_files [lsort -unique [concat $::env(LIBS) $::env(FAST_LIBS)]]
+  set liberty_files [lsort -unique [concat [lrange $::env(LIBS) 0 end-1] [lrange $::env(FAST_LIBS) 0 end-1]]]
+  lappend liberty_files [lindex $::env(LIBS) end]
 } else {
   set liberty_files $::env(LIBS)
 }
