@@ -41,3 +41,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 16c,3af2194,ECO on the new frozen layout (flow timing on sign-off's extraction; 3.189 / 0.562 ns),+0.832,0,+0.151,,,,,16_clock_levels.rst
 17a,65de570,release 1.2: make signoff from a fresh checkout (frozen),+0.953,0,+0.130,,0,2898712,46.47,17_release.rst
 17b,65de570,release 1.2: make signoff from a fresh checkout (ECO),+0.832,0,+0.151,,0,2898765,46.47,17_release.rst
+18a,593b6a8,ECO with the SRAM's Liberty read last (flow timing; hrdata[4] 0.43 ns at ss; sign-off's electrical group passes),+0.832,0,+0.151,,,2898765,46.47,18_flow_hash_and_port_slew.rst
