@@ -51,8 +51,6 @@ def read_instances(path):
                 values = [float(v) for v in fields[2:]]
             except ValueError:
                 raise InputError(f"{path}:{number}: a power field is not a number: {fields[2:]}")
-            if any(v < 0 for v in values):
-                raise InputError(f"{path}:{number}: negative power")
             rows.append((fields[0], fields[1], values[3]))
     if not rows:
         raise InputError(f"{path}: no instances")
