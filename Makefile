@@ -396,7 +396,7 @@ ci-floorplan: check-floorplan
 # Liberty and the raised rules.
 SIGNOFF_STEPS := signoff-sources signoff-run equiv-final signoff-scan signoff-xprop signoff-clock signoff-utilization \
   eco-sources check-eco equiv-eco signoff-eco-run signoff-eco-scan signoff-eco-xprop signoff-eco-clock \
-  signoff-eco-utilization
+  signoff-eco-utilization signoff-idle signoff-eco-idle
 FINAL_CHECKS := CHECK_STAGE=$(STAMP_DIR)/gds.done CHECK_NETLIST=$(LAYOUT_DIR)/final.v CHECK_DEF=$(FINAL_DEF) \
   CLOCK_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics
 ECO_CHECKS := CHECK_STAGE=$(STAMP_DIR)/eco_gds.done CHECK_NETLIST=$(BUILD)/eco/final.v CHECK_DEF=$(BUILD)/eco/final.def \
@@ -435,6 +435,13 @@ signoff-clock:
 
 signoff-utilization:
 	$(MAKE) --no-print-directory check-utilization $(FINAL_CHECKS)
+
+# power over the idle stretch of the idle run, against its bound
+signoff-idle: gds
+	$(SIGNOFF) run signoff/$(TOP)_idle.toml --only power,goals --out $(BUILD)/signoff/$(TOP)_idle -j $(LAYOUT_THREADS)
+
+signoff-eco-idle: eco
+	$(SIGNOFF) run signoff/$(TOP)_eco_idle.toml --only power,goals --out $(BUILD)/signoff/$(TOP)_eco_idle -j $(LAYOUT_THREADS)
 
 signoff-eco-run: eco
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS)

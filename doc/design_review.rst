@@ -241,3 +241,87 @@ settles it.
        the eight SRAMs, with the utilization over the core beside it. Rows
        whose layouts are no longer kept are left empty.
      - ``runs/runs.csv``
+
+Review of the idle power plan
+-----------------------------
+
+Release 1.3 gates the SRAM ports and the idle units. The plan of those gates
+was read against the requirements and the RTL by a reviewer who had no part
+in it, who looked for faults at limits, errors and mode changes. The plan was
+fixed as the rows say, and one more case came up while the gates were built
+(P6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - An input gate keyed to link activity closes after an event's last
+       beat. The sequencer's ``base_rotate`` then no longer turns the
+       baseline ring during correction, so the column update uses channel 0's
+       baseline, and a lost ``slot_release`` makes slot 0 be corrected and
+       sent twice.
+     - serious
+     - Each enable is the OR of every load condition of the registers behind
+       it. The link, framing and slot state of ``xtc_tin`` stay on the free
+       clock, and only the ring is gated, on the take of beat 1 and
+       ``base_rotate``.
+     - runs ``test=adapt``, ``test=baseline`` and ``test=framing`` with
+       ``ring_hold_check`` and ``ring_gate_check``
+   * - P2
+     - The packer's gate closes with its credit flag ``beat_sent`` still
+       high. The sequencer then adds credits in every idle cycle, its count
+       wraps, host matrix writes get ERROR while stopped, and under
+       back-pressure frames start without room.
+     - serious
+     - A gate stays open until every flag behind it that clears itself has
+       cleared. The check compares each register's next value with its
+       value, not only its load condition.
+     - runs ``test=backpressure``, ``test=stop`` and ``test=host`` with
+       ``tout_hold_check`` and ``tout_gate_check``
+   * - P3
+     - A clock gate in place of an SRAM port's pin cell is about 0.09 ns
+       slower at ss, while the pins led their read-data registers by only
+       0.043 to 0.077 ns. Every read port would be late, failing the SRAM rule
+       and shortening the half cycle after the falling edge.
+     - serious
+     - The read-data registers sit behind a data gate of their own, copied at
+       the pre-leaf level, and each port gate's pre-leaf buffer is sized to
+       keep its pin ahead of them.
+     - the own clock check of every SRAM pin against its read-data registers
+       at every corner, on both designs (run 20)
+   * - P4
+     - A routing bar of 0.5 ns skew at the tree stage lets a tree through
+       that routes to about 0.66 ns: in release 1.2 the skew rose by 0.159 ns
+       from the tree stage to the routed layout, and by 0.188 ns under the
+       updated rules.
+     - moderate
+     - Route only at 3.1 ns and 0.39 ns or less at the tree stage, and
+       measure the rise again on the first gated route.
+     - run 20, tree stage and routed figures under both rules
+   * - P5
+     - Checks in one direction only ("no load while closed") pass an enable
+       that never falls, such as a drain counter not reloaded after reset.
+       Only the idle power shows the fault.
+     - serious
+     - Each gate is also checked to equal its row of the gating table (lead,
+       drain, low from, reset) in every cycle, as the lanes' gate is.
+     - every run of the locked testbench, ``test=core_reset`` and
+       ``test=both_resets`` included (the ``*_gate_check`` assertions)
+   * - P6
+     - A port gate that closes right after an access leaves the macro
+       selected. Its netlist registers the chip select on the clock and keeps
+       the row's word line and sense or write enable on while the clock rests
+       low, which its model and timing view do not show. The port then rests
+       on its last row until the next access, with the other port free to
+       write that row.
+     - serious
+     - Each port gate stays open for the cycle after the last access of a
+       burst, so that the macro registers the deselect.
+     - ``p0_gate_check`` and ``p1_gate_check`` in every run of the locked
+       testbench

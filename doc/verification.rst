@@ -225,6 +225,45 @@ A lane gate that never closes (the condition ``lane_hold != 4'd0`` inverted in
 drain one cycle short. A deconvolution gate that never closes fails every run
 as well.
 
+Release 1.3 adds a gate on every SRAM port, on each SRAM's read-data
+registers, on the adaptation unit with the divider and the cross-lane sum, on
+the input unit's baseline ring and on the packer. Each has assertions in both
+directions, in the module that holds its registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - gate
+     - nothing behind a closed gate would change
+     - the enable equals its row of the gating table
+   * - SRAM ports (``xtc_sram``)
+     - ``p0_select_check``, ``p1_select_check`` (no chip select while closed)
+     - ``p0_gate_check``, ``p1_gate_check``
+   * - SRAM read data (``xtc_sram``)
+     - ``p0_data_hold_check``, ``p1_data_hold_check``
+     - ``p0_data_gate_check``, ``p1_data_gate_check``
+   * - adaptation (``xtc_adapt``, ``xtc_divider``, ``xtc_xsum``)
+     - ``adapt_hold_check``, ``divider_hold_check``, ``xsum_hold_check``
+     - ``adapt_gate_check`` (``xtc_seq``)
+   * - baseline ring (``xtc_tin``)
+     - ``ring_hold_check``
+     - ``ring_gate_check``
+   * - packer (``xtc_tout``)
+     - ``tout_hold_check``
+     - ``tout_gate_check``
+
+The registers behind these gates are written in two processes, a next value
+and a load, so that each hold check compares every register's next value with
+its value while the gate is closed; a flag that clears itself is caught too.
+Each check was seen to fail on a copy of the RTL with a fault planted: an
+enable that never falls (adaptation, packer, reset window of the SRAM gates),
+the adaptation gate closed while the unit is busy, the ring without
+``base_rotate`` or without the take of beat 1, the packer without
+``beat_sent`` or without its FIFO count, a read-data gate always open, and a
+read-data next value that ignores its read. The lanes' and deconvolution
+stage's gates still have only their table checks.
+
 Mutants
 -------
 

@@ -11,3 +11,8 @@ gds = "build/layout/final.gds"
 # generated from the final layout by scripts/power_sources.py.
 [power]
 workload = "test=workload"
+
+# Workload power bound of release 1.3
+[[goal]]
+figure = "power_mw"
+max = 125

@@ -43,3 +43,8 @@ keep = ["ports", "pins", "pin_order", "outline", "logic"]
 # generated from the ECO layout by scripts/power_sources.py.
 [power]
 workload = "test=workload"
+
+# Workload power bound of release 1.3
+[[goal]]
+figure = "power_mw"
+max = 125

@@ -1,4 +1,4 @@
-# Power of the ECO of the kit update over an idle stretch. Run with --only power.
+# Power of the ECO of the kit update over an idle stretch. Run with --only power,goals.
 include = ["signoff/xtc.limits.toml", "signoff/xtc_design.toml", "signoff/xtc_eco_sources.toml"]
 design = "design.json"
 
@@ -45,3 +45,8 @@ keep = ["ports", "pins", "pin_order", "outline", "logic"]
 workload = "test=idle"
 from_ns = 140000
 to_ns = 235000
+
+# Idle power bound of release 1.3
+[[goal]]
+figure = "power_mw"
+max = 55

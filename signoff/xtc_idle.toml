@@ -1,5 +1,5 @@
 # Power of the frozen layout over an idle stretch: clocks running, the
-# corrector started and no event to correct. Run with --only power.
+# corrector started and no event to correct. Run with --only power,goals.
 include = ["signoff/xtc.limits.toml", "signoff/xtc_design.toml", "signoff/xtc_sources.toml"]
 design = "design.json"
 
@@ -13,3 +13,8 @@ gds = "build/layout/final.gds"
 workload = "test=idle"
 from_ns = 140000
 to_ns = 235000
+
+# Idle power bound of release 1.3
+[[goal]]
+figure = "power_mw"
+max = 55
