@@ -436,12 +436,16 @@ signoff-clock:
 signoff-utilization:
 	$(MAKE) --no-print-directory check-utilization $(FINAL_CHECKS)
 
-# power over the idle stretch of the idle run, against its bound
+# Power over the idle stretch of the idle run, against its bound. The goals
+# of the limits also need the cycles per event, the outline and the period,
+# which the design, bench, size, placement and slack checks measure.
+IDLE_CHECKS := design,bench,size,placement,slack,power,goals
+
 signoff-idle: gds
-	$(SIGNOFF) run signoff/$(TOP)_idle.toml --only power,goals --out $(BUILD)/signoff/$(TOP)_idle -j $(LAYOUT_THREADS)
+	$(SIGNOFF) run signoff/$(TOP)_idle.toml --only $(IDLE_CHECKS) --out $(BUILD)/signoff/$(TOP)_idle -j $(LAYOUT_THREADS)
 
 signoff-eco-idle: eco
-	$(SIGNOFF) run signoff/$(TOP)_eco_idle.toml --only power,goals --out $(BUILD)/signoff/$(TOP)_eco_idle -j $(LAYOUT_THREADS)
+	$(SIGNOFF) run signoff/$(TOP)_eco_idle.toml --only $(IDLE_CHECKS) --out $(BUILD)/signoff/$(TOP)_eco_idle -j $(LAYOUT_THREADS)
 
 signoff-eco-run: eco
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS)

@@ -1,4 +1,4 @@
-# Power of the ECO of the kit update over an idle stretch. Run with --only power,goals.
+# Power of the ECO of the kit update over an idle stretch. Run by make signoff-eco-idle.
 include = ["signoff/xtc.limits.toml", "signoff/xtc_design.toml", "signoff/xtc_eco_sources.toml"]
 design = "design.json"
 

@@ -1,5 +1,5 @@
 # Power of the frozen layout over an idle stretch: clocks running, the
-# corrector started and no event to correct. Run with --only power,goals.
+# corrector started and no event to correct. Run by make signoff-idle.
 include = ["signoff/xtc.limits.toml", "signoff/xtc_design.toml", "signoff/xtc_sources.toml"]
 design = "design.json"
 
