@@ -1,31 +1,31 @@
 name,figure,value
 xtc,bench_event_cycles,8449
-xtc,cell_area_um2,622404
+xtc,cell_area_um2,638300
 xtc,core_area_um2,6.23726e+06
 xtc,die_area_um2,6.34473e+06
 xtc,events_per_s,9765.45
 xtc,excepted_endpoints,436
 xtc,exceptions,49
-xtc,hold_slack_ns,0.130377
+xtc,hold_slack_ns,0.093867
 xtc,max_delays_ns,12
 xtc,period_ns,12.12
-xtc,power_mw,137.367
-xtc,setup_slack_ns,0.952723
-xtc,synth_cells,42194
-xtc,timed_endpoints,54867
-xtc,wire_length_um,3.38754e+06
+xtc,power_mw,105.928
+xtc,setup_slack_ns,0.903278
+xtc,synth_cells,42582
+xtc,timed_endpoints,55447
+xtc,wire_length_um,3.50793e+06
 xtc_eco,bench_event_cycles,8449
-xtc_eco,cell_area_um2,622457
+xtc_eco,cell_area_um2,638685
 xtc_eco,core_area_um2,6.23726e+06
 xtc_eco,die_area_um2,6.34473e+06
 xtc_eco,events_per_s,9765.45
 xtc_eco,excepted_endpoints,436
 xtc_eco,exceptions,49
-xtc_eco,hold_slack_ns,0.151158
+xtc_eco,hold_slack_ns,0.146279
 xtc_eco,max_delays_ns,12
 xtc_eco,period_ns,12.12
-xtc_eco,power_mw,138.437
-xtc_eco,setup_slack_ns,0.832286
-xtc_eco,synth_cells,42194
-xtc_eco,timed_endpoints,54867
-xtc_eco,wire_length_um,3.38778e+06
+xtc_eco,power_mw,106.939
+xtc_eco,setup_slack_ns,0.863164
+xtc_eco,synth_cells,42582
+xtc_eco,timed_endpoints,55447
+xtc_eco,wire_length_um,3.50852e+06
