@@ -311,8 +311,10 @@ for the last sample to leave the stage behind them. The adaptation gate is open
 while the unit works on a selected event and for a short drain time after it.
 The ring and packer gates are open only in the cycles in which their registers
 can change. Every gate is also open during a core reset and for a few cycles
-after it, so every register behind it is cleared. The exact cycles are given
-under Scan and clock gates.
+after it, so every register behind it is cleared. Each SRAM port's clock is
+gated too, open in the cycles in which the port is selected and in the cycle
+after, and so are the registers that take each macro's read data. The exact
+cycles are given under Scan and clock gates.
 
 Crossings
 ---------
