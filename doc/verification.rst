@@ -268,11 +268,10 @@ Mutants
 -------
 
 With its default seed, the mutants check of sign-off draws 30 mutants over all
-modules and 20 in control logic. The runs catch 28 and 18 of them, against bars
-of 26 and 14. The mutant that keeps the first stage of the core-up synchronizer
-out of reset is caught only by the read of ``STATUS`` in the first cycle after
-``hresetn`` rises. Three of the four survivors change nothing that a run can
-see, and the fourth is caught by the clock gate assertions outside this check.
+modules and 20 in control logic. On the RTL of release 1.3 the runs catch 28
+and 17 of them, against bars of 26 and 14 (run 20). Four of the five survivors
+change nothing that a run can see, and the fifth is caught by the clock gate
+assertions outside this check.
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +285,8 @@ see, and the fourth is caught by the clock gate assertions outside this check.
      - Not observable. It is loaded in the first cycle of every frame, one cycle before its first use.
    * - ``u_cdc.update_count[12]`` stuck at 0
      - Not reachable. ``ADAPT_COUNT.UPDATES`` needs 4,096 updates, over 40 million core cycles.
+   * - ``u_adapt.take_low`` never reset
+     - Not observable. The register loads the answer flag of port 0, which is low in reset, on every edge, and the adaptation gate is open through a core reset, whose synchronizer holds it for at least two edges.
    * - ``lane_hold != 4'd0`` inverted in ``u_seq``
      - Survives this check only. The lane clock gate then never closes, and every run fails on ``lane_gate_check``. The mutants check reads the RTL with its assertions left out, and every register behind the gate has an enable of its own, so no port shows the change.
 
@@ -334,13 +335,16 @@ buffers are part of the proof. A withdrawn cell in the ECO's netlist is refused,
 because the updated Liberty no longer has it.
 
 From release 1.2 the clock tree gives each few leaves behind a clock gate a
-copy of that gate (run 16): 66 copies of the lanes' gate and 7 of the
-deconvolution stage's, beside the two gates of the RTL, each on the gate's
-enable and test enable. The checker is told that a register may take its clock
+copy of that gate (run 16), on the gate's enable and test enable. In release
+1.3 the RTL has 31 gates (the lanes, the deconvolution stage, the adaptation
+unit, the baseline ring, the packer, 16 SRAM ports and 10 read-data gates),
+and the tree adds 277 copies of the unit and read-data gates. The checker is told that a register may take its clock
 from a copy of a clock gate (its cloned-gates setting). It then takes each
 copy for the RTL's gate and assumes that the copies' latches power up alike,
-which its pass line names; the final netlists show 9,062 registers and latches
-against the RTL's 8,989, the difference being the 73 copies. Without that
+which its pass line names; the final netlists of release 1.3 show 9,318
+registers and latches against the RTL's 9,041, the difference being the 277
+copies, and every proof compares 667 points (102 outputs, 472 SRAM input pins
+and 93 clock gate pins). Without that
 setting the copies stood without a partner and the proof of the final netlist
 stayed undecided, as it did with the registers free to differ.
 
@@ -431,8 +435,14 @@ the same files that its sign-off runs read). Each proof ran with 4 threads.
      - 8,987
      - 744 s
 
-The 580 compare points are the 102 outputs, the 472 SRAM input pins and the 6
-inputs of the two clock gate cells. Each proof was seen to fail on a copy of its
+On the final netlists of release 1.3 (run 20), ``make equiv-final`` and
+``make equiv-eco`` were equivalent on 667 of 667 compare points, with 9,041
+registers in the RTL against 9,318 in each netlist, in 14 and 15 s; the
+sign-off ``rtl`` check proved 8,341 of 9,026 registers' next states and left
+the rest to 64 random runs of 20,000 cycles.
+
+In release 1.0 the 580 compare points were the 102 outputs, the 472 SRAM input
+pins and the 6 inputs of the two clock gate cells. Each proof was seen to fail on a copy of its
 netlist with one gate changed. A ``nand2_1`` turned into a ``nor2_1`` in the
 final netlist and an ``and2_1`` turned into an ``or2_1`` in the ECO's netlist
 both ended as not equivalent, with the changed gate named as the suspect. A

@@ -42,3 +42,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 17a,65de570,release 1.2: make signoff from a fresh checkout (frozen),+0.953,0,+0.130,,0,2898712,46.47,17_release.rst
 17b,65de570,release 1.2: make signoff from a fresh checkout (ECO),+0.832,0,+0.151,,0,2898765,46.47,17_release.rst
 18a,593b6a8,ECO with the SRAM's Liberty read last (flow timing; hrdata[4] 0.43 ns at ss; sign-off's electrical group passes),+0.832,0,+0.151,,,2898765,46.47,18_flow_hash_and_port_slew.rst
+20a,51b1d2c,gated design: clock tree stage (3.019 / 0.359 ns),+0.754,0,+0.100,,,,,20_gated_design.rst
+20b,51b1d2c,gated design: routed and signed off (frozen; workload 105.93 mW; idle 41.38 mW),+0.903,0,+0.094,0,0,2914608,46.73,20_gated_design.rst
+20c,51b1d2c,gated design: ECO signed off (workload 106.94 mW; idle 41.64 mW),+0.863,0,+0.146,0,0,2914993,46.74,20_gated_design.rst
