@@ -45,3 +45,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 20a,51b1d2c,gated design: clock tree stage (3.019 / 0.359 ns),+0.754,0,+0.100,,,,,20_gated_design.rst
 20b,51b1d2c,gated design: routed and signed off (frozen; workload 105.93 mW; idle 41.38 mW),+0.903,0,+0.094,0,0,2914608,46.73,20_gated_design.rst
 20c,51b1d2c,gated design: ECO signed off (workload 106.94 mW; idle 41.64 mW),+0.863,0,+0.146,0,0,2914993,46.74,20_gated_design.rst
+21a,51b1d2c,release 1.3: make signoff with the release bars from a fresh checkout (frozen; idle 41.38 mW),+0.903,0,+0.094,0,0,2914608,46.73,21_release.rst
+21b,51b1d2c,release 1.3: make signoff with the release bars from a fresh checkout (ECO; idle 41.64 mW),+0.863,0,+0.146,0,0,2914993,46.74,21_release.rst
