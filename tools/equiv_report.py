@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--physical", nargs="*", default=[])
     parser.add_argument("--antenna", nargs="*", default=[])
+    parser.add_argument("--spares", type=int, default=0, help="spare cells taken out of the checker's copy")
     args = parser.parse_args()
 
     # read the verdict and the counts
@@ -56,6 +57,7 @@ def main():
           f"{stores[0]} and {stores[1]} registers, {wall:.0f} s")
     print(f"equivalence: {dropped[1]} cells left out and {let_off} loads let off, "
           f"against {physical} fill, decap and tap cells and {antenna} diodes")
+    print(f"equivalence: {args.spares} spare cells taken out of the netlist before the proof, as expected")
 
     # judge
     failures = []

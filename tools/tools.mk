@@ -32,13 +32,18 @@ endef
 # PHYSICAL_CELLS and ANTENNA_CELLS there. Registers are compared one to one
 # from the first cycle. The clock tree gives each few leaves behind a clock
 # gate a copy of the gate; the checker takes each copy as the RTL's gate and
-# assumes that the copies power up alike (cloned_gates).
+# assumes that the copies power up alike (cloned_gates). Spare cells have no
+# RTL counterpart, so the checker reads a copy without them, in which each
+# spare flip-flop's chain link is joined across.
 define prove_equivalence
 @echo "equivalence: $(1) against the RTL"
 @set -e; dir=$$(readlink -f $(BUILD))/$(or $(3),equiv); rm -rf $$dir; mkdir -p $$dir/in; \
 gatesyn ref --top $(TOP) $(foreach lib,$(LIBS),--lib $(lib)) --remove-port scan_out \
   --findings $$dir/in/findings.txt -o $$dir/in/ref.v $(RTL) > $$dir/ref.log 2>&1; \
-sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(1) > $$dir/in/net.v; \
+sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(1) > $$dir/net_all.v; \
+python3 $(CURDIR)/scripts/netlist_without_spares.py $$dir/net_all.v --prefix $(SPARE_PREFIX) --output $$dir/in/net.v \
+  > $$dir/spares.log || { cat $$dir/spares.log; exit 1; }; cat $$dir/spares.log; \
+spares=$$(sed -n 's/^spares: \([0-9]*\) spare cells taken out.*/\1/p' $$dir/spares.log); \
 cp -r $(SYNTH_DIR)/stages $$dir/in/stages; \
 libs=$$(readlink -f $(or $(2),$(LIBS)) | sed "s/.*/'&'/" | paste -sd, -); \
 printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
@@ -47,10 +52,10 @@ printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.
   "control_rule: off" "cloned_gates: allow" "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: 1800" \
   "threads: $(THREADS)" "report_json: 'report.json'" > $$dir/job.yaml; \
 cd $$dir && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }; \
-python3 $(CURDIR)/tools/equiv_report.py report.json --netlist in/net.v \
+python3 $(CURDIR)/tools/equiv_report.py report.json --netlist in/net.v --spares $${spares:-0} \
   --physical $(foreach cell,$(PHYSICAL_CELLS),'$(cell)') --antenna $(foreach cell,$(ANTENNA_CELLS),'$(cell)')
 endef
-EQUIV_FILES := tools/tools.mk tools/equiv_report.py
+EQUIV_FILES := tools/tools.mk tools/equiv_report.py scripts/netlist_without_spares.py
 
 # simulation in four states with the kit's cell and SRAM models, for scripts/check_*.py
 # The checks fill in {files}, {top} and {args}.
