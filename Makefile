@@ -58,6 +58,10 @@ DONT_USE := *lpflow* *probe_p_* *probec_p_* sky130_fd_sc_hd__and2_0
 PHYSICAL_CELLS := sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_*
 ANTENNA_CELLS := sky130_fd_sc_hd__diode_*
 
+# Spare cells have no RTL counterpart: the equivalence proofs read a copy of
+# the netlist without them.
+SPARE_PREFIX := spare_
+
 # layout stages
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_DB := $(LAYOUT_DIR)/1_floorplan.odb
@@ -65,6 +69,7 @@ SCAN_DB := $(LAYOUT_DIR)/2_scan.odb
 SCAN_DEF := $(LAYOUT_DIR)/2_scan.def
 GRID_DB := $(LAYOUT_DIR)/3_grid.odb
 PLACE_DB := $(LAYOUT_DIR)/4_place.odb
+SPARE_DB := $(LAYOUT_DIR)/4_spares.odb
 STITCH_DB := $(LAYOUT_DIR)/5_stitch.odb
 STITCH_DEF := $(LAYOUT_DIR)/5_stitch.def
 STITCH_NETLIST := $(LAYOUT_DIR)/5_stitch.v
@@ -120,7 +125,7 @@ $(STAMP_DIR)/dont_use.txt: FORCE
 	@echo '$(DONT_USE)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "dont_use.txt: list changed"; fi
 
-$(foreach stage,floorplan scan grid place stitch timing cts groute route antenna finish final_timing,$(STAMP_DIR)/$(stage).hash): \
+$(foreach stage,floorplan scan grid place spares stitch timing cts groute route antenna finish final_timing,$(STAMP_DIR)/$(stage).hash): \
   $(STAMP_DIR)/dont_use.txt
 
 # kit views
@@ -165,11 +170,19 @@ $(STAMP_DIR)/place.done: $(STAMP_DIR)/place.hash
 	$(call layout_stage,flow/global_place.tcl,3_grid,4_place)
 	touch $@
 
+# spare cells, placed by region before the chains take their flip-flops
+$(STAMP_DIR)/spares.hash: $(STAMP_DIR)/place.done FORCE
+	$(call update_hash,flow/spare_cells.tcl flow/spare_plan.py $(FLOW_COMMON) $(PLACE_DB) $(LIBS))
+$(STAMP_DIR)/spares.done: $(STAMP_DIR)/spares.hash
+	$(call layout_stage,flow/spare_cells.tcl,4_place,4_spares)
+	grep -E '^spare' $(LAYOUT_DIR)/4_spares.log
+	touch $@
+
 # scan chains by location
-$(STAMP_DIR)/stitch.hash: $(STAMP_DIR)/place.done FORCE
-	$(call update_hash,flow/scan_stitch.tcl $(FLOW_COMMON) $(PLACE_DB) $(SDC) $(LIBS) $(RC_FILE))
+$(STAMP_DIR)/stitch.hash: $(STAMP_DIR)/spares.done FORCE
+	$(call update_hash,flow/scan_stitch.tcl $(FLOW_COMMON) $(SPARE_DB) $(SDC) $(LIBS) $(RC_FILE))
 $(STAMP_DIR)/stitch.done: $(STAMP_DIR)/stitch.hash
-	$(call layout_stage,flow/scan_stitch.tcl,4_place,5_stitch)
+	$(call layout_stage,flow/scan_stitch.tcl,4_spares,5_stitch)
 	touch $@
 
 # placed timing

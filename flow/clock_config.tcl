@@ -8,11 +8,18 @@
 set cts_max_slew 0.35
 set cts_leaf_slew 0.26
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+# Only clock buffers: the levels below take the builder's cells as plain
+# buffers, and with the spares in it once chose the inverting bufinv_16.
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_strong_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_strong_inverter sky130_fd_sc_hd__clkinv_16
 # Repair before the tree sizes the SRAM port gates for their bare pin; at the
 # pin they take the wrapper's size again.
 set cts_pin_gate sky130_fd_sc_hd__sdlclkp_4
+# A spare flip-flop hangs on the nearest free leaf within this many um, or
+# else on a leaf of its own.
+set spare_leaf_reach 150
+set spare_leaf_buffer sky130_fd_sc_hd__clkbuf_4
 
 # levels above the leaves
 # The tree above the leaves is built by level to a budget (clock_levels.tcl
@@ -28,7 +35,10 @@ set cts_pin_gate sky130_fd_sc_hd__sdlclkp_4
 # keeps the tree builder's own tree of releases 1.0 and 1.1; the other
 # structures of run 12 are in the history at release 1.1. A gate copy over
 # one leaf is faster than one over two, so the gate load is set low enough
-# that most copies drive a single leaf and arrive alike (run 19).
+# that most copies drive a single leaf and arrive alike (run 19). The spare
+# flip-flops' own leaves lie far apart among gated leaves, so a pre-leaf
+# buffer's leaves also keep within clock_plan_buffer_span (um, half the
+# perimeter of their box).
 set clock_structure levels
 if {[info exists ::env(CLOCK_STRUCTURE)]} {
   set clock_structure $::env(CLOCK_STRUCTURE)
@@ -37,6 +47,7 @@ if {$clock_structure ni {levels builder}} {
   error "clock_config: CLOCK_STRUCTURE is levels or builder"
 }
 set clock_plan_buffer_load 0.17
+set clock_plan_buffer_span 400
 set clock_plan_gate_load 0.025
 set clock_plan_arities {2 4 4}
 set clock_plan_trunk_span 850

@@ -228,13 +228,16 @@ class Plan:
         return cell
 
     # pre-leaf groups of one domain, split until the load is within the aim
-    def pre_leaf_groups(self, leaves, master, aim):
+    def pre_leaf_groups(self, leaves, master, aim, span=float("inf")):
         done = []
         todo = [leaves]
         while todo:
             group = todo.pop()
             _, load = self.load_of(centre([l.place for l in group]), group)
-            if load <= aim or len(group) == 1:
+            xs = [l.place[0] for l in group]
+            ys = [l.place[1] for l in group]
+            wide = max(xs) - min(xs) + max(ys) - min(ys) > span
+            if (load <= aim and not wide) or len(group) == 1:
                 done.append(group)
             else:
                 todo.extend(halve(group, lambda l: l.place))
@@ -263,7 +266,7 @@ class Plan:
         for domain in sorted(by_domain):
             group_list = by_domain[domain]
             if domain == "main":
-                groups = self.pre_leaf_groups(group_list, a.buffer, a.buffer_load)
+                groups = self.pre_leaf_groups(group_list, a.buffer, a.buffer_load, a.buffer_span)
                 for k, g in enumerate(sorted(groups, key=lambda g: centre([l.place for l in g]))):
                     pre.append(self.new("clkplan_pre_%d" % k, a.buffer, centre([l.place for l in g]), "pre-leaf, buffer", 0, g))
             else:
@@ -663,6 +666,7 @@ def parser():
     p.add_argument("--buffer", default=PREFIX + "clkbuf_16")
     p.add_argument("--inverter", default=PREFIX + "clkinv_16")
     p.add_argument("--buffer-load", type=float, default=0.17, help="aim of a pre-leaf buffer's load, pF")
+    p.add_argument("--buffer-span", type=float, default=1e9, help="widest box of a pre-leaf buffer's leaves, half perimeter, um")
     p.add_argument("--gate-load", type=float, default=0.04, help="aim of a gate copy's load, pF")
     p.add_argument("--arities", default="2 4 4", help="parts at each upper level, from the top")
     p.add_argument("--trunk-span", type=float, default=850.0, help="longest trunk wire, um")

@@ -6,6 +6,7 @@ source $flow_dir/clock_config.tcl
 source $flow_dir/clock_figures.tcl
 load_constraints
 set block [ord::get_db_block]
+set database_units [$block getDefUnits]
 set reports $::env(REPORT_DIR)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -29,12 +30,24 @@ estimate_parasitics -placement
 repair_design_with_scan_enable
 detailed_placement
 
+# Take the spare flip-flops off their clocks while the trees are built, so
+# that they make no leaves of their own far from the logic.
+set spare_flops {}
+foreach instance [$block getInsts] {
+  if {[string match ${spare_prefix}* [$instance getName]] && [[$instance getMaster] isSequential]
+      && ![string match *dlclkp* [[$instance getMaster] getName]]} {
+    set clock_pin [$instance findITerm CLK]
+    lappend spare_flops [list $instance [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
+  }
+}
+
 # build the trees of clk_core and hclk
 set cts_options {}
 if {[info exists ::env(CTS_HOOK)]} {
   source $::env(CTS_HOOK)
 }
-clock_tree_synthesis -sink_clustering_buffer $cts_leaf_buffer {*}$cts_options
+clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_buffer $cts_leaf_buffer {*}$cts_options
 
 # Port budgets follow the tree from here on: read the constraints again.
 set ::clock_tree_built 1
@@ -188,6 +201,67 @@ proc drop_unloaded_tree_cells {} {
   puts "clock: $dropped tree cells without a load dropped"
 }
 drop_unloaded_tree_cells
+
+# Hang each spare flip-flop on the nearest leaf of its clock that no gate
+# stops, where it counts in the balance of the levels like any register.
+proc free_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [$inst isBlock] || [[$inst getMaster] isSequential] || [is_clock_gate $inst]} {
+      continue
+    }
+    set output [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+    set registers_only 1
+    foreach load [$output getITerms] {
+      set load_inst [$load getInst]
+      if {[$load isInputSignal] && ([$load_inst isBlock] || [is_clock_gate $load_inst] || ![[$load_inst getMaster] isSequential])} {
+        set registers_only 0
+      }
+    }
+    if {$registers_only} {
+      lappend leaves $inst
+    } else {
+      lappend leaves {*}[free_leaves $output]
+    }
+  }
+  return $leaves
+}
+foreach clock_port {clk_core hclk} {
+  set leaves($clock_port) [free_leaves [[$block findBTerm $clock_port] getNet]]
+}
+# Most registers are behind gates, so a spare flip-flop far from every free
+# leaf gets a leaf of its own beside it, a sibling of the nearest free leaf.
+# The levels above then group it with its neighbours like any other leaf.
+set own_leaves 0
+foreach entry $spare_flops {
+  lassign $entry flop clock_port
+  lassign [$flop getLocation] fx fy
+  set best ""
+  foreach leaf $leaves($clock_port) {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $fx) + abs($ly - $fy)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock: no free leaf of $clock_port for [$flop getName]"
+  }
+  if {$best_distance > $spare_leaf_reach * $database_units} {
+    set leaf_input [[$best findITerm A] getNet]
+    set best [odb::dbInst_create $block [[ord::get_db] findMaster $spare_leaf_buffer] clkbuf_spare_[incr own_leaves]]
+    $best setLocation $fx [expr {$fy + [[$flop getMaster] getHeight]}]
+    $best setPlacementStatus PLACED
+    [$best findITerm A] connect $leaf_input
+    [$best findITerm X] connect [odb::dbNet_create $block clknet_spare_$own_leaves]
+  }
+  set leaf_output [$best findITerm [expr {[$best findITerm X] ne "NULL" ? "X" : "Y"}]]
+  [$flop findITerm CLK] connect [$leaf_output getNet]
+}
+puts "clock: [llength $spare_flops] spare flip-flops on free leaves, $own_leaves of them on leaves of their own"
+
 set macro_clock_names [lmap cell $macro_clock_cells {$cell getName}]
 if {$clock_structure eq "levels"} {
   source $flow_dir/clock_levels.tcl

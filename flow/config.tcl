@@ -53,6 +53,30 @@ set reset_box 30.0
 # The clock tree's own settings are in clock_config.tcl. Only the clock tree
 # stage reads them, so a change there does not rerun the floorplan.
 
+# Spare cells
+# About 2% of the standard cells in clusters of one cell of each kind. The
+# cover radius leaves 50 um of the 250 um reach to legalization and to cells
+# that later stages add beside those placed now.
+set spare_prefix spare_
+set spare_share 0.02
+set spare_cover_radius 200.0
+set spare_site_grid 20.0
+set spare_trunk_half_width 25.0
+set spare_kinds {inv_2 inv_4 nand2_2 nand2_4 nor2_2 nor2_4 a21o_2 o21a_2 xor2_2 xnor2_2 mux2_2 buf_8}
+set spare_flop sdfrtp_1
+set spare_gate sdlclkp_4
+set spare_gate_buffer clkbuf_8
+set spare_tie conb_1
+set spare_regions {
+  input {u_tin.*}
+  lanes {u_lanes.* u_xsum.* u_tb*}
+  output {u_deconv.* u_tout.*}
+  adapt {u_adapt.* u_divider.*}
+  seq {u_seq.*}
+  coef {u_coef.*}
+  host {u_ahb.* u_cdc.* u_rst_fab.*}
+}
+
 # timing repair
 # The plan keeps 0.3 ns of setup slack at ss for the ECO's added wire
 # capacitance, so repair aims a little above it.

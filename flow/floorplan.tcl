@@ -196,6 +196,53 @@ foreach group [list $trace_input $trace_output $host $scan $corner] {
 }
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
 
+# Keep spare cells off the core clock's trunk, which runs from clk_core along
+# the south channel, up the gap between the first two south banks, along the
+# foot of the centre channel and up to the middle of the core. The boxes go
+# into the database for the spare stage and into a report for the spare check.
+set half $spare_trunk_half_width
+set clock_pin [[$block findBTerm clk_core] getBBox]
+set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $database_units}]
+set gap_x [expr {[lindex $bank_columns 0] + $sram_width + $macro_spacing / 2.0}]
+set foot_y [expr {$south_top + $macro_halo}]
+set middle_x [expr {($core_left + $core_right) / 2.0}]
+set middle_y [expr {($core_bottom + $core_top) / 2.0}]
+set trunk_boxes [list \
+  [list [expr {min($pin_x, $core_left) }] $core_bottom [expr {$gap_x + $half}] [expr {$core_bottom + 2 * $half}]] \
+  [list [expr {$gap_x - $half}] $core_bottom [expr {$gap_x + $half}] [expr {$foot_y + 2 * $half}]] \
+  [list [expr {$gap_x - $half}] $foot_y [expr {$middle_x + 2 * $half}] [expr {$foot_y + 2 * $half}]] \
+  [list [expr {$middle_x - 4 * $half}] $foot_y [expr {$middle_x + 2 * $half}] [expr {$middle_y + 2 * $half}]]]
+
+# The trunk's gap is too narrow to hold a spare cluster beside it, so no cell
+# stands there, and its taps go. A logic cell in the gap would be out of reach
+# of any spare.
+set gap_box [list [expr {[lindex $bank_columns 0] + $sram_width}] $south_bottom [lindex $bank_columns 1] $south_top]
+create_blockage -region $gap_box
+set removed 0
+foreach tap [$block getInsts] {
+  set box [$tap getBBox]
+  if {[string match TAP_* [$tap getName]] && [$box xMax] / double($database_units) > [lindex $gap_box 0]
+      && [$box xMin] / double($database_units) < [lindex $gap_box 2]
+      && [$box yMax] / double($database_units) > [lindex $gap_box 1]
+      && [$box yMin] / double($database_units) < [lindex $gap_box 3]} {
+    odb::dbInst_destroy $tap
+    incr removed
+  }
+}
+puts "floorplan: trunk gap blocked, $removed taps removed"
+lappend trunk_boxes $gap_box
+set keepout_text ""
+foreach box $trunk_boxes {
+  append keepout_text [format "%.2f %.2f %.2f %.2f\n" {*}$box]
+  puts [format "floorplan: spare keep-out %9.2f %9.2f %9.2f %9.2f" {*}$box]
+}
+odb::dbStringProperty_create $block spare_keepouts $keepout_text
+file mkdir $::env(REPORT_DIR)
+set keepout_file [open $::env(REPORT_DIR)/spare_keepouts.txt w]
+puts $keepout_file "# trunk corridor of clk_core, kept free of spare cells: x1 y1 x2 y2 in um"
+puts -nonewline $keepout_file $keepout_text
+close $keepout_file
+
 # report and save
 report_design_area
 write_db $::env(OUTPUT_DB)

@@ -185,9 +185,10 @@ dict for {chain names} $members {
 }
 close $report
 
-# remove tie cells that drive nothing now
+# Remove tie cells that drive nothing now. The spares' and the revision
+# register's ties are dont_touch and stay.
 foreach instance [$block getInsts] {
-  if {![string match *__conb_* [[$instance getMaster] getName]]} {
+  if {![string match *__conb_* [[$instance getMaster] getName]] || [$instance isDoNotTouch]} {
     continue
   }
   set used 0
@@ -210,6 +211,16 @@ repair_design
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement
+
+# Fix the spares where legalization put them, so that no later stage moves them.
+set spares 0
+foreach instance [$block getInsts] {
+  if {[string match ${spare_prefix}* [$instance getName]]} {
+    $instance setPlacementStatus LOCKED
+    incr spares
+  }
+}
+puts "scan: $spares spare cells fixed in place"
 
 # save
 write_db $::env(OUTPUT_DB)

@@ -1,0 +1,228 @@
+#!/usr/bin/env python3
+"""Spare cluster plan"""
+
+import argparse
+import collections
+import sys
+
+import numpy
+
+
+def read_rows(path):
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if line and not line.startswith("#"):
+                yield number, line.split("\t")
+
+
+def sites(core, blocked, grid, halo):
+    """grid points where a cluster's centre may stand, with the free width
+    across each; a cluster stands in two rows, or in a column in the gaps
+    between macros"""
+    x1, y1, x2, y2 = core
+    inset = 3.0
+    xs = numpy.arange(x1 + inset, x2 - inset + 0.01, grid / 2)
+    ys = numpy.arange(y1 + inset, y2 - inset + 0.01, grid / 2)
+    gx, gy = numpy.meshgrid(xs, ys)
+    gx, gy = gx.ravel(), gy.ravel()
+    free = numpy.ones(gx.shape, bool)
+    left = gx - x1
+    right = x2 - gx
+    for kind, (bx1, by1, bx2, by2) in blocked:
+        margin = halo + inset if kind == "macro" else inset
+        inside_y = (gy > by1 - margin) & (gy < by2 + margin)
+        free &= ~((gx > bx1 - margin) & (gx < bx2 + margin) & inside_y)
+        left = numpy.where(inside_y & (gx >= bx2 + margin), numpy.minimum(left, gx - bx2 - margin), left)
+        right = numpy.where(inside_y & (gx <= bx1 - margin), numpy.minimum(right, bx1 - margin - gx), right)
+    width = (left + right)[free]
+    return numpy.stack([gx[free], gy[free]], axis=1), width
+
+
+def binned(points, size=10.0):
+    """points gathered into bins, as bin centres and weights"""
+    keys = collections.Counter((int(x // size), int(y // size)) for x, y in points)
+    centres = numpy.array([((i + 0.5) * size, (j + 0.5) * size) for i, j in keys], float).reshape(-1, 2)
+    weights = numpy.array(list(keys.values()), float)
+    return centres, weights
+
+
+def reach(places, points):
+    return numpy.abs(places[:, None, 0] - points[None, :, 0]) + numpy.abs(places[:, None, 1] - points[None, :, 1])
+
+
+def cover(candidates, points, weights, radius, taken, strict=False):
+    """greedy cover of the points by candidate sites within the radius"""
+    if len(points) == 0:
+        return []
+    within = reach(candidates, points) <= radius
+    open_sites = ~taken.copy()
+    left = numpy.ones(len(points), bool)
+    chosen = []
+    while left.any():
+        gain = within[:, left].astype(float) @ weights[left]
+        gain[~open_sites] = -1
+        best = int(numpy.argmax(gain))
+        if gain[best] <= 0:
+            if not strict:
+                break
+            raise SystemExit("spare plan: %d points can't be reached from a free site within %.0f um" % (left.sum(), radius))
+        chosen.append(best)
+        left &= ~within[best]
+        open_sites &= reach(candidates[best:best + 1], candidates)[0] > 2 * GRID
+    return chosen
+
+
+GRID = 20.0
+COLUMN_WIDTH = 45.0
+
+
+def main():
+    global GRID
+    parser = argparse.ArgumentParser(description="Place spare clusters by region to cover the logic.")
+    parser.add_argument("--cells", required=True)
+    parser.add_argument("--blocked", required=True)
+    parser.add_argument("--core", nargs=4, type=float, required=True)
+    parser.add_argument("--clusters", type=int, required=True)
+    parser.add_argument("--radius", type=float, required=True)
+    parser.add_argument("--grid", type=float, default=20.0)
+    parser.add_argument("--halo", type=float, required=True)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+    GRID = args.grid
+
+    # read cells and obstacles
+    cells = []
+    for number, fields in read_rows(args.cells):
+        if len(fields) != 5:
+            sys.exit("spare plan: %s line %d is not read" % (args.cells, number))
+        name, x, y, region, domain = fields
+        cells.append((name, float(x), float(y), region, domain))
+    blocked = []
+    for number, fields in read_rows(args.blocked):
+        if len(fields) != 5 or fields[0] not in ("macro", "blockage", "keepout"):
+            sys.exit("spare plan: %s line %d is not read" % (args.blocked, number))
+        blocked.append((fields[0], tuple(float(v) for v in fields[1:])))
+    if not cells:
+        sys.exit("spare plan: no cells")
+
+    # Global placement leaves some cells over macros and blockages. Take each
+    # to the nearest edge that is free, where legalization will put it.
+    solid = [(bx1 - m, by1 - m, bx2 + m, by2 + m) for kind, (bx1, by1, bx2, by2) in blocked
+             if kind != "keepout" for m in [args.halo if kind == "macro" else 0.0]]
+
+    def inside(x, y):
+        return [box for box in solid if box[0] < x < box[2] and box[1] < y < box[3]]
+
+    moved = 0
+    for index, (name, x, y, region, domain) in enumerate(cells):
+        boxes = inside(x, y)
+        if not boxes:
+            continue
+        exits = []
+        for bx1, by1, bx2, by2 in solid:
+            exits += [(abs(x - bx1), bx1, y), (abs(bx2 - x), bx2, y), (abs(y - by1), x, by1), (abs(by2 - y), x, by2)]
+        exits = sorted(e for e in exits if not inside(e[1], e[2]))
+        _, x, y = exits[0]
+        cells[index] = (name, x, y, region, domain)
+        moved += 1
+    print("spare plan: %d cells taken out of macros and blockages" % moved)
+
+    # Most logic cells have no unit in their name: give each the region of
+    # the nearest cell that has one.
+    known = numpy.array([(x, y) for _, x, y, region, _ in cells if region != "other"])
+    known_regions = [region for _, _, _, region, _ in cells if region != "other"]
+    unknown = [i for i, cell in enumerate(cells) if cell[3] == "other"]
+    for start in range(0, len(unknown), 2000):
+        chunk = unknown[start:start + 2000]
+        points = numpy.array([cells[i][1:3] for i in chunk])
+        nearest = reach(points, known).argmin(axis=1)
+        for i, k in zip(chunk, nearest):
+            cells[i] = cells[i][:3] + (known_regions[k],) + cells[i][4:]
+    candidates, widths = sites(args.core, blocked, args.grid, args.halo)
+    print("spare plan: %d cells, %d free sites on a %.0f um grid" % (len(cells), len(candidates), args.grid))
+
+    # Cover every cell first, and name each cluster for the region with the
+    # most cells in its reach. Then give each region that is under its share
+    # of the clusters, by logic cell count, more clusters among its cells.
+    regions = collections.OrderedDict()
+    for name, x, y, region, domain in cells:
+        regions.setdefault(region, []).append((x, y))
+    total = sum(len(p) for p in regions.values())
+    all_points = numpy.array([(x, y) for _, x, y, _, _ in cells])
+    taken = numpy.zeros(len(candidates), bool)
+    clusters = []
+
+    def add(region, site):
+        clusters.append([region, candidates[site], site])
+        taken[reach(candidates[site:site + 1], candidates)[0] <= 2 * args.grid] = True
+
+    points, weights = binned(all_points, 20.0)
+    for site in cover(candidates, points, weights, args.radius, taken, strict=True):
+        near = reach(candidates[site:site + 1], all_points)[0] <= args.radius
+        owners = collections.Counter(cells[i][3] for i in numpy.flatnonzero(near))
+        add(owners.most_common(1)[0][0], site)
+    covering = len(clusters)
+    wanted = max(args.clusters, covering)
+    print("spare plan: %d clusters cover every cell within %.0f um, %d wanted" % (covering, args.radius, wanted))
+    print("spare plan: %-8s %8s %8s %8s %8s" % ("region", "cells", "share", "clusters", "radius"))
+    for region in sorted(regions, key=lambda r: -len(regions[r])):
+        share = round(wanted * len(regions[region]) / total)
+        own = numpy.array([c[1] for c in clusters if c[0] == region]).reshape(-1, 2)
+        radius = args.radius
+        points, weights = binned(regions[region], 20.0)
+        while len(own) < share and radius > 2 * args.grid:
+            radius -= 10.0
+            left = (reach(own, points).min(axis=0) > radius) if len(own) else numpy.ones(len(points), bool)
+            for site in cover(candidates, points[left], weights[left], radius, taken)[:share - len(own)]:
+                add(region, site)
+            own = numpy.array([c[1] for c in clusters if c[0] == region]).reshape(-1, 2)
+        print("spare plan: %-8s %8d %8d %8d %8.0f" % (region, len(regions[region]), share, len(own), radius))
+    places = numpy.array([c[1] for c in clusters])
+    named = regions
+
+    # A clk_core flip-flop in each cluster with clk_core registers in reach;
+    # hclk flip-flops in the fewest clusters that reach every hclk register.
+    domains = [set() for _ in clusters]
+    by_domain = collections.defaultdict(list)
+    for _, x, y, _, domain in cells:
+        if domain != "-":
+            by_domain[domain].append((x, y))
+    unknown = set(by_domain) - {"clk_core", "hclk"}
+    if unknown:
+        sys.exit("spare plan: registers on clocks %s" % ", ".join(sorted(unknown)))
+    core_points = numpy.array(by_domain["clk_core"])
+    for index, near in enumerate((reach(places, core_points) <= args.radius).any(axis=1)):
+        if near:
+            domains[index].add("clk_core")
+    points, weights = binned(by_domain["hclk"], 20.0)
+    for index in cover(places, points, weights, args.radius, numpy.zeros(len(places), bool), strict=True):
+        domains[index].add("hclk")
+    for index, flops in enumerate(domains):
+        if not flops:
+            flops.add("clk_core")
+
+    # a clock gate in each region, in its cluster nearest the region's centre
+    gates = [0] * len(clusters)
+    for region, points in named.items():
+        middle = numpy.array(points).mean(axis=0)
+        own = [i for i, c in enumerate(clusters) if c[0] == region]
+        best = min(own, key=lambda i: abs(places[i][0] - middle[0]) + abs(places[i][1] - middle[1]))
+        gates[best] = 1
+
+    # write the plan
+    counters = collections.Counter()
+    with open(args.output, "w") as out:
+        out.write("# region\tindex\tx\ty\tflip-flop domains\tclock gate\tshape\n")
+        for (region, place, site), flops, gate in zip(clusters, domains, gates):
+            shape = "column" if widths[site] < COLUMN_WIDTH else "rows"
+            out.write("%s\t%d\t%.2f\t%.2f\t%s\t%d\t%s\n" % (region, counters[region], place[0], place[1],
+                                                          ",".join(sorted(flops)), gate, shape))
+            counters[region] += 1
+    nearest = reach(places, all_points).min(axis=0)
+    print("spare plan: %d clusters, %d clk_core and %d hclk flip-flops, farthest cell %.0f um" % (
+        len(clusters), sum("clk_core" in d for d in domains), sum("hclk" in d for d in domains), nearest.max()))
+
+
+if __name__ == "__main__":
+    main()
