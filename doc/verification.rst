@@ -101,7 +101,7 @@ remaining six start from zeros. The findings are those of the design review
      - Odd and even numbers of register writes before each reset alone, and a reset in each core cycle of a register load and of a coefficient access.
      - R7, S3
    * - ``host``
-     - Register map, refusals, pipelined transfers, IDLE and BUSY, an address phase behind another slave's wait states, writes during a load, reads while an update lands, and interrupts.
+     - Register map, ``REVISION`` read before and after a write of its complement, refusals, pipelined transfers, IDLE and BUSY, an address phase behind another slave's wait states, writes during a load, reads while an update lands, and interrupts.
      - none
    * - ``idle``
      - Bring-up and start as in ``workload``, then 8,250 core cycles (100 us) with both clocks running and no event, then one event. It gives the activity for an idle-power figure.

@@ -1115,6 +1115,14 @@ def run_host(detector):
     run.check_register(xm.ADDR_IRQ_STATUS)
     run.poll(xm.ADDR_STATUS, *IDLE_STATUS)
 
+    # REVISION is read-only, so a write of its complement is answered OKAY and changes no bit
+    run.note("revision")
+    run.check_register(xm.ADDR_REVISION)
+    run.write(xm.ADDR_REVISION, ~xm.REVISION_VALUE & 0xFFFFFFFF)
+    run.check_register(xm.ADDR_REVISION)
+    run.write(xm.ADDR_REVISION, xm.REVISION_VALUE)
+    run.check_register(xm.ADDR_REVISION)
+
     run.note("refusals")
     for address in (xm.ADDR_EVENTS, xm.ADDR_FRAME_ERRORS, xm.ADDR_ADAPT_COUNT):
         run.write(address, 0x1234, ERROR)
@@ -1125,7 +1133,7 @@ def run_host(detector):
     for address in (0x0002, 0x0005, 0x1001, 0x1803):
         run.read(address, response=ERROR)
         run.write(address, 0xFFFFFFFF, ERROR)
-    for address in (0x0018, 0x001C, 0x002C, 0x0030, 0x0FFC, 0x2000, 0x4000, 0x8000, 0xFFFC):
+    for address in (0x0018, 0x002C, 0x0030, 0x0FFC, 0x2000, 0x4000, 0x8000, 0xFFFC):
         run.read(address, response=ERROR)
         run.write(address, 0xFFFFFFFF, ERROR)
     run.check_register(xm.ADDR_CTRL)
@@ -1134,6 +1142,7 @@ def run_host(detector):
     run.note("pipelined")
     mix = [("write", xm.ADDR_IRQ_ENABLE, 0x2, OKAY), ("read", xm.ADDR_IRQ_ENABLE, 0x2, 0xFFFFFFFF, OKAY),
            ("read", 0x0030, 0, 0, ERROR), ("read", xm.ADDR_ID, xm.ID_VALUE, 0xFFFFFFFF, OKAY),
+           ("read", xm.ADDR_REVISION, xm.REVISION_VALUE, 0xFFFFFFFF, OKAY),
            ("write", xm.ADDR_EVENTS, 0x55, ERROR), ("write", xm.ADDR_IRQ_ENABLE, 0x0, OKAY),
            ("read", xm.ADDR_EVENTS, 0, 0xFFFFFFFF, OKAY), ("read", xm.ADDR_CM0 + 8, run.chip.store.words[0][2], 0xFFFFFFFF, OKAY),
            ("read", xm.ADDR_ID, 0, 0, ERROR, 0), ("read", xm.ADDR_CM1 + 4 * 390, run.chip.store.words[1][390], 0xFFFFFFFF, OKAY),

@@ -19,6 +19,8 @@ MARKER_SAMPLE = -32768
 MARKER_WORD = 0x8000_8000_8000_8000
 
 ID_VALUE = 0x58544331
+# revision A0, the tape-out base; later revisions change the tie cells' metal
+REVISION_VALUE = 0x000000A0
 CTRL_RESET = 0x00000080
 THRESH_RESET = 0x00000200
 
@@ -28,6 +30,7 @@ ADDR_THRESH = 0x0008
 ADDR_STATUS = 0x000C
 ADDR_IRQ_STATUS = 0x0010
 ADDR_IRQ_ENABLE = 0x0014
+ADDR_REVISION = 0x001C
 ADDR_EVENTS = 0x0020
 ADDR_FRAME_ERRORS = 0x0024
 ADDR_ADAPT_COUNT = 0x0028
@@ -335,6 +338,7 @@ class Corrector:
             ADDR_THRESH: self.thresh,
             ADDR_IRQ_STATUS: self.irq_status,
             ADDR_IRQ_ENABLE: self.irq_enable,
+            ADDR_REVISION: REVISION_VALUE,
             ADDR_EVENTS: self.events & 0xFFFFFFFF,
             ADDR_FRAME_ERRORS: self.frame_errors,
             ADDR_ADAPT_COUNT: (self.updates & 0xFFFF) | ((self.skipped & 0xFFFF) << 16),
