@@ -325,7 +325,7 @@ START_UTILIZATION := 45
 
 .PHONY: check-scan check-xprop check-clock check-utilization
 
-# scan shift through every chain
+# scan shift through every chain, then capture through the clock gates
 check-scan: $(CHECK_STAGE)
 	python3 scripts/check_scan.py --netlist $(CHECK_NETLIST) --lef $(LEFS) \
 	  --simulator "$(SIMULATOR)" --work $(OWN_DIR)/scan

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation"""
+"""Scan shift and capture simulation"""
 
 import argparse
 import random
@@ -12,6 +12,10 @@ from check_common import CheckError, finish, need_files, read_lef, run_tool, say
 
 CHECK = "check_scan"
 CHAINS = 8
+CLOCK_PORTS = ("clk_core", "hclk")
+CLOCK_GATE = re.compile(r"__sdlclkp_\d+$")
+SEQUENTIAL_PINS = {"CLK", "CLK_N", "GATE", "GATE_N"}
+REQUIRED_GATES = ["u_lane_clk_gate", "u_deconv_clk_gate", "u_adapt_clk_gate"]
 INVERTING = re.compile(r"__(clk)?inv(lp)?_\d+$|__bufinv_\d+$")
 BUFFERING = re.compile(r"__(clk)?buf(lp)?_\d+$|__bufbuf_\d+$|__dly\w+_\d+$|__clkdlybuf\w+_\d+$")
 SPACE = re.compile(r"\s*")
@@ -255,6 +259,7 @@ def trace_chains(netlist, masters):
         if netlist.ports.get("scan_in") != "INPUT" or start not in port_bits(netlist, "scan_in"):
             raise CheckError(f"netlist has no input port {start}")
         members = []
+        parities = []
         inverted = False
         found = next_stages(start, False)
         problem = None
@@ -276,12 +281,13 @@ def trace_chains(netlist, masters):
                 break
             seen[target] = chain
             members.append(target)
+            parities.append(inverted)
             master, pins = netlist.instances[target]
             found = []
             for output, flip in (("Q", False), ("Q_N", True)):
                 if output in pins:
                     found += next_stages(pins[output], inverted ^ flip)
-        chains[chain] = {"members": members, "inverted": inverted, "problem": problem}
+        chains[chain] = {"members": members, "parities": parities, "inverted": inverted, "problem": problem}
     unchained = scan_flops - set(seen)
     return chains, unchained
 
@@ -330,11 +336,311 @@ def compare(chain, record, pattern, samples, minimum):
     return simulated, compared, mismatches(length) if compared > 0 else None
 
 
+# Capture test
+
+def drivers_of(netlist, masters):
+    drivers = {}
+    for name, (master, pins) in netlist.instances.items():
+        for pin, bit in pins.items():
+            if masters[master]["pins"].get(pin) != "OUTPUT":
+                continue
+            net = netlist.find(bit)
+            if net.startswith("const:"):
+                continue
+            if net in drivers:
+                raise CheckError(f"net {net} has two drivers, {drivers[net][0]} and {name}")
+            drivers[net] = (name, pin)
+    for port, direction in netlist.ports.items():
+        if direction == "INPUT":
+            for bit in port_bits(netlist, port):
+                drivers[netlist.find(bit)] = ("PORT", bit)
+    return drivers
+
+
+def gate_group(name):
+    return re.sub(r"(\.u_cell)?(_copy\d+)?$", "", name)
+
+
+def trace_clocks(netlist, masters, drivers, flops):
+    """The clock gates on each register's clock path, nearest first, back to a clock port."""
+    memo = {}
+
+    def trace(net, depth):
+        if net in memo:
+            return memo[net]
+        if depth > 64:
+            raise CheckError(f"clock path through {net} is longer than 64 stages")
+        owner, pin = drivers.get(net, (None, None))
+        if owner is None:
+            raise CheckError(f"clock net {net} has no driver")
+        if owner == "PORT":
+            if pin not in CLOCK_PORTS:
+                raise CheckError(f"clock net {net} comes from the port {pin}")
+            result = ((), False, pin)
+        else:
+            master, pins = netlist.instances[owner]
+            directions = masters[master]["pins"]
+            inputs = [p for p, d in directions.items() if d == "INPUT" and p in pins]
+            if CLOCK_GATE.search(master) and pin == "GCLK":
+                gates, parity, root = trace(netlist.find(pins["CLK"]), depth + 1)
+                result = ((owner,) + gates, parity, root)
+            elif len(inputs) == 1 and (BUFFERING.search(master) or INVERTING.search(master)):
+                gates, parity, root = trace(netlist.find(pins[inputs[0]]), depth + 1)
+                result = (gates, parity ^ bool(INVERTING.search(master)), root)
+            else:
+                raise CheckError(f"clock net {net} is driven by {owner} ({master}), which the check cannot follow")
+        memo[net] = result
+        return result
+
+    clocks = {}
+    for flop in flops:
+        master, pins = netlist.instances[flop]
+        if "CLK" not in pins:
+            raise CheckError(f"{flop} ({master}) has no rising-edge clock pin")
+        gates, parity, root = trace(netlist.find(pins["CLK"]), 0)
+        if parity:
+            raise CheckError(f"the clock of {flop} is inverted on its way from {root}")
+        clocks[flop] = (gates, root)
+    return clocks
+
+
+def enable_sources(netlist, masters, drivers, net):
+    """Registers and other stops in the combinational cone that drives a net."""
+    sources = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        net = stack.pop()
+        if net in seen or net.startswith("const:"):
+            continue
+        seen.add(net)
+        owner, _ = drivers.get(net, (None, None))
+        if owner is None or owner == "PORT":
+            continue
+        master, pins = netlist.instances[owner]
+        directions = masters[master]["pins"]
+        if SEQUENTIAL_PINS & set(directions) or not master.startswith("sky130_fd_sc_hd__"):
+            sources.add(owner)
+            continue
+        stack += [netlist.find(pins[p]) for p, d in directions.items() if d == "INPUT" and p in pins]
+    return sources
+
+
+def escaped(name):
+    return f"scan_capture_tb.dut.\\{name} "
+
+
+def write_probes(path, gates, flops):
+    """A module that writes each gate's GATE and SCE and each register's D and Q, a line each."""
+    lines = ["// Probes of one netlist for the scan capture bench", "", "module scan_capture_probes;", "",
+             "  task automatic record(input int fd);"]
+    for label, names, pin in (("gate", gates, "GATE"), ("sce", gates, "SCE"), ("d", flops, "D"), ("q", flops, "Q")):
+        lines.append(f'    $fwrite(fd, "{label} ");')
+        for first in range(0, len(names), 128):
+            part = ", ".join(f"{escaped(name)}.{pin}" for name in names[first:first + 128])
+            lines.append(f'    $fwrite(fd, "%b", {{{part}}});')
+        lines.append('    $fwrite(fd, "\\n");')
+    lines += ["  endtask", "", "endmodule", ""]
+    Path(path).write_text("\n".join(lines))
+
+
+def capture_loads(chains, shifts, patterns, sources, seed):
+    """Scan-in values for each load. Load 1 sets every enable source to 0, load 2 sets them to 1,
+    and every other bit is random. The last load only pushes the last capture out."""
+    generator = random.Random(seed)
+    loads = [[generator.randrange(256) for _ in range(shifts)] for _ in range(patterns + 1)]
+    place = {}
+    for chain, record in chains.items():
+        for position, (member, parity) in enumerate(zip(record["members"], record["parities"])):
+            place[member] = (chain, position, parity)
+    for load, value in ((1, 0), (2, 1)):
+        if load >= patterns:
+            continue
+        for flop in sources:
+            chain, position, parity = place[flop]
+            bit = value ^ int(parity)
+            shift = shifts - 1 - position
+            loads[load][shift] = (loads[load][shift] & ~(1 << chain)) | (bit << chain)
+    return loads
+
+
+def loaded_value(loads, pattern, shifts, chain, position, parity):
+    return str(((loads[pattern][shifts - 1 - position] >> chain) & 1) ^ int(parity))
+
+
+def read_captures(path, patterns, shifts, gates, flops):
+    if not Path(path).exists():
+        raise CheckError(f"{path} was not written")
+    lines = Path(path).read_text().split("\n")
+    captures = []
+    index = 0
+    for pattern in range(patterns):
+        record = {}
+        if index >= len(lines) or lines[index] != f"pattern {pattern}":
+            raise CheckError(f"{path}: pattern {pattern} is missing")
+        index += 1
+        for label, count in (("gate", len(gates)), ("sce", len(gates)), ("d", len(flops)), ("q", len(flops))):
+            words = lines[index].split() if index < len(lines) else []
+            if len(words) != 2 or words[0] != label or not re.fullmatch(rf"[01xz]{{{count}}}", words[1]):
+                raise CheckError(f"{path}: pattern {pattern} has no readable line of {count} {label} values")
+            record[label] = words[1]
+            index += 1
+        outs = []
+        for _ in range(shifts + 1):
+            words = lines[index].split() if index < len(lines) else []
+            if len(words) != 2 or words[0] != "out" or not re.fullmatch(r"[01xz]{8}", words[1]):
+                raise CheckError(f"{path}: pattern {pattern} has fewer than {shifts + 1} scan_out samples")
+            outs.append(words[1])
+            index += 1
+        record["out"] = outs
+        captures.append(record)
+    return captures
+
+
+def capture(args, netlist, masters, chains, work):
+    failures = []
+    drivers = drivers_of(netlist, masters)
+    flops = [member for record in chains.values() for member in record["members"]]
+    gates = sorted(name for name, (master, _) in netlist.instances.items() if CLOCK_GATE.search(master))
+    if not gates:
+        raise CheckError("the netlist has no clock gate")
+    clocks = trace_clocks(netlist, masters, drivers, flops)
+    behind = {}
+    for flop, (path, _) in clocks.items():
+        for gate in path:
+            behind.setdefault(gate, []).append(flop)
+    ungated = sum(1 for path, _ in clocks.values() if not path)
+    say(CHECK, f"capture: {len(gates)} clock gates in {len(set(map(gate_group, gates)))} groups, "
+        f"{len(flops) - ungated} registers behind them, {ungated} on free-running clocks")
+
+    # Find the registers that form the enables
+    sources = set()
+    for gate in gates:
+        sources |= enable_sources(netlist, masters, drivers, netlist.find(netlist.instances[gate][1]["GATE"]))
+    chained = sources & set(flops)
+    say(CHECK, f"capture: the enables come from {len(chained)} scan registers and {len(sources - chained)} other cells")
+
+    shifts = max(len(record["members"]) for record in chains.values())
+    patterns = args.capture_patterns
+    loads = capture_loads(chains, shifts, patterns, chained, args.seed)
+    load_file = work / "capture_load.hex"
+    result_file = work / "capture_out.txt"
+    probe_file = work / "scan_capture_probes.sv"
+    load_file.write_text("".join(f"{value:02x}\n" for load in loads for value in load))
+    write_probes(probe_file, gates, flops)
+    if result_file.exists():
+        result_file.unlink()
+
+    say(CHECK, f"capture: {patterns} patterns, each {shifts} shifts in, one capture cycle with scan_en at 0 "
+        "and shifted out under the next")
+    fields = {
+        "files": " ".join(str(Path(f).resolve()) for f in [args.netlist, probe_file, args.capture_bench]),
+        "top": "scan_capture_tb",
+        "args": f"+shifts={shifts} +patterns={patterns} +load={load_file.resolve()} +result={result_file.resolve()}",
+    }
+    log, _ = run_tool(CHECK, args.simulator, fields, work / "capture_sim.log", args.timeout)
+    if f"scan_capture_tb: done, {patterns} patterns of {shifts} shifts" not in log:
+        raise CheckError("the capture simulation did not report its end")
+    captures = read_captures(result_file, patterns, shifts, gates, flops)
+
+    # Judge every register of every pattern
+    position = {}
+    for chain, record in chains.items():
+        for index, (member, parity) in enumerate(zip(record["members"], record["parities"])):
+            position[member] = (chain, index, parity, len(record["members"]), record["inverted"])
+    gate_index = {gate: index for index, gate in enumerate(gates)}
+    counts = dict(loaded_wrong=0, held=0, held_differing=0, changed=0, captured=0, missed=0, unknown=0)
+    examples = {}
+    test_enable_high = set()
+    for pattern, record in enumerate(captures):
+        for gate in gates:
+            if record["sce"][gate_index[gate]] != "0":
+                test_enable_high.add(gate)
+        for index, flop in enumerate(flops):
+            chain, place, parity, length, inverted = position[flop]
+            loaded = loaded_value(loads, pattern, shifts, chain, place, parity)
+            out = record["out"][length - 1 - place][7 - chain]
+            seen = out if out not in "01" else str(int(out) ^ int(parity) ^ int(inverted))
+            before = record["q"][index]
+            data = record["d"][index]
+            if before != loaded:
+                counts["loaded_wrong"] += 1
+                examples.setdefault("loaded_wrong", f"{flop} in pattern {pattern}: loaded {loaded}, holds {before}")
+            states = [record["gate"][gate_index[gate]] for gate in clocks[flop][0]]
+            if "0" in states:
+                if seen == loaded:
+                    counts["held"] += 1
+                    if data in "01" and data != loaded:
+                        counts["held_differing"] += 1
+                else:
+                    counts["changed"] += 1
+                    examples.setdefault("changed", f"{flop} behind {clocks[flop][0][states.index('0')]} in pattern "
+                                        f"{pattern}: GATE 0, kept {loaded} expected, D {data}, shifted out {seen}")
+            elif any(state not in "01" for state in states) or data not in "01":
+                counts["unknown"] += 1
+            elif seen == data:
+                counts["captured"] += 1
+            else:
+                counts["missed"] += 1
+                examples.setdefault("missed", f"{flop} in pattern {pattern}: D {data}, shifted out {seen}")
+
+    # Closed and open per gate group
+    say(CHECK, "capture: gate group                              cells  registers  closed  open  unknown  mixed")
+    groups = {}
+    for gate in gates:
+        groups.setdefault(gate_group(gate), []).append(gate)
+    for group, members in sorted(groups.items()):
+        closed = opened = unknown = mixed = 0
+        for record in captures:
+            states = {record["gate"][gate_index[gate]] for gate in members}
+            if states == {"0"}:
+                closed += 1
+            elif states == {"1"}:
+                opened += 1
+            elif states <= {"0", "1"}:
+                mixed += 1
+            else:
+                unknown += 1
+        registers = sum(len(behind.get(gate, [])) for gate in members)
+        say(CHECK, f"capture: {group:42s} {len(members):5d}  {registers:9d}  {closed:6d}  {opened:4d}  "
+            f"{unknown:7d}  {mixed:5d}")
+        if mixed:
+            failures.append(f"the copies of {group} disagreed in {mixed} patterns")
+        if group in REQUIRED_GATES and (closed == 0 or opened == 0):
+            failures.append(f"{group} was closed in {closed} and open in {opened} of {patterns} patterns")
+        elif closed == 0 or opened == 0:
+            say(CHECK, f"capture: {group} was not seen {'closed' if closed == 0 else 'open'}")
+    missing = [gate for gate in REQUIRED_GATES if gate not in groups]
+    if missing:
+        failures.append(f"no clock gate named {', '.join(missing)}")
+
+    judged = len(flops) * patterns
+    say(CHECK, f"capture: {judged} register captures, {counts['captured']} took D behind an open gate, "
+        f"{counts['held']} kept their value behind a closed gate ({counts['held_differing']} of them against "
+        f"a different D), {counts['unknown']} not judged for an unknown D or enable")
+    if test_enable_high:
+        failures.append(f"SCE was not 0 in a capture cycle on {len(test_enable_high)} of {len(gates)} clock gates, "
+                        f"such as {sorted(test_enable_high)[0]}")
+    if counts["loaded_wrong"]:
+        failures.append(f"{counts['loaded_wrong']} registers did not hold their shifted-in value before capture, "
+                        f"such as {examples['loaded_wrong']}")
+    if counts["changed"]:
+        failures.append(f"{counts['changed']} registers behind a closed gate changed in the capture cycle, "
+                        f"such as {examples['changed']}")
+    if counts["missed"]:
+        failures.append(f"{counts['missed']} registers behind open gates did not take D, such as {examples['missed']}")
+    if counts["held_differing"] == 0:
+        failures.append("no register behind a closed gate had a D that differed from its value")
+    return failures
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a gate netlist.")
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a gate netlist, then capture through the clock gates.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--bench", default=str(Path(__file__).resolve().parent / "scan_shift_tb.sv"))
+    parser.add_argument("--capture-bench", default=str(Path(__file__).resolve().parent / "scan_capture_tb.sv"))
+    parser.add_argument("--capture-patterns", type=int, default=16)
     parser.add_argument("--simulator", required=True, help="command template with {files}, {top} and {args}")
     parser.add_argument("--work", required=True)
     parser.add_argument("--extra-shifts", type=int, default=128)
@@ -343,7 +649,7 @@ def main():
     args = parser.parse_args()
 
     def body():
-        need_files([args.netlist, args.bench, *args.lef])
+        need_files([args.netlist, args.bench, args.capture_bench, *args.lef])
         work = Path(args.work)
         work.mkdir(parents=True, exist_ok=True)
         failures = []
@@ -374,7 +680,10 @@ def main():
             say(CHECK, f"{chain:5d}  {length:6d}  {simulated if simulated else 'none':>9}  {compared:13d}  {wrong:10d}")
             if simulated != length or wrong:
                 failures.append(f"chain {chain}: traced {length}, simulated {simulated or 'no match'}, {wrong} bits wrong")
-        return failures
+        if failures:
+            return failures
+
+        return capture(args, netlist, masters, chains, work)
 
     finish(CHECK, body)
 
