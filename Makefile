@@ -323,7 +323,10 @@ CLOCK_MAX_INSERTION := 3.5
 CLOCK_MAX_SKEW := 0.7
 START_UTILIZATION := 45
 
-.PHONY: check-scan check-xprop check-clock check-utilization
+# the revision that the REVISION tie cells must read
+REVISION := 0xA0
+
+.PHONY: check-scan check-xprop check-revision check-clock check-utilization
 
 # scan shift through every chain, then capture through the clock gates
 check-scan: $(CHECK_STAGE)
@@ -334,6 +337,11 @@ check-scan: $(CHECK_STAGE)
 check-xprop: $(CHECK_STAGE)
 	python3 scripts/check_xprop.py --rtl $(RTL) --netlist $(CHECK_NETLIST) \
 	  --simulator "$(SIMULATOR)" --work $(OWN_DIR)/xprop
+
+# REVISION tie cells, their read path, a read over AHB and a planted swap of two ties
+check-revision: $(CHECK_STAGE)
+	python3 scripts/check_revision.py --netlist $(CHECK_NETLIST) --lef $(LEFS) --value $(REVISION) \
+	  --simulator "$(SIMULATOR)" --work $(OWN_DIR)/revision
 
 # insertion delay and skew of clk_core at every corner
 # A layout before extraction can be measured with CLOCK_PARASITICS=estimate, and then fails.
@@ -394,9 +402,9 @@ ci-floorplan: check-floorplan
 # proof against the RTL. The ECO follows on the frozen layout, with its own
 # configuration and the same own checks and proof on its netlist, the updated
 # Liberty and the raised rules.
-SIGNOFF_STEPS := signoff-sources signoff-run equiv-final signoff-scan signoff-xprop signoff-clock signoff-utilization \
-  eco-sources check-eco equiv-eco signoff-eco-run signoff-eco-scan signoff-eco-xprop signoff-eco-clock \
-  signoff-eco-utilization signoff-idle signoff-eco-idle
+SIGNOFF_STEPS := signoff-sources signoff-run equiv-final signoff-scan signoff-xprop signoff-revision signoff-clock \
+  signoff-utilization eco-sources check-eco equiv-eco signoff-eco-run signoff-eco-scan signoff-eco-xprop \
+  signoff-eco-revision signoff-eco-clock signoff-eco-utilization signoff-idle signoff-eco-idle
 FINAL_CHECKS := CHECK_STAGE=$(STAMP_DIR)/gds.done CHECK_NETLIST=$(LAYOUT_DIR)/final.v CHECK_DEF=$(FINAL_DEF) \
   CLOCK_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics
 ECO_CHECKS := CHECK_STAGE=$(STAMP_DIR)/eco_gds.done CHECK_NETLIST=$(BUILD)/eco/final.v CHECK_DEF=$(BUILD)/eco/final.def \
@@ -430,6 +438,9 @@ signoff-scan:
 signoff-xprop:
 	$(MAKE) --no-print-directory check-xprop $(FINAL_CHECKS)
 
+signoff-revision:
+	$(MAKE) --no-print-directory check-revision $(FINAL_CHECKS)
+
 signoff-clock:
 	$(MAKE) --no-print-directory check-clock $(FINAL_CHECKS)
 
@@ -455,6 +466,9 @@ signoff-eco-scan:
 
 signoff-eco-xprop:
 	$(MAKE) --no-print-directory check-xprop $(ECO_CHECKS)
+
+signoff-eco-revision:
+	$(MAKE) --no-print-directory check-revision $(ECO_CHECKS)
 
 signoff-eco-clock:
 	$(MAKE) --no-print-directory check-clock $(ECO_CHECKS)
