@@ -18,7 +18,8 @@
     "rtl/xtc_cdc.sv",
     "rtl/xtc_sync.sv",
     "rtl/xtc_rst_sync.sv",
-    "rtl/xtc_clk_gate.sv"
+    "rtl/xtc_clk_gate.sv",
+    "rtl/xtc_tie.sv"
   ],
   "inc": [],
   "clocks": [

@@ -87,6 +87,33 @@ Chains 0 to 6 are clocked by ``clk_core`` and chain 7 by ``hclk``. Shift at
 25 MHz on both clocks with ``scan_en`` at 1. The SRAMs are not tested through
 scan.
 
+Revision register
+-----------------
+
+``REVISION`` (0x001C) reads 0xA0 in revision A0. Each of its bits 7 to 0 comes
+from a ``sky130_fd_sc_hd__conb_1`` tie cell of its own, which the read
+multiplexer takes without a register. A cell drives its bit from ``HI`` for a 1
+and from ``LO`` for a 0, and its other pin is open.
+
+===  =============================================  =====  ====
+bit  instance in the netlist                        value  pin
+===  =============================================  =====  ====
+0    ``u_ahb.g_revision[0].u_revision_tie.u_cell``  0      LO
+1    ``u_ahb.g_revision[1].u_revision_tie.u_cell``  0      LO
+2    ``u_ahb.g_revision[2].u_revision_tie.u_cell``  0      LO
+3    ``u_ahb.g_revision[3].u_revision_tie.u_cell``  0      LO
+4    ``u_ahb.g_revision[4].u_revision_tie.u_cell``  0      LO
+5    ``u_ahb.g_revision[5].u_revision_tie.u_cell``  1      HI
+6    ``u_ahb.g_revision[6].u_revision_tie.u_cell``  0      LO
+7    ``u_ahb.g_revision[7].u_revision_tie.u_cell``  1      HI
+===  =============================================  =====  ====
+
+To flip a bit in a later revision, move the net of that bit from one pin of its
+tie cell to the other. The cell and every other cell stay where they are, and
+both pins are on li1, so the change is in metal only. The masks that a flip
+changes depend on the routing at the cell, and are given here once the layout
+of revision A0 is routed.
+
 Hand-off views
 --------------
 

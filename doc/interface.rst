@@ -81,6 +81,8 @@ address    name                access  reset        domain and fields
 0x000C     STATUS              RO      see below    fabric: [0] IDLE, [1] CORE_RESET, [2] LOAD_BUSY
 0x0010     IRQ_STATUS          W1C     0x00000000   fabric: [0] FRAME_ERROR, [1] ADAPT_DONE
 0x0014     IRQ_ENABLE          RW      0x00000000   fabric: [1:0], one bit for each IRQ_STATUS bit
+0x001C     REVISION            RO      0x000000A0   fabric, constant: [7:0] silicon revision, 0xA0
+                                                    in revision A0
 0x0020     EVENTS              RO      0            core: events corrected, wraps at 2^32
 0x0024     FRAME_ERRORS        RO      0            core: [15:0] framing errors, saturates at 0xFFFF
 0x0028     ADAPT_COUNT         RO      0            core: [15:0] UPDATES written, [31:16] SKIPPED,
@@ -103,6 +105,8 @@ core reset. SRAM contents are undefined at power-up and kept over both resets.
 - ``LOAD_BUSY`` is 1 while a load of ``CTRL`` and ``THRESH`` into the core is in
   flight.
 - ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1.
+- ``REVISION`` reads the same value after every reset and at any time. A write
+  to it, as to ``ID`` and ``STATUS``, gets OKAY and changes nothing.
 
 Timing of a transfer
 --------------------

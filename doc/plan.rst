@@ -292,6 +292,19 @@ any time outside a core reset, and write it only while the corrector is stopped
 and idle. Otherwise the slave answers with an ERROR response. The register map
 and every conflict are in the interface description.
 
+Revision
+--------
+
+``REVISION`` (0x001C) gives the silicon revision in bits [7:0], 0xA0 in revision
+A0. Each of the eight bits is driven by a ``sky130_fd_sc_hd__conb_1`` tie cell
+of its own (``u_ahb.g_revision[n].u_revision_tie.u_cell`` for bit n), taken
+from ``HI`` for a 1 and from ``LO`` for a 0, with the other pin left open. The
+read multiplexer of the slave takes the eight tie outputs directly, with no
+register between. A later revision flips a bit by moving that cell's output
+connection from one pin to the other, which changes metal only. Synthesis and
+layout must therefore keep the eight cells and their nets, and must not fold
+their values into the multiplexer.
+
 Clocks
 ------
 

@@ -36,12 +36,16 @@ module xtc_ahb (
   // "XTC1"
   localparam logic [31:0] ID_VALUE = 32'h5854_4331;
 
+  // Revision A0
+  localparam logic [7:0] REVISION_VALUE = 8'hA0;
+
   localparam logic [2:0] REG_ID = 3'd0;
   localparam logic [2:0] REG_CTRL = 3'd1;
   localparam logic [2:0] REG_THRESH = 3'd2;
   localparam logic [2:0] REG_STATUS = 3'd3;
   localparam logic [2:0] REG_IRQ_STATUS = 3'd4;
   localparam logic [2:0] REG_IRQ_ENABLE = 3'd5;
+  localparam logic [2:0] REG_REVISION = 3'd7;
 
   typedef enum logic [2:0] {
     PHASE_OKAY,
@@ -85,11 +89,12 @@ module xtc_ahb (
   logic        write_irq_enable;
   logic [1:0]  irq_clear;
   logic [31:0] register_data;
+  logic [7:0]  revision;
 
   // Decode the address phase
   assign take = hsel && hready && (htrans == HTRANS_NONSEQ || htrans == HTRANS_SEQ);
   assign word_access = hsize == 3'b010 && haddr[1:0] == 2'b00;
-  assign fabric_hit = haddr[15:5] == 11'd0 && haddr[4:2] <= REG_IRQ_ENABLE;
+  assign fabric_hit = haddr[15:5] == 11'd0 && (haddr[4:2] <= REG_IRQ_ENABLE || haddr[4:2] == REG_REVISION);
   assign counter_hit = haddr[15:4] == 12'h002 && haddr[3:2] != 2'b11;
   assign window_hit = haddr[15:12] == 4'h1;
   assign address_error = !word_access || !(fabric_hit || counter_hit || window_hit) || (counter_hit && hwrite);
@@ -208,6 +213,13 @@ module xtc_ahb (
 
   assign irq = irq_level;
 
+  // Revision bits, one tie cell each
+  for (genvar n = 0; n < 8; n++) begin : g_revision
+    xtc_tie #(.VALUE(REVISION_VALUE[n])) u_revision_tie (
+      .tie (revision[n])
+    );
+  end
+
   // Select the read data
   always_comb begin
     case (phase_word[2:0])
@@ -217,6 +229,7 @@ module xtc_ahb (
       REG_STATUS:     register_data = {29'd0, load_busy, core_reset, idle_seen};
       REG_IRQ_STATUS: register_data = {30'd0, irq_status};
       REG_IRQ_ENABLE: register_data = {30'd0, irq_enable};
+      REG_REVISION:   register_data = {24'd0, revision};
       default:        register_data = '0;
     endcase
   end
