@@ -1125,7 +1125,7 @@ def run_host(detector):
     for address in (0x0002, 0x0005, 0x1001, 0x1803):
         run.read(address, response=ERROR)
         run.write(address, 0xFFFFFFFF, ERROR)
-    for address in (0x0018, 0x001C, 0x002C, 0x0030, 0x0FFC, 0x2000, 0x4000, 0x8000, 0xFFFC):
+    for address in (0x0018, 0x002C, 0x0030, 0x0FFC, 0x2000, 0x4000, 0x8000, 0xFFFC):
         run.read(address, response=ERROR)
         run.write(address, 0xFFFFFFFF, ERROR)
     run.check_register(xm.ADDR_CTRL)
