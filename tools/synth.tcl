@@ -21,6 +21,14 @@ read_sdc -read_dir $::env(SDC_DIR) $::env(SYNTH_SDC)
 # keep the clock gates of the RTL, enabled or not
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ *__sdlclkp_*"]
 
+# keep the eight REVISION tie cells, so that each bit stays a cell of its own
+set revision_ties [get_cells -hierarchical -filter "ref_name =~ *__conb_* && full_name =~ u_ahb.g_revision*"]
+puts "revision ties: [llength $revision_ties] ([join [lmap tie $revision_ties {get_full_name $tie}] {, }])"
+if {[llength $revision_ties] != 8} {
+  error "expected 8 revision tie cells"
+}
+set_dont_touch $revision_ties
+
 synthesize -stages $::env(SYNTH_DIR)/stages
 report_results
 report_cell_usage > $::env(SYNTH_DIR)/cells.rpt
