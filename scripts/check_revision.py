@@ -104,10 +104,18 @@ def check_structure(netlist, masters, value):
             failures.append(f"bit {bit}: {name} is a {master}, not a {TIE_CELL}")
             continue
 
-        # The pin that the value needs carries the bit, and the other one is open
+        # The pin that the value needs carries the bit, and the other one is open. Synthesis writes
+        # both pins, so a net that no other pin or port shares counts as open.
         used, unused = pin_of((value >> bit) & 1)
+        open_text = "open"
         if unused in pins:
-            failures.append(f"bit {bit}: {name} pin {unused} is connected to {netlist.find(pins[unused])}, it must be open")
+            spare = netlist.find(pins[unused])
+            sharing = [d for d in drivers.get(spare, []) if d != (name, unused)] + loads.get(spare, [])
+            if spare.startswith("const:") or sharing:
+                failures.append(f"bit {bit}: {name} pin {unused} is connected to {spare}"
+                                + (f", which reaches {sharing[0][0]} {sharing[0][1]}" if sharing else "")
+                                + ", it must be open")
+            open_text = f"on the net {spare} alone"
         if used not in pins:
             failures.append(f"bit {bit}: {name} pin {used} is open, the value {(value >> bit) & 1} needs it")
             continue
@@ -149,7 +157,7 @@ def check_structure(netlist, masters, value):
                     continue
             strays.append(f"{owner} {pin} ({master_of})")
         say(CHECK, f"bit {bit}: {name} {used} drives {net}, {len(endpoints)} endpoints"
-            + (f", {target} reached" if reached else ""))
+            + (f", {target} reached" if reached else "") + f"; {unused} {open_text}")
         if not reached:
             failures.append(f"bit {bit}: the net {net} does not reach {target}")
         if strays:
