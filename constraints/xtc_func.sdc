@@ -25,8 +25,13 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Test inputs
 # Hold scan_mode and scan_en at 0, as the chip does outside test. The reset
-# synchronizers, clock gates and SRAM selects then work as in use, and no
-# flip-flop takes its scan input.
+# synchronizers and SRAM selects then work as in use, every clock gate follows
+# its enable, and no flip-flop takes its scan input.
+# scan_en drives the clock gates' test enables and the scan flip-flops' scan
+# enables. It is held at 0 here and at 1 in the shift mode, and the test
+# program changes it only between shift and capture with both clocks stopped,
+# so its delay through the scan_en tree is no timed path. That needs the tester
+# to wait at least one shift period (40 ns) before the next edge.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -22,8 +22,13 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Test inputs
 # Hold scan_mode and scan_en at 1, as the test program does while it shifts.
-# scan_mode bypasses the reset synchronizers, opens the clock gates and
-# deselects the SRAMs, and scan_en puts every scan flip-flop on its chain.
+# scan_mode bypasses the reset synchronizers and deselects the SRAMs. scan_en
+# puts every scan flip-flop on its chain and opens every clock gate through its
+# test enable, held at 1 here and at 0 in the functional mode, so no mode times
+# it. The test program changes it only between shift and capture with both
+# clocks stopped, so its delay through the scan_en tree is no timed path. That
+# needs the tester to wait at least one shift period (40 ns) before the next
+# edge.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -81,11 +81,18 @@ Test
 ----
 
 Hold ``scan_mode`` at 1 throughout test and at 0 in functional use. It bypasses
-both reset synchronizers, opens the clock gates and holds every SRAM chip
-select inactive. The eight chains run from ``scan_in[n]`` to ``scan_out[n]``.
-Chains 0 to 6 are clocked by ``clk_core`` and chain 7 by ``hclk``. Shift at
-25 MHz on both clocks with ``scan_en`` at 1. The SRAMs are not tested through
-scan.
+both reset synchronizers and holds every SRAM chip select inactive. The eight
+chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 are clocked by
+``clk_core`` and chain 7 by ``hclk``. The SRAMs are not tested through scan.
+
+``scan_en`` puts every scan flip-flop on its chain and opens every clock gate
+through its test enable. Shift at 25 MHz on both clocks with ``scan_en`` at 1.
+In a capture cycle, with ``scan_en`` at 0, each gate follows its functional
+enable, so a register behind a closed gate keeps its value. Change ``scan_en``
+only while both clocks are stopped low, and wait at least one shift period
+(40 ns) before the next clock edge. Neither timed mode covers a change of
+``scan_en``, so its delay through the block's buffer tree must settle within
+that wait.
 
 Revision register
 -----------------

@@ -34,7 +34,7 @@ hrdata                 out    32      hclk      read data
 hreadyout              out    1       hclk      transfer done
 hresp                  out    1       hclk      0 OKAY, 1 ERROR
 irq                    out    1       hclk      level interrupt
-scan_en                in     1       both      scan shift enable
+scan_en                in     1       both      shift enable, clock gates' test enable
 scan_mode              in     1       both      test mode, held at 1 in test
 scan_in                in     8       both      scan chain inputs
 scan_out               out    8       both      scan chain outputs

@@ -395,9 +395,18 @@ Every flip-flop is a scan flip-flop except the first stage of each
 synchronizer. Eight chains are stitched by placement. Chains 0 to 6 hold
 ``clk_core`` flip-flops and chain 7 holds ``hclk`` flip-flops, so no chain needs
 a lockup latch, and the chains of ``clk_core`` are balanced. ``scan_mode`` is
-held at 1 throughout test. It bypasses the reset synchronizers, opens every
-clock gate through its test enable, and holds every SRAM chip select inactive.
-The shift mode times both clock ports at 25 MHz with ``scan_en`` at 1.
+held at 1 throughout test. It bypasses the reset synchronizers and holds every
+SRAM chip select inactive.
+
+``scan_en`` drives the scan enable of every scan flip-flop and the test enable
+(``SCE``) of every clock gate. While it is 1 every gate is open, so each shift
+edge reaches every flip-flop of the chains. In a capture cycle it is 0, and each
+gate follows its functional enable, as in use. The shift mode times both clock
+ports at 25 MHz with ``scan_en`` at 1, and the functional mode holds it at 0.
+Neither mode times a change of ``scan_en``. The test program changes it only
+between shift and capture, with both clocks stopped low, and waits at least one
+shift period (40 ns) before the next clock edge, so the change has settled at
+every gate and flip-flop through its buffer tree.
 
 In functional mode each gate follows an enable formed from registers of
 ``clk_core``, never from an input port. ``lane_clk_en``, ``deconv_clk_en`` and

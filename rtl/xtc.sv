@@ -260,7 +260,7 @@ module xtc
   xtc_clk_gate u_ring_clk_gate (
     .clk     (clk_core),
     .en      (ring_clk_en),
-    .test_en (scan_mode),
+    .test_en (scan_en),
     .gclk    (ring_clk)
   );
 
@@ -268,6 +268,7 @@ module xtc
     .clk       (clk_core),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .p0_en     (bank_write[0]),
     .p0_we     (1'b1),
     .p0_wmask  (4'hF),
@@ -283,6 +284,7 @@ module xtc
     .clk       (clk_core),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .p0_en     (bank_write[1]),
     .p0_we     (1'b1),
     .p0_wmask  (4'hF),
@@ -298,6 +300,7 @@ module xtc
     .clk       (clk_core),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .p0_en     (bank_write[2]),
     .p0_we     (1'b1),
     .p0_wmask  (4'hF),
@@ -313,6 +316,7 @@ module xtc
     .clk       (clk_core),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .p0_en     (bank_write[3]),
     .p0_we     (1'b1),
     .p0_wmask  (4'hF),
@@ -328,6 +332,7 @@ module xtc
     .clk       (clk_core),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .p0_en     (bank_write[4]),
     .p0_we     (1'b1),
     .p0_wmask  (4'hF),
@@ -343,6 +348,7 @@ module xtc
     .clk       (clk_core),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .p0_en     (bank_write[5]),
     .p0_we     (1'b1),
     .p0_wmask  (4'hF),
@@ -395,6 +401,7 @@ module xtc
     .clk          (clk_core),
     .rst_n        (rst_n),
     .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .coef_read    (coef_read),
     .coef_addr    (coef_addr),
     .bcast_macro  (tag2.macro),
@@ -424,7 +431,7 @@ module xtc
   xtc_clk_gate u_lane_clk_gate (
     .clk     (clk_core),
     .en      (lane_clk_en),
-    .test_en (scan_mode),
+    .test_en (scan_en),
     .gclk    (lane_clk)
   );
 
@@ -450,7 +457,7 @@ module xtc
   xtc_clk_gate u_adapt_clk_gate (
     .clk     (clk_core),
     .en      (adapt_clk_en),
-    .test_en (scan_mode),
+    .test_en (scan_en),
     .gclk    (adapt_clk)
   );
 
@@ -498,7 +505,7 @@ module xtc
   xtc_clk_gate u_deconv_clk_gate (
     .clk     (clk_core),
     .en      (deconv_clk_en),
-    .test_en (scan_mode),
+    .test_en (scan_en),
     .gclk    (deconv_clk)
   );
 
@@ -519,7 +526,7 @@ module xtc
   xtc_clk_gate u_tout_clk_gate (
     .clk     (clk_core),
     .en      (tout_clk_en),
-    .test_en (scan_mode),
+    .test_en (scan_en),
     .gclk    (tout_clk)
   );
 

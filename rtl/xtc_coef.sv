@@ -3,6 +3,7 @@ module xtc_coef (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
   // broadcast reads on port 1
   input  logic [1:0]  coef_read,
   input  logic [8:0]  coef_addr,
@@ -102,6 +103,7 @@ module xtc_coef (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .p0_en     (port_en && !port_addr[9]),
     .p0_we     (port_we),
     .p0_wmask  (port_wmask),
@@ -117,6 +119,7 @@ module xtc_coef (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .p0_en     (port_en && port_addr[9]),
     .p0_we     (port_we),
     .p0_wmask  (port_wmask),

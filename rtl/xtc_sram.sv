@@ -5,6 +5,7 @@ module xtc_sram #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
   // port 0, read and write
   input  logic        p0_en,
   input  logic        p0_we,
@@ -72,14 +73,14 @@ module xtc_sram #(
   xtc_clk_gate u_p0_clk_gate (
     .clk     (clk),
     .en      (p0_clk_en),
-    .test_en (scan_mode),
+    .test_en (scan_en),
     .gclk    (p0_clk)
   );
 
   xtc_clk_gate u_p1_clk_gate (
     .clk     (clk),
     .en      (p1_clk_en),
-    .test_en (scan_mode),
+    .test_en (scan_en),
     .gclk    (p1_clk)
   );
 
@@ -113,7 +114,7 @@ module xtc_sram #(
   xtc_clk_gate u_p1_data_gate (
     .clk     (clk),
     .en      (p1_data_clk_en),
-    .test_en (scan_mode),
+    .test_en (scan_en),
     .gclk    (p1_data_clk)
   );
 
@@ -175,7 +176,7 @@ module xtc_sram #(
     xtc_clk_gate u_p0_data_gate (
       .clk     (clk),
       .en      (p0_data_clk_en),
-      .test_en (scan_mode),
+      .test_en (scan_en),
       .gclk    (p0_data_clk)
     );
 
