@@ -354,7 +354,7 @@ so each register of the netlist must power up and act as its partner in the
 RTL. Glitches on
 clocks and resets and the clock-domain crossings are not judged here, and are
 left to the crossings and timing checks of sign-off. Shift mode is covered by
-the scan shift simulation (``make check-scan``).
+the scan check (``make check-scan``).
 
 The sign-off command compares the final netlist twice, register by register,
 with the next state, clock and reset of each register. Its ``equiv`` check
@@ -450,6 +450,124 @@ clock tree buffer turned into an inverter ended the same way. With the diodes
 left out of ``ANTENNA_CELLS``, ``make equiv-final`` failed on the 46 loads that
 were let off.
 
+Scan capture
+------------
+
+``make check-scan`` runs two simulations of a gate netlist with ``scan_mode``
+at 1 and both resets inactive. The first shifts a pattern through every
+chain. The second checks what a capture cycle does behind each
+clock gate, because a closed gate must hold its registers once the test enable
+follows ``scan_en``.
+
+The check traces each scan register's clock back through buffers and
+inverters to ``clk_core`` or ``hclk`` and notes every clock gate on the way,
+copies of a gate included. It loads 16 patterns. Pattern 1 sets every register
+that feeds a gate's enable to 0, pattern 2 sets them to 1, and every other bit
+is random. Each pattern is shifted in with ``scan_en`` at 1, ``scan_en`` falls
+in the low phase before one capture edge on both clocks, and the next pattern
+shifts the capture out. Just before the capture edge the bench samples every
+gate's GATE and SCE and every register's D and Q, through references that the
+check writes for the netlist in hand.
+
+=========================================  ==================================================
+rule                                       failure
+=========================================  ==================================================
+behind a gate whose GATE was 0             the register shifts out anything but its loaded
+                                           value
+on a free-running clock or behind open     the register shifts out anything but its D
+gates
+every gate in the capture cycle            SCE is not 0
+lanes, deconvolution and adaptation gates  not seen both closed and open
+registers behind closed gates              none had a D that differed from its value
+=========================================  ==================================================
+
+A register whose D or gate enable is unknown is counted and not judged. These
+are the read-data registers of SRAM ports that were never read. The check
+prints each gate's closed and open count, with all copies of a gate as one
+row, and fails if the copies ever disagree.
+
+The table gives the runs so far. "Held" counts the register captures behind a
+closed gate whose D differed from the loaded value.
+
+==========================================  ==========  ======  =========================================
+netlist                                     gate cells  result  figures
+==========================================  ==========  ======  =========================================
+release 1.3, final                          308         FAIL    SCE 1 on 308 of 308 gates, 7,273 captures
+                                                                behind a closed gate took D, held 0
+release 1.3, final, SCE moved to            308         PASS    held 7,273
+``scan_en`` by hand in a copy
+REVISION RTL with the gates on              31          FAIL    SCE 1 on 31 of 31 gates, 9,921 captures
+``scan_mode``, placed and stitched                              behind a closed gate took D, held 0
+release 1.4 RTL, placed and stitched        31          PASS    held 9,093, 2,432 not judged
+release 1.4 RTL, final                      281         PASS    held 9,093, 2,432 not judged
+==========================================  ==========  ======  =========================================
+
+On the final netlist of the release 1.4 RTL the 143,968 captures split into
+78,779 that took D and 62,757 that kept their value behind a closed gate. The
+gates were seen as follows over the 16 patterns.
+
+=======================================  =====  =========  ======  ====
+gate                                     cells  registers  closed  open
+=======================================  =====  =========  ======  ====
+``u_lane_clk_gate``                      107    2,856      8       8
+``u_deconv_clk_gate``                    12     383        7       9
+``u_adapt_clk_gate``                     97     2,915      11      5
+``u_ring_clk_gate``                      24     1,036      3       13
+``u_tout_clk_gate``                      15     583        1       15
+SRAM port gates (16)                     1      none       2 to 5  11 to 14
+SRAM read-data gates (10)                1      32         2 to 6  10 to 14
+=======================================  =====  =========  ======  ====
+
+The simulation has no delays and pulses both clocks together, so it says
+nothing about the timing of ``scan_en`` or of paths between the two clocks in
+capture.
+
+REVISION
+--------
+
+The bench reads ``REVISION`` in the ``host`` run. It cannot tell the eight tie
+cells from a constant that synthesis folded in, so ``make check-revision``
+checks them on a gate netlist:
+
+- Each of ``u_ahb.g_revision[N].u_revision_tie.u_cell`` (N = 0 to 7) exists
+  once as a ``conb_1``. Bit N is taken from HI for a 1 and from LO for a 0,
+  and the other pin is open. Synthesis writes both pins, so a net that no
+  other pin or port shares counts as open.
+- Nothing else drives the tie's net or a net named for the tie.
+- The net reaches ``hrdata[N]`` through combinational cells and reaches nothing
+  else. A register in between is accepted only if it feeds that port alone.
+- A simulation of the netlist resets the block, reads ``ID`` and ``REVISION``,
+  writes ``0xFFFFFF5F`` to ``REVISION`` and reads it again. Both reads must
+  give 0x000000A0 with OKAY.
+- Copies of the netlist with bit 0 moved from LO to HI and bit 7 from HI to
+  LO must read 0x000000A1 and 0x00000020.
+
+The value comes from ``REVISION`` in the Makefile. ``make signoff`` runs the
+check on the final netlists of the frozen design and of the ECO
+(``signoff-revision``, ``signoff-eco-revision``).
+
+=====================================================  ======  ==========================================
+netlist                                                result  output
+=====================================================  ======  ==========================================
+release 1.3, final                                     FAIL    no instance of any bit; ``REVISION``
+                                                               answers ERROR
+release 1.4 RTL, placed and stitched                   PASS    reads 000000a0, swaps read 000000a1 and
+                                                               00000020
+release 1.4 RTL, final                                 PASS    as above
+final, a second ``conb_1`` on the net of bit 3         FAIL    "the net _00590_ of
+                                                               u_ahb.g_revision[3].u_revision_tie.u_cell
+                                                               pin LO is also driven by planted_tie LO"
+final, bit 3 also feeding ``u_ahb.irq_enable[0]``      FAIL    "the net _00590_ also reaches
+                                                               u_ahb.irq_enable[0]$_DFFE_PN0P_ D"
+final, the load of bit 0 moved to a ``conb_1`` of its  FAIL    "the net _00548_ does not reach hrdata[0]",
+own                                                            and the swap of bit 0 still reads 000000a0
+placed, bit 5 taken from LO                            FAIL    LO reaches the read path, HI is open, and
+                                                               ``REVISION`` reads 00000080
+=====================================================  ======  ==========================================
+
+The copies with a second ``conb_1``, an extra load and a folded bit 0 still
+read 000000a0, so only the structural part and the swap catch them.
+
 Known weaknesses
 ----------------
 
@@ -458,7 +576,7 @@ Known weaknesses
 - ``EVENTS`` and ``ADAPT_COUNT`` are never run up to their wrap, nor
   ``ADAPT_COUNT.SKIPPED`` past a few counts.
 - The bench holds ``scan_en`` and ``scan_mode`` at 0. Scan is left to the
-  project's scan shift simulation.
+  scan check's shift and capture simulations, which have no delays.
 - Every run uses the clock periods of the specification, 12.12 ns and 20 ns.
   Only the phase of ``hclk`` varies with the seed.
 - The mean step of S2 is a statistical property. The bench sees it only as
