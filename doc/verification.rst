@@ -450,6 +450,39 @@ clock tree buffer turned into an inverter ended the same way. With the diodes
 left out of ``ANTENNA_CELLS``, ``make equiv-final`` failed on the 46 loads that
 were let off.
 
+Spare cells
+-----------
+
+``scripts/check_spares.py`` measures the spare cells (every instance whose
+name starts with ``spare_``) in the final DEF of each design. It compares them
+with the DEF of the scan stitch stage, where they are legalized. For each
+design it prints the spares by region and kind with their area, and the worst
+distance from a logic cell of each region to the nearest spare of each kind. A
+register is measured only against spare flip-flops of its own clock domain. You
+run it on both designs at once::
+
+    python3 scripts/check_spares.py --def build/layout/final.def build/eco/final.def \
+      --reference build/layout/5_stitch.def --lef TECH_LEF CELL_LEF SRAM_LEF \
+      --keepout build/layout/reports/spare_keepouts.txt --reach 250 --halo 20 \
+      --table 'build/layout/reports/spares_{name}.csv'
+
+``--lef`` takes the same three LEF files as the utilization check. The check
+fails on any of these:
+
+- a cell farther than the reach from a spare of some logic kind, or a
+  register farther than the reach from a spare flip-flop of its domain
+- a spare on a macro or its halo, or on a keep-out box
+- a region without a spare clock gate, or a spare clock gate without a spare
+  ``clkbuf_8`` or ``clkbuf_16`` within 20 um
+- a spare input that is not tied to a spare tie cell, or a spare output that
+  is connected (the flip-flops' scan connections excepted)
+- a spare flip-flop clocked from another domain or behind a clock gate
+- a spare moved, turned, changed or removed since the stitch stage
+
+It also fails on a missing file, on a DEF line that it cannot read and on a DEF
+without spares. ``{name}`` in the table's path becomes the DEF's folder and
+name (``layout_final``, ``eco_final``).
+
 Known weaknesses
 ----------------
 
