@@ -609,7 +609,7 @@ def check_keepouts(label, layout, spares, keepouts, halo):
             if overlap(layout.boxes[name], box):
                 hits[owner].append(name)
     say(CHECK, f"{label}: keep-outs: {len(macros)} macros grown by {halo:g} um and {len(keepouts)} keep-out boxes, "
-        f"{sum(len(v) for v in hits.values())} overlaps")
+        f"{sum(len(v) for v in hits.values())} overlaps by {len(set().union(*hits.values()))} spares")
     for owner, names in sorted(hits.items()):
         failures.append(f"{label}: {len(names)} spares overlap {owner}"
                         + (f" and its {halo:g} um halo" if not owner.startswith("keep-out") else "")
