@@ -41,7 +41,7 @@ Checks in every run
    * - receiver
      - A packet is kept only if it is 666 beats long and no sample of its last beat is -32768. The kept packets are exactly the expected events, and every marker and every event cut by a core reset is discarded.
    * - clock gates
-     - ``lane_clk_en`` and ``deconv_clk_en`` follow the rule of the specification (*Scan and clock gates*) in every cycle, checked by assertions in ``xtc_seq`` (see Clock gate assertions).
+     - Every gate's enable follows the rule of the specification (*Scan and clock gates*) in every cycle, and no register behind a closed gate would change, checked by assertions (see Clock gate assertions).
    * - output hold
      - ``tout_valid``, ``tout_data`` and ``tout_last`` do not change until the beat moves.
    * - input
@@ -243,6 +243,12 @@ directions, in the module that holds its registers.
    * - SRAM read data (``xtc_sram``)
      - ``p0_data_hold_check``, ``p1_data_hold_check``
      - ``p0_data_gate_check``, ``p1_data_gate_check``
+   * - lanes (``xtc_lane_array``, ``xtc_lane``)
+     - ``lane_array_hold_check``, ``lane_hold_check`` (in each of the 12 lanes)
+     - ``lane_gate_check`` (``xtc_seq``)
+   * - deconvolution (``xtc_deconv``)
+     - ``deconv_hold_check``
+     - ``deconv_gate_check`` (``xtc_seq``)
    * - adaptation (``xtc_adapt``, ``xtc_divider``, ``xtc_xsum``)
      - ``adapt_hold_check``, ``divider_hold_check``, ``xsum_hold_check``
      - ``adapt_gate_check`` (``xtc_seq``)
@@ -261,16 +267,52 @@ enable that never falls (adaptation, packer, reset window of the SRAM gates),
 the adaptation gate closed while the unit is busy, the ring without
 ``base_rotate`` or without the take of beat 1, the packer without
 ``beat_sent`` or without its FIFO count, a read-data gate always open, and a
-read-data next value that ignores its read. The lanes' and deconvolution
-stage's gates still have only their table checks.
+read-data next value that ignores its read.
+
+Release 1.4 writes the lanes and the deconvolution stage as a next value and a
+load as well, and adds their hold checks. Each was seen to fail on a copy of
+the RTL whose enable drops one cycle before the last load behind the gate, with
+the table check moved to the same shorter drain so that only the hold check can
+see the fault. On the workload run a lane drain of 6 cycles and a deconvolution
+drain of 27 are the shortest that pass the hold checks, against 15 and 63 in
+the design. The equivalence checker proved the rewritten lane array (with its
+lanes) and deconvolution stage, each synthesized alone, equal to those of
+release 1.3 register by register, after the new ports and the renamed
+``pole_pending`` and ``gain_pending`` (``pole_next`` and ``gain_next`` before)
+were given to the old text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - check
+     - drain in the copy
+     - first failure, workload run under Verilator
+   * - ``lane_hold_check``
+     - ``LANE_DRAIN`` 5
+     - ``xtc_lane.sv:138: Assertion failed in xtc_tb.dut.u_lanes.g_lane[0].u_lane.lane_hold_check`` at 348.268 us
+   * - ``lane_array_hold_check``
+     - ``LANE_DRAIN`` 0
+     - ``xtc_lane_array.sv:134: Assertion failed in xtc_tb.dut.u_lanes.lane_array_hold_check`` at 348.208 us
+   * - ``deconv_hold_check``
+     - ``DECONV_DRAIN`` 26
+     - ``xtc_deconv.sv:405: Assertion failed in xtc_tb.dut.u_deconv.deconv_hold_check`` at 348.523 us
+
+All twelve runs failed on each copy. With only the drain shortened, the table
+checks fail too, and Verilator stops first at ``lane_gate_check`` or
+``deconv_gate_check``. The four-state simulator goes on past a failure and reports
+the hold check on the same edges.
 
 Mutants
 -------
 
 With its default seed, the mutants check of sign-off draws 30 mutants over all
 modules and 20 in control logic. On the RTL of release 1.3 the runs catch 28
-and 17 of them, against bars of 26 and 14 (run 20). Four of the five survivors
-change nothing that a run can see, and the fifth is caught by the clock gate
+and 17 of them, against bars of 26 and 14 (run 20). Release 1.4 rewrites the
+lanes and the deconvolution stage, which moves the draw, and the runs catch 28
+of 30 and 15 of 20, with 3 and 2 others proved equivalent. Of its seven
+survivors, four change nothing that a run can see, one is out of reach, one
+shows only with ``scan_mode`` at 1, and one is caught by the clock gate
 assertions outside this check.
 
 .. list-table::
@@ -287,6 +329,10 @@ assertions outside this check.
      - Not reachable. ``ADAPT_COUNT.UPDATES`` needs 4,096 updates, over 40 million core cycles.
    * - ``u_adapt.take_low`` never reset
      - Not observable. The register loads the answer flag of port 0, which is low in reset, on every edge, and the adaptation gate is open through a core reset, whose synchronizer holds it for at least two edges.
+   * - ``u_adapt.accumulate_read`` never reset (release 1.4)
+     - Not observable, as ``take_low``. It loads ``state == SUM && sum_valid``, which is low in reset, on every edge of the adaptation gate.
+   * - ``scan_mode`` stuck at 0 in the port 0 chip select of ``u_coef.u_cm0`` (release 1.4)
+     - Not observable in the bench, which holds ``scan_mode`` at 0. Only in test would the port stay selectable.
    * - ``lane_hold != 4'd0`` inverted in ``u_seq``
      - Survives this check only. The lane clock gate then never closes, and every run fails on ``lane_gate_check``. The mutants check reads the RTL with its assertions left out, and every register behind the gate has an enable of its own, so no port shows the change.
 

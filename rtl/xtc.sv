@@ -438,6 +438,7 @@ module xtc
   xtc_lane_array u_lanes (
     .clk             (clk_core),
     .gclk            (lane_clk),
+    .clk_en          (lane_clk_en),
     .rst_n           (rst_n),
     .tag2            (tag2),
     .base_i          (base_i),
@@ -510,7 +511,9 @@ module xtc
   );
 
   xtc_deconv u_deconv (
-    .clk          (deconv_clk),
+    .clk          (clk_core),
+    .gclk         (deconv_clk),
+    .clk_en       (deconv_clk_en),
     .rst_n        (rst_n),
     .value        (value),
     .value_ready  (value_ready),

@@ -4,6 +4,7 @@ module xtc_lane_array
 (
   input  logic                   clk,
   input  logic                   gclk,
+  input  logic                   clk_en,
   input  logic                   rst_n,
   input  tag_t                   tag2,
   input  logic [13:0]            base_i,
@@ -47,6 +48,10 @@ module xtc_lane_array
   logic [BANKS-1:0][15:0] broadcast;
   logic [BANKS-1:0][13:0] frame_base_i;
   logic [BANKS-1:0][13:0] frame_base_k;
+
+  logic [BANKS-1:0][15:0] broadcast_next;
+  logic [BANKS-1:0][13:0] frame_base_i_next;
+  logic [BANKS-1:0][13:0] frame_base_k_next;
 
   logic operand_load;
   logic multiply;
@@ -92,28 +97,43 @@ module xtc_lane_array
   end
 
   // One broadcast register for each pair of lanes, next to its bank
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      broadcast <= '0;
-    end else if (tag2.read) begin
+  always_comb begin
+    broadcast_next = broadcast;
+    if (tag2.read) begin
       for (int b = 0; b < BANKS; b++) begin
-        broadcast[b] <= coef;
+        broadcast_next[b] = coef;
       end
     end
   end
 
   // Hold the baselines of the frame, one copy for each pair of lanes
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_base_i <= '0;
-      frame_base_k <= '0;
-    end else if (tag2.first) begin
+  always_comb begin
+    frame_base_i_next = frame_base_i;
+    frame_base_k_next = frame_base_k;
+    if (tag2.first) begin
       for (int b = 0; b < BANKS; b++) begin
-        frame_base_i[b] <= base_i;
-        frame_base_k[b] <= base_k;
+        frame_base_i_next[b] = base_i;
+        frame_base_k_next[b] = base_k;
       end
     end
   end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      broadcast <= '0;
+      frame_base_i <= '0;
+      frame_base_k <= '0;
+    end else begin
+      broadcast <= broadcast_next;
+      frame_base_i <= frame_base_i_next;
+      frame_base_k <= frame_base_k_next;
+    end
+  end
+
+  // Check that no broadcast or baseline copy would change behind the closed gate
+  lane_array_hold_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, 2) === 1'b1 && !clk_en |-> {broadcast_next, frame_base_i_next, frame_base_k_next}
+                                            == {broadcast, frame_base_i, frame_base_k});
 
   assign operand_load = tag3.read || (tag3.slot_cycle && tag3.adapt);
   assign multiply = tag4.read || (tag4.slot_cycle && tag4.adapt);
@@ -121,7 +141,9 @@ module xtc_lane_array
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     xtc_lane u_lane (
-      .clk          (gclk),
+      .clk          (clk),
+      .gclk         (gclk),
+      .clk_en       (clk_en),
       .rst_n        (rst_n),
       .trace        (trace[l / 2][16 * (l % 2) +: 16]),
       .trace_load   (tag2.read),
