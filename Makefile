@@ -339,7 +339,7 @@ START_UTILIZATION := 45
 # the revision that the REVISION tie cells must read
 REVISION := 0xA0
 
-.PHONY: check-scan check-xprop check-revision check-clock check-utilization
+.PHONY: check-scan check-xprop check-revision check-clock check-utilization check-spares
 
 # scan shift through every chain, then capture through the clock gates
 check-scan: $(CHECK_STAGE)
@@ -365,6 +365,15 @@ check-clock: $(CHECK_STAGE)
 	  $(if $(filter estimate,$(CLOCK_PARASITICS)),estimate,$(CLOCK_PARASITICS)/$(corner).spef)) \
 	  --rc $(RC_FILE) --tool "$(LAYOUT_TOOL)" --work $(OWN_DIR)/clock \
 	  --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW)
+
+# Spare cells: reach of every kind, keep-outs, ties, and each spare where the
+# stitch stage left it
+SPARE_REACH := 250
+SPARE_CHECK = python3 scripts/check_spares.py --reference $(STITCH_DEF) --lef $(LEFS) \
+  --keepout $(REPORT_DIR)/spare_keepouts.txt --reach $(SPARE_REACH) --halo 20
+
+check-spares: $(STAMP_DIR)/gds.done
+	$(SPARE_CHECK) --def $(FINAL_DEF) --table $(REPORT_DIR)/spares_{name}.csv
 
 # utilization at the floorplan and at the end
 check-utilization: $(CHECK_STAGE)
@@ -417,7 +426,7 @@ ci-floorplan: check-floorplan
 # Liberty and the raised rules.
 SIGNOFF_STEPS := signoff-sources signoff-run equiv-final signoff-scan signoff-xprop signoff-revision signoff-clock \
   signoff-utilization eco-sources check-eco equiv-eco signoff-eco-run signoff-eco-scan signoff-eco-xprop \
-  signoff-eco-revision signoff-eco-clock signoff-eco-utilization signoff-idle signoff-eco-idle
+  signoff-eco-revision signoff-eco-clock signoff-eco-utilization signoff-spares signoff-idle signoff-eco-idle
 FINAL_CHECKS := CHECK_STAGE=$(STAMP_DIR)/gds.done CHECK_NETLIST=$(LAYOUT_DIR)/final.v CHECK_DEF=$(FINAL_DEF) \
   CLOCK_PARASITICS=$(BUILD)/signoff/$(TOP)/parasitics
 ECO_CHECKS := CHECK_STAGE=$(STAMP_DIR)/eco_gds.done CHECK_NETLIST=$(BUILD)/eco/final.v CHECK_DEF=$(BUILD)/eco/final.def \
@@ -485,6 +494,11 @@ signoff-eco-revision:
 
 signoff-eco-clock:
 	$(MAKE) --no-print-directory check-clock $(ECO_CHECKS)
+
+# spare cells of both final layouts
+signoff-spares: gds eco
+	mkdir -p $(BUILD)/spares
+	$(SPARE_CHECK) --def $(FINAL_DEF) $(BUILD)/eco/final.def --table $(BUILD)/spares/spares_{name}.csv
 
 signoff-eco-utilization:
 	$(MAKE) --no-print-directory check-utilization $(ECO_CHECKS)

@@ -325,3 +325,108 @@ fixed as the rows say, and one more case came up while the gates were built
        burst, so that the macro registers the deselect.
      - ``p0_gate_check`` and ``p1_gate_check`` in every run of the locked
        testbench
+
+Review of the revision A0 plan
+------------------------------
+
+Release 1.4 makes the tape-out base, revision A0: spare cells, a
+metal-programmable ``REVISION`` register, and the clock gates' test enable
+on ``scan_en``. Its plan was read against the requirements, the specification,
+the flow's scripts and the sign-off command's notes by one reviewer with no
+part in it, looking for faults where the parts meet, at limits and at mode
+changes. The plan was fixed as the rows S1 to S5 say. The last three rows are
+items of the same release that the review did not raise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - About 1,500 spare cells with tied inputs and open outputs, their tie
+       cells and the spare flip-flops, none with an RTL register, enter the
+       placed, final and ECO netlists. The equivalence report accepts only
+       fill, decap, tap and diode cells as left out, so it fails in CI on
+       every landing.
+     - serious
+     - Spares carry the prefix ``spare_``. The equivalence proofs read a copy
+       of the netlist without them, each spare flip-flop's chain link joined
+       across, and the report prints how many were taken out.
+     - ``signoff run --only equiv,rtl,structure,crossings`` and the placed and
+       final equivalence proofs on the first database with spares (run 22)
+   * - S2
+     - A clock gate over the spare flip-flops is either ``dont_touch`` (the
+       tree builder stops, and the level script that rewires every gate
+       stops too), or gets a few flip-flops and no tree, or is copied once a
+       leaf at some tenths of a milliwatt.
+     - serious
+     - The spare flip-flops are not gated and not ``dont_touch``. They are
+       created before the chains are stitched, and the tree hangs each on the
+       nearest free-running leaf of its domain, or on a leaf of its own where
+       none is within 600 um. The spare clock gates stay off the tree with
+       every pin tied.
+     - the scan check and the clock check on both designs; the spare check's
+       comparison with the stitch stage; the power of both designs against
+       release 1.3 (run 22)
+   * - S3
+     - Reach as "a cluster with every kind within 250 um" cannot hold for a
+       kind placed once a region, ignores the clock domain, is measured before
+       the cells that later stages add, and the trunk's path is not known
+       when the spares are placed.
+     - serious
+     - Reach per kind: every logic kind within 250 um of every logic cell,
+       and a spare flip-flop of each domain within 250 um of every register
+       of that domain, measured on both final DEFs. The floorplan fixes the
+       trunk corridor as a keep-out and blocks the trunk's gap.
+     - ``scripts/check_spares.py`` on both final DEFs (``make signoff``), seen
+       to fail on a DEF with one region's clusters removed
+   * - S4
+     - The testbench reads 0xA0 whether the eight ties drive the read
+       multiplexer or synthesis folded their constants in. A tie that drives
+       nothing is deleted by the stitch stage's removal of idle tie cells,
+       and synthesis's ``dont_touch`` does not reach the layout database.
+     - serious
+     - The ties are ``dont_touch`` in synthesis and in the layout database
+       from the floorplan on, and fixed in place at the stitch stage. A check
+       of each final netlist traces each tie's pin to its ``hrdata`` bit, and
+       a copy with one tie's pin swapped must read another ``REVISION``.
+     - ``make check-revision`` on both final netlists, seen to fail on planted
+       copies
+   * - S5
+     - A spare clock gate hung on a leaf net adds a stage of 0.42 to 0.63 ns
+       at ss and could take the ECO's skew to about 1 ns, and no spare clock
+       buffer exists.
+     - moderate
+     - Each spare clock gate has a spare ``clkbuf_8`` beside it. The
+       integration notes give the recipe: the gate takes a pre-leaf place,
+       fed from an upper-level net, with the buffer as its leaf.
+     - the recipe in the integration notes; it is proved only when a later
+       revision first uses a spare gate
+   * - A1
+     - The open-items list still held the row ``*`` that the idle power job
+       allowed, so any failure of sign-off would have read as open.
+     - moderate
+     - The row is removed, and the list holds only what stands open.
+     - ``signoff run --release`` (run 23)
+   * - A2
+     - Every clock gate's test enable was ``scan_mode``, which is 1 through
+       all of test, so no capture observed the enables of the 31 gates and
+       every register toggled at capture.
+     - moderate
+     - The test enable is ``scan_en``. ``scan_mode`` keeps the SRAM deselect
+       and the reset synchronizers' bypass.
+     - the scan check's capture test, which fails on release 1.3's netlist
+       and passes on both designs of this release
+   * - A3
+     - The lanes' and the deconvolution stage's gates had only their table
+       check, so a gate that closed while a register behind it still loaded
+       passed.
+     - moderate
+     - ``lane_hold_check``, ``lane_array_hold_check`` and
+       ``deconv_hold_check`` compare each register's next value with its
+       value while the gate is closed.
+     - every bench run; each check seen to fail on a planted early close

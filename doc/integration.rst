@@ -121,6 +121,36 @@ both pins are on li1, so the change is in metal only. The masks that a flip
 changes depend on the routing at the cell, and are given here once the layout
 of revision A0 is routed.
 
+Spare cells
+-----------
+
+Revision A0 holds about 1,550 spare cells for a later metal-only revision, in
+clusters over the whole core (see the specification's floorplan section).
+Every spare's name starts with ``spare_`` and no other instance's does, so
+you can treat the class as a whole: the equivalence proofs take it out of the
+netlist they read, and a netlist compare should do the same. The views of
+each design hold a table of the spares (``xtc_spares.csv``: instance, cell,
+region, x and y of the lower left corner in um, clock domain), made from the
+final DEF by ``scripts/check_spares.py``. The tables of this release are also
+committed as ``doc/spare_cells_frozen.csv`` and ``doc/spare_cells_eco.csv``.
+
+A cluster's logic spares have every input on one of its two tie cells
+(``conb_1``) and their outputs open. To use one, take its inputs off the tie
+net and connect its output, by metal only. The spare flip-flops
+(``sdfrtp_1``) are already on a clock leaf of their domain and on a scan
+chain, with ``D`` tied low and ``RESET_B`` tied high. A change that uses one
+moves ``D`` to the new logic and, if it needs a reset, ``RESET_B`` to the
+domain's reset net. The chain stays whole.
+
+Each region also holds a spare clock gate (``sdlclkp_4``) with a spare
+``clkbuf_8`` beside it, every pin tied. A gate hung on a leaf net would add a
+stage and late clock pins. Use it as a pre-leaf cell instead: connect its
+``CLK`` to an upper-level net of the tree near it (an output of a
+``clkplan_l3_*`` inverter), its ``GCLK`` to the spare ``clkbuf_8``, and the
+registers that it gates to that buffer's output, so that they keep the depth
+of every other leaf. Its ``SCE`` goes to ``scan_en`` and ``GATE`` to the new
+enable.
+
 Hand-off views
 --------------
 

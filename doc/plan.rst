@@ -541,6 +541,87 @@ edges, in bus order: trace input on the west, corrected output on the east,
 AHB-Lite on the north, scan on the south, and ``clk_core`` with ``rst_core_n``
 at the south-west corner.
 
+Spare cells
+~~~~~~~~~~~
+
+Revision A0 carries spare cells, so that a later revision (A1) can change the
+function by metal alone on A0's ECO database. What A1 will change is not known,
+so the spares are spread for a small change in any unit and either clock
+domain. They are placed by the spare stage after global placement, legalized by
+the scan stitch stage with the rest and fixed there, and no later stage or the
+ECO may remove, resize, swap or move them.
+
+A cluster holds one cell of each kind below and two tie cells (``conb_1``).
+
+==================  ===========================================================
+kind                reason
+==================  ===========================================================
+``inv_2``,          inversion, and a stronger driver where a fix adds load
+``inv_4``
+``nand2_2``,        the general gates, in the two drive strengths of most of
+``nand2_4``,        the logic
+``nor2_2``,
+``nor2_4``
+``a21o_2``          an AND-OR, the common form of a select or a set term
+``o21a_2``          an OR-AND, the common form of a qualified clear
+``xor2_2``,         parity, compare and counter terms
+``xnor2_2``
+``mux2_2``          a select, in the smallest mux2 that the kit update keeps
+``buf_8``           drives about 300 um of met2 or met3 within a fraction of
+                    the 12.12 ns period
+``sdfrtp_1``        the design's register: asynchronous reset and scan
+==================  ===========================================================
+
+Every input is tied low, the flip-flops' ``RESET_B`` high, and every output
+is open. Each region also holds one spare clock gate (``sdlclkp_4``, the cell
+of ``xtc_clk_gate``) with a ``clkbuf_8`` beside it, every pin tied and off the
+tree. No kind is one that the kit update withdraws.
+
+The clusters are shared out by region, from each region's logic cell count at
+global placement. A cell whose name has no unit counts for the region of its
+nearest named cell. The stage first covers every logic cell and every port
+within 200 um with as few clusters as it can, and names each cluster for the
+region with the most cells in its reach. A region under its share of the
+clusters then gets more among its own cells. The 50 um left of the 250 um
+reach below is for legalization and for the cells that later stages add.
+
+==========  ==================================  ================
+region      units                               clusters (run 22)
+==========  ==================================  ================
+input       ``xtc_tin``                         6
+lanes       lanes, cross-lane sum, bank         50
+            wrappers
+output      deconvolution stage, packer         10
+adapt       adaptation unit, divider            20
+seq         sequencer                           1
+coef        coefficient store                   10
+host        AHB-Lite slave, register file,      5
+            fabric side of the crossings
+==========  ==================================  ================
+
+Clusters stand in the outer channels, the centre channel, the gaps between
+bank columns (as a column of cells) and the east strip. None stands on a macro
+or its halo, or on the trunk corridor of ``clk_core``, which the floorplan
+fixes as a keep-out: from the pin along the south channel, up the gap between
+TB0 and TB1 and along the foot of the centre channel to the middle of the core.
+That gap is too narrow for a cluster beside the trunk, so it holds no cells at
+all.
+
+Every logic kind must lie within 250 um (Manhattan, between cell centres) of
+every logic cell, and a spare flip-flop of each clock domain within 250 um of
+every register of that domain. A ``clk_core`` flip-flop stands in each cluster,
+and ``hclk`` ones in as few clusters as reach every ``hclk`` register.
+
+The spare flip-flops are created before the scan chains are stitched, so the
+chains of their own domain take and balance them. They are not gated and not
+``dont_touch``. Each hangs on the nearest leaf of its clock that no gate
+stops, or on a leaf of its own beside it where no such leaf is near, so it
+counts in the clock check and in the tree's balance like any register. Every
+other spare, every tie and every tie net is ``dont_touch``.
+
+Spare instances are named ``spare_<region>_<cluster>_<cell>`` and no other
+instance starts with ``spare_``.
+
 Clock tree and power grid
 -------------------------
 

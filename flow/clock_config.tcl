@@ -18,7 +18,7 @@ set cts_strong_inverter sky130_fd_sc_hd__clkinv_16
 set cts_pin_gate sky130_fd_sc_hd__sdlclkp_4
 # A spare flip-flop hangs on the nearest free leaf within this many um, or
 # else on a leaf of its own.
-set spare_leaf_reach 150
+set spare_leaf_reach 600
 set spare_leaf_buffer sky130_fd_sc_hd__clkbuf_4
 
 # levels above the leaves

@@ -77,6 +77,10 @@ set spare_regions {
   host {u_ahb.* u_cdc.* u_rst_fab.*}
 }
 
+# REVISION tie cells, one a bit
+set revision_ties {u_ahb.g_revision*.u_revision_tie.u_cell}
+set revision_bits 8
+
 # timing repair
 # The plan keeps 0.3 ns of setup slack at ss for the ECO's added wire
 # capacitance, so repair aims a little above it.

@@ -11,6 +11,26 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($database_units)}]
 set row_height [expr {[$site getHeight] / double($database_units)}]
 
+# Keep the REVISION ties and their nets as they are in every stage, so that a
+# later revision flips a bit at its tie cell by metal alone.
+set ties {}
+foreach instance [$block getInsts] {
+  if {[string match $revision_ties [string map {\\ ""} [$instance getName]]]} {
+    lappend ties $instance
+  }
+}
+if {[llength $ties] != $revision_bits} {
+  error "floorplan: [llength $ties] REVISION ties found, $revision_bits expected"
+}
+foreach tie $ties {
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  $tie setDoNotTouch 1
+}
+
 # measure cells with their scan twins
 set cell_area 0.0
 set macros {}

@@ -212,15 +212,20 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement
 
-# Fix the spares where legalization put them, so that no later stage moves them.
+# Fix the spares and the REVISION ties where legalization put them, so that
+# no later stage moves them.
 set spares 0
+set ties 0
 foreach instance [$block getInsts] {
   if {[string match ${spare_prefix}* [$instance getName]]} {
     $instance setPlacementStatus LOCKED
     incr spares
+  } elseif {[string match $revision_ties [string map {\\ ""} [$instance getName]]]} {
+    $instance setPlacementStatus LOCKED
+    incr ties
   }
 }
-puts "scan: $spares spare cells fixed in place"
+puts "scan: $spares spare cells and $ties REVISION ties fixed in place"
 
 # save
 write_db $::env(OUTPUT_DB)

@@ -87,6 +87,15 @@ foreach instance [$block getInsts] {
   }
   puts $cells_file [join [list $name {*}[centre $instance] $region $domain] "\t"]
 }
+
+# Later stages put a buffer at each port, so the ports count as cells too.
+foreach port [$block getBTerms] {
+  foreach pin [$port getBPins] {
+    set box [$pin getBBox]
+    puts $cells_file [join [list port:[$port getName] [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [microns [expr {([$box yMin] + [$box yMax]) / 2}]] other -] "\t"]
+  }
+}
 close $cells_file
 
 # places that the clusters must keep out of: macros, blockages and the trunk corridor

@@ -32,6 +32,10 @@ def sites(core, blocked, grid, halo):
     for kind, (bx1, by1, bx2, by2) in blocked:
         margin = halo + inset if kind == "macro" else inset
         inside_y = (gy > by1 - margin) & (gy < by2 + margin)
+        if kind == "keepout":
+            # legalization spreads a cluster, so keep its centre well clear
+            free &= ~((gx > bx1 - 25.0) & (gx < bx2 + 25.0) & (gy > by1 - 12.0) & (gy < by2 + 12.0))
+            continue
         free &= ~((gx > bx1 - margin) & (gx < bx2 + margin) & inside_y)
         left = numpy.where(inside_y & (gx >= bx2 + margin), numpy.minimum(left, gx - bx2 - margin), left)
         right = numpy.where(inside_y & (gx <= bx1 - margin), numpy.minimum(right, bx1 - margin - gx), right)

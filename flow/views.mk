@@ -66,7 +66,7 @@ VIEW_SDC_func := $(SDC)
 VIEW_SDC_shift := $(SHIFT_SDC)
 VIEW_FILES := $(VIEW_OUT)/$(TOP).gds $(VIEW_OUT)/$(TOP).lef $(VIEW_OUT)/$(TOP).v $(VIEW_OUT)/$(TOP)_power.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/$(TOP)_$(corner).lib) $(VIEW_SPEFS) \
-  $(foreach mode,$(VIEW_MODES),$(VIEW_OUT)/$(TOP)_$(mode).sdc) $(VIEW_OUT)/$(TOP)_pins.csv
+  $(foreach mode,$(VIEW_MODES),$(VIEW_OUT)/$(TOP)_$(mode).sdc) $(VIEW_OUT)/$(TOP)_pins.csv $(VIEW_OUT)/$(TOP)_spares.csv
 
 view-set: $(VIEW_FILES)
 	@for seconds in $(VIEW_LOGS)/*.seconds; do echo "views: $(VIEW_NAME) $$(basename $$seconds .seconds), $$(cat $$seconds)"; done
@@ -129,6 +129,12 @@ $(VIEW_OUT)/$(TOP)_%.lib: flow/views/timing_model.tcl $(VIEW_DB) $(VIEW_OUT)/$(T
 $(VIEW_OUT)/$(TOP)_pins.csv: scripts/pin_order.py $(VIEW_DESIGN)/final.def
 	mkdir -p $(VIEW_OUT)
 	python3 scripts/pin_order.py $(VIEW_DESIGN)/final.def -o $@
+
+# spare cells of the final DEF, checked against the stage that placed them
+$(VIEW_OUT)/$(TOP)_spares.csv: scripts/check_spares.py $(VIEW_DESIGN)/final.def $(STITCH_DEF)
+	mkdir -p $(VIEW_LOGS)
+	$(SPARE_CHECK) --def $(VIEW_DESIGN)/final.def --table $@ > $(VIEW_LOGS)/spares.log \
+	  || { tail -20 $(VIEW_LOGS)/spares.log; exit 1; }
 else
 view-set:
 	@echo "view-set: give VIEW_NAME, VIEW_DESIGN, VIEW_SIGNOFF_SPEF and each corner's VIEW_LIB_ and VIEW_RC_, or make views"; exit 1
