@@ -394,6 +394,14 @@ and 93 clock gate pins). Without that
 setting the copies stood without a partner and the proof of the final netlist
 stayed undecided, as it did with the registers free to differ.
 
+From release 1.4 the layout holds spare cells (every instance named
+``spare_*``), which have no counterpart in the RTL. The proofs read a copy of
+the netlist without them (``scripts/netlist_without_spares.py``). Each spare
+flip-flop sits on a scan chain, so in the copy the net that its output drove
+is joined to its scan input, and the chain stays whole. The report prints how
+many spare cells were taken out beside the cells that the checker leaves out.
+The REVISION tie cells are ordinary cells of the RTL and stay in the proof.
+
 The proofs hold ``scan_en`` at 0 and leave ``scan_out`` out, because the RTL has
 no scan chains. ``scan_mode`` is left free. Registers are paired from the first cycle,
 so each register of the netlist must power up and act as its partner in the

@@ -17,9 +17,20 @@ set cts_strong_inverter sky130_fd_sc_hd__clkinv_16
 # pin they take the wrapper's size again.
 set cts_pin_gate sky130_fd_sc_hd__sdlclkp_4
 # A spare flip-flop hangs on the nearest free leaf within this many um, or
-# else on a leaf of its own.
-set spare_leaf_reach 600
+# else on a branch of its own from the nearest upper-level net. The branch's
+# pre-leaf cell is sized from the list to land nearest the median register.
+set spare_leaf_reach 150
 set spare_leaf_buffer sky130_fd_sc_hd__clkbuf_4
+set spare_branch_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+
+# measured sizing of the placed tree, each family from slowest to fastest
+set clock_speed_rounds 12
+set clock_speed_window 0.03
+set clock_speed_order {
+  {clkdlybuf4s50_2 clkdlybuf4s25_2 clkdlybuf4s18_2 clkdlybuf4s15_2 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
+  {sdlclkp_1 sdlclkp_2 sdlclkp_4}
+  {clkinv_4 clkinv_8 clkinv_16}
+}
 
 # levels above the leaves
 # The tree above the leaves is built by level to a budget (clock_levels.tcl
@@ -35,10 +46,10 @@ set spare_leaf_buffer sky130_fd_sc_hd__clkbuf_4
 # keeps the tree builder's own tree of releases 1.0 and 1.1; the other
 # structures of run 12 are in the history at release 1.1. A gate copy over
 # one leaf is faster than one over two, so the gate load is set low enough
-# that most copies drive a single leaf and arrive alike (run 19). The spare
-# flip-flops' own leaves lie far apart among gated leaves, so a pre-leaf
-# buffer's leaves also keep within clock_plan_buffer_span (um, half the
-# perimeter of their box).
+# that most copies drive a single leaf and arrive alike (run 19). The last
+# upper level's parts are halved again while a driver's load is over
+# clock_plan_upper_load (pF), which leaves room on each upper-level net for
+# the spare flip-flops' branches (run 22).
 set clock_structure levels
 if {[info exists ::env(CLOCK_STRUCTURE)]} {
   set clock_structure $::env(CLOCK_STRUCTURE)
@@ -47,9 +58,10 @@ if {$clock_structure ni {levels builder}} {
   error "clock_config: CLOCK_STRUCTURE is levels or builder"
 }
 set clock_plan_buffer_load 0.17
-set clock_plan_buffer_span 400
 set clock_plan_gate_load 0.025
 set clock_plan_arities {2 4 4}
+set clock_plan_upper_load 0.25
+set clock_plan_upper_sizes {clkinv_8 clkinv_16}
 set clock_plan_trunk_span 850
 set clock_plan_wire_pf_per_um 0.00016
 set clock_plan_port_arrival 0.15

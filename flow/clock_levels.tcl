@@ -180,7 +180,7 @@ set clock_plan_typical_liberty [string map {ss_100C_1v60 tt_025C_1v80} $clock_pl
 set plan_file $::env(REPORT_DIR)/clock_levels_plan.tsv
 set plan_command [list python3 $flow_dir/clock_plan.py $dump_file --liberty $clock_plan_liberty --macro-liberty $clock_plan_macro_liberty \
   --typical-liberty $clock_plan_typical_liberty --buffer $cts_strong_buffer --inverter $cts_strong_inverter \
-  --buffer-load $clock_plan_buffer_load --buffer-span $clock_plan_buffer_span --gate-load $clock_plan_gate_load --arities [join $clock_plan_arities] \
+  --buffer-load $clock_plan_buffer_load --gate-load $clock_plan_gate_load --arities [join $clock_plan_arities] --upper-load $clock_plan_upper_load --upper-sizes [join $clock_plan_upper_sizes ,] \
   --trunk-span $clock_plan_trunk_span --wire-pf-per-um $clock_plan_wire_pf_per_um \
   --port-arrival $clock_plan_port_arrival \
   --plan $plan_file --report $::env(REPORT_DIR)/clock_levels_budget.txt]

@@ -228,16 +228,13 @@ class Plan:
         return cell
 
     # pre-leaf groups of one domain, split until the load is within the aim
-    def pre_leaf_groups(self, leaves, master, aim, span=float("inf")):
+    def pre_leaf_groups(self, leaves, master, aim):
         done = []
         todo = [leaves]
         while todo:
             group = todo.pop()
             _, load = self.load_of(centre([l.place for l in group]), group)
-            xs = [l.place[0] for l in group]
-            ys = [l.place[1] for l in group]
-            wide = max(xs) - min(xs) + max(ys) - min(ys) > span
-            if (load <= aim and not wide) or len(group) == 1:
+            if load <= aim or len(group) == 1:
                 done.append(group)
             else:
                 todo.extend(halve(group, lambda l: l.place))
@@ -266,7 +263,7 @@ class Plan:
         for domain in sorted(by_domain):
             group_list = by_domain[domain]
             if domain == "main":
-                groups = self.pre_leaf_groups(group_list, a.buffer, a.buffer_load, a.buffer_span)
+                groups = self.pre_leaf_groups(group_list, a.buffer, a.buffer_load)
                 for k, g in enumerate(sorted(groups, key=lambda g: centre([l.place for l in g]))):
                     pre.append(self.new("clkplan_pre_%d" % k, a.buffer, centre([l.place for l in g]), "pre-leaf, buffer", 0, g))
             else:
@@ -295,11 +292,20 @@ class Plan:
         self.root_place = root_place
         frontier = [(pre, root_place)]
         nodes = []   # per level: (parent group, parent's centre, part, part's centre)
-        for k in arities:
+        for depth, k in enumerate(arities, 1):
             nxt = []
             entries = []
             for group, place in frontier:
-                for part in split(group, k, lambda c: c.place):
+                parts = split(group, k, lambda c: c.place)
+                # The last level's parts are halved again while a driver's
+                # load is over the aim; they keep their parent's polarity.
+                while depth == len(arities):
+                    heavy = [p for p in parts if len(p) > 1 and self.load_of(place, p)[1] > a.upper_load]
+                    if not heavy:
+                        break
+                    parts.remove(heavy[0])
+                    parts.extend(halve(heavy[0], lambda c: c.place))
+                for part in parts:
                     part_place = centre([c.place for c in part])
                     entries.append((group, place, part, part_place))
                     nxt.append((part, part_place))
@@ -666,9 +672,9 @@ def parser():
     p.add_argument("--buffer", default=PREFIX + "clkbuf_16")
     p.add_argument("--inverter", default=PREFIX + "clkinv_16")
     p.add_argument("--buffer-load", type=float, default=0.17, help="aim of a pre-leaf buffer's load, pF")
-    p.add_argument("--buffer-span", type=float, default=1e9, help="widest box of a pre-leaf buffer's leaves, half perimeter, um")
     p.add_argument("--gate-load", type=float, default=0.04, help="aim of a gate copy's load, pF")
     p.add_argument("--arities", default="2 4 4", help="parts at each upper level, from the top")
+    p.add_argument("--upper-load", type=float, default=1e9, help="aim of a last upper-level driver's load, pF")
     p.add_argument("--trunk-span", type=float, default=850.0, help="longest trunk wire, um")
     p.add_argument("--wire-pf-per-um", type=float, default=0.00016)
     p.add_argument("--wire-kohm-per-um", type=float, default=0.000157)

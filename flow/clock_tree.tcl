@@ -230,10 +230,10 @@ proc free_leaves {net} {
 foreach clock_port {clk_core hclk} {
   set leaves($clock_port) [free_leaves [[$block findBTerm $clock_port] getNet]]
 }
-# Most registers are behind gates, so a spare flip-flop far from every free
-# leaf gets a leaf of its own beside it, a sibling of the nearest free leaf.
-# The levels above then group it with its neighbours like any other leaf.
-set own_leaves 0
+# Most registers are behind gates, so many spare flip-flops lie far from
+# every free leaf. Those within reach hang on the nearest free leaf now; the
+# rest get branches of their own once the levels stand.
+set far_flops {}
 foreach entry $spare_flops {
   lassign $entry flop clock_port
   lassign [$flop getLocation] fx fy
@@ -249,23 +249,257 @@ foreach entry $spare_flops {
   if {$best eq ""} {
     error "clock: no free leaf of $clock_port for [$flop getName]"
   }
-  if {$best_distance > $spare_leaf_reach * $database_units} {
-    set leaf_input [[$best findITerm A] getNet]
-    set best [odb::dbInst_create $block [[ord::get_db] findMaster $spare_leaf_buffer] clkbuf_spare_[incr own_leaves]]
-    $best setLocation $fx [expr {$fy + [[$flop getMaster] getHeight]}]
-    $best setPlacementStatus PLACED
-    [$best findITerm A] connect $leaf_input
-    [$best findITerm X] connect [odb::dbNet_create $block clknet_spare_$own_leaves]
+  if {$best_distance > $spare_leaf_reach * $database_units && $clock_port eq "clk_core"} {
+    lappend far_flops $flop
+    continue
   }
   set leaf_output [$best findITerm [expr {[$best findITerm X] ne "NULL" ? "X" : "Y"}]]
   [$flop findITerm CLK] connect [$leaf_output getNet]
 }
-puts "clock: [llength $spare_flops] spare flip-flops on free leaves, $own_leaves of them on leaves of their own"
+puts "clock: [llength $spare_flops] spare flip-flops, [expr {[llength $spare_flops] - [llength $far_flops]}] on free leaves"
 
 set macro_clock_names [lmap cell $macro_clock_cells {$cell getName}]
 if {$clock_structure eq "levels"} {
   source $flow_dir/clock_levels.tcl
 }
+
+# The plan times its tree on estimates. Time the placed tree, give the
+# lowest cell above each of the latest registers a faster size and each leaf
+# whose registers are all early a slower one, a step a round, and undo a
+# round that helps neither the latest pin nor the skew. The SRAM ports' cells
+# and their read-data leaves keep their sizes, so that each pin stays ahead
+# of its registers.
+proc clock_driver_cell {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [$driver getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_chain {iterm} {
+  set chain {}
+  set inst [clock_driver_cell $iterm]
+  while {$inst ne ""} {
+    lappend chain $inst
+    set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    set inst [clock_driver_cell $input]
+  }
+  return $chain
+}
+
+proc slower_master {inst} {
+  set name [[$inst getMaster] getName]
+  foreach family $::clock_speed_order {
+    set index [lsearch -exact $family [string map {sky130_fd_sc_hd__ ""} $name]]
+    if {$index > 0} {
+      return sky130_fd_sc_hd__[lindex $family [expr {$index - 1}]]
+    }
+  }
+  return ""
+}
+
+proc faster_master {inst} {
+  set name [[$inst getMaster] getName]
+  foreach family $::clock_speed_order {
+    set index [lsearch -exact $family [string map {sky130_fd_sc_hd__ ""} $name]]
+    if {$index >= 0 && $index < [llength $family] - 1} {
+      return sky130_fd_sc_hd__[lindex $family [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
+
+# the planned cells are dont_touch against repair
+proc swap_clock_cell {inst master} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $kept
+}
+
+proc speed_up_latest {} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {_read_[ab]$|data_gate|clkplan_pre_u_|u_p[01]_clk_gate\.u_cell$} [$inst getName]]} {
+      dict set held [$inst getName] 1
+    }
+  }
+  set sinks {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {![string match *sdlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set name [get_full_name $pin]
+      set cell [$::block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      lappend sinks [list $pin [clock_chain [$cell findITerm [string range $name [expr {[string last / $name] + 1}] end]]]]
+    }
+  }
+  set latest_before ""
+  for {set round 1} {$round <= $::clock_speed_rounds} {incr round} {
+    estimate_parasitics -placement
+    set times {}
+    foreach sink $sinks {
+      lappend times [lindex [clock_arrival [lindex $sink 0] slow clk_core] 1]
+    }
+    set latest [tcl::mathfunc::max {*}$times]
+    set earliest [tcl::mathfunc::min {*}$times]
+    puts [format "clock: measured round %d, latest %.3f ns, earliest %.3f ns" $round $latest $earliest]
+    if {$latest_before ne "" && ($latest > $latest_before + 0.002
+        || $latest - $earliest > $latest_before - $earliest_before - 0.002)} {
+      foreach {inst master} $last_changes {
+        swap_clock_cell $inst $master
+        dict set held [$inst getName] 1
+      }
+      puts "clock: measured round $round undone, neither the latest pin nor the skew improved"
+      set latest $latest_before
+      set earliest $earliest_before
+      set times $times_before
+    }
+    set latest_before $latest
+    set earliest_before $earliest
+    set times_before $times
+    set picked {}
+    foreach sink $sinks time $times {
+      if {$time < $latest - $::clock_speed_window} {
+        continue
+      }
+      foreach inst [lindex $sink 1] {
+        if {![dict exists $held [$inst getName]] && [faster_master $inst] ne ""} {
+          dict set picked [$inst getName] [list $inst [faster_master $inst]]
+          break
+        }
+      }
+    }
+
+    # A leaf whose registers are all early takes a slower size, if even its
+    # latest register then stays well ahead of the latest pin.
+    set latest_below [dict create]
+    foreach sink $sinks time $times {
+      set leaf [lindex $sink 1 0]
+      if {![dict exists $latest_below [$leaf getName]] || $time > [dict get $latest_below [$leaf getName]]} {
+        dict set latest_below [$leaf getName] $time
+      }
+    }
+    set slowed 0
+    foreach sink $sinks time $times {
+      set leaf [lindex $sink 1 0]
+      if {$time > $earliest + $::clock_speed_window || [dict exists $held [$leaf getName]]
+          || [dict exists $picked [$leaf getName]] || [slower_master $leaf] eq ""
+          || [dict get $latest_below [$leaf getName]] > $latest - 0.15} {
+        continue
+      }
+      dict set picked [$leaf getName] [list $leaf [slower_master $leaf]]
+      incr slowed
+    }
+    if {[dict size $picked] == 0} {
+      break
+    }
+    set last_changes {}
+    dict for {name change} $picked {
+      lassign $change inst master
+      lappend last_changes $inst [$inst getMaster]
+      swap_clock_cell $inst [[ord::get_db] findMaster $master]
+    }
+    puts "clock: measured round $round, [expr {[dict size $picked] - $slowed}] cells a size faster, $slowed leaves a size slower"
+  }
+}
+# A far spare flip-flop gets a branch of its own from the upper-level net
+# whose nearest pre-leaf cell is nearest: a pre-leaf cell and a leaf beside
+# the flip-flop, the depth of every other register. The pre-leaf cell is then
+# sized so that the flip-flop's clock lands nearest the median register's.
+proc branch_far_flops {flops} {
+  set sinks {}
+  foreach instance [$::block getInsts] {
+    if {[string match clkplan_l3_* [$instance getName]]} {
+      set net [[$instance findITerm Y] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks [list [$iterm getInst] $net]
+        }
+      }
+    }
+  }
+  if {[llength $flops] && [llength $sinks] == 0} {
+    error "clock: no upper-level net for the spare flip-flops' branches"
+  }
+  set branches {}
+  set count 0
+  foreach flop $flops {
+    lassign [$flop getLocation] fx fy
+    set best ""
+    foreach sink $sinks {
+      lassign [[lindex $sink 0] getLocation] ix iy
+      set distance [expr {abs($ix - $fx) + abs($iy - $fy)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $sink
+        set best_distance $distance
+      }
+    }
+    set net [lindex $best 1]
+    set row [[$flop getMaster] getHeight]
+    set pre [new_clock_cell $::spare_leaf_buffer clkbuf_spare_pre_[incr count] $fx [expr {$fy + $row}] $net]
+    set own [new_clock_cell $::spare_leaf_buffer clkbuf_spare_$count $fx [expr {$fy - $row}] [[$pre findITerm X] getNet]]
+    [$flop findITerm CLK] connect [[$own findITerm X] getNet]
+    lappend branches [list $flop $pre]
+  }
+  global_connect
+  detailed_placement
+  puts "clock: [llength $branches] spare flip-flops on branches of their own"
+  if {[llength $branches] == 0} {
+    return
+  }
+
+  # size each branch to the median register's clock
+  estimate_parasitics -placement
+  set times {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {![string match *sdlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend times [lindex [clock_arrival $pin slow clk_core] 1]
+    }
+  }
+  set times [lsort -real $times]
+  set target [lindex $times [expr {[llength $times] / 2}]]
+  foreach master $::spare_branch_cells {
+    foreach branch $branches {
+      [lindex $branch 1] swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    foreach branch $branches {
+      lassign $branch flop pre
+      set arrival [lindex [clock_arrival [get_pins [$flop getName]/CLK] slow clk_core] 1]
+      set gap [expr {abs($arrival - $target)}]
+      if {![info exists best_size([$pre getName])] || $gap < [lindex $best_size([$pre getName]) 1]} {
+        set best_size([$pre getName]) [list $master $gap]
+      }
+    }
+  }
+  set worst 0.0
+  foreach branch $branches {
+    lassign $best_size([[lindex $branch 1] getName]) master gap
+    [lindex $branch 1] swapMaster [[ord::get_db] findMaster $master]
+    set worst [expr {max($worst, $gap)}]
+  }
+  detailed_placement
+  puts [format "clock: branches sized to the median register's %.3f ns at ss, farthest %.3f ns from it" $target $worst]
+}
+
+proc new_clock_cell {master name x y input} {
+  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_clk]
+  [$cell findITerm X] connect $output
+  return $cell
+}
+
+read_constraints
+branch_far_flops $far_flops
+speed_up_latest
 global_connect
 detailed_placement
 set_dont_touch [get_cells $macro_clock_names]

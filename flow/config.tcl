@@ -56,10 +56,12 @@ set reset_box 30.0
 # Spare cells
 # About 2% of the standard cells in clusters of one cell of each kind. The
 # cover radius leaves 50 um of the 250 um reach to legalization and to cells
-# that later stages add beside those placed now.
+# that later stages add beside those placed now, and the free area, where
+# later stages may add buffers, is covered within 230 um.
 set spare_prefix spare_
 set spare_share 0.02
 set spare_cover_radius 200.0
+set spare_free_radius 230.0
 set spare_site_grid 20.0
 set spare_trunk_half_width 25.0
 set spare_kinds {inv_2 inv_4 nand2_2 nand2_4 nor2_2 nor2_4 a21o_2 o21a_2 xor2_2 xnor2_2 mux2_2 buf_8}

@@ -128,7 +128,7 @@ set cluster_count [expr {round($spare_share * $standard_cells / double($kinds_pe
 puts "spares: $standard_cells standard cells, $cluster_count clusters of $kinds_per_cluster cells"
 exec python3 $flow_dir/spare_plan.py --cells $reports/spare_cells_in.tsv --blocked $reports/spare_blocked.tsv \
   --core [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]] \
-  --clusters $cluster_count --radius $spare_cover_radius --grid $spare_site_grid \
+  --clusters $cluster_count --radius $spare_cover_radius --free-radius $spare_free_radius --grid $spare_site_grid \
   --halo $macro_halo --output $reports/spare_clusters.tsv >@ stdout
 
 # nets and masters

@@ -52,19 +52,27 @@ def binned(points, size=10.0):
 
 
 def reach(places, points):
+    places = numpy.asarray(places, numpy.float32)
+    points = numpy.asarray(points, numpy.float32)
     return numpy.abs(places[:, None, 0] - points[None, :, 0]) + numpy.abs(places[:, None, 1] - points[None, :, 1])
+
+
+def within(places, points, radius):
+    """places by points, True where a point lies within the radius"""
+    rows = [reach(places[start:start + 2000], points) <= radius for start in range(0, len(places), 2000)]
+    return numpy.concatenate(rows) if rows else numpy.zeros((0, len(points)), bool)
 
 
 def cover(candidates, points, weights, radius, taken, strict=False):
     """greedy cover of the points by candidate sites within the radius"""
     if len(points) == 0:
         return []
-    within = reach(candidates, points) <= radius
+    near = within(candidates, points, radius)
     open_sites = ~taken.copy()
     left = numpy.ones(len(points), bool)
     chosen = []
     while left.any():
-        gain = within[:, left].astype(float) @ weights[left]
+        gain = near[:, left].astype(numpy.float32) @ weights[left].astype(numpy.float32)
         gain[~open_sites] = -1
         best = int(numpy.argmax(gain))
         if gain[best] <= 0:
@@ -72,7 +80,7 @@ def cover(candidates, points, weights, radius, taken, strict=False):
                 break
             raise SystemExit("spare plan: %d points can't be reached from a free site within %.0f um" % (left.sum(), radius))
         chosen.append(best)
-        left &= ~within[best]
+        left &= ~near[best]
         open_sites &= reach(candidates[best:best + 1], candidates)[0] > 2 * GRID
     return chosen
 
@@ -89,6 +97,7 @@ def main():
     parser.add_argument("--core", nargs=4, type=float, required=True)
     parser.add_argument("--clusters", type=int, required=True)
     parser.add_argument("--radius", type=float, required=True)
+    parser.add_argument("--free-radius", type=float, required=True)
     parser.add_argument("--grid", type=float, default=20.0)
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--output", required=True)
@@ -161,24 +170,50 @@ def main():
         clusters.append([region, candidates[site], site])
         taken[reach(candidates[site:site + 1], candidates)[0] <= 2 * args.grid] = True
 
+    def add_cover(points, weights, radius):
+        for site in cover(candidates, points, weights, radius, taken, strict=True):
+            add(None, site)
+
     points, weights = binned(all_points, 20.0)
-    for site in cover(candidates, points, weights, args.radius, taken, strict=True):
-        near = reach(candidates[site:site + 1], all_points)[0] <= args.radius
-        owners = collections.Counter(cells[i][3] for i in numpy.flatnonzero(near))
-        add(owners.most_common(1)[0][0], site)
+    add_cover(points, weights, args.radius)
+
+    # Later stages add repair and clock buffers where no cell stands yet, so
+    # the free area must be in reach too, less the room for legalization.
+    free_points, free_weights = binned(candidates, 20.0)
+    places = numpy.array([c[1] for c in clusters])
+    far = reach(places, free_points).min(axis=0) > args.free_radius
+    add_cover(free_points[far], free_weights[far], args.free_radius)
     covering = len(clusters)
     wanted = max(args.clusters, covering)
-    print("spare plan: %d clusters cover every cell within %.0f um, %d wanted" % (covering, args.radius, wanted))
+
+    # Name each covering cluster for a region with cells in its reach,
+    # the most constrained clusters first and the region furthest under its
+    # share first, so that the counts follow the regions' logic cell counts.
+    shares = {r: wanted * len(p) / total for r, p in regions.items()}
+    named_count = collections.Counter()
+    choices = []
+    for index, (_, place, _) in enumerate(clusters):
+        distance = reach(place[None, :], all_points)[0]
+        owners = collections.Counter(cells[i][3] for i in numpy.flatnonzero(distance <= args.radius))
+        if not owners:
+            owners = collections.Counter([cells[int(numpy.argmin(distance))][3]])
+        choices.append((len(owners), index, owners))
+    for _, index, owners in sorted(choices, key=lambda c: (c[0], c[1])):
+        region = max(owners, key=lambda r: ((shares[r] - named_count[r]) / shares[r], -shares[r]))
+        clusters[index][0] = region
+        named_count[region] += 1
+    print("spare plan: %d clusters cover every cell within %.0f um and the free area within %.0f um, %d wanted" % (covering, args.radius, args.free_radius, wanted))
     print("spare plan: %-8s %8s %8s %8s %8s" % ("region", "cells", "share", "clusters", "radius"))
     for region in sorted(regions, key=lambda r: -len(regions[r])):
         share = round(wanted * len(regions[region]) / total)
         own = numpy.array([c[1] for c in clusters if c[0] == region]).reshape(-1, 2)
         radius = args.radius
         points, weights = binned(regions[region], 20.0)
-        while len(own) < share and radius > 2 * args.grid:
+        while len(own) < share and len(clusters) < wanted and radius > 2 * args.grid:
             radius -= 10.0
             left = (reach(own, points).min(axis=0) > radius) if len(own) else numpy.ones(len(points), bool)
-            for site in cover(candidates, points[left], weights[left], radius, taken)[:share - len(own)]:
+            extra = min(share - len(own), wanted - len(clusters))
+            for site in cover(candidates, points[left], weights[left], radius, taken)[:extra]:
                 add(region, site)
             own = numpy.array([c[1] for c in clusters if c[0] == region]).reshape(-1, 2)
         print("spare plan: %-8s %8d %8d %8d %8.0f" % (region, len(regions[region]), share, len(own), radius))
