@@ -17,11 +17,14 @@ set cts_strong_inverter sky130_fd_sc_hd__clkinv_16
 # pin they take the wrapper's size again.
 set cts_pin_gate sky130_fd_sc_hd__sdlclkp_4
 # A spare flip-flop hangs on the nearest free leaf within this many um, or
-# else on a branch of its own from the nearest upper-level net. The branch's
-# pre-leaf cell is sized from the list to land nearest the median register.
-set spare_leaf_reach 150
+# else on a branch of its own from the nearest upper-level net: a pre-leaf
+# buffer there and a leaf at the flip-flop, each sized from its list so that
+# the flip-flop lands nearest the median register.
+set spare_leaf_reach 100
+set spare_branch_buffer sky130_fd_sc_hd__clkbuf_8
 set spare_leaf_buffer sky130_fd_sc_hd__clkbuf_4
-set spare_branch_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set spare_branch_buffers {sky130_fd_sc_hd__clkbuf_8}
+set spare_branch_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
 
 # measured sizing of the placed tree, each family from slowest to fastest
 set clock_speed_rounds 12

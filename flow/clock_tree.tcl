@@ -407,10 +407,11 @@ proc speed_up_latest {} {
     puts "clock: measured round $round, [expr {[dict size $picked] - $slowed}] cells a size faster, $slowed leaves a size slower"
   }
 }
-# A far spare flip-flop gets a branch of its own from the upper-level net
-# whose nearest pre-leaf cell is nearest: a pre-leaf cell and a leaf beside
-# the flip-flop, the depth of every other register. The pre-leaf cell is then
-# sized so that the flip-flop's clock lands nearest the median register's.
+# A far spare flip-flop gets a branch of its own from the nearest upper-level
+# net: a strong pre-leaf buffer beside the nearest cell on that net, so that
+# the net only gains a pin, and a leaf beside the flip-flop, the depth of every
+# other register. The leaf is then sized so that the flip-flop's clock lands
+# nearest the median register's.
 proc branch_far_flops {flops} {
   set sinks {}
   foreach instance [$::block getInsts] {
@@ -439,12 +440,13 @@ proc branch_far_flops {flops} {
         set best_distance $distance
       }
     }
-    set net [lindex $best 1]
+    lassign $best sink net
+    lassign [$sink getLocation] sx sy
     set row [[$flop getMaster] getHeight]
-    set pre [new_clock_cell $::spare_leaf_buffer clkbuf_spare_pre_[incr count] $fx [expr {$fy + $row}] $net]
-    set own [new_clock_cell $::spare_leaf_buffer clkbuf_spare_$count $fx [expr {$fy - $row}] [[$pre findITerm X] getNet]]
+    set pre [new_clock_cell $::spare_branch_buffer clkbuf_spare_pre_[incr count] $sx [expr {$sy + $row}] $net]
+    set own [new_clock_cell $::spare_leaf_buffer clkbuf_spare_$count $fx [expr {$fy + $row}] [[$pre findITerm X] getNet]]
     [$flop findITerm CLK] connect [[$own findITerm X] getNet]
-    lappend branches [list $flop $pre]
+    lappend branches [list $flop $own $pre]
   }
   global_connect
   detailed_placement
@@ -453,37 +455,47 @@ proc branch_far_flops {flops} {
     return
   }
 
-  # size each branch to the median register's clock
-  estimate_parasitics -placement
-  set times {}
-  foreach pin [all_registers -clock clk_core -clock_pins] {
-    if {![string match *sdlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend times [lindex [clock_arrival $pin slow clk_core] 1]
-    }
-  }
-  set times [lsort -real $times]
-  set target [lindex $times [expr {[llength $times] / 2}]]
-  foreach master $::spare_branch_cells {
-    foreach branch $branches {
-      [lindex $branch 1] swapMaster [[ord::get_db] findMaster $master]
-    }
+  # Size each branch to the median register's clock. Legalization moves
+  # the cells whose size changed, so size once more after it.
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    array unset best_size
     estimate_parasitics -placement
-    foreach branch $branches {
-      lassign $branch flop pre
-      set arrival [lindex [clock_arrival [get_pins [$flop getName]/CLK] slow clk_core] 1]
-      set gap [expr {abs($arrival - $target)}]
-      if {![info exists best_size([$pre getName])] || $gap < [lindex $best_size([$pre getName]) 1]} {
-        set best_size([$pre getName]) [list $master $gap]
+    set times {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+      if {![string match *sdlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend times [lindex [clock_arrival $pin slow clk_core] 1]
       }
     }
+    set times [lsort -real $times]
+    set target [lindex $times [expr {[llength $times] / 2}]]
+    foreach pre_master $::spare_branch_buffers {
+      foreach master $::spare_branch_cells {
+        foreach branch $branches {
+          lassign $branch flop own pre
+          $own swapMaster [[ord::get_db] findMaster $master]
+          $pre swapMaster [[ord::get_db] findMaster $pre_master]
+        }
+        estimate_parasitics -placement
+        foreach branch $branches {
+          lassign $branch flop own pre
+          set arrival [lindex [clock_arrival [get_pins [$flop getName]/CLK] slow clk_core] 1]
+          set gap [expr {abs($arrival - $target)}]
+          if {![info exists best_size([$own getName])] || $gap < [lindex $best_size([$own getName]) 2]} {
+            set best_size([$own getName]) [list $master $pre_master $gap]
+          }
+        }
+      }
+    }
+    set worst 0.0
+    foreach branch $branches {
+      lassign $branch flop own pre
+      lassign $best_size([$own getName]) master pre_master gap
+      $own swapMaster [[ord::get_db] findMaster $master]
+      $pre swapMaster [[ord::get_db] findMaster $pre_master]
+      set worst [expr {max($worst, $gap)}]
+    }
+    detailed_placement
   }
-  set worst 0.0
-  foreach branch $branches {
-    lassign $best_size([[lindex $branch 1] getName]) master gap
-    [lindex $branch 1] swapMaster [[ord::get_db] findMaster $master]
-    set worst [expr {max($worst, $gap)}]
-  }
-  detailed_placement
   puts [format "clock: branches sized to the median register's %.3f ns at ss, farthest %.3f ns from it" $target $worst]
 }
 
@@ -498,8 +510,8 @@ proc new_clock_cell {master name x y input} {
 }
 
 read_constraints
-branch_far_flops $far_flops
 speed_up_latest
+branch_far_flops $far_flops
 global_connect
 detailed_placement
 set_dont_touch [get_cells $macro_clock_names]
