@@ -365,10 +365,11 @@ items of the same release that the review did not raise.
        leaf at some tenths of a milliwatt.
      - serious
      - The spare flip-flops are not gated and not ``dont_touch``. They are
-       created before the chains are stitched, and the tree hangs each on the
-       nearest free-running leaf of its domain, or on a leaf of its own where
-       none is within 600 um. The spare clock gates stay off the tree with
-       every pin tied.
+       created before the chains are stitched. The tree hangs each on the
+       nearest free-running leaf of its domain within 150 um, or else on a
+       branch of its own (a pre-leaf cell and a leaf) from the nearest
+       upper-level net, so that it has the depth of every other register.
+       The spare clock gates stay off the tree with every pin tied.
      - the scan check and the clock check on both designs; the spare check's
        comparison with the stitch stage; the power of both designs against
        release 1.3 (run 22)

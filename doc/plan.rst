@@ -580,24 +580,32 @@ tree. No kind is one that the kit update withdraws.
 The clusters are shared out by region, from each region's logic cell count at
 global placement. A cell whose name has no unit counts for the region of its
 nearest named cell. The stage first covers every logic cell and every port
-within 200 um with as few clusters as it can, and names each cluster for the
-region with the most cells in its reach. A region under its share of the
-clusters then gets more among its own cells. The 50 um left of the 250 um
+within 200 um with as few clusters as it can, and then the rest of the free
+area within 230 um, because later stages add buffers where no cell stands
+yet. Each cluster is named for a region with cells in its reach, the region
+furthest under its share first. A region under its share gets more clusters
+among its own cells while the total is under 2% of the standard cells. The 50 um left of the 250 um
 reach below is for legalization and for the cells that later stages add.
 
-==========  ==================================  ================
-region      units                               clusters (run 22)
-==========  ==================================  ================
-input       ``xtc_tin``                         6
-lanes       lanes, cross-lane sum, bank         50
+==========  ==================================  ===========  ========
+region      units                               logic cells  clusters
+==========  ==================================  ===========  ========
+input       ``xtc_tin``                         3,930        7
+lanes       lanes, cross-lane sum, bank         28,504       49
             wrappers
-output      deconvolution stage, packer         10
-adapt       adaptation unit, divider            20
-seq         sequencer                           1
-coef        coefficient store                   10
-host        AHB-Lite slave, register file,      5
+output      deconvolution stage, packer         5,829        10
+adapt       adaptation unit, divider            12,002       19
+seq         sequencer                           789          2
+coef        coefficient store                   1,101        12
+host        AHB-Lite slave, register file,      1,807        4
             fabric side of the crossings
-==========  ==================================  ================
+==========  ==================================  ===========  ========
+
+The table gives run 24's counts at global placement. The cover needs 103
+clusters, more than the 83 that 2% of the 53,713 standard cells would give,
+so no region gets clusters beyond the cover. The coefficient store's small
+logic sits beside the two turned macros and the east strip, where clusters
+cover free area that no other region reaches.
 
 Clusters stand in the outer channels, the centre channel, the gaps between
 bank columns (as a column of cells) and the east strip. None stands on a macro
@@ -614,9 +622,12 @@ and ``hclk`` ones in as few clusters as reach every ``hclk`` register.
 
 The spare flip-flops are created before the scan chains are stitched, so the
 chains of their own domain take and balance them. They are not gated and not
-``dont_touch``. Each hangs on the nearest leaf of its clock that no gate
-stops, or on a leaf of its own beside it where no such leaf is near, so it
-counts in the clock check and in the tree's balance like any register. Every
+``dont_touch``. Most registers sit behind clock gates, so a free-running leaf
+is often far away. A spare flip-flop within 150 um of one hangs on it. Any
+other gets a branch of its own once the tree's levels stand: a pre-leaf cell
+and a leaf beside it, fed from the nearest upper-level net and sized so that
+its clock lands near the median register's. Either way it has the depth of
+every other register and counts in the clock check like any register. Every
 other spare, every tie and every tie net is ``dont_touch``.
 
 Spare instances are named ``spare_<region>_<cluster>_<cell>`` and no other
