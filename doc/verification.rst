@@ -671,3 +671,11 @@ Known weaknesses
   numbers.
 - The 674 to 675 compare points of the sign-off ``rtl`` check rest on random cycles
   there. The equivalence proofs cover them only at the outputs and SRAM pins.
+- The spare cells are checked for place, reach, ties and connections, but no
+  test uses one. A later revision's change is first simulated when it is made.
+- The spare flip-flops take part in the scan shift and capture tests and in
+  the clock check, but nothing reads their outputs, so the bench and the
+  equivalence proofs say nothing about them.
+- The plain read of ``REVISION`` in the netlist simulation also passes on a
+  copy whose constant was folded into the read multiplexer; only the
+  structural part of the REVISION check and the planted swap catch that.

@@ -20,7 +20,41 @@ puts "antenna: [llength $listed] gate pins to protect"
 
 foreach instance [$block getInsts] {
   set location([$instance getName]) [$instance getLocation]
+  set master([$instance getName]) [[$instance getMaster] getName]
 }
+
+# Sign-off's slew check reads the scan enable's and scan mode's buffer trees,
+# which both timed modes hold constant and so never time. Timing repair's
+# weak buffers there can break the limit on long wires (a clkbuf_1 on 195 um
+# of met4 read 0.775 ns against 0.75 ns in run 26), so every buffer and
+# inverter of those trees under drive 4 takes drive 4.
+set stronger {
+  clkbuf_1 buf_4 clkbuf_2 buf_4 buf_1 buf_4 buf_2 buf_4 bufinv_8 bufinv_8
+  inv_1 inv_4 inv_2 inv_4 clkinv_1 inv_4 clkinv_2 inv_4
+}
+set resized 0
+set queue [list [[$block findBTerm $scan_enable_port] getNet] [[$block findBTerm $scan_mode_port] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set instance [$iterm getInst]
+    set kind [string map {sky130_fd_sc_hd__ ""} [[$instance getMaster] getName]]
+    if {![$iterm isInputSignal] || ![regexp {^(clk)?(buf|inv)_[0-9]+$} $kind]} {
+      continue
+    }
+    if {[dict exists $stronger $kind] && ![$instance isDoNotTouch]} {
+      $instance swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[dict get $stronger $kind]]
+      incr resized
+    }
+    foreach output [$instance getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+puts "slew: $resized weak buffers of the scan enable and scan mode trees made stronger"
+
 global_route -start_incremental
 set touched {}
 set index 0
@@ -34,8 +68,15 @@ foreach entry $listed {
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits]}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDefUnits]}]
   lappend touched [[$iterm getNet] getName]
+
+  # A clock gate at an SRAM pin is dont_touch against repair; its test enable
+  # may still take an antenna buffer.
+  set instance [$iterm getInst]
+  set kept [$instance isDoNotTouch]
+  $instance setDoNotTouch 0
   insert_buffer -buffer_cell $antenna_buffer -load_pins [get_pins $pin] -location [list $x $y] \
     -buffer_name antenna_buffer_$index -net_name antenna_net_$index
+  $instance setDoNotTouch $kept
   incr index
 }
 detailed_placement
@@ -45,7 +86,8 @@ global_connect
 # route anew every net whose pins changed or moved
 foreach instance [$block getInsts] {
   set name [$instance getName]
-  if {![info exists location($name)] || $location($name) ne [$instance getLocation]} {
+  if {![info exists location($name)] || $location($name) ne [$instance getLocation]
+      || $master($name) ne [[$instance getMaster] getName]} {
     foreach iterm [$instance getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {

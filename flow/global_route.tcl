@@ -13,11 +13,26 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# repair on the global routes, then route again around the changes
-repair_design_with_scan_enable
-estimate_parasitics -global_routing
+# Repair on the global routes, then route again around the changes. Slew
+# and load keep a margin, because sign-off's extraction of the detailed
+# routes read one net 6 ps over the 0.75 ns slew limit at ss (run 25). Timing
+# repair adds and sizes buffers of its own, which can break slew again (a
+# clkbuf_1 on 195 um of met4 in run 26), so slew is repaired after it too.
+# The scan ports are freed as in repair_design_with_scan_enable.
+proc repair_slew_with_margin {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports [list $::scan_enable_port $::scan_mode_port]]
+  }
+  set_mode func
+  repair_design -slew_margin 10 -cap_margin 10
+  read_constraints
+  estimate_parasitics -global_routing
+}
+repair_slew_with_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_slew_with_margin
 detailed_placement
 check_placement
 global_connect
