@@ -1,31 +1,31 @@
 name,figure,value
 xtc,bench_event_cycles,8449
-xtc,cell_area_um2,638300
+xtc,cell_area_um2,653647
 xtc,core_area_um2,6.23726e+06
 xtc,die_area_um2,6.34473e+06
 xtc,events_per_s,9765.45
 xtc,excepted_endpoints,436
 xtc,exceptions,49
-xtc,hold_slack_ns,0.093867
+xtc,hold_slack_ns,0.123928
 xtc,max_delays_ns,12
 xtc,period_ns,12.12
-xtc,power_mw,105.928
-xtc,setup_slack_ns,0.903278
-xtc,synth_cells,42582
-xtc,timed_endpoints,55447
-xtc,wire_length_um,3.50793e+06
+xtc,power_mw,108.472
+xtc,setup_slack_ns,0.893298
+xtc,synth_cells,42567
+xtc,timed_endpoints,55645
+xtc,wire_length_um,3.4526e+06
 xtc_eco,bench_event_cycles,8449
-xtc_eco,cell_area_um2,638685
+xtc_eco,cell_area_um2,653812
 xtc_eco,core_area_um2,6.23726e+06
 xtc_eco,die_area_um2,6.34473e+06
 xtc_eco,events_per_s,9765.45
 xtc_eco,excepted_endpoints,436
 xtc_eco,exceptions,49
-xtc_eco,hold_slack_ns,0.146279
+xtc_eco,hold_slack_ns,0.149597
 xtc_eco,max_delays_ns,12
 xtc_eco,period_ns,12.12
-xtc_eco,power_mw,106.939
-xtc_eco,setup_slack_ns,0.863164
-xtc_eco,synth_cells,42582
-xtc_eco,timed_endpoints,55447
-xtc_eco,wire_length_um,3.50852e+06
+xtc_eco,power_mw,109.57
+xtc_eco,setup_slack_ns,0.808934
+xtc_eco,synth_cells,42567
+xtc_eco,timed_endpoints,55645
+xtc_eco,wire_length_um,3.45334e+06
