@@ -366,13 +366,13 @@ items of the same release that the review did not raise.
      - serious
      - The spare flip-flops are not gated and not ``dont_touch``. They are
        created before the chains are stitched. The tree hangs each on the
-       nearest free-running leaf of its domain within 150 um, or else on a
-       branch of its own (a pre-leaf cell and a leaf) from the nearest
+       nearest free-running leaf of its domain within 100 um, or else on a
+       branch of its own (a pre-leaf buffer and a leaf) from the nearest
        upper-level net, so that it has the depth of every other register.
        The spare clock gates stay off the tree with every pin tied.
      - the scan check and the clock check on both designs; the spare check's
        comparison with the stitch stage; the power of both designs against
-       release 1.3 (run 22)
+       release 1.3 (runs 22 to 25 and 31)
    * - S3
      - Reach as "a cluster with every kind within 250 um" cannot hold for a
        kind placed once a region, ignores the clock domain, is measured before

@@ -117,9 +117,10 @@ bit  instance in the netlist                        value  pin
 
 To flip a bit in a later revision, move the net of that bit from one pin of its
 tie cell to the other. The cell and every other cell stay where they are, and
-both pins are on li1, so the change is in the interconnect only. In the routed
-layout of run 24 each bit's net leaves its pin on li1 and goes up through an
-mcon to met1, and those of bits 1, 2, 4 and 6 also through a via to met2, so
+both pins are on li1, so the change is in the interconnect only. In the
+routed layouts of release 1.4, frozen and ECO alike, each bit's net leaves
+its pin on li1 and goes up through an mcon to met1, and those of bits 1, 2,
+4 and 6 also through a via to met2, so
 a flip redraws li1, mcon and met1 at the cell, and via and met2 for those four
 bits if their wiring above the cell changes. Diffusion, poly and the contacts
 below li1 are untouched. The ties are ``dont_touch`` and fixed in place from

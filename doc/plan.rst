@@ -623,10 +623,11 @@ and ``hclk`` ones in as few clusters as reach every ``hclk`` register.
 The spare flip-flops are created before the scan chains are stitched, so the
 chains of their own domain take and balance them. They are not gated and not
 ``dont_touch``. Most registers sit behind clock gates, so a free-running leaf
-is often far away. A spare flip-flop within 150 um of one hangs on it. Any
-other gets a branch of its own once the tree's levels stand: a pre-leaf cell
-and a leaf beside it, fed from the nearest upper-level net and sized so that
-its clock lands near the median register's. Either way it has the depth of
+is often far away. A spare flip-flop within 100 um of one hangs on it. Any
+other gets a branch of its own once the tree's levels stand and have been
+sized: a pre-leaf buffer beside the nearest cell of the nearest upper-level
+net and a leaf beside the flip-flop, sized so that its clock lands near the
+median register's. Either way it has the depth of
 every other register and counts in the clock check like any register. Every
 other spare, every tie and every tie net is ``dont_touch``.
 

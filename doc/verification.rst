@@ -489,9 +489,11 @@ the same files that its sign-off runs read). Each proof ran with 4 threads.
      - 8,987
      - 744 s
 
-On the final netlists of release 1.3 (run 20), ``make equiv-final`` and
+On the final netlists of release 1.4 (run 31), ``make equiv-final`` and
 ``make equiv-eco`` were equivalent on 667 of 667 compare points, with 9,041
-registers in the RTL against 9,318 in each netlist, in 14 and 15 s; the
+registers in the RTL against 9,312 in each netlist, in 16 and 14 s, after
+1,561 spare cells were taken out of each netlist. On release 1.3 (run 20) the
+same proofs compared 9,041 registers against 9,318, in 14 and 15 s; the
 sign-off ``rtl`` check proved 8,341 of 9,026 registers' next states and left
 the rest to 64 random runs of 20,000 cycles.
 

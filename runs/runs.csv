@@ -47,3 +47,12 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 20c,51b1d2c,gated design: ECO signed off (workload 106.94 mW; idle 41.64 mW),+0.863,0,+0.146,0,0,2914993,46.74,20_gated_design.rst
 21a,51b1d2c,release 1.3: make signoff with the release bars from a fresh checkout (frozen; idle 41.38 mW),+0.903,0,+0.094,0,0,2914608,46.73,21_release.rst
 21b,51b1d2c,release 1.3: make signoff with the release bars from a fresh checkout (ECO; idle 41.64 mW),+0.863,0,+0.146,0,0,2914993,46.74,21_release.rst
+22a,3fabe58,revision A0: first database with spares, clock tree stage (3.260 / 0.493 ns),,,,,,,,22_revision_a0.rst
+22b,3fabe58,revision A0: ECO routed (clock check 3.429 / 0.699 ns),+0.817,0,+0.149,,,,,22_revision_a0.rst
+24,c85cd0f,measured tree sizing: routed (frozen 3.408 / 0.760 ns; ECO 3.587 / 0.829 ns),+1.005,0,+0.122,,,,,22_revision_a0.rst
+25,86b02ef,spare branches after sizing: routed (frozen 3.220 / 0.625 ns; ECO 3.365 / 0.675 ns); slew 0.756 ns over 0.75,+0.894,0,+0.124,0,,,,22_revision_a0.rst
+30,fddc3eb,scan enable tree at drive 4: electrical 19 of 19 (frozen 3.251 / 0.623 ns; ECO 3.412 / 0.691 ns),+0.894,0,+0.124,0,,,,26_routed_slew.rst
+31a,fddc3eb,release 1.4 development sign-off with --record (frozen; workload 108.47 mW; idle 44.23 mW),+0.893,0,+0.124,0,0,2929955,46.98,32_release.rst
+31b,fddc3eb,release 1.4 development sign-off with --record (ECO; workload 109.57 mW; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,32_release.rst
+32a,2c65bba,release 1.4: make signoff with the release bars from a fresh checkout (frozen; idle 44.23 mW),+0.893,0,+0.124,0,0,2929955,46.98,32_release.rst
+32b,2c65bba,release 1.4: make signoff with the release bars from a fresh checkout (ECO; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,32_release.rst

@@ -12,52 +12,93 @@ flat block on sky130 (sky130_fd_sc_hd) with eight 512x32 SRAMs, clocked at
 
 ![layout](doc/layout.png)
 
-*The routed frozen layout of release 1.3 (`make doc-picture`, runs 20 and 21: the same DEF).*
+*The routed frozen layout of release 1.4 (`make doc-picture`, run 30; runs 31 and 32 built the same DEF).*
 
-The design is **signed off**. From a fresh checkout of release 1.3 (commit
-`51b1d2c`), `make signoff` with the release bars gave SIGNOFF PASS at `xtc`
+The design is **signed off**: from a fresh checkout of release 1.4 (commit
+`2c65bba`), `make signoff` with the release bars gave SIGNOFF PASS at `xtc`
 (the frozen design) and at `xtc_eco` (the ECO onto the updated kit), every own
 check passed on both, and the idle runs of both designs met their power bound
-(run 21). Release 1.3 gates the clocks of every SRAM port and of the units that
-sit idle between events, which takes the idle power from 104.7 to 41.4 mW and
-the workload power from 137.4 to 105.9 mW with no change of function,
-throughput or timing margin. The RTL is frozen at commit `f9f7bdc`, which
-moved the freeze for these clock gates.
+(run 32). Release 1.4 is revision A0, the tape-out base: it adds 1,561 spare
+cells for a later metal-only revision, a `REVISION` register on eight tie
+cells, and the clock gates' test enable on `scan_en`. Some figures that
+release 1.4 aimed to keep from release 1.3 were not kept; they are marked
+"missed" below and listed under Open items. The RTL is frozen at commit
+`352115b`, which moved the freeze for revision A0.
 
 ## Targets and results
 
-Figures are from the release run of release 1.3 (run 21, commit `51b1d2c`,
+Figures are from the release run of release 1.4 (run 32, commit `2c65bba`,
 rebuilt from a fresh checkout). Figures on paths through the SRAMs, and power
 and IR drop, are estimates, because the SRAMs have a typical view only.
 
 | target | specification | frozen design | ECO, updated kit | status |
 |---|---|---|---|---|
-| core clock, setup | 12.12 ns at ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | +0.903 ns | +0.863 ns | met |
-| hold | at ff_n40C_1v95, 0.05 ns uncertainty | +0.094 ns | +0.146 ns | met |
-| setup kept for the ECO | at least 0.3 ns at ss (plan) | +0.903 ns | | met |
+| core clock, setup | 12.12 ns at ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | +0.893 ns | +0.809 ns | met |
+| hold | at ff_n40C_1v95, 0.05 ns uncertainty | +0.124 ns | +0.150 ns | met |
+| setup kept for the ECO | at least 0.3 ns at ss (plan) | +0.893 ns | | met |
 | fabric clock, scan shift | 50 MHz; 25 MHz in shift | every mode and corner passes | every mode and corner passes | met |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | none over | none over | met |
-| clock insertion delay | at most 3.5 ns over all clk_core sinks with the SRAM pins (own check); 3.2 ns frozen and 3.4 ns on the ECO aimed at | 3.020 ns at ss | 3.160 ns at ss | met |
-| clock skew | at most 0.7 ns, same sinks; 0.55 ns frozen aimed at | 0.432 ns | 0.475 ns | met |
-| clock-pin slew | at most 150 ps at tt_025C_1v80 (sign-off); 140 ps aimed at | 132.0 ps | 135.5 ps | met |
+| clock insertion delay | at most 3.5 ns over all clk_core sinks with the SRAM pins (own check) | 3.251 ns at ss | 3.412 ns at ss | met |
+| kept from 1.3: insertion | 3.2 ns frozen, 3.4 ns ECO | 3.251 ns | 3.412 ns | missed by 51 and 12 ps |
+| clock skew | at most 0.7 ns, same sinks (own check) | 0.623 ns | 0.691 ns | met |
+| kept from 1.3: skew | 0.55 ns frozen, 0.7 ns ECO | 0.623 ns | 0.691 ns | frozen missed |
+| clock-pin slew | at most 150 ps at tt_025C_1v80 (sign-off); 140 ps kept from 1.3 | 139.1 ps | 145.5 ps | 140 ps missed on the ECO |
 | SRAM clock pins | no later than their read-data registers | all ahead at every corner | all ahead at every corner | met |
 | cycles per event | at most 8,700 | 8,449 | 8,449 | met |
 | events per second | at least 6,000 | 9,765 | 9,765 | met |
 | outline | 1.4 : 1, 45% at the floorplan, fixed at RTL freeze | die 2,975.28 x 2,132.48 um, 45.03% | same die | met |
-| static IR drop | at most 3% per rail, fed at the met5 strap ends, 4 mW per SRAM | 0.53% (9.5 mV) | 0.53% (9.5 mV) | met |
+| utilization at the end | with the spares in (own check) | 46.98% | 46.98% | |
+| static IR drop | at most 3% per rail, fed at the met5 strap ends, 4 mW per SRAM | 0.53% (9.6 mV) | 0.53% (9.6 mV) | met |
 | signal layers | met1 to met4 | routing check passes | routing check passes | met |
 | DRC, LVS | no marker | pass | pass | met |
-| power, workload | at most 125 mW at tt (goal of the configuration) | 105.93 mW | 106.94 mW | met |
-| power, idle stretch | at most 55 mW at tt (goal of the idle configuration) | 41.38 mW | 41.64 mW | met |
+| power, workload | at most 125 mW at tt (goal of the configuration) | 108.47 mW | 109.57 mW | met |
+| power, idle stretch | at most 55 mW at tt (goal of the idle configuration) | 44.23 mW | 44.59 mW | met |
+| kept from 1.3: power | within 1 mW of 105.93 / 106.94 mW workload, 41.38 / 41.64 mW idle | +2.54, +2.85 mW | +2.63, +2.95 mW | missed (spare clock branches, below) |
 | withdrawn cells | none left in netlist, DEF and GDS | | none (own check) | met |
-| SRAMs and standard cells in place | every SRAM, at least 95% of cells | | every SRAM, 55,596 of 55,596 logic and clock cells (100%) | met |
-| testbench, coverage, mutants | 12 runs; 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.6% branches, 28 of 30 and 17 of 20 | same RTL | met |
-| scan | eight chains, full scan (own check) | every chain shifts | every chain shifts | met |
-| size | about 38,000 cells | 42,582 synthesized cells | | +12% on the estimate |
+| SRAMs and standard cells in place | every SRAM, at least 95% of cells | | every SRAM, 56,923 of 56,926 logic and clock cells (99.99%) | met |
+| spare cells | about 2% of the standard cells, in clusters | 1,561 cells (1,355 spares and 206 ties), 16,812 um2, 2.7% of the 56,978 placed cells (2.4% without the ties) | the same, every one in place | met |
+| spare reach | every logic kind within 250 um of every logic cell; a flip-flop of each domain within 250 um of every register of it (own check) | worst 234.5 um, flip-flops 204.4 um | worst 234.5 um, flip-flops 204.4 um | met |
+| spares unchanged | no stage moves, resizes, swaps or removes a spare (own check) | 1,561 of 1,561 as at the stitch stage | 1,561 of 1,561 | met |
+| REVISION register | reads 0xA0 from eight named ties; a swapped tie changes it (own check) | pass, swaps read 0xA1 and 0x20 | pass | met |
+| testbench, coverage, mutants | 12 runs; 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.6% branches, 28 of 30 and 15 of 20 | same RTL | met |
+| scan | eight chains, full scan, capture behind every gate (own check) | every chain shifts; every unit and SRAM gate seen closed and open at capture | the same | met |
+| size | about 38,000 cells | 42,567 synthesized cells | | +12% on the estimate |
 
 Over the idle stretch (clocks running, corrector started, no event) 32 mW of
-the 41.4 mW is the 4 mW a macro that the specification charges for the SRAMs
-whatever they do. The breakdown of both power figures by part is in run 20.
+the 44.2 mW is the 4 mW a macro that the specification charges for the SRAMs
+whatever they do. Of the 2.54 mW that the frozen design's workload power rose
+from release 1.3, the spare flip-flops' clock branches take 1.99 mW and the
+spare cells themselves 0.41 mW (the sign-off run's instance table). The
+branches are free-running clock buffers and delay cells, so they toggle over
+the idle stretch too. The test enable on `scan_en` changes nothing in use,
+because `scan_en` is 0 there.
+
+## Release 1.4
+
+Release 1.4 is revision A0, the base that the block is taped out on. It is
+commit `2c65bba`. Since 1.3 it has:
+
+- 1,561 spare cells in 103 clusters of twelve logic kinds, a scan flip-flop
+  and two tie cells, with a spare clock gate and clock buffer in each of the
+  seven regions, so that a later revision (A1) can change the function by
+  metal alone on the ECO database; every logic kind lies within 250 um of
+  every logic cell and a spare flip-flop of each clock domain within 250 um of
+  every register of it, on both designs (`scripts/check_spares.py`); the
+  spares are fixed at the stitch stage and no later stage or the ECO moves,
+  resizes or removes one;
+- the read-only `REVISION` register at 0x001C, which reads 0xA0, each bit
+  from a tie cell of its own that a metal change can flip (integration
+  notes), checked on both final netlists by `make check-revision`;
+- every clock gate's test enable on `scan_en`, so that the gates follow their
+  enables at capture, shown by the scan check's capture test;
+- next-value checks on the lanes' and the deconvolution stage's gates;
+- the spare flip-flops on the clock tree without gates: on a free-running
+  leaf within 100 um, or on a branch of their own from the nearest upper-level
+  net, and the placed tree sized by measurement (runs 22 to 25);
+- an empty open-items list, and the RTL freeze moved to `352115b`.
+
+Releases 1.0 (`c580cf5`), 1.1 (`5da3166`), 1.2 (`65de570`) and 1.3
+(`51b1d2c`) remain buildable from their commits.
 
 ## Release 1.3
 
@@ -83,9 +124,6 @@ Release 1.3 is commit `51b1d2c`. Since 1.2 it has:
 - the clock tree's settings in a file of their own, so that a change of them
   reruns the flow from the tree stage, and the SRAM's Liberty read last, so
   that the flow's port slews equal sign-off's (run 18).
-
-Releases 1.0 (`c580cf5`), 1.1 (`5da3166`) and 1.2 (`65de570`) remain buildable
-from their commits.
 
 ## Release 1.2
 
@@ -136,26 +174,34 @@ released with that miss open and is not signed off (run 09).
 
 ## Open items
 
+- **Kept figures of release 1.3.** Release 1.4 was to keep release 1.3's
+  figures. It misses the frozen design's insertion delay (3.251 ns against
+  3.2 ns) and skew (0.623 ns against 0.55 ns), the ECO's insertion delay
+  (3.412 ns against 3.4 ns) and clock-pin slew at tt (145.5 ps against
+  140 ps), and the power bound of 1 mW over release 1.3 (+2.5 to +3.0 mW).
+  Every one is within the specification's limits and sign-off's. The cause
+  is the 105 spare flip-flops on the tree without gates: most sit far from
+  every free-running leaf, and their branches cost 0.2 ns at the top of the
+  tree and 2 mW of clock power (runs 22 to 25). Fewer spare flip-flops, or a
+  tree plan that takes their branches in from the start, were not tried.
+- The ECO's skew is 0.691 ns against the clock check's 0.7 ns, so a change
+  that adds to it may fail that check.
 - The global route prints overflowing gcell edges in its intermediate rounds
-  (9 in the last one on release 1.3, 5 on release 1.2) at the mouth of the
-  channel between TB5 and CM1, where the host bus and the lane results meet.
-  Its final table shows none and detailed routing is clean (run 13).
-- The clock budget's wire model (a spanning tree at 0.16 fF a um) still falls
-  short of the built tree at the lowest levels; the tree stage reads about
-  0.25 ns above the plan, and the plan was not calibrated again.
-- The sign-off command's RTL check proves 8,341 of 9,026 registers' next
-  states and leaves the rest, products of the lanes, the adaptation unit and
-  the deconvolution stage, to 64 random runs of 20,000 cycles. The project's
-  equivalence proofs compare the outputs and SRAM pins that they feed
-  (verification notes).
-- Five mutants of the sign-off command survive (verification notes and run
-  20). The lane-gate mutant is caught by the sequencer's assertions in every
-  run, but the mutant check reads the RTL without assertions. The lost reset
-  of the adaptation unit's `take_low` is new in release 1.3; no input can show
-  it, because the register reloads a low flag on every edge of the reset.
-- The lanes' and the deconvolution stage's gates are checked against their
-  gating table only; the check that nothing behind a closed gate would change
-  covers the gates of release 1.3.
+  at the mouth of the channel between TB5 and CM1. Its final table shows none
+  and detailed routing is clean (run 13).
+- The clock budget's wire model still falls short of the built tree; the plan
+  reads 0.3 to 0.4 ns below the placed tree, and the placed tree is now sized
+  by measurement instead.
+- The sign-off command's RTL check leaves some registers' next states, products
+  of the lanes, the adaptation unit and the deconvolution stage, to 64 random
+  runs of 20,000 cycles. The project's equivalence proofs compare the outputs
+  and SRAM pins that they feed (verification notes).
+- Seven mutants of the sign-off command survive (verification notes). New in
+  release 1.4 are `u_adapt.accumulate_read` without its reset, which no input
+  can show, and `scan_mode` stuck at 0 in CM0's chip select, which the
+  testbench cannot show because it holds `scan_mode` at 0.
+- The spare clock gates' recipe in the integration notes is proved only when a
+  later revision first uses one.
 
 ## Hand-off views
 
@@ -164,8 +210,11 @@ those of the ECO to `build/views/eco`, checks them against each other, and
 holds their parasitics to those of the sign-off run (run 10).
 Each set holds the GDS, a LEF abstract, a Liberty timing model and SPEF at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist with and without
-supply pins, a stand-alone SDC for each mode and the pin order
-(`xtc_pins.csv`). The integration notes describe them.
+supply pins, a stand-alone SDC for each mode, the pin order
+(`xtc_pins.csv`) and the table of spare cells (`xtc_spares.csv`). The tables
+of release 1.4 are committed as `doc/spare_cells_frozen.csv` and
+`doc/spare_cells_eco.csv`, written by `scripts/check_spares.py`. The
+integration notes describe them.
 
 ## Using it
 
@@ -183,6 +232,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make signoff` | both layouts, both sign-off runs, the own checks and the idle power runs on both |
 | `make doc-picture` | the routed layout picture in `doc/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
+| `make check-spares`, `make check-revision` | the spare cells of the frozen layout, and the REVISION ties of a netlist |
 | `make equiv-final`, `make equiv-eco` | equivalence of the frozen design's and the ECO's final netlists with the RTL |
 | `make clock-diagnosis` | tables of the frozen clock tree at ss under the kit's and the updated rules |
 | `make clock-budget` | the clock tree's budget beside the built tree, level by level (after `make clock-diagnosis`) |
