@@ -511,6 +511,9 @@ doc-picture: layout-picture
 # the kit update and its ECO on the frozen layout
 include eco/eco.mk
 
+# revision A1 on the ECO layout
+include eco/a1.mk
+
 # hand-off views of the frozen design and the ECO
 include flow/views.mk
 

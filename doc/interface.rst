@@ -81,10 +81,12 @@ address    name                access  reset        domain and fields
 0x000C     STATUS              RO      see below    fabric: [0] IDLE, [1] CORE_RESET, [2] LOAD_BUSY
 0x0010     IRQ_STATUS          W1C     0x00000000   fabric: [0] FRAME_ERROR, [1] ADAPT_DONE
 0x0014     IRQ_ENABLE          RW      0x00000000   fabric: [1:0], one bit for each IRQ_STATUS bit
-0x001C     REVISION            RO      0x000000A0   fabric, constant: [7:0] silicon revision, 0xA0
-                                                    in revision A0
+0x0018     IRQ_SET             W1S     0x00000000   fabric, revision A1 only: [1:0], one bit for each
+                                                    IRQ_STATUS bit, reads 0
+0x001C     REVISION            RO      see below    fabric, constant: [7:0] silicon revision
 0x0020     EVENTS              RO      0            core: events corrected, wraps at 2^32
-0x0024     FRAME_ERRORS        RO      0            core: [15:0] framing errors, saturates at 0xFFFF
+0x0024     FRAME_ERRORS        RO      0            core: [15:0] framing errors, saturates at 0xFFFF,
+                                                    [16] OVERFLOW (revision A1 only)
 0x0028     ADAPT_COUNT         RO      0            core: [15:0] UPDATES written, [31:16] SKIPPED,
                                                     each wraps at 2^16
 0x1000     CM0 window          RW      kept         core: word w of CM0 at 0x1000 + 4w, w = 0..511
@@ -105,8 +107,17 @@ core reset. SRAM contents are undefined at power-up and kept over both resets.
 - ``LOAD_BUSY`` is 1 while a load of ``CTRL`` and ``THRESH`` into the core is in
   flight.
 - ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1.
-- ``REVISION`` reads the same value after every reset and at any time. A write
-  to it, as to ``ID`` and ``STATUS``, gets OKAY and changes nothing.
+- A write of 1 to a bit of ``IRQ_SET`` sets that bit of ``IRQ_STATUS`` exactly
+  as its event does, so ``irq`` follows through ``IRQ_ENABLE``. Bits 31:2 are
+  ignored. The write gets a zero-wait OKAY, and a read returns 0 with OKAY.
+  In revision A0 the address is outside the map and answers ERROR.
+- ``OVERFLOW`` (``FRAME_ERRORS[16]``) is set by a framing error that arrives
+  while the count is 0xFFFF. It stays set until a core reset, and is read
+  through the core like the count. In revision A0 it reads 0.
+- ``REVISION`` reads 0x000000A0 in revision A0 and 0x000000A1 in revision A1,
+  the same value after every reset and at any time. Software tells the
+  revisions apart by this register alone. A write to it, as to ``ID`` and
+  ``STATUS``, gets OKAY and changes nothing.
 
 Timing of a transfer
 --------------------
@@ -152,6 +163,19 @@ core reset while a host access is in flight     ERROR; a write may or may not ha
 write to CTRL while a load is in flight         loaded after the first load ends
 write to CTRL while the core is in reset        accepted; loaded when the core leaves reset
 beat on ``tin_`` during a core reset            not accepted (``tin_ready`` low)
+``IRQ_SET`` write in the cycle in which the     the bit is set; the event and the write count
+event of the same bit arrives (A1)              as one
+``IRQ_SET`` write and a write of 1 to the same  they act in bus order: a clear followed by a set
+``IRQ_STATUS`` bit in consecutive transfers     leaves the bit 1, a set followed by a clear
+(A1)                                            leaves it 0, and an event in the cycle of the
+                                                clear keeps it 1
+framing error while ``FRAME_ERRORS`` is 0xFFFF  the count stays 0xFFFF, ``OVERFLOW`` is set
+(A1)                                            and ``IRQ_STATUS[0]`` is set as for any
+                                                framing error
+host or adaptation access to CM while           neither macro is selected: a write changes
+``scan_mode`` is 1                              nothing, a read returns an undefined value, and
+                                                the response and its timing are those of
+                                                functional use
 stop (``RUN`` 0) during an event                the event completes; later events wait
 stop with an adaptation update pending          the update completes, then ``IDLE`` rises
 fabric reset during an event                    the corrector stops after that event and any
@@ -174,7 +198,9 @@ Resets
 
 Each reset must stay low for at least 200 ns with both clocks running.
 ``hresetn`` acts on the slave at once, and a transfer in the first ``hclk``
-cycle after it rises is served. ``rst_core_n`` acts two ``clk_core`` edges
+cycle after it rises is served. In revision A1 a write to ``IRQ_SET`` in that
+cycle sets its bits of the cleared ``IRQ_STATUS``. A core reset clears
+``OVERFLOW`` with the count. ``rst_core_n`` acts two ``clk_core`` edges
 after it changes, in both directions. After a core reset the core's copy of
 ``RUN`` is 0 until the register file has loaded it again, so ``tin_ready``
 stays low until then, and the first beats that move are dropped through the

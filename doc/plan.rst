@@ -296,7 +296,7 @@ Revision
 --------
 
 ``REVISION`` (0x001C) gives the silicon revision in bits [7:0], 0xA0 in revision
-A0. Each of the eight bits is driven by a ``sky130_fd_sc_hd__conb_1`` tie cell
+A0 and 0xA1 in revision A1. Each of the eight bits is driven by a ``sky130_fd_sc_hd__conb_1`` tie cell
 of its own (``u_ahb.g_revision[n].u_revision_tie.u_cell`` for bit n), taken
 from ``HI`` for a 1 and from ``LO`` for a 0, with the other pin left open. The
 read multiplexer of the slave takes the eight tie outputs directly, with no
@@ -304,6 +304,27 @@ register between. A later revision flips a bit by moving that cell's output
 connection from one pin to the other, which changes metal only. Synthesis and
 layout must therefore keep the eight cells and their nets, and must not fold
 their values into the multiplexer.
+
+Revision A1
+-----------
+
+Revision A1 is made from revision A0's ECO layout by metal alone, with A0's
+spare cells and revision ties. It changes three things, and nothing else.
+
+- ``REVISION`` reads 0xA1: bit 0's tie cell drives its net from ``HI``.
+- ``IRQ_SET`` (0x0018) is a write-1-to-set register of the fabric domain. A
+  write in which bit n of ``hwdata`` is 1 sets ``IRQ_STATUS`` bit n (n = 0, 1)
+  in the same way as that bit's event, through the same register. The address
+  decode of the slave takes all eight words of the fabric space, so the
+  address no longer answers ERROR, and a read of it returns 0.
+- ``FRAME_ERRORS[16]`` (``OVERFLOW``) is a register of the core domain, cleared
+  by a core reset with the counters beside it and set by a framing error that
+  arrives while the count is 0xFFFF. The counter read selects it with the count.
+
+The RTL of revision A1 is revision A0's with one patch applied to the slave and
+the crossings, kept with the ECO scripts and applied to a copy at build time.
+How the patch maps onto spare cells, and which masks it changes, is in the
+integration notes.
 
 Clocks
 ------
