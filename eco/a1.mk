@@ -21,3 +21,6 @@ $(A1_STAMP_DIR)/rtl.done: $(A1_STAMP_DIR)/rtl.hash
 	patch --quiet --directory $(A1_RTL_DIR).new --strip 2 < eco/a1/rtl.patch
 	rm -rf $(A1_RTL_DIR) && mv $(A1_RTL_DIR).new $(A1_RTL_DIR)
 	touch $@
+
+# the layout of revision A1
+include eco/a1/patch.mk
