@@ -159,6 +159,36 @@ registers that it gates to that buffer's output, so that they keep the depth
 of every other leaf. Its ``SCE`` goes to ``scan_en`` and ``GATE`` to the new
 enable.
 
+Revision A1
+-----------
+
+Revision A1 is revision A0's ECO layout with a metal-only patch. It reads
+0xA1 in ``REVISION``, adds ``IRQ_SET`` at 0x0018 and the sticky
+``FRAME_ERRORS[16]`` (``OVERFLOW``), as the interface description gives them.
+Software tells the revisions apart by ``REVISION`` alone. Every cell of A0's
+ECO layout keeps its name, master, place and orientation in A1, and no cell is
+added or removed.
+
+The patch changes the connections of 10 spare cells, of the ``and4_1`` that
+decodes the slave's fabric space (its ``D`` pin takes the net of its ``C``
+pin, which drops the term that excluded word 6), of the ``D`` pins of
+``IRQ_STATUS[1:0]`` and of ``answer_data[16]``, and of bit 0's tie cell. The
+cells, the nets they join, their distances and the timing of each term are in
+``eco/a1/patch_table.csv``. The ten spares are listed in
+``eco/a1/used_spares.txt``, which the equivalence proofs and the spare check
+read. The spare flip-flop that holds ``OVERFLOW``
+(``spare_adapt_3_sdfrtp_1_clk_core``) keeps its clock leaf and its place on
+its scan chain, and its ``RESET_B`` joins the core clear net of the counters.
+
+Only the wiring of the patch's nets changes. A net that gains a pin gets a
+stub on met1 to met3 from the new pin to its nearest wire, a net that loses a
+pin loses the branch that served it, and the new nets are routed on met1 to
+met3. The exception is the tie nets of the four spare clusters used: their
+met1 trunks run over the inputs of the spares, so that 72 of the 112 spare
+inputs of the five nearest clusters had no access point while the trunks
+stayed. Those tie nets are routed again within their clusters on met1 and
+met2. Every other net, the clock nets and the grid keep their wiring exactly.
+
 Hand-off views
 --------------
 

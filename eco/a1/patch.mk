@@ -123,3 +123,23 @@ check-a1-table: $(A1_STAMP_DIR)/estimate.done $(A1_STAMP_DIR)/terms.done
 	  --used $(A1_REPORT_DIR)/used_spares.txt
 	diff $(A1_TABLE) $(A1_REPORT_DIR)/patch_table.csv
 	diff $(A1_LIST) $(A1_REPORT_DIR)/used_spares.txt
+
+# The loads that the patch never touched, on the nets that it joins, keep
+# their wiring. Their slack moves only by the pin and stub that the net
+# gains: none may go negative, and the loads of frame_err's local copy and of
+# the core clear may lose at most 50 ps.
+A1_JOINED_NETS := _00624_ _00843_ _00851_ _01175_ _36031_ net2462 net8135 net9683 \
+  spare_adapt_3_sdfrtp_1_clk_core_scan u_ahb.phase_word[0] u_ahb.phase_word[1] u_ahb.phase_word[2]
+define load_slacks
+INPUT_DB=$(1)/final.odb SPEF_DIR=$(1) LOAD_SLACKS=$(2) JOINED_NETS="$(A1_JOINED_NETS)" \
+  PATCH_CELLS="$$(grep -v '^#' $(A1_TABLE) | cut -d, -f2 | tail -n +2 | tr -d '\\' | tr '\n' ' ')" \
+  LIBS="$(ECO_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" RC_FILE=$(ECO_RC_FILE) \
+  $(subst {script},eco/a1/load_slacks.tcl,$(LAYOUT_TOOL)) > $(basename $(2)).log 2>&1 || { tail $(basename $(2)).log; exit 1; }
+grep -E '^loads: ' $(basename $(2)).log
+endef
+
+.PHONY: check-a1-loads
+check-a1-loads: $(A1_STAMP_DIR)/final_timing.done $(STAMP_DIR)/eco_timing.done
+	$(call load_slacks,$(ECO_DIR),$(A1_REPORT_DIR)/loads_a0.tsv)
+	$(call load_slacks,$(A1_LAYOUT_DIR),$(A1_REPORT_DIR)/loads_a1.tsv)
+	python3 eco/a1/compare_loads.py $(A1_REPORT_DIR)/loads_a0.tsv $(A1_REPORT_DIR)/loads_a1.tsv --held net2462 net9683 --tolerance 0.05

@@ -274,7 +274,9 @@ def nearest_target(elements, pin, block_vias, avoid):
                 y = y1
             distance = abs(x - px) + abs(y - py)
             if best is None or distance < best[0]:
-                best = (distance, element["layer"], int(round(x / 5) * 5), int(round(y / 5) * 5), x1 == x2)
+                half = WIDTH[element["layer"]] // 2
+                segment = [min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half]
+                best = (distance, element["layer"], int(round(x / 5) * 5), int(round(y / 5) * 5), segment)
     return best
 
 
@@ -356,12 +358,15 @@ def prepare(arguments):
                 # no wire left: the stub runs to a pin that stays on the net
                 stub = {"net": name, "pin": [instance, pin], "target_pin": sorted(old_pins)[0]}
             else:
-                distance, layer, x, y, vertical = target
+                distance, layer, x, y, segment = target
                 stub = {"net": name, "pin": [instance, pin], "layer": layer, "x": x, "y": y,
-                        "vertical": vertical, "distance_um": round(distance / 1000, 1)}
+                        "segment": segment, "distance_um": round(distance / 1000, 1)}
                 xs.append(x)
                 ys.append(y)
-            stub["name"] = f"a1_stub_{len(plan['stubs'])}"
+            # stubs that land on one segment share its pin and their net
+            same = [other for other in plan["stubs"] if other["net"] == name
+                    and other.get("segment") is not None and other.get("segment") == stub.get("segment")]
+            stub["name"] = same[0]["name"] if same else f"a1_stub_{len(plan['stubs'])}"
             plan["stubs"].append(stub)
             entry["stubs"].append(stub["name"])
         plan["nets"][name] = entry
@@ -381,7 +386,6 @@ def prepare(arguments):
     def in_window(shape):
         return shape[1] <= window[2] and window[0] <= shape[3] and shape[2] <= window[3] and window[1] <= shape[4]
 
-    hole = arguments.avoid * 2 // 3
     window_cells = set()
     for name, (master, x, y, orient) in components.items():
         width, height = macros[master][0], macros[master][1]
@@ -410,22 +414,12 @@ def prepare(arguments):
             for shape in shapes:
                 if shape[1] == shape[3]:
                     continue
+                # The segment that a stub lands on becomes that stub's pin, so
+                # that the router joins it anywhere and keeps the same-net
+                # spacing to the rest of the wire
+                if any(stub["layer"] == shape[0] and stub["segment"] == list(shape[1:]) for stub in holes):
+                    continue
                 pieces = [shape]
-                for stub in holes:
-                    if stub["layer"] != shape[0]:
-                        continue
-                    cut = []
-                    for piece in pieces:
-                        layer, x1, y1, x2, y2 = piece
-                        if not (x1 <= stub["x"] <= x2 and y1 <= stub["y"] <= y2):
-                            cut.append(piece)
-                        elif stub["vertical"]:
-                            cut += [p for p in [(layer, x1, y1, x2, stub["y"] - hole),
-                                                (layer, x1, stub["y"] + hole, x2, y2)] if p[4] > p[2]]
-                        else:
-                            cut += [p for p in [(layer, x1, y1, stub["x"] - hole, y2),
-                                                (layer, stub["x"] + hole, y1, x2, y2)] if p[3] > p[1]]
-                    pieces = cut
                 for layer, x1, y1, x2, y2 in pieces:
                     # the reader takes a rectangle with one even side only, so
                     # an odd one is written as two that overlap
@@ -444,17 +438,21 @@ def prepare(arguments):
 
     routed = []
     temporary_pins = []
-    for stub in plan["stubs"]:
+    for name in dict.fromkeys(stub["name"] for stub in plan["stubs"]):
+        group = [stub for stub in plan["stubs"] if stub["name"] == name]
+        pins = " ".join(f"( {stub['pin'][0]} {stub['pin'][1]} )" for stub in group)
+        stub = group[0]
         if "layer" in stub:
-            half = WIDTH[stub["layer"]] // 2
+            x1, y1, x2, y2 = stub["segment"]
+            cx, cy = (x1 + x2) // 2, (y1 + y2) // 2
             temporary_pins.append(
-                f"    - {stub['name']} + NET {stub['name']} + DIRECTION INPUT + USE SIGNAL\n"
-                f"      + LAYER {stub['layer']} ( {-half} {-half} ) ( {half} {half} )\n"
-                f"      + FIXED ( {stub['x']} {stub['y']} ) N ;")
-            routed.append(f"    - {stub['name']} ( PIN {stub['name']} ) ( {stub['pin'][0]} {stub['pin'][1]} ) + USE SIGNAL ;")
+                f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n"
+                f"      + LAYER {stub['layer']} ( {x1 - cx} {y1 - cy} ) ( {x2 - cx} {y2 - cy} )\n"
+                f"      + FIXED ( {cx} {cy} ) N ;")
+            routed.append(f"    - {name} ( PIN {name} ) {pins} + USE SIGNAL ;")
         else:
             target = stub["target_pin"]
-            routed.append(f"    - {stub['name']} ( {target[0]} {target[1]} ) ( {stub['pin'][0]} {stub['pin'][1]} ) + USE SIGNAL ;")
+            routed.append(f"    - {name} ( {target[0]} {target[1]} ) {pins} + USE SIGNAL ;")
     for name, entry in plan["nets"].items():
         if entry["new"]:
             pins = " ".join(f"( {i} {p} )" for i, p in entry["gained"])
@@ -502,7 +500,7 @@ def splice(arguments):
     text, start, end, nets, order = read_def(arguments.patched)
     _, _, _, routed_nets, _ = read_def(arguments.routed)
     stub_wiring = {}
-    for stub in plan["stubs"]:
+    for stub in {stub["name"]: stub for stub in plan["stubs"]}.values():
         record = routed_nets.get(stub["name"])
         statements = [element["text"] for element in routing(record)] if record else []
         if not statements:
