@@ -29,6 +29,13 @@ CORE_PERIOD_PS = 12120
 MINIMUM_RESET_PS = 200_000
 IDLE_CYCLES = 8250
 IDLE_STATUS = (xm.STATUS_IDLE, 0x7)
+REVISIONS = ("A0", "A1")
+
+# An event of eight beats with an early tin_last sets IRQ_STATUS[0] in the data phase of an
+# IRQ_SET write started six hclk cycles after the event is offered, at any phase of hclk. The
+# sweep puts that offset near its middle.
+SET_SWEEP_CYCLES = 16
+SET_SWEEP_BEATS = 8
 
 
 # Detector and events
@@ -102,11 +109,12 @@ def pack_text(text):
 class Run:
     """One bench run: the script, the input beats and the expected packets, built beside the model."""
 
-    def __init__(self, name, seed, detector):
+    def __init__(self, name, seed, detector, revision):
         self.name = name
+        self.revision = revision
         self.rng = np.random.default_rng(seed)
         self.detector = detector
-        self.chip = xm.Corrector()
+        self.chip = xm.Corrector(revision)
         self.script = []
         self.tin = []
         self.arrived = 0
@@ -121,7 +129,7 @@ class Run:
 
     def note(self, text):
         assert len(text) <= 15, text
-        print(f"  {self.name}: {text}")
+        print(f"  {self.name} ({self.revision}): {text}")
         self.command("NOTE", *pack_text(text))
 
     def wait_core(self, cycles):
@@ -149,6 +157,22 @@ class Run:
 
     def check_register(self, address, mask=0xFFFFFFFF):
         self.read(address, self.chip.read_register(address) & mask, mask)
+
+    def check_irq_status(self):
+        """IRQ_STATUS, then irq, which follows one hclk cycle later."""
+        self.check_register(xm.ADDR_IRQ_STATUS)
+        self.command("CHECK_IRQ", self.chip.irq())
+
+    def irq_set_response(self):
+        return OKAY if self.chip.has_irq_set else ERROR
+
+    def irq_set(self, data):
+        """A write to IRQ_SET, which revision A0 answers with ERROR."""
+        self.write(xm.ADDR_IRQ_SET, data, self.irq_set_response())
+        self.chip.write_register(xm.ADDR_IRQ_SET, data)
+
+    def read_irq_set(self):
+        self.read(xm.ADDR_IRQ_SET, 0, response=self.irq_set_response())
 
     def check_counters(self):
         for address in (xm.ADDR_EVENTS, xm.ADDR_FRAME_ERRORS, xm.ADDR_ADAPT_COUNT, xm.ADDR_IRQ_STATUS):
@@ -296,14 +320,32 @@ class Run:
         self.command("RESET", which, length_ps, delay_ps, flags | ((skew_ns & 0xFFFF) << 16))
 
     # files
+    def write_script(self, path):
+        with open(path, "w") as out:
+            out.write(HEADER)
+            for op, a, b, c, d in self.script:
+                out.write(f"{op:02x}{a:06x}{b:08x}{c:08x}{d:08x}\n")
+
+    def save_revision(self, base):
+        """A later revision shares the beats and packets of A0's run, and has its own script only where it differs."""
+        self.command("END")
+        assert self.tin == base.tin and self.tout == base.tout and self.packets == base.packets, \
+            f"{self.name}: the beats or packets of {self.revision} differ from A0's"
+        path = CASES / self.name / f"script_{self.revision.lower()}.hex"
+        if self.script == base.script:
+            path.unlink(missing_ok=True)
+            print(f"  {self.name}: {self.revision} runs A0's script")
+            return
+        self.write_script(path)
+        changed = sum(1 for ours, theirs in zip(self.script, base.script) if ours != theirs)
+        print(f"  {self.name}: {self.revision} script of {len(self.script)} commands, "
+              f"{changed + abs(len(self.script) - len(base.script))} differing from A0's")
+
     def save(self):
         folder = CASES / self.name
         folder.mkdir(parents=True, exist_ok=True)
         self.command("END")
-        with open(folder / "script.hex", "w") as out:
-            out.write(HEADER)
-            for op, a, b, c, d in self.script:
-                out.write(f"{op:02x}{a:06x}{b:08x}{c:08x}{d:08x}\n")
+        self.write_script(folder / "script.hex")
         with open(folder / "tin.hex", "w") as out:
             out.write(HEADER)
             for word, last in self.tin:
@@ -385,8 +427,8 @@ def spaced_update(run):
 
 # Runs
 
-def run_workload(detector):
-    run = Run("workload", 101, detector)
+def run_workload(detector, revision):
+    run = Run("workload", 101, detector, revision)
     run.bring_up(xm.ctrl_word(run=True, adapt=True, rate=4))
     run.note("streaming")
     plan = ["single", "single", "multi", "single", "single", "single", "multi", "single", "single",
@@ -402,8 +444,8 @@ def run_workload(detector):
     return run
 
 
-def run_adapt(detector):
-    run = Run("adapt", 202, detector)
+def run_adapt(detector, revision):
+    run = Run("adapt", 202, detector, revision)
     run.bring_up(xm.ctrl_word(run=True, adapt=True, rate=2))
     segments = [5, 5, 12, 12, 30, 30, 5, 5, 12, 12, 30, 30, 5, 5]
     run.note("adaptation")
@@ -517,8 +559,8 @@ def adapt_small_steps(run):
     run.check_column(hit)
 
 
-def run_baseline(detector):
-    run = Run("baseline", 303, detector)
+def run_baseline(detector, revision):
+    run = Run("baseline", 303, detector, revision)
     run.bring_up(xm.ctrl_word(run=True, adapt=True, rate=0))
     run.note("baselines")
     rng = run.rng
@@ -561,8 +603,8 @@ def run_baseline(detector):
     return run
 
 
-def run_backpressure(detector):
-    run = Run("backpressure", 404, detector)
+def run_backpressure(detector, revision):
+    run = Run("backpressure", 404, detector, revision)
     run.bring_up(xm.ctrl_word(run=True, adapt=True, rate=15))
     for n in range(5):
         run.offer_event(single(run) if n % 2 else multiple(run))
@@ -599,8 +641,8 @@ def run_backpressure(detector):
     return run
 
 
-def run_stop(detector):
-    run = Run("stop", 505, detector)
+def run_stop(detector, revision):
+    run = Run("stop", 505, detector, revision)
     run.bring_up(xm.ctrl_word(run=True, adapt=True, rate=3))
     run.note("singles")
     for segment in [3, 17, 17, 25, 9]:
@@ -662,8 +704,8 @@ def run_stop(detector):
     return run
 
 
-def run_framing(detector):
-    run = Run("framing", 606, detector)
+def run_framing(detector, revision):
+    run = Run("framing", 606, detector, revision)
     run.bring_up(xm.ctrl_word(run=True, adapt=True, rate=4))
     run.write_register(xm.ADDR_IRQ_ENABLE, xm.IRQ_FRAME_ERROR)
 
@@ -716,15 +758,26 @@ def run_framing(detector):
     run.check_counters()
     run.write_register(xm.ADDR_IRQ_STATUS, 0x3)
 
-    # the error counter saturates
+    # One-beat events with tin_last take the count to 0xFFFF, where it stops. In A1 the next
+    # error sets OVERFLOW, which later errors keep.
     run.note("frame counter")
-    run.command("BURST", 65540)
-    run.chip.frame_errors = 0xFFFF
-    run.chip.irq_status |= xm.IRQ_FRAME_ERROR
-    run.wait_core(20)
+    for burst in (xm.FRAME_COUNT_MAX - run.chip.frame_errors, 1, 4):
+        run.command("BURST", burst)
+        for _ in range(burst):
+            run.chip.frame_error()
+        run.wait_core(20)
+        run.check_counters()
+        run.write_register(xm.ADDR_IRQ_STATUS, xm.IRQ_FRAME_ERROR)
+    assert run.chip.frame_errors == xm.FRAME_COUNT_MAX and run.chip.frame_overflow == (revision != "A0")
+
+    # A core reset in a stream clears the count and OVERFLOW. A counter read in the first cycle
+    # after it still finds the core in reset.
+    run.note("overflow reset")
+    stream_reset(run, CORE)
+    run.read(xm.ADDR_FRAME_ERRORS, response=ERROR)
+    run.poll(xm.ADDR_STATUS, 0, xm.STATUS_CORE_RESET | xm.STATUS_LOAD_BUSY)
     run.check_counters()
-    run.offer_event(single(run, 2, 4000.0))
-    run.arrive()
+    run.check_register(xm.ADDR_CTRL)
     run.correct(back_to_back=False)
     run.settle_wait()
     run.check_counters()
@@ -749,8 +802,8 @@ def stream_reset(run, which, beat_spread=400):
     return packets
 
 
-def run_core_reset(detector):
-    run = Run("core_reset", 707, detector)
+def run_core_reset(detector, revision):
+    run = Run("core_reset", 707, detector, revision)
     run.bring_up(xm.ctrl_word(run=True, adapt=True, rate=3), thresh=0x300)
     run.write_register(xm.ADDR_IRQ_ENABLE, xm.IRQ_ADAPT_DONE)
 
@@ -896,8 +949,8 @@ def reset_in_write(run):
         run.check_cm(1, xm.PARAMETER_WORD + channel)
 
 
-def run_fabric_reset(detector):
-    run = Run("fabric_reset", 808, detector)
+def run_fabric_reset(detector, revision):
+    run = Run("fabric_reset", 808, detector, revision)
     run.bring_up(xm.ctrl_word(run=True, adapt=True, rate=2))
     run.write_register(xm.ADDR_IRQ_ENABLE, xm.IRQ_ADAPT_DONE)
 
@@ -951,8 +1004,8 @@ def run_fabric_reset(detector):
     return run
 
 
-def run_both_resets(detector):
-    run = Run("both_resets", 909, detector)
+def run_both_resets(detector, revision):
+    run = Run("both_resets", 909, detector, revision)
     run.bring_up(xm.ctrl_word(run=True, adapt=True, rate=3))
     run.write_register(xm.ADDR_IRQ_ENABLE, 0x3)
 
@@ -988,8 +1041,8 @@ def run_both_resets(detector):
     return run
 
 
-def run_crossing(detector):
-    run = Run("crossing", 1010, detector)
+def run_crossing(detector, revision):
+    run = Run("crossing", 1010, detector, revision)
     run.bring_up(xm.ctrl_word(run=True))
 
     # odd and even numbers of writes before each reset alone
@@ -1097,8 +1150,8 @@ def run_crossing(detector):
     return run
 
 
-def run_host(detector):
-    run = Run("host", 1111, detector)
+def run_host(detector, revision):
+    run = Run("host", 1111, detector, revision)
     run.bring_up(xm.ctrl_word(run=False), back_to_back=True)
 
     run.note("register map")
@@ -1117,10 +1170,11 @@ def run_host(detector):
 
     # REVISION is read-only, so a write of its complement is answered OKAY and changes no bit
     run.note("revision")
+    revision_value = run.chip.read_register(xm.ADDR_REVISION)
     run.check_register(xm.ADDR_REVISION)
-    run.write(xm.ADDR_REVISION, ~xm.REVISION_VALUE & 0xFFFFFFFF)
+    run.write(xm.ADDR_REVISION, ~revision_value & 0xFFFFFFFF)
     run.check_register(xm.ADDR_REVISION)
-    run.write(xm.ADDR_REVISION, xm.REVISION_VALUE)
+    run.write(xm.ADDR_REVISION, revision_value)
     run.check_register(xm.ADDR_REVISION)
 
     run.note("refusals")
@@ -1133,16 +1187,24 @@ def run_host(detector):
     for address in (0x0002, 0x0005, 0x1001, 0x1803):
         run.read(address, response=ERROR)
         run.write(address, 0xFFFFFFFF, ERROR)
-    for address in (0x0018, 0x002C, 0x0030, 0x0FFC, 0x2000, 0x4000, 0x8000, 0xFFFC):
+    for address in (0x002C, 0x0030, 0x0FFC, 0x2000, 0x4000, 0x8000, 0xFFFC):
         run.read(address, response=ERROR)
         run.write(address, 0xFFFFFFFF, ERROR)
     run.check_register(xm.ADDR_CTRL)
+
+    # IRQ_SET lies outside A0's map
+    run.read_irq_set()
+    run.irq_set(0xFFFFFFFF)
+    run.check_irq_status()
+    run.write_register(xm.ADDR_IRQ_STATUS, 0x3)
+    run.check_irq_status()
 
     # a back-to-back mix of registers, coefficients and errors
     run.note("pipelined")
     mix = [("write", xm.ADDR_IRQ_ENABLE, 0x2, OKAY), ("read", xm.ADDR_IRQ_ENABLE, 0x2, 0xFFFFFFFF, OKAY),
            ("read", 0x0030, 0, 0, ERROR), ("read", xm.ADDR_ID, xm.ID_VALUE, 0xFFFFFFFF, OKAY),
-           ("read", xm.ADDR_REVISION, xm.REVISION_VALUE, 0xFFFFFFFF, OKAY),
+           ("read", xm.ADDR_REVISION, revision_value, 0xFFFFFFFF, OKAY),
+           ("read", xm.ADDR_IRQ_SET, 0, 0xFFFFFFFF, run.irq_set_response()),
            ("write", xm.ADDR_EVENTS, 0x55, ERROR), ("write", xm.ADDR_IRQ_ENABLE, 0x0, OKAY),
            ("read", xm.ADDR_EVENTS, 0, 0xFFFFFFFF, OKAY), ("read", xm.ADDR_CM0 + 8, run.chip.store.words[0][2], 0xFFFFFFFF, OKAY),
            ("read", xm.ADDR_ID, 0, 0, ERROR, 0), ("read", xm.ADDR_CM1 + 4 * 390, run.chip.store.words[1][390], 0xFFFFFFFF, OKAY),
@@ -1234,11 +1296,89 @@ def run_host(detector):
     run.check_counters()
     run.write_register(xm.ADDR_IRQ_STATUS, xm.IRQ_ADAPT_DONE)
     run.check_counters()
+
+    host_irq_set(run)
     return run
 
 
-def run_idle(detector):
-    run = Run("idle", 1212, detector)
+def host_irq_set(run):
+    """IRQ_SET alone, against events and clears, and in the first cycle after a fabric reset."""
+    run.note("irq set")
+    run.write_register(xm.ADDR_IRQ_STATUS, 0x3)
+    for bit in (xm.IRQ_FRAME_ERROR, xm.IRQ_ADAPT_DONE):
+        for enable in (bit, 0):
+            run.write_register(xm.ADDR_IRQ_ENABLE, enable)
+            run.irq_set(bit)
+            run.read_irq_set()
+            run.check_irq_status()
+            run.write_register(xm.ADDR_IRQ_ENABLE, bit - enable)
+            run.check_irq_status()
+            run.write_register(xm.ADDR_IRQ_STATUS, bit)
+            run.check_irq_status()
+
+    # only bits 1:0 act
+    run.write_register(xm.ADDR_IRQ_ENABLE, 0x3)
+    run.irq_set(0xFFFFFFFC)
+    run.check_irq_status()
+    run.irq_set(0)
+    run.check_irq_status()
+
+    # Sweep each write over the arrival of a framing error. A set of the other bit must not
+    # lose the event, and a set of its own bit counts with it as one.
+    run.note("set in event")
+    for data in (xm.IRQ_FRAME_ERROR, xm.IRQ_ADAPT_DONE, 0x3):
+        for offset in range(SET_SWEEP_CYCLES):
+            run.write_register(xm.ADDR_IRQ_STATUS, 0x3)
+            run.offer([0] * SET_SWEEP_BEATS, [0] * (SET_SWEEP_BEATS - 1) + [1])
+            run.wait_hclk(offset)
+            run.irq_set(data)
+            run.arrive()
+            run.wait_hclk(SET_SWEEP_CYCLES)
+            run.check_irq_status()
+    run.check_counters()
+
+    # back-to-back transfers act in bus order
+    run.note("set and clear")
+    for bit in (xm.IRQ_FRAME_ERROR, xm.IRQ_ADAPT_DONE):
+        run.irq_set(bit)
+        run.check_irq_status()
+        for order in ((xm.ADDR_IRQ_STATUS, xm.ADDR_IRQ_SET), (xm.ADDR_IRQ_SET, xm.ADDR_IRQ_STATUS)):
+            accesses = []
+            for address in order:
+                response = run.irq_set_response() if address == xm.ADDR_IRQ_SET else OKAY
+                accesses.append(("write", address, bit, response))
+                run.chip.write_register(address, bit)
+            run.pipeline(accesses)
+            run.check_irq_status()
+
+    # A fabric reset cuts the first of two events, which completes. IRQ_SET is written in the
+    # first cycle after the reset, and adaptation is off, so no other event sets a bit.
+    run.note("fabric reset")
+    run.write_register(xm.ADDR_CTRL, xm.ctrl_word(run=True))
+    run.write_register(xm.ADDR_IRQ_STATUS, 0x3)
+    run.offer_event(multiple(run))
+    run.offer_event(multiple(run))
+    run.arrive()
+    packets = run.correct(1, back_to_back=False)
+    run.wait_beat(packets[0], 200, 200)
+    run.reset(FABRIC)
+    run.chip.fabric_reset()
+    run.irq_set(0x3)
+    run.check_irq_status()
+    run.write_register(xm.ADDR_IRQ_ENABLE, xm.IRQ_ADAPT_DONE)
+    run.check_irq_status()
+    run.check_register(xm.ADDR_CTRL)
+    run.wait_packets()
+    run.poll(xm.ADDR_STATUS, *IDLE_STATUS)
+    run.command("CHECK_PACKETS", len(run.packets))
+    run.write_register(xm.ADDR_CTRL, xm.ctrl_word(run=True))
+    run.correct(back_to_back=False)
+    run.settle_wait()
+    run.check_counters()
+
+
+def run_idle(detector, revision):
+    run = Run("idle", 1212, detector, revision)
     run.bring_up(xm.ctrl_word(run=True, adapt=True, rate=4))
 
     # about 100 us with both clocks running and nothing to correct
@@ -1308,13 +1448,18 @@ def main():
         if names and name not in names:
             continue
         print(f"{name}:")
-        build(detector).save()
+        base = build(detector, REVISIONS[0])
+        base.save()
+        for revision in REVISIONS[1:]:
+            build(detector, revision).save_revision(base)
     (CASES / "README.rst").write_text(
         "Testbench cases\n===============\n\n"
         "Every file below this folder is generated by ``python3 model/make_cases.py`` from the\n"
         "reference model and must not be edited. Each run has its own folder with the script\n"
         "(``script.hex``), the input beats (``tin.hex``), the expected output beats (``tout.hex``)\n"
-        "and the expected packets (``packets.hex``).\n")
+        "and the expected packets (``packets.hex``). Where revision A1 expects other register\n"
+        "values or responses, the folder also holds A1's script (``script_a1.hex``), which the\n"
+        "bench reads instead when it is built with ``REVISION_A1``.\n")
 
 
 if __name__ == "__main__":

@@ -19,8 +19,8 @@ MARKER_SAMPLE = -32768
 MARKER_WORD = 0x8000_8000_8000_8000
 
 ID_VALUE = 0x58544331
-# revision A0, the tape-out base; later revisions change the tie cells' metal
-REVISION_VALUE = 0x000000A0
+# REVISION of each silicon revision; A1 is a metal-only change of A0
+REVISION_VALUES = {"A0": 0x000000A0, "A1": 0x000000A1}
 CTRL_RESET = 0x00000080
 THRESH_RESET = 0x00000200
 
@@ -30,6 +30,7 @@ ADDR_THRESH = 0x0008
 ADDR_STATUS = 0x000C
 ADDR_IRQ_STATUS = 0x0010
 ADDR_IRQ_ENABLE = 0x0014
+ADDR_IRQ_SET = 0x0018
 ADDR_REVISION = 0x001C
 ADDR_EVENTS = 0x0020
 ADDR_FRAME_ERRORS = 0x0024
@@ -46,6 +47,8 @@ STATUS_CORE_RESET = 0x2
 STATUS_LOAD_BUSY = 0x4
 IRQ_FRAME_ERROR = 0x1
 IRQ_ADAPT_DONE = 0x2
+FRAME_COUNT_MAX = 0xFFFF
+FRAME_OVERFLOW = 1 << 16
 
 
 # Integer arithmetic
@@ -297,7 +300,11 @@ class Update:
 class Corrector:
     """State of xtc between events: registers, counters, coefficients and the adaptation unit."""
 
-    def __init__(self):
+    def __init__(self, revision="A0"):
+        assert revision in REVISION_VALUES, revision
+        self.revision = revision
+        self.has_irq_set = revision != "A0"
+        self.has_frame_overflow = revision != "A0"
         self.store = CoefficientStore()
         self.ctrl = CTRL_RESET
         self.thresh = THRESH_RESET
@@ -307,6 +314,7 @@ class Corrector:
         self.core_thresh = THRESH_RESET
         self.events = 0
         self.frame_errors = 0
+        self.frame_overflow = False
         self.updates = 0
         self.skipped = 0
         self.lfsr = LFSR_SEED
@@ -330,17 +338,22 @@ class Corrector:
             self.irq_status &= ~data & 0x3
         elif address == ADDR_IRQ_ENABLE:
             self.irq_enable = data & 0x3
+        elif address == ADDR_IRQ_SET and self.has_irq_set:
+            self.irq_status |= data & 0x3
 
     def read_register(self, address):
+        if address == ADDR_IRQ_SET:
+            assert self.has_irq_set, "IRQ_SET is outside revision A0's map"
+            return 0
         return {
             ADDR_ID: ID_VALUE,
             ADDR_CTRL: self.ctrl,
             ADDR_THRESH: self.thresh,
             ADDR_IRQ_STATUS: self.irq_status,
             ADDR_IRQ_ENABLE: self.irq_enable,
-            ADDR_REVISION: REVISION_VALUE,
+            ADDR_REVISION: REVISION_VALUES[self.revision],
             ADDR_EVENTS: self.events & 0xFFFFFFFF,
-            ADDR_FRAME_ERRORS: self.frame_errors,
+            ADDR_FRAME_ERRORS: self.frame_errors | (FRAME_OVERFLOW if self.frame_overflow else 0),
             ADDR_ADAPT_COUNT: (self.updates & 0xFFFF) | ((self.skipped & 0xFFFF) << 16),
         }[address]
 
@@ -356,9 +369,15 @@ class Corrector:
                 traces = traces_from_beats(event)
                 self.slots.append((traces, classify(traces, self.core_thresh)))
             elif kind == "error":
-                self.frame_errors = min(0xFFFF, self.frame_errors + 1)
-                self.irq_status |= IRQ_FRAME_ERROR
-                self.log.append("framing error")
+                self.frame_error()
+
+    def frame_error(self):
+        """One framing error: the count saturates, and in A1 an error at the saturated count sets OVERFLOW."""
+        if self.frame_errors == FRAME_COUNT_MAX and self.has_frame_overflow:
+            self.frame_overflow = True
+        self.frame_errors = min(FRAME_COUNT_MAX, self.frame_errors + 1)
+        self.irq_status |= IRQ_FRAME_ERROR
+        self.log.append("framing error")
 
     # adaptation unit
     def finish_update(self):
@@ -411,6 +430,7 @@ class Corrector:
     def core_reset(self):
         self.core_ctrl, self.core_thresh = CTRL_RESET, THRESH_RESET
         self.events = self.frame_errors = self.updates = self.skipped = 0
+        self.frame_overflow = False
         self.lfsr = LFSR_SEED
         self.update = None
         self.framer.reset()
