@@ -305,6 +305,7 @@ class Corrector:
         self.revision = revision
         self.has_irq_set = revision != "A0"
         self.has_frame_overflow = revision != "A0"
+        self.scan_mode = False
         self.store = CoefficientStore()
         self.ctrl = CTRL_RESET
         self.thresh = THRESH_RESET
@@ -386,8 +387,11 @@ class Corrector:
         entries, self.lfsr = column_update(matrix, update.sums, update.hit, update.rate, self.lfsr)
         if entries is None:
             return
-        for i, value in entries.items():
-            self.store.set_half(*matrix_location(i, update.hit), value)
+
+        # With scan_mode at 1 neither macro is selected, so the column write changes nothing.
+        if not self.scan_mode:
+            for i, value in entries.items():
+                self.store.set_half(*matrix_location(i, update.hit), value)
         self.updates += 1
         self.irq_status |= IRQ_ADAPT_DONE
         self.log.append(f"column {update.hit} written at rate {update.rate}")
