@@ -18,12 +18,32 @@ Sign-off builds the bench with Verilator and runs it once for each entry of
 
     signoff run signoff/xtc.toml --only design,bench
 
+The bench expects revision A0 unless it is built with the define
+``REVISION_A1``, which the design description of revision A1
+(``design_a1.json``) sets for the bench. The generator builds every run once for
+each revision from the same events, and checks that both revisions give the
+same input beats and the same packets. Where revision A1 expects other register
+values or responses, it writes A1's script beside A0's as ``script_a1.hex``, and
+an A1 bench reads that file instead of ``script.hex``. Only the ``host`` and
+``framing`` runs have one. To run revision A1, apply its patch first::
+
+    make a1-rtl
+
+and then give sign-off a configuration whose ``design`` is ``design_a1.json``.
+
 After a change to the model or to the generator, regenerate the cases and commit
 them with the change, because continuous integration fails when the committed
 cases differ from what the generator writes. A run prints each packet as it is
 received and each section of its script as it starts, and ends with
-``BENCH PASS`` or ``BENCH FAIL``. The twelve runs take about 15 s together,
-against the 40 s that sign-off allows.
+``BENCH PASS`` or ``BENCH FAIL``.
+
+The twelve runs simulate 18.2 ms together and must stay within the 40 s that
+sign-off allows. Run one after another while other jobs ran, the shortest of
+three passes took 17.0 s for A0 and 17.5 s for A1, against 16.1 s (17.5 ms
+simulated) before the revision A1 cases, which added 0.3 ms to ``host``, 0.27
+ms to ``framing`` and 0.15 ms to ``stop``. Sign-off's own sum, taken with four
+runs at a time, was 15.2 s before and 20.6 s (A0) and 22.1 s (A1) after, on a
+busier machine.
 
 Checks in every run
 -------------------
@@ -83,10 +103,10 @@ remaining six start from zeros. The findings are those of the design review
      - ``tout_ready`` low for long stretches, then ready 4 of 5, 5 of 7, 2 of 19 and at random.
      - R3
    * - ``stop``
-     - A stop during a division, a refused coefficient write, a host matrix with saturating rows, and a restart.
+     - A stop during a division, a refused coefficient write, a host matrix with saturating rows, a restart, and a column write and a host write with ``scan_mode`` at 1.
      - R4, C3
    * - ``framing``
-     - Early, late and missing ``tin_last``, ``tin_last`` on beat 0, a core reset after 300 beats with the source resuming at beat 300, and ``FRAME_ERRORS`` saturation.
+     - Early, late and missing ``tin_last``, ``tin_last`` on beat 0, a core reset after 300 beats with the source resuming at beat 300, ``FRAME_ERRORS`` saturation with ``OVERFLOW``, and a core reset in a stream that clears both.
      - R6, S4, S5
    * - ``core_reset``
      - A core reset in a stream during a division, the marker held by ``tout_ready``, accesses during a long reset, core resets after exactly 664, 665 and 666 output beats of an event, and core resets around a column write.
@@ -101,7 +121,7 @@ remaining six start from zeros. The findings are those of the design review
      - Odd and even numbers of register writes before each reset alone, and a reset in each core cycle of a register load and of a coefficient access.
      - R7, S3
    * - ``host``
-     - Register map, ``REVISION`` read before and after a write of its complement, refusals, pipelined transfers, IDLE and BUSY, an address phase behind another slave's wait states, writes during a load, reads while an update lands, and interrupts.
+     - Register map, ``REVISION`` read before and after a write of its complement, refusals, pipelined transfers, IDLE and BUSY, an address phase behind another slave's wait states, writes during a load, reads while an update lands, interrupts, and ``IRQ_SET`` alone, against framing errors, against clears and after a fabric reset in a stream.
      - none
    * - ``idle``
      - Bring-up and start as in ``workload``, then 8,250 core cycles (100 us) with both clocks running and no event, then one event. It gives the activity for an idle-power figure.
@@ -303,6 +323,100 @@ checks fail too, and Verilator stops first at ``lane_gate_check`` or
 ``deconv_gate_check``. The four-state simulator goes on past a failure and reports
 the hold check on the same edges.
 
+Revision A1 cases
+-----------------
+
+Revision A1 reads 0xA1 from ``REVISION``, answers ``IRQ_SET`` and keeps
+``FRAME_ERRORS.OVERFLOW`` (*Suining-XTC interface*, register map). The cases
+below run in both revisions. Built for A0, the bench expects ERROR from every
+access to ``IRQ_SET``, 0 in ``OVERFLOW`` and 0xA0 in ``REVISION``, and the same
+beats and packets as in A1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - run
+     - section
+     - check
+   * - ``host``
+     - revision
+     - ``REVISION`` reads 0xA0 or 0xA1 before and after a write of its complement, and once in the pipelined mix.
+   * - ``host``
+     - refusals
+     - A read of ``IRQ_SET`` returns 0, and a write of 0xFFFF_FFFF sets both ``IRQ_STATUS`` bits. A pipelined read of ``IRQ_SET`` follows an ERROR and precedes a write.
+   * - ``host``
+     - irq set
+     - Each bit is set with its ``IRQ_ENABLE`` bit on and off. ``IRQ_STATUS`` and ``irq`` are read after the set, after the enable is turned over and after the bit is cleared. Every access to ``IRQ_SET`` must be a zero-wait OKAY, and writes of 0xFFFF_FFFC and 0 change nothing.
+   * - ``host``
+     - set in event
+     - An event of eight beats ends with an early ``tin_last``, and a write to ``IRQ_SET`` starts 0 to 15 ``hclk`` cycles after the event is offered. Each offset runs with bit 0, bit 1 and both written, 48 writes in all. ``IRQ_STATUS[0]`` and the written bits must be set every time.
+   * - ``host``
+     - set and clear
+     - For each bit, a clear and a set in back-to-back transfers leave it 1, and a set and a clear leave it 0.
+   * - ``host``
+     - fabric reset
+     - A fabric reset lands between output beats 200 and 399 of the first of two events, and a write of 3 to ``IRQ_SET`` is in the first ``hclk`` cycle after ``hresetn`` rises. ``IRQ_STATUS`` reads 3, ``irq`` follows ``IRQ_ENABLE``, the event completes and the second one waits for the restart.
+   * - ``framing``
+     - frame counter
+     - 65,534 one-beat events with ``tin_last`` take the count from 1 to 0xFFFF with ``OVERFLOW`` at 0. One more sets ``OVERFLOW``, and four more leave the count at 0xFFFF. ``IRQ_STATUS[0]`` is cleared before each burst and must be set after it.
+   * - ``framing``
+     - overflow reset
+     - A core reset cuts the second of a stream of events. A read of ``FRAME_ERRORS`` in the first ``hclk`` cycle after ``rst_core_n`` rises gets ERROR, because ``CORE_RESET`` falls only after the core's reset synchronizer and a two-flop synchronizer into ``hclk``. The count and ``OVERFLOW`` then read 0.
+   * - ``stop``
+     - scan mode
+     - See below. This case applies to both revisions.
+
+The bench cannot see the cycle in which a framing error reaches
+``IRQ_STATUS``, so the sweep was checked on a copy of A1's RTL in which a write
+to ``IRQ_SET`` takes the place of the events of its cycle. With each offset run
+alone, the ``host`` run failed at offset 6 only, on the write of bit 1 (read
+0x2, 0x3 expected), with the ``hclk`` phases of seeds 1, 2, 3 and 13. Run whole,
+the sweep failed exactly once on that copy with each of seeds 1 to 5 and 13. A
+second copy with
+``OVERFLOW`` cleared by the fabric reset instead of the core reset failed the
+``framing`` run on both reads of ``FRAME_ERRORS`` after the core reset
+(0x0001_0000).
+
+Each revision's bench was also run on the other revision's RTL, where the new
+cases must fail. The other ten runs passed there. The counts below come from
+runs with ``+error_limit=1000``, because a run normally stops at its tenth
+error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - bench on RTL
+     - run
+     - failures
+   * - A1 on A0
+     - ``host``
+     - 132 errors: ``REVISION`` reads 0xA0 (4 reads), all 68 accesses to ``IRQ_SET`` get ERROR, 50 reads of ``IRQ_STATUS`` lack the set bits, and ``irq`` stays low 10 times
+   * - A1 on A0
+     - ``framing``
+     - 2 errors: ``FRAME_ERRORS`` reads 0x0000_FFFF after the overflowing error and after four more, 0x0001_FFFF expected
+   * - A0 on A1
+     - ``host``
+     - 132 errors, the same accesses as above the other way round: 0xA1, OKAY, bits set and ``irq`` high
+   * - A0 on A1
+     - ``framing``
+     - 2 errors: ``FRAME_ERRORS`` reads 0x0001_FFFF, 0x0000_FFFF expected
+
+Scan mode and the coefficient macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench holds ``scan_mode`` at 0 except in the last section of the ``stop``
+run. There a single-segment event on segment 6 is corrected with adaptation on.
+Once its last output beat has left, ``scan_mode`` rises, the corrector is
+stopped, and the update of column 6 completes while ``IDLE`` is awaited. The
+column write starts about 2,300 core cycles after that beat, so it falls well
+inside the window. A host write of the complement of CM0 word 0 follows, with
+the corrector stopped and idle, and must get OKAY. ``scan_mode`` then falls, and
+word 0 and every word of column 6 must read their old values, while
+``ADAPT_COUNT`` counts the update. Reads while ``scan_mode`` is 1 return an
+undefined value, so none are made then.
+
 Mutants
 -------
 
@@ -314,6 +428,15 @@ of 30 and 15 of 20, with 3 and 2 others proved equivalent. Of its seven
 survivors, four change nothing that a run can see, one is out of reach, one
 shows only with ``scan_mode`` at 1, and one is caught by the clock gate
 assertions outside this check.
+
+With the revision A1 cases the runs catch 28 of 30 and 16 of 20, on A0's RTL and
+on A1's alike (3 and 2 proved equivalent). The ``scan_mode`` mutant of CM0 is
+now caught by the ``stop`` run: CM0 word 0 reads back the complement that the
+host wrote (0x009B_BFFA, 0xFF64_4005 expected), and the even rows of column 6
+read their new entries. The six survivors left are those of the table below
+without it. A1's patch moves one mutant of the draw: on A1's RTL the ``host``
+run catches ``write_irq_set`` stuck at 0, and A0's ``u_tin.channel[3]`` stuck at
+0 drops out. Every other mutant and verdict is the same on both.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +455,7 @@ assertions outside this check.
    * - ``u_adapt.accumulate_read`` never reset (release 1.4)
      - Not observable, as ``take_low``. It loads ``state == SUM && sum_valid``, which is low in reset, on every edge of the adaptation gate.
    * - ``scan_mode`` stuck at 0 in the port 0 chip select of ``u_coef.u_cm0`` (release 1.4)
-     - Not observable in the bench, which holds ``scan_mode`` at 0. Only in test would the port stay selectable.
+     - Caught from the revision A1 cases on by the ``stop`` run, whose host write and column write with ``scan_mode`` at 1 then land in CM0 (see Scan mode and the coefficient macros).
    * - ``lane_hold != 4'd0`` inverted in ``u_seq``
      - Survives this check only. The lane clock gate then never closes, and every run fails on ``lane_gate_check``. The mutants check reads the RTL with its assertions left out, and every register behind the gate has an enable of its own, so no port shows the change.
 
@@ -664,8 +787,21 @@ Known weaknesses
   RTL without them. A mutant that only keeps a gate open survives there.
 - ``EVENTS`` and ``ADAPT_COUNT`` are never run up to their wrap, nor
   ``ADAPT_COUNT.SKIPPED`` past a few counts.
-- The bench holds ``scan_en`` and ``scan_mode`` at 0. Scan is left to the
-  scan check's shift and capture simulations, which have no delays.
+- The bench holds ``scan_en`` at 0, and ``scan_mode`` at 0 outside the scan
+  mode section of the ``stop`` run. Scan is left to the scan check's shift and
+  capture simulations, which have no delays. With ``scan_mode`` at 1 only port
+  0 of CM0 and CM1 is written. Port 1 and the trace banks are not tried.
+- The ``IRQ_SET`` sweep meets framing errors alone. No write is swept over the
+  arrival of an adaptation event (``IRQ_STATUS[1]``), and each sweep runs at one
+  phase of ``hclk`` in a run.
+- ``OVERFLOW`` is reached only in the ``framing`` run, because 65,536 framing
+  errors take 0.8 ms of simulated time.
+- The revision A1 cases and the ``scan_mode`` section have run on the RTL of
+  both revisions only. Sign-off's gate simulation, which repeats them on the
+  netlists, has not been run with them.
+- An A1 bench runs A0's script in every folder without ``script_a1.hex``. The
+  generator writes that file wherever the two scripts differ, and each run
+  prints the script that it read.
 - Every run uses the clock periods of the specification, 12.12 ns and 20 ns.
   Only the phase of ``hclk`` varies with the seed.
 - The mean step of S2 is a statistical property. The bench sees it only as
