@@ -319,7 +319,7 @@ check-floorplan: $(STAMP_DIR)/stitch.done
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(BUILD)/equiv_final $(BUILD)/equiv_eco $(STAMP_DIR) \
-	  $(BUILD)/kit_update $(BUILD)/eco $(BUILD)/eco_check $(BUILD)/views
+	  $(BUILD)/kit_update $(BUILD)/eco $(BUILD)/eco_check $(BUILD)/views $(BUILD)/a1
 
 FORCE:
 
