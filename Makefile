@@ -329,6 +329,7 @@ OWN_DIR := $(BUILD)/ownchecks
 CHECK_STAGE ?= $(STAMP_DIR)/stitch.done
 CHECK_NETLIST ?= $(STITCH_NETLIST)
 CHECK_DEF ?= $(STITCH_DEF)
+CHECK_RTL ?= $(RTL)
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
 CLOCK_LIB_DIR ?= $(CELL_DIR)/lib
@@ -348,7 +349,7 @@ check-scan: $(CHECK_STAGE)
 
 # control outputs known after reset, RTL and netlist
 check-xprop: $(CHECK_STAGE)
-	python3 scripts/check_xprop.py --rtl $(RTL) --netlist $(CHECK_NETLIST) \
+	python3 scripts/check_xprop.py --rtl $(CHECK_RTL) --netlist $(CHECK_NETLIST) \
 	  --simulator "$(SIMULATOR)" --work $(OWN_DIR)/xprop
 
 # REVISION tie cells, their read path, a read over AHB and a planted swap of two ties
@@ -383,19 +384,25 @@ check-utilization: $(CHECK_STAGE)
 # Continuous integration: cases up to date, bench with coverage and mutants,
 # the flow through placement, equivalence, early sign-off and the floorplan check
 CI_DIR := $(BUILD)/ci
-CI_STEPS := ci-cases ci-signoff ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-cases ci-signoff ci-place ci-equiv ci-early ci-floorplan ci-a1
 
 .PHONY: check $(CI_STEPS)
 
+# Each step in turn, a stamp of its outcome in a folder: steps, folder. A
+# step that fails does not stop the others.
+define run_steps
+@mkdir -p $(2); rm -f $(2)/*.passed $(2)/*.failed
+@for step in $(1); do \
+  echo "== $$step"; \
+  if $(MAKE) --no-print-directory $$step; then touch $(2)/$$step.passed; \
+  else touch $(2)/$$step.failed; echo "$$step: FAILED"; fi; \
+done
+@passed=$$(ls $(2)/*.passed 2>/dev/null | wc -l); failed=$$(ls $(2)/*.failed 2>/dev/null | wc -l); \
+  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
 check:
-	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.passed $(CI_DIR)/*.failed
-	@for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then touch $(CI_DIR)/$$step.passed; \
-	  else touch $(CI_DIR)/$$step.failed; echo "$$step: FAILED"; fi; \
-	done
-	@passed=$$(ls $(CI_DIR)/*.passed 2>/dev/null | wc -l); failed=$$(ls $(CI_DIR)/*.failed 2>/dev/null | wc -l); \
-	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	$(call run_steps,$(CI_STEPS),$(CI_DIR))
 
 # the committed cases equal what the model generates
 ci-cases:
@@ -419,11 +426,17 @@ ci-early: place
 
 ci-floorplan: check-floorplan
 
+# revision A1's patch applied and synthesized, and its sign-off configurations read
+ci-a1: a1-synth
+	$(SIGNOFF) validate signoff/$(TOP)_a1.toml
+	$(SIGNOFF) validate signoff/$(TOP)_a1_idle.toml
+
 # Sign-off of the final layout: the whole sign-off run, then the own checks
 # on the final netlist, with the parasitics that the run extracted, and its
 # proof against the RTL. The ECO follows on the frozen layout, with its own
 # configuration and the same own checks and proof on its netlist, the updated
-# Liberty and the raised rules.
+# Liberty and the raised rules. Revision A1's steps on the ECO layout are
+# added last, in eco/a1.mk.
 SIGNOFF_STEPS := signoff-sources signoff-run equiv-final signoff-scan signoff-xprop signoff-revision signoff-clock \
   signoff-utilization eco-sources check-eco equiv-eco signoff-eco-run signoff-eco-scan signoff-eco-xprop \
   signoff-eco-revision signoff-eco-clock signoff-eco-utilization signoff-spares signoff-idle signoff-eco-idle
@@ -436,14 +449,7 @@ SIGNOFF_DIR := $(BUILD)/signoff-steps
 .PHONY: signoff $(SIGNOFF_STEPS)
 
 signoff: gds eco
-	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/*.passed $(SIGNOFF_DIR)/*.failed
-	@for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then touch $(SIGNOFF_DIR)/$$step.passed; \
-	  else touch $(SIGNOFF_DIR)/$$step.failed; echo "$$step: FAILED"; fi; \
-	done
-	@passed=$$(ls $(SIGNOFF_DIR)/*.passed 2>/dev/null | wc -l); failed=$$(ls $(SIGNOFF_DIR)/*.failed 2>/dev/null | wc -l); \
-	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_DIR))
 
 # the committed feed points equal those of the final layout
 signoff-sources: gds
