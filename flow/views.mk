@@ -27,6 +27,14 @@ ECO_RC_tt_025C_1v80 ?= $(ECO_KIT_DIR)/rules.openrcx.sky130A.nom.calibre
 ECO_RC_ff_n40C_1v95 ?= $(ECO_KIT_DIR)/rules.openrcx.sky130A.min.calibre
 ECO_SIGNOFF_SPEF ?= $(BUILD)/signoff/$(TOP)_eco/parasitics
 
+# Revision A1 on the ECO's kit. Its set goes to build/a1/views and adds the
+# spare table with the used spares marked, the patch table and the report of
+# the changed masks.
+A1_VIEW_DIR := $(A1_LAYOUT_DIR)
+A1_VIEW_SIGNOFF_SPEF := $(A1_SIGNOFF_OUT)/$(TOP)_a1/parasitics
+$(foreach corner,$(VIEW_CORNERS),$(eval A1_VIEW_LIB_$(corner) := $(ECO_LIB_$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval A1_VIEW_RC_$(corner) := $(ECO_RC_$(corner))))
+
 # Agreement with sign-off's extraction of the same layout: each corner's total
 # capacitance and resistance in percent, and the clock arrivals at ss in ns.
 VIEW_MAX_TOTAL_DIFFERENCE := 1.0
@@ -39,17 +47,23 @@ VIEW_MAKE_FLAGS := --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 view_inputs = VIEW_DESIGN=$($(1)_DIR) VIEW_SIGNOFF_SPEF=$($(1)_SIGNOFF_SPEF) \
   $(foreach corner,$(VIEW_CORNERS),VIEW_LIB_$(corner)=$($(1)_LIB_$(corner)) VIEW_RC_$(corner)=$($(1)_RC_$(corner)))
 
-.PHONY: views views-frozen views-eco view-set
+.PHONY: views views-frozen views-eco views-a1 view-set
 
 views: views-frozen
 	@if [ -f $(ECO_DIR)/final.odb ]; then $(MAKE) $(VIEW_MAKE_FLAGS) views-eco; \
 	  else echo "views: no ECO database in $(ECO_DIR), so only the frozen design's views"; fi
+	@if [ -f $(A1_LAYOUT_DIR)/final.odb ]; then $(MAKE) $(VIEW_MAKE_FLAGS) views-a1; \
+	  else echo "views: no A1 database in $(A1_LAYOUT_DIR), so no views of revision A1"; fi
 
 views-frozen: $(STAMP_DIR)/gds.done
 	$(MAKE) $(VIEW_MAKE_FLAGS) view-set VIEW_NAME=frozen $(call view_inputs,FROZEN)
 
 views-eco:
 	$(MAKE) $(VIEW_MAKE_FLAGS) view-set VIEW_NAME=eco $(call view_inputs,ECO)
+
+views-a1: $(A1_STAMP_DIR)/gds.done
+	$(MAKE) $(VIEW_MAKE_FLAGS) view-set VIEW_NAME=a1 VIEW_OUT=$(A1_DIR)/views $(call view_inputs,A1_VIEW) \
+	  VIEW_USED_SPARES=$(A1_USED_SPARES) VIEW_PATCH_TABLE=$(A1_PATCH_TABLE)
 
 # One set of views, for the design in VIEW_DESIGN, into VIEW_DIR/VIEW_NAME
 ifdef VIEW_NAME
@@ -66,7 +80,8 @@ VIEW_SDC_func := $(SDC)
 VIEW_SDC_shift := $(SHIFT_SDC)
 VIEW_FILES := $(VIEW_OUT)/$(TOP).gds $(VIEW_OUT)/$(TOP).lef $(VIEW_OUT)/$(TOP).v $(VIEW_OUT)/$(TOP)_power.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/$(TOP)_$(corner).lib) $(VIEW_SPEFS) \
-  $(foreach mode,$(VIEW_MODES),$(VIEW_OUT)/$(TOP)_$(mode).sdc) $(VIEW_OUT)/$(TOP)_pins.csv $(VIEW_OUT)/$(TOP)_spares.csv
+  $(foreach mode,$(VIEW_MODES),$(VIEW_OUT)/$(TOP)_$(mode).sdc) $(VIEW_OUT)/$(TOP)_pins.csv $(VIEW_OUT)/$(TOP)_spares.csv \
+  $(if $(VIEW_PATCH_TABLE),$(VIEW_OUT)/$(TOP)_patch.csv $(VIEW_OUT)/$(TOP)_masks.rpt)
 
 view-set: $(VIEW_FILES)
 	@for seconds in $(VIEW_LOGS)/*.seconds; do echo "views: $(VIEW_NAME) $$(basename $$seconds .seconds), $$(cat $$seconds)"; done
@@ -131,10 +146,22 @@ $(VIEW_OUT)/$(TOP)_pins.csv: scripts/pin_order.py $(VIEW_DESIGN)/final.def
 	python3 scripts/pin_order.py $(VIEW_DESIGN)/final.def -o $@
 
 # spare cells of the final DEF, checked against the stage that placed them
-$(VIEW_OUT)/$(TOP)_spares.csv: scripts/check_spares.py $(VIEW_DESIGN)/final.def $(STITCH_DEF)
+$(VIEW_OUT)/$(TOP)_spares.csv: scripts/check_spares.py $(VIEW_DESIGN)/final.def $(STITCH_DEF) $(VIEW_USED_SPARES)
 	mkdir -p $(VIEW_LOGS)
-	$(SPARE_CHECK) --def $(VIEW_DESIGN)/final.def --table $@ > $(VIEW_LOGS)/spares.log \
-	  || { tail -20 $(VIEW_LOGS)/spares.log; exit 1; }
+	$(SPARE_CHECK) --def $(VIEW_DESIGN)/final.def $(if $(VIEW_USED_SPARES),--used $(VIEW_USED_SPARES)) \
+	  --table $@ > $(VIEW_LOGS)/spares.log || { tail -20 $(VIEW_LOGS)/spares.log; exit 1; }
+
+# the revision's patch table as committed
+$(VIEW_OUT)/$(TOP)_patch.csv: $(VIEW_PATCH_TABLE)
+	mkdir -p $(VIEW_OUT)
+	cp $< $@
+
+# Masks changed against the ECO, written only when no held mask changed
+$(VIEW_OUT)/$(TOP)_masks.rpt: scripts/compare_masks.py scripts/patch_layers.py $(VIEW_PATCH_TABLE) \
+  $(ECO_DIR)/final.gds $(VIEW_DESIGN)/final.gds
+	mkdir -p $(VIEW_LOGS)
+	$(call compare_a1_masks,$@.new) > $(VIEW_LOGS)/masks.log || { tail -20 $(VIEW_LOGS)/masks.log; exit 1; }
+	mv $@.new $@
 else
 view-set:
 	@echo "view-set: give VIEW_NAME, VIEW_DESIGN, VIEW_SIGNOFF_SPEF and each corner's VIEW_LIB_ and VIEW_RC_, or make views"; exit 1
