@@ -169,6 +169,23 @@ exists, the ECO's set to ``build/views/eco``. ``make views-eco`` makes the
 second set alone. Both sets hold the same files, and none of them is kept in
 the repository.
 
+Revision A1 gets a third set, which ``make views`` writes to ``build/a1/views``
+once A1's database ``build/a1/layout/final.odb`` exists (``make views-a1``
+makes it alone). It is made on the updated kit like the ECO's and holds the
+same files and three more:
+
+=====================================  ==========================================================
+file                                   contents
+=====================================  ==========================================================
+``xtc_spares.csv``                     the spare table, with the spares that A1 uses marked
+``xtc_patch.csv``                      the patch table, as committed
+``xtc_masks.rpt``                      the masks that differ from the ECO's GDS
+=====================================  ==========================================================
+
+The mask report is written only when no mask outside li1, mcon, met1, via,
+met2, via2, met3 and the layers named in the patch table has changed, so a set
+without it has failed.
+
 =====================================  ==========================================================
 file                                   contents
 =====================================  ==========================================================
@@ -208,10 +225,11 @@ corner            cell library            extraction        judged there
 ``ff_n40C_1v95``  ``ff_n40C_1v95``        minimum RC        hold
 ================  ======================  ================  ===================
 
-The ECO's set takes both from the updated kit, whose libraries lack the
-withdrawn cells and whose rules carry 10% more capacitance on met1 to met4. The
-SRAMs have a typical timing view only, which every corner uses with a 10%
-derate, so every figure on a path through an SRAM is an estimate.
+The sets of the ECO and of revision A1 take both from the updated kit, whose
+libraries lack the withdrawn cells and whose rules carry 10% more capacitance
+on met1 to met4. The SRAMs have a typical timing view only, which every corner
+uses with a 10% derate, so every figure on a path through an SRAM is an
+estimate.
 
 Timing model
 ~~~~~~~~~~~~
@@ -316,7 +334,8 @@ unreadable file.
 
 The check also holds the SPEF files to sign-off's extraction of the same
 layout, which it reads from ``build/signoff/xtc/parasitics`` for the frozen
-design and from ``build/signoff/xtc_eco/parasitics`` for the ECO. Run
+design, from ``build/signoff/xtc_eco/parasitics`` for the ECO and from
+``build/a1/signoff/xtc_a1/parasitics`` for revision A1. Run
 ``make views`` after the sign-off runs, because a missing sign-off SPEF fails
 the check. The following must hold:
 

@@ -600,7 +600,9 @@ checks them on a gate netlist:
 
 The value comes from ``REVISION`` in the Makefile. ``make signoff`` runs the
 check on the final netlists of the frozen design and of the ECO
-(``signoff-revision``, ``signoff-eco-revision``).
+(``signoff-revision``, ``signoff-eco-revision``), and on revision A1's with
+0xA1 (``signoff-a1-revision``). There the swaps of bit 0 and bit 7, both from
+HI to LO, must read 0x000000A0 and 0x00000021.
 
 =====================================================  ======  ==========================================
 netlist                                                result  output
@@ -657,6 +659,93 @@ It also fails on a missing file, on a DEF line that it cannot read and on a DEF
 without spares. ``{name}`` in the table's path becomes the DEF's folder and
 name (``layout_final``, ``eco_final``).
 
+Revision A1
+-----------
+
+Revision A1 is checked on its final layout in ``build/a1`` with the same own
+checks as the ECO, and with a few more that hold it to the ECO layout that it
+starts from. ``make signoff-a1`` runs these steps alone and in this order, and
+``make signoff`` runs them after the ECO's. Every step writes under
+``build/a1`` only.
+
+==========================  =====================================================
+step                        what must hold
+==========================  =====================================================
+``a1-sources``              The feed points of A1's DEF equal the ECO's committed
+                            ones, because the held masks keep the grid.
+``check-a1``                Against the ECO's final DEF and netlist, no withdrawn
+                            cell is left in A1's netlist, DEF or GDS, every SRAM
+                            is in place and at least 95% of the logic and clock
+                            cells are.
+``equiv-a1``                A1's final netlist is proved equal to A1's RTL, read
+                            with the updated Liberty and the hints of A1's
+                            synthesis. The spares named in
+                            ``eco/a1/used_spares.txt`` stay in the netlist that
+                            is proved.
+``check-a1-masks``          Between the ECO's GDS and A1's, only li1, mcon, met1,
+                            via, met2, via2, met3 and the layers that the patch
+                            table names may differ.
+``signoff-a1-run``          The sign-off run of ``signoff/xtc_a1.toml`` passes.
+                            Its frozen check holds the base layers, clock tree,
+                            ports, pins, pin order, outline and the via3 to met5
+                            masks to the ECO's final DEF.
+``signoff-a1-scan``         Every chain shifts and every gate is seen closed and
+                            open at capture.
+``signoff-a1-xprop``        No control output is unknown after reset, on A1's RTL
+                            and on its final netlist.
+``signoff-a1-revision``     ``REVISION`` reads 0xA1 from its eight ties, and the
+                            planted swaps read as given above.
+``signoff-a1-clock``        Insertion delay and skew of ``clk_core`` are within
+                            3.5 ns and 0.7 ns at every corner, on the updated
+                            Liberty and the parasitics of A1's sign-off run.
+``signoff-a1-utilization``  As for A0.
+``signoff-a1-spares``       The spare check passes with the used spares marked.
+``signoff-a1-idle``         The idle run gives its figures, on A1's layout.
+==========================  =====================================================
+
+The patch table (``eco/a1/patch_table.csv``) must have a column ``layers``,
+which names the layers of each change separated by spaces.
+``scripts/patch_layers.py`` reads it for the mask comparison and fails on a
+missing table, a missing column and an unknown layer name. It was seen to fail
+on each of these three inputs.
+
+Before A1's layout was built, the steps ran with a copy of the ECO's layout in
+its place, which is A1's synthesis and RTL against a layout without the patch
+(a comment line was added to the DEF, because sign-off refuses a frozen start
+equal to the final layout). Every check that A1 leaves alone passed, and those
+that A1 changes failed as they must:
+
+==========================  ====================================================
+step                        result on the ECO's layout
+==========================  ====================================================
+``a1-sources``              PASS
+``check-a1``                PASS
+``equiv-a1``                FAIL, registers without a partner and no answer
+                            (exit 2)
+``check-a1-masks``          not run, because the comparison script was missing
+``signoff-a1-run``          SIGNOFF FAIL. ``equiv`` and ``rtl`` differ at
+                            ``hrdata[0]``, ``u_ahb.irq_status[1:0]``,
+                            ``u_ahb.phase[2]``, ``u_ahb.phase_fabric`` and
+                            ``u_cdc.answer_data[16]``, and find no partner for
+                            ``u_cdc.frame_error_overflow``. ``bench``,
+                            ``coverage``, ``mutants`` and ``gatesim`` fail in the
+                            framing and host runs, whose bench still expected
+                            A0's values. ``record`` has no row for ``xtc_a1``.
+                            The other 24 checks passed, ``frozen`` among them.
+``signoff-a1-scan``         PASS
+``signoff-a1-xprop``        PASS
+``signoff-a1-revision``     FAIL, ``REVISION`` reads 000000a0 where 000000a1 is
+                            expected
+``signoff-a1-clock``        PASS, 3.412 ns and 0.691 ns at ``ss_100C_1v60``
+``signoff-a1-utilization``  PASS
+``signoff-a1-spares``       PASS, with an empty list of used spares
+``signoff-a1-idle``         44.59 mW, but FAIL on the same bench runs
+==========================  ====================================================
+
+The ``record`` check of A1's run needs rows for ``xtc_a1`` in
+``runs/signoff.csv``. They are written by a run on A1's own layout with
+``make signoff-a1-run SIGNOFF_FLAGS=--record``, and until then the check fails.
+
 Known weaknesses
 ----------------
 
@@ -681,3 +770,6 @@ Known weaknesses
 - The plain read of ``REVISION`` in the netlist simulation also passes on a
   copy whose constant was folded into the read multiplexer; only the
   structural part of the REVISION check and the planted swap catch that.
+- The layers that A1's mask comparison allows are read from the patch table.
+  A table that names via3, met4, via4 or met5 lets that comparison pass, and
+  only the frozen check of A1's sign-off run then holds those masks.

@@ -228,8 +228,10 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages through placement |
 | `make gds` | the frozen layout through the final GDS |
 | `make eco` | the kit update and the ECO on the frozen layout (`build/eco`) |
-| `make views` | the hand-off views of both designs |
-| `make signoff` | both layouts, both sign-off runs, the own checks and the idle power runs on both |
+| `make views` | the hand-off views of both designs, and of revision A1 once its layout exists |
+| `make signoff` | every layout, the sign-off runs of the frozen design, the ECO and revision A1, the own checks and the idle power runs of all three |
+| `make a1` | revision A1: its RTL patched in a copy, its synthesis and its layout on the ECO (`build/a1`) |
+| `make signoff-a1`, `make views-a1` | revision A1's sign-off runs and own checks alone, and its hand-off views |
 | `make doc-picture` | the routed layout picture in `doc/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make check-spares`, `make check-revision` | the spare cells of the frozen layout, and the REVISION ties of a netlist |
@@ -238,8 +240,8 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make clock-budget` | the clock tree's budget beside the built tree, level by level (after `make clock-diagnosis`) |
 | `python3 model/make_cases.py` | regenerates the testbench cases in `tests/cases/` |
 
-Every build output goes to `build/`. A stage runs again only when the content
-of its inputs changes.
+Every build output goes to `build/`, and everything of revision A1 to
+`build/a1`. A stage runs again only when the content of its inputs changes.
 
 ## Layout of the repository
 
@@ -250,7 +252,7 @@ of its inputs changes.
 | `model/` | bit-exact reference model and case generator |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing and view scripts and settings, and the kit scripts |
-| `eco/` | the ECO's stages on the frozen layout |
+| `eco/` | the ECO's stages on the frozen layout, and revision A1's patch on the ECO |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `scripts/` | the project's own checks |
