@@ -207,7 +207,9 @@ released with that miss open and is not signed off (run 09).
 
 `make views` writes the views of the frozen design to `build/views/frozen` and
 those of the ECO to `build/views/eco`, checks them against each other, and
-holds their parasitics to those of the sign-off run (run 10).
+holds their parasitics to those of the sign-off run (run 10). Once revision
+A1's layout exists, it also writes A1's set to `build/a1/views`, which adds the
+patch table and the report of the masks changed against the ECO.
 Each set holds the GDS, a LEF abstract, a Liberty timing model and SPEF at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist with and without
 supply pins, a stand-alone SDC for each mode, the pin order
