@@ -51,13 +51,13 @@ A1_CHECKS := CHECK_STAGE=$(A1_STAMP_DIR)/gds.done CHECK_NETLIST=$(A1_LAYOUT_DIR)
   CHECK_DEF=$(A1_LAYOUT_DIR)/final.def CHECK_RTL="$(A1_RTL)" REVISION=$(A1_REVISION) \
   CLOCK_PARASITICS=$(A1_SIGNOFF_OUT)/$(TOP)_a1/parasitics CLOCK_LIB_DIR=$(BUILD)/kit_update OWN_DIR=$(A1_DIR)/ownchecks
 
+# In make signoff each step builds what it needs of A1, so that a failure of
+# A1's layout fails A1's steps and leaves A0's to run.
 A1_SIGNOFF_STEPS := a1-sources check-a1 equiv-a1 check-a1-masks signoff-a1-run signoff-a1-scan signoff-a1-xprop \
   signoff-a1-revision signoff-a1-clock signoff-a1-utilization signoff-a1-spares signoff-a1-idle
 SIGNOFF_STEPS += $(A1_SIGNOFF_STEPS)
 
 .PHONY: signoff-a1 equiv-a1 $(A1_SIGNOFF_STEPS)
-
-signoff: a1
 
 # A1's steps alone, into a step folder of their own
 signoff-a1: a1
