@@ -65,7 +65,8 @@ views-a1: $(A1_STAMP_DIR)/gds.done
 	$(MAKE) $(VIEW_MAKE_FLAGS) view-set VIEW_NAME=a1 VIEW_OUT=$(A1_DIR)/views $(call view_inputs,A1_VIEW) \
 	  VIEW_USED_SPARES=$(A1_USED_SPARES) VIEW_PATCH_TABLE=$(A1_PATCH_TABLE)
 
-# One set of views, for the design in VIEW_DESIGN, into VIEW_DIR/VIEW_NAME
+# One set of views, for the design in VIEW_DESIGN, into VIEW_DIR/VIEW_NAME or
+# the VIEW_OUT given
 ifdef VIEW_NAME
 VIEW_OUT := $(VIEW_DIR)/$(VIEW_NAME)
 VIEW_LOGS := $(VIEW_OUT)/logs
