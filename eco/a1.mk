@@ -53,7 +53,7 @@ A1_CHECKS := CHECK_STAGE=$(A1_STAMP_DIR)/gds.done CHECK_NETLIST=$(A1_LAYOUT_DIR)
 
 # In make signoff each step builds what it needs of A1, so that a failure of
 # A1's layout fails A1's steps and leaves A0's to run.
-A1_SIGNOFF_STEPS := a1-sources check-a1 equiv-a1 check-a1-masks signoff-a1-run signoff-a1-scan signoff-a1-xprop \
+A1_SIGNOFF_STEPS := a1-sources check-a1 check-a1-table check-a1-loads equiv-a1 check-a1-masks signoff-a1-run signoff-a1-scan signoff-a1-xprop \
   signoff-a1-revision signoff-a1-clock signoff-a1-utilization signoff-a1-spares signoff-a1-idle
 SIGNOFF_STEPS += $(A1_SIGNOFF_STEPS)
 

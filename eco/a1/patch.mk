@@ -120,8 +120,9 @@ check-a1-table: $(A1_STAMP_DIR)/estimate.done $(A1_STAMP_DIR)/terms.done
 	python3 eco/a1/patch_table.py --edits $(A1_REPORT_DIR)/patch_edits.tsv --plan $(A1_REPORT_DIR)/stub_plan.json \
 	  --def $(A1_LAYOUT_DIR)/final.def --estimate $(A1_REPORT_DIR)/patch_timing_estimate.tsv \
 	  --routed $(A1_REPORT_DIR)/patch_timing_routed.tsv --table $(A1_REPORT_DIR)/patch_table.csv \
-	  --used $(A1_REPORT_DIR)/used_spares.txt
+	  --used $(A1_REPORT_DIR)/used_spares.txt --nets $(A1_REPORT_DIR)/patch_nets.csv
 	diff $(A1_TABLE) $(A1_REPORT_DIR)/patch_table.csv
+	diff eco/a1/patch_nets.csv $(A1_REPORT_DIR)/patch_nets.csv
 	diff $(A1_LIST) $(A1_REPORT_DIR)/used_spares.txt
 
 # The loads that the patch never touched, on the nets that it joins, keep
