@@ -8,6 +8,8 @@ import re
 import sys
 
 INSTANCE = re.compile(r"^\s*(\S+)\s+\S+\s*\(")
+REGISTER_CELL = re.compile(r"\\\$(a?l?dff\w*|sdff\w*|dffsr\w*|dlatch\w*)\b.*?\.Q\(([^;]*?)\)\s*\)\s*;", re.S)
+NAME = re.compile(r"\\(\S+)|([A-Za-z_][\w.$]*)")
 
 
 def count_cells(netlist, patterns):
@@ -20,6 +22,27 @@ def count_cells(netlist, patterns):
     return count
 
 
+def reference_registers(path):
+    """Names on the Q pins of the reference's register cells"""
+    names = set()
+    with open(path) as source:
+        for match in REGISTER_CELL.finditer(source.read()):
+            for escaped, plain in NAME.findall(match.group(2)):
+                names.add(escaped or plain)
+    return names
+
+
+def read_used(path):
+    """RTL register of each used flip-flop in the list"""
+    flops = {}
+    with open(path) as lines:
+        for line in lines:
+            words = line.split("#", 1)[0].split()
+            if len(words) == 3 and words[2] != "-":
+                flops[words[0]] = words[2]
+    return flops
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
@@ -27,6 +50,9 @@ def main():
     parser.add_argument("--physical", nargs="*", default=[])
     parser.add_argument("--antenna", nargs="*", default=[])
     parser.add_argument("--spares", type=int, default=0, help="spare cells taken out of the checker's copy")
+    parser.add_argument("--used", help="list of used spares that the copy kept")
+    parser.add_argument("--kept", type=int, default=0, help="used spares kept in the checker's copy")
+    parser.add_argument("--reference", help="the reference, for the registers that used flip-flops implement")
     args = parser.parse_args()
 
     # read the verdict and the counts
@@ -59,8 +85,27 @@ def main():
           f"against {physical} fill, decap and tap cells and {antenna} diodes")
     print(f"equivalence: {args.spares} spare cells taken out of the netlist before the proof, as expected")
 
-    # judge
+    # Registers pair by what they do, so a used flip-flop needs no RTL name in
+    # the netlist. The name in the list must still be a register of the reference.
     failures = []
+    if args.used:
+        print(f"equivalence: {args.kept} used spares kept in the netlist as ordinary cells")
+        flops = read_used(args.used)
+        if not args.reference:
+            failures.append("used spares given without the reference")
+        else:
+            registers = reference_registers(args.reference)
+            for flop, register in sorted(flops.items()):
+                base = re.sub(r"\[\d+\]$", "", register)
+                found = base in registers
+                print(f"equivalence: used flip-flop {flop} for {register}, "
+                      f"{'a register' if found else 'no register'} of the reference")
+                if not found:
+                    failures.append(f"{register} of used flip-flop {flop} is no register of the reference")
+        if args.kept < len(flops):
+            failures.append(f"{args.kept} used spares kept, fewer than the {len(flops)} used flip-flops listed")
+
+    # judge
     if verdict != "EQUIVALENT" or exit_code != 0:
         failures.append(f"verdict {verdict}, exit {exit_code}")
     if compared != points["collected"] or points["open"] or points["broken"]:

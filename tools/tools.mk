@@ -26,7 +26,9 @@ if grep -E '^\[WARNING STA-[0-9]+\] .* not found\.' $(LAYOUT_DIR)/$(3).log; then
 endef
 
 # Equivalence of a netlist to the RTL: netlist, libraries (LIBS if empty),
-# folder under $(BUILD) (equiv if empty). The RTL ties the scan outputs low,
+# folder under $(BUILD) (equiv if empty), used spares (none if empty), RTL
+# files (RTL if empty), synthesis folder of the hints (SYNTH_DIR if empty).
+# The RTL ties the scan outputs low,
 # so both lose them. The checker leaves out cells without pins and lets off
 # cells that only load a net, so the report must show exactly the netlist's
 # PHYSICAL_CELLS and ANTENNA_CELLS there. Registers are compared one to one
@@ -34,17 +36,22 @@ endef
 # gate a copy of the gate; the checker takes each copy as the RTL's gate and
 # assumes that the copies power up alike (cloned_gates). Spare cells have no
 # RTL counterpart, so the checker reads a copy without them, in which each
-# spare flip-flop's chain link is joined across.
+# spare flip-flop's chain link is joined across. A used spare stays in the
+# copy as an ordinary cell, and a used flip-flop keeps its chain link. The
+# checker pairs registers by what they do and not by name, so a used
+# flip-flop keeps its spare name; the report only confirms that the register
+# it implements is one of the reference.
 define prove_equivalence
 @echo "equivalence: $(1) against the RTL"
 @set -e; dir=$$(readlink -f $(BUILD))/$(or $(3),equiv); rm -rf $$dir; mkdir -p $$dir/in; \
 gatesyn ref --top $(TOP) $(foreach lib,$(LIBS),--lib $(lib)) --remove-port scan_out \
-  --findings $$dir/in/findings.txt -o $$dir/in/ref.v $(RTL) > $$dir/ref.log 2>&1; \
+  --findings $$dir/in/findings.txt -o $$dir/in/ref.v $(or $(5),$(RTL)) > $$dir/ref.log 2>&1; \
 sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(1) > $$dir/net_all.v; \
 python3 $(CURDIR)/scripts/netlist_without_spares.py $$dir/net_all.v --prefix $(SPARE_PREFIX) --output $$dir/in/net.v \
-  > $$dir/spares.log || { cat $$dir/spares.log; exit 1; }; cat $$dir/spares.log; \
+  $(if $(4),--used $(abspath $(4))) > $$dir/spares.log || { cat $$dir/spares.log; exit 1; }; cat $$dir/spares.log; \
 spares=$$(sed -n 's/^spares: \([0-9]*\) spare cells taken out.*/\1/p' $$dir/spares.log); \
-cp -r $(SYNTH_DIR)/stages $$dir/in/stages; \
+$(if $(4),kept=$$(sed -n 's/^spares: \([0-9]*\) used spares kept.*/\1/p' $$dir/spares.log);) \
+cp -r $(or $(6),$(SYNTH_DIR))/stages $$dir/in/stages; \
 libs=$$(readlink -f $(or $(2),$(LIBS)) | sed "s/.*/'&'/" | paste -sd, -); \
 printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
   "verilog_design1_top: '$(TOP)'" "verilog_design2_top: '$(TOP)'" "liberty_files: [$$libs]" \
@@ -53,6 +60,7 @@ printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.
   "threads: $(THREADS)" "report_json: 'report.json'" > $$dir/job.yaml; \
 cd $$dir && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }; \
 python3 $(CURDIR)/tools/equiv_report.py report.json --netlist in/net.v --spares $${spares:-0} \
+  $(if $(4),--used $(abspath $(4)) --kept $${kept:-0} --reference in/ref.v) \
   --physical $(foreach cell,$(PHYSICAL_CELLS),'$(cell)') --antenna $(foreach cell,$(ANTENNA_CELLS),'$(cell)')
 endef
 EQUIV_FILES := tools/tools.mk tools/equiv_report.py scripts/netlist_without_spares.py
