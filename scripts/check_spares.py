@@ -415,6 +415,36 @@ def listed(names):
     return ", ".join(names[:LISTED]) + more
 
 
+def read_used(path):
+    """Cell of each used spare, from lines 'instance cell register_or_-'"""
+    used = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 3 or not words[0].startswith("spare_"):
+            raise CheckError(f"{path} line {number}: cannot read '{line.strip()}'")
+        if words[0] in used:
+            raise CheckError(f"{path} line {number}: {words[0]} is listed twice")
+        used[words[0]] = words[1][len(PREFIX):] if words[1].startswith(PREFIX) else words[1]
+    return used
+
+
+def mark_used(label, spares, used):
+    failures = []
+    for name, kind in sorted(used.items()):
+        if name not in spares:
+            failures.append(f"{label}: used spare {name} is not a spare of this layout")
+        elif spares[name]["kind"] != kind:
+            failures.append(f"{label}: used spare {name} is a {spares[name]['kind']}, listed as {kind}")
+        else:
+            spares[name]["used"] = True
+    marked = sorted(name for name, spare in spares.items() if spare["used"])
+    say(CHECK, f"{label}: {len(marked)} used spares, left out of the reach, the clock gate cover and the tie "
+        f"and open output checks: {listed(marked) if marked else 'none'}")
+    return failures
+
+
 def classify(layout):
     """Spares by name: region, cluster, kind, category and named domain"""
     failures = []
@@ -449,7 +479,7 @@ def classify(layout):
             failures.append(f"spare {name} ({master}): suffix '{suffix}' does not fit a {category} spare")
             continue
         spares[name] = {"region": match.group(1), "cluster": (match.group(1), int(match.group(2))),
-                        "kind": short, "category": category, "domain": domain}
+                        "kind": short, "category": category, "domain": domain, "used": False}
     return spares, failures
 
 
@@ -526,7 +556,8 @@ def check_reach(label, layout, spares, reach):
     # nearest spare of each kind
     results = {}
     for kind in kinds:
-        names = [n for n, s in spares.items() if s["kind"] == kind and s["category"] == "logic" and n in layout.boxes]
+        names = [n for n, s in spares.items()
+                 if s["kind"] == kind and s["category"] == "logic" and not s["used"] and n in layout.boxes]
         targets = numpy.array([layout.centre(n) for n in names]).reshape(-1, 2)
         distance, index = nearest(logic_points, targets)
         results[kind] = (numpy.arange(len(logic)), distance, [names[i] if i >= 0 else None for i in index])
@@ -538,7 +569,7 @@ def check_reach(label, layout, spares, reach):
     for domain in DOMAINS:
         members = [name for name in registers if register_domain.get(name) == domain]
         names = [n for n, s in spares.items()
-                 if s["category"] == "flop" and s["domain"] == domain and n in layout.boxes]
+                 if s["category"] == "flop" and s["domain"] == domain and not s["used"] and n in layout.boxes]
         if members and not names:
             failures.append(f"{label}: no spare flip-flop on {domain}")
         if not members:
@@ -619,9 +650,9 @@ def check_keepouts(label, layout, spares, keepouts, halo):
 
 def check_gates(label, layout, spares):
     failures = []
-    gates = [n for n, s in spares.items() if s["category"] == "gate" and n in layout.boxes]
+    gates = [n for n, s in spares.items() if s["category"] == "gate" and not s["used"] and n in layout.boxes]
     buffers = [n for n, s in spares.items()
-               if s["kind"] in ("clkbuf_8", "clkbuf_16") and n in layout.boxes]
+               if s["kind"] in ("clkbuf_8", "clkbuf_16") and not s["used"] and n in layout.boxes]
     by_region = Counter(spares[n]["region"] for n in gates)
     say(CHECK, f"{label}: spare clock gates by region: "
         + ", ".join(f"{region} {by_region[region]}" for region in REGIONS))
@@ -670,11 +701,17 @@ def check_connections(label, layout, spares):
             frontier = following
         return ends, others
 
+    # A used spare is logic of the design now. A used flip-flop still has to
+    # be clocked as its name says and stay on its scan chain.
     for name, spare in sorted(spares.items()):
         pins = layout.pins(name)
         flop = spare["category"] == "flop"
+        if spare["used"] and not flop:
+            continue
         for pin, direction in sorted(pins.items()):
             net = layout.pin_net.get((name, pin))
+            if spare["used"] and pin not in ("CLK", "SCD", "SCE", "Q"):
+                continue
             if direction == "INPUT":
                 if flop and pin == "CLK":
                     if net is None:
@@ -716,11 +753,11 @@ def check_connections(label, layout, spares):
                 ends, others = chain_ends(net)
                 if pin == "Q" and not ends:
                     problems["flip-flop Q not on the scan chain"].append(name)
-                if others:
+                if others and not spare["used"]:
                     problems["flip-flop output drives more than the scan chain"].append(f"{name} ({others[0]})")
             elif net is not None and len(layout.terminals(net)) > 1:
                 problems["output not open"].append(f"{name} {pin}")
-    checked = Counter(s["category"] for s in spares.values())
+    checked = Counter(s["category"] + (" used" if s["used"] else "") for s in spares.values())
     say(CHECK, f"{label}: connections of " + ", ".join(f"{count} {kind}" for kind, count in sorted(checked.items()))
         + f" spares: {sum(len(v) for v in problems.values())} faults")
     for problem, names in sorted(problems.items()):
@@ -752,7 +789,7 @@ def compare(label, layout, reference, reference_label):
     return failures
 
 
-def write_table(path, def_path, layout, spares):
+def write_table(path, def_path, layout, spares, used_column):
     rows = []
     for name in sorted(spares):
         master, x, y, _ = layout.design.instances[name]
@@ -762,10 +799,12 @@ def write_table(path, def_path, layout, spares):
             domain = (layout.trace_clock(net)[0] if net else None) or "none"
         rows.append(f"{name},{master},{spares[name]['region']},"
                     f"{'' if x is None else f'{x / layout.units:.3f}'},"
-                    f"{'' if y is None else f'{y / layout.units:.3f}'},{domain}")
+                    f"{'' if y is None else f'{y / layout.units:.3f}'},{domain}"
+                    + (f",{'yes' if spares[name]['used'] else 'no'}" if used_column else ""))
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text(f"# generated by scripts/check_spares.py from {def_path}\n"
-                          "instance,cell,region,x,y,clock_domain\n" + "\n".join(rows) + "\n")
+                          "instance,cell,region,x,y,clock_domain" + (",used" if used_column else "") + "\n"
+                          + "\n".join(rows) + "\n")
     say(CHECK, f"table of {len(rows)} spares written to {path}")
 
 
@@ -794,10 +833,14 @@ def main():
     parser.add_argument("--halo", type=float, default=20.0, help="um around each macro")
     parser.add_argument("--table", nargs="+", required=True,
                         help="CSV for each DEF, or one path with {name} (folder_stem of the DEF)")
+    parser.add_argument("--used", help="used spares, one 'instance cell register_or_-' a line")
     args = parser.parse_args()
 
     def body():
-        need_files([*args.defs, args.reference, args.keepout, *args.lef])
+        need_files([*args.defs, args.reference, args.keepout, *args.lef] + ([args.used] if args.used else []))
+        used = read_used(args.used) if args.used else {}
+        if args.used:
+            say(CHECK, f"{len(used)} used spares listed in {args.used}")
         tables = table_paths(args.table, args.defs)
         say(CHECK, f"reading {len(args.lef)} LEF files")
         masters = read_lef(args.lef)
@@ -837,6 +880,8 @@ def main():
             if not spares:
                 failures.append(f"{label}: no spare cell")
                 continue
+            if args.used:
+                failures += mark_used(label, spares, used)
 
             say(CHECK, f"{label}: counts")
             count_spares(label, layout, spares)
@@ -853,7 +898,7 @@ def main():
                 failures.append(f"{label}: not compared, the reference was not read")
             else:
                 failures += compare(label, layout, reference, Path(args.reference).name)
-            write_table(table, def_path, layout, spares)
+            write_table(table, def_path, layout, spares, bool(args.used))
             say(CHECK, f"{label}: done in {time.monotonic() - started:.1f} s")
         return failures
 

@@ -113,7 +113,7 @@ def main():
             sys.exit(f"spares: used spare {instance} is not in {args.netlist}")
         found = netlist.cells[instance][0]
         if short(found) != short(master):
-            sys.exit(f"spares: used spare {instance} is a {short(found)} in the netlist, listed as {master}")
+            sys.exit(f"spares: used spare {instance} is {short(found)} in the netlist, listed as {short(master)}")
         flop = found == args.flop
         if flop and register is None:
             sys.exit(f"spares: used flip-flop {instance} names no RTL register")
@@ -143,8 +143,8 @@ def main():
     if faults:
         for fault in faults:
             print(f"spares: unused spare in use: {fault}")
-        sys.exit(f"spares: {len(faults)} spares that would be taken out drive kept cells; "
-                 "list them as used or mend the netlist")
+        sys.exit(f"spares: kept cells read {len(faults)} spare outputs, so list those spares as used "
+                 "or mend the netlist")
 
     # Drop each unused spare. A spare flip-flop sits on a scan chain, so its
     # scan input is joined to the net that its output drove.
@@ -174,8 +174,8 @@ def main():
           ", ".join(f"{count} {short(master)}" for master, count in sorted(counts.items())))
     if args.used:
         flops = sorted(name for name, (_, register) in used.items() if register)
-        print(f"spares: {len(used) + len(ties)} used spares kept, {len(used)} listed in {args.used} "
-              f"and {len(ties)} ties that drive them")
+        print(f"spares: {len(used) + len(ties)} used spares kept ({len(used)} listed in {args.used}, "
+              f"{len(ties)} spare ties driving them)")
         for name in flops:
             print(f"spares: used flip-flop {name} implements {used[name][1]}")
 
