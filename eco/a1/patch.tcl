@@ -175,16 +175,23 @@ connect overflow $overflow_flop D $overflow_next
 connect overflow $overflow_flop RESET_B $core_clear
 
 # c2. Read path: bit 16 of the answer takes OVERFLOW when the count is
-# selected. The old term of bit 16 is 0 then, so a multiplexer serves.
+# selected. The old term of bit 16 is 0 then, so a multiplexer serves. The
+# multiplexer stands about 200 um from the flip-flop, so a spare buffer
+# beside the flip-flop drives that wire; from the sdfrtp_1 alone the slew at
+# its loads was 0.79 ns at ss against the limit of 0.75 ns.
 set answer [find_instance u_cdc.answer_data\[16\]\$_DFFE_PP0P_ sdfrtp_2]
 set answer_old [net_of $answer D]
 expect_driver $answer_old a221o_1
 set count_select [find_net net8135]
 expect_driver $count_select clkbuf_4
+set overflow_copy [new_net a1_frame_error_overflow_copy]
+set gate [find_instance spare_adapt_3_buf_8 buf_8]
+connect overflow_read $gate A $overflow
+connect overflow_read $gate X $overflow_copy
 set answer_new [new_net a1_answer_data_next\[16\]]
 set gate [find_instance spare_adapt_9_mux2_2 mux2_2]
 connect overflow_read $gate A0 $answer_old
-connect overflow_read $gate A1 $overflow
+connect overflow_read $gate A1 $overflow_copy
 connect overflow_read $gate S $count_select
 connect overflow_read $gate X $answer_new
 connect overflow_read $answer D $answer_new
