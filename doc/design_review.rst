@@ -431,3 +431,99 @@ items of the same release that the review did not raise.
        ``deconv_hold_check`` compare each register's next value with its
        value while the gate is closed.
      - every bench run; each check seen to fail on a planted early close
+
+Review of the revision A1 plan
+------------------------------
+
+Release 1.5 makes revision A1 from revision A0's ECO layout by metal alone:
+``REVISION`` 0xA1, ``IRQ_SET`` and the ``OVERFLOW`` bit. Its plan was read
+against the requirements, the RTL, scripts and configurations of revision A0,
+its spare table and the sign-off command's notes by one reviewer with no part
+in it, looking for faults where the parts meet. No flow was run for the
+review. The plan was fixed as the rows T1 to T5 say, and the last row is a
+finding of the work itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The change needs several AND-OR terms beside the slave and the
+       crossings, but a cluster holds one ``a21o_2``, so the nearest free
+       spare of a kind runs out; no spare is a delay cell, so a hold miss on
+       a new path cannot be mended by a buffer.
+     - serious
+     - Spares are chosen by function (``nand2``, ``nor2`` and ``inv`` for the
+       strobe, ``a21o`` for the set terms, ``mux2`` for the read select) from
+       four clusters, none at the mouth of the TB5 to CM1 channel. The
+       candidate flip-flops were ranked by clock arrival at ff; the chosen
+       one arrives 20 ps before ``answer_data[16]``. Each term's setup and
+       hold were estimated on placed wires before routing.
+     - ``eco/a1/patch_table.csv`` (estimate and routed slack per term, hold
+       at least +0.31 ns); hold in A1's sign-off run; the spare check after
+       A1
+   * - T2
+     - The ECO stage destroys and routes each changed net whole, so the long
+       nets that the patch joins (``frame_err``, the core clear,
+       ``hwdata[1:0]``) would move their met4 and via3 shapes and the timing
+       of loads that the patch never touched.
+     - serious
+     - Every other net keeps its wiring: the stubs and new nets are routed on
+       met1 to met3 in a scratch design of the patch's window where every
+       other wire is held as special wiring, and spliced into the patched
+       DEF. A net that loses a pin loses that branch, except the tie nets of
+       the used clusters, which are routed again within their cluster
+       because their trunks cover the spares' inputs. Antennas are mended by
+       rerouting alone.
+     - A1's sign-off with ``--only frozen,antenna,drc,lvs`` on the first
+       patched layout: 0 cells added, removed, resized or moved, via3 to
+       met5 held, ``nets_rerouted`` equal to the patch's list; the slack of
+       the untouched loads compared with A0's ECO (``check-a1-loads``)
+   * - T3
+     - The spare class is chosen by name, so the equivalence copy would drop
+       the patch's gates and join the used flip-flop across, and the spare
+       check would fail every used spare; the spares' ``dont_touch`` stops
+       the patch's first reconnect.
+     - serious
+     - One committed list of used spares, written from the patch table, is
+       read by the equivalence copy (used spares kept, the flip-flop paired
+       with ``u_cdc.frame_error_overflow``) and by the spare check (ties,
+       outputs and reach over unused spares only). The patch lifts and sets
+       again ``dont_touch`` on exactly the cells and nets that it edits.
+     - A1's equivalence proof and spare check, each seen to fail without the
+       list; A1's sign-off with ``--only equiv,rtl,structure``
+   * - T4
+     - The bench has twelve runs, sign-off's maximum, and cannot reach inside
+       the design, so the new cases must go into existing runs; OVERFLOW
+       needs 65,536 real framing errors; the proposed CM0 mutant test passed
+       on the mutant.
+     - serious
+     - IRQ_SET cases in the host run, OVERFLOW in the framing run with
+       one-beat events, the runs' time measured; the CM0 test writes from the
+       host and lets an adaptation write land while ``scan_mode`` is 1, then
+       reads both words back with ``scan_mode`` at 0.
+     - ``signoff run --only design,bench,coverage,mutants,gatesim`` on A1 and
+       A0: twelve runs within the budget, the CM0 mutant caught; A1's bench
+       fails on A0's final netlist
+   * - T5
+     - A top parameter cannot choose A1 in sign-off, the synthesis stage
+       hashes ``rtl/*.sv``, and A1's synthesis in ``build/synth`` would
+       overwrite A0's, so results would depend on the order of targets.
+     - serious
+     - A0's ``rtl/`` is unchanged; A1's RTL is ``eco/a1/rtl.patch`` applied to
+       a copy in ``build/a1/rtl``, named by ``design_a1.json``; all of A1
+       lives under ``build/a1`` with its own ``REVISION`` value.
+     - builds of both orders from fresh clones, with the sha256 of A0's
+       synthesis netlist and final DEFs equal to release 1.4's
+   * - B1
+     - The OVERFLOW flip-flop (``sdfrtp_1``) drove the 200 um branch to the
+       read multiplexer itself, and four loads of its net read 0.79 ns of
+       slew at ss against the 0.75 ns limit.
+     - moderate
+     - The spare ``buf_8`` of the same cluster drives that branch.
+     - the electrical check of A1's sign-off run

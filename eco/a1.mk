@@ -126,7 +126,10 @@ signoff-a1-clock:
 signoff-a1-utilization:
 	$(MAKE) --no-print-directory check-utilization $(A1_CHECKS)
 
-# spare cells of A1's final layout, those that the patch uses marked
+# Spare cells of A1's final layout, those that the patch uses marked. The
+# reach over the spares left is a figure: revision A0 promised one spare of
+# each kind within 250 um, and A1 has taken some of them.
 signoff-a1-spares: $(A1_STAMP_DIR)/gds.done
 	mkdir -p $(A1_DIR)/spares
-	$(SPARE_CHECK) --def $(A1_LAYOUT_DIR)/final.def --used $(A1_USED_SPARES) --table $(A1_DIR)/spares/spares_{name}.csv
+	$(SPARE_CHECK) --def $(A1_LAYOUT_DIR)/final.def --used $(A1_USED_SPARES) --reach-figure \
+	  --table $(A1_DIR)/spares/spares_{name}.csv

@@ -14,6 +14,21 @@ xtc,setup_slack_ns,0.893298
 xtc,synth_cells,42567
 xtc,timed_endpoints,55645
 xtc,wire_length_um,3.4526e+06
+xtc_a1,bench_event_cycles,8449
+xtc_a1,cell_area_um2,653812
+xtc_a1,core_area_um2,6.23726e+06
+xtc_a1,die_area_um2,6.34473e+06
+xtc_a1,events_per_s,9765.45
+xtc_a1,excepted_endpoints,436
+xtc_a1,exceptions,49
+xtc_a1,hold_slack_ns,0.149597
+xtc_a1,max_delays_ns,12
+xtc_a1,period_ns,12.12
+xtc_a1,power_mw,109.571
+xtc_a1,setup_slack_ns,0.808885
+xtc_a1,synth_cells,42332
+xtc_a1,timed_endpoints,55649
+xtc_a1,wire_length_um,3.45522e+06
 xtc_eco,bench_event_cycles,8449
 xtc_eco,cell_area_um2,653812
 xtc_eco,core_area_um2,6.23726e+06

@@ -830,6 +830,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--keepout", required=True, help="boxes in um, one 'x1 y1 x2 y2' a line")
     parser.add_argument("--reach", type=float, default=250.0, help="um, Manhattan between cell centres")
+    parser.add_argument("--reach-figure", action="store_true",
+                        help="report the reach over the spares left without judging it, after a revision used some")
     parser.add_argument("--halo", type=float, default=20.0, help="um around each macro")
     parser.add_argument("--table", nargs="+", required=True,
                         help="CSV for each DEF, or one path with {name} (folder_stem of the DEF)")
@@ -886,7 +888,12 @@ def main():
             say(CHECK, f"{label}: counts")
             count_spares(label, layout, spares)
             say(CHECK, f"{label}: reach")
-            failures += check_reach(label, layout, spares, args.reach)
+            reach_failures = check_reach(label, layout, spares, args.reach)
+            if args.reach_figure:
+                for line in reach_failures:
+                    say(CHECK, f"reach after the revision, not judged: {line}")
+            else:
+                failures += reach_failures
             say(CHECK, f"{label}: keep-outs")
             failures += check_keepouts(label, layout, spares, keepouts, args.halo)
             say(CHECK, f"{label}: clock gates")
