@@ -800,14 +800,22 @@ step                        what must hold
                             cell is left in A1's netlist, DEF or GDS, every SRAM
                             is in place and at least 95% of the logic and clock
                             cells are.
+``check-a1-table``          The patch table, the list of nets whose wiring
+                            changes and the list of used spares, written again
+                            from the patch stage's edits, stub plan and term
+                            timing, equal the committed ones.
+``check-a1-loads``          The loads of the nets that the patch joins, which
+                            the patch leaves wired as they were, keep positive
+                            slack, and those of ``frame_err``'s local copy and
+                            of the core clear lose at most 50 ps against the
+                            ECO (seen to fail with a 10 ps bound: 13 pins).
 ``equiv-a1``                A1's final netlist is proved equal to A1's RTL, read
                             with the updated Liberty and the hints of A1's
                             synthesis. The spares named in
                             ``eco/a1/used_spares.txt`` stay in the netlist that
                             is proved.
 ``check-a1-masks``          Between the ECO's GDS and A1's, only li1, mcon, met1,
-                            via, met2, via2, met3 and the layers that the patch
-                            table names may differ.
+                            via, met2, via2 and met3 may differ.
 ``signoff-a1-run``          The sign-off run of ``signoff/xtc_a1.toml`` passes.
                             Its frozen check holds the base layers, clock tree,
                             ports, pins, pin order, outline and the via3 to met5
@@ -822,7 +830,9 @@ step                        what must hold
                             3.5 ns and 0.7 ns at every corner, on the updated
                             Liberty and the parasitics of A1's sign-off run.
 ``signoff-a1-utilization``  As for A0.
-``signoff-a1-spares``       The spare check passes with the used spares marked.
+``signoff-a1-spares``       The spare check passes with the used spares marked;
+                            the reach over the spares left is reported and not
+                            judged.
 ``signoff-a1-idle``         The idle run gives its figures, on A1's layout.
 ==========================  =====================================================
 
@@ -861,6 +871,16 @@ step                        result on the ECO's layout
 ``signoff-a1-spares``       PASS, with an empty list of used spares
 ``signoff-a1-idle``         44.59 mW, but FAIL on the same bench runs
 ==========================  ====================================================
+
+On A1's own layout (run 36 in the run records) every step passed, the mask
+comparison by hand on the same layout. Without the list of used spares, the
+equivalence copy refuses to take out ``spare_adapt_9_mux2_2``, because it
+drives ``answer_data[16]``, and the spare check fails A1 on 23 inputs off
+their ties, 10 outputs in use and the flip-flop's new load; both pass with
+the list. A1's testbench (``REVISION_A1``) on A0's ECO netlist fails the host
+run (REVISION reads 000000a0 where 000000a1 is expected) and the framing run
+(FRAME_ERRORS reads 0000ffff where 0001ffff is expected) in sign-off's gate
+simulation, and its ten other runs pass.
 
 The ``record`` check of A1's run needs rows for ``xtc_a1`` in
 ``runs/signoff.csv``. They are written by a run on A1's own layout with

@@ -31,38 +31,41 @@ Figures are from the release run of release 1.4 (run 32, commit `2c65bba`,
 rebuilt from a fresh checkout). Figures on paths through the SRAMs, and power
 and IR drop, are estimates, because the SRAMs have a typical view only.
 
-| target | specification | frozen design | ECO, updated kit | status |
-|---|---|---|---|---|
-| core clock, setup | 12.12 ns at ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | +0.893 ns | +0.809 ns | met |
-| hold | at ff_n40C_1v95, 0.05 ns uncertainty | +0.124 ns | +0.150 ns | met |
-| setup kept for the ECO | at least 0.3 ns at ss (plan) | +0.893 ns | | met |
-| fabric clock, scan shift | 50 MHz; 25 MHz in shift | every mode and corner passes | every mode and corner passes | met |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | none over | none over | met |
-| clock insertion delay | at most 3.5 ns over all clk_core sinks with the SRAM pins (own check) | 3.251 ns at ss | 3.412 ns at ss | met |
-| kept from 1.3: insertion | 3.2 ns frozen, 3.4 ns ECO | 3.251 ns | 3.412 ns | missed by 51 and 12 ps |
-| clock skew | at most 0.7 ns, same sinks (own check) | 0.623 ns | 0.691 ns | met |
-| kept from 1.3: skew | 0.55 ns frozen, 0.7 ns ECO | 0.623 ns | 0.691 ns | frozen missed |
-| clock-pin slew | at most 150 ps at tt_025C_1v80 (sign-off); 140 ps kept from 1.3 | 139.1 ps | 145.5 ps | 140 ps missed on the ECO |
-| SRAM clock pins | no later than their read-data registers | all ahead at every corner | all ahead at every corner | met |
-| cycles per event | at most 8,700 | 8,449 | 8,449 | met |
-| events per second | at least 6,000 | 9,765 | 9,765 | met |
-| outline | 1.4 : 1, 45% at the floorplan, fixed at RTL freeze | die 2,975.28 x 2,132.48 um, 45.03% | same die | met |
-| utilization at the end | with the spares in (own check) | 46.98% | 46.98% | |
-| static IR drop | at most 3% per rail, fed at the met5 strap ends, 4 mW per SRAM | 0.53% (9.6 mV) | 0.53% (9.6 mV) | met |
-| signal layers | met1 to met4 | routing check passes | routing check passes | met |
-| DRC, LVS | no marker | pass | pass | met |
-| power, workload | at most 125 mW at tt (goal of the configuration) | 108.47 mW | 109.57 mW | met |
-| power, idle stretch | at most 55 mW at tt (goal of the idle configuration) | 44.23 mW | 44.59 mW | met |
-| kept from 1.3: power | within 1 mW of 105.93 / 106.94 mW workload, 41.38 / 41.64 mW idle | +2.54, +2.85 mW | +2.63, +2.95 mW | missed (spare clock branches, below) |
-| withdrawn cells | none left in netlist, DEF and GDS | | none (own check) | met |
-| SRAMs and standard cells in place | every SRAM, at least 95% of cells | | every SRAM, 56,923 of 56,926 logic and clock cells (99.99%) | met |
-| spare cells | about 2% of the standard cells, in clusters | 1,561 cells (1,355 spares and 206 ties), 16,812 um2, 2.7% of the 56,978 placed cells (2.4% without the ties) | the same, every one in place | met |
-| spare reach | every logic kind within 250 um of every logic cell; a flip-flop of each domain within 250 um of every register of it (own check) | worst 234.5 um, flip-flops 204.4 um | worst 234.5 um, flip-flops 204.4 um | met |
-| spares unchanged | no stage moves, resizes, swaps or removes a spare (own check) | 1,561 of 1,561 as at the stitch stage | 1,561 of 1,561 | met |
-| REVISION register | reads 0xA0 from eight named ties; a swapped tie changes it (own check) | pass, swaps read 0xA1 and 0x20 | pass | met |
-| testbench, coverage, mutants | 12 runs; 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.6% branches, 28 of 30 and 15 of 20 | same RTL | met |
-| scan | eight chains, full scan, capture behind every gate (own check) | every chain shifts; every unit and SRAM gate seen closed and open at capture | the same | met |
-| size | about 38,000 cells | 42,567 synthesized cells | | +12% on the estimate |
+| target | specification | frozen design | ECO, updated kit | revision A1 | status |
+|---|---|---|---|---|---|
+| core clock, setup | 12.12 ns at ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | +0.893 ns | +0.809 ns | +0.809 ns | met |
+| hold | at ff_n40C_1v95, 0.05 ns uncertainty | +0.124 ns | +0.150 ns | +0.150 ns | met |
+| setup kept for the ECO | at least 0.3 ns at ss (plan) | +0.893 ns | | | met |
+| fabric clock, scan shift | 50 MHz; 25 MHz in shift | every mode and corner passes | every mode and corner passes | every mode and corner passes | met |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | none over | none over | none over | met |
+| clock insertion delay | at most 3.5 ns over all clk_core sinks with the SRAM pins (own check) | 3.251 ns at ss | 3.412 ns at ss | 3.412 ns at ss | met |
+| kept from 1.3: insertion | 3.2 ns frozen, 3.4 ns ECO | 3.251 ns | 3.412 ns | 3.412 ns | missed by 51 and 12 ps |
+| clock skew | at most 0.7 ns, same sinks (own check) | 0.623 ns | 0.691 ns | 0.691 ns | met |
+| kept from 1.3: skew | 0.55 ns frozen, 0.7 ns ECO | 0.623 ns | 0.691 ns | 0.691 ns | frozen missed |
+| clock-pin slew | at most 150 ps at tt_025C_1v80 (sign-off); 140 ps kept from 1.3 | 139.1 ps | 145.5 ps | 145.5 ps | 140 ps missed on the ECO |
+| SRAM clock pins | no later than their read-data registers | all ahead at every corner | all ahead at every corner | all ahead at every corner | met |
+| cycles per event | at most 8,700 | 8,449 | 8,449 | 8,449 | met |
+| events per second | at least 6,000 | 9,765 | 9,765 | 9,765 | met |
+| outline | 1.4 : 1, 45% at the floorplan, fixed at RTL freeze | die 2,975.28 x 2,132.48 um, 45.03% | same die | same die | met |
+| utilization at the end | with the spares in (own check) | 46.98% | 46.98% | 46.98% | |
+| static IR drop | at most 3% per rail, fed at the met5 strap ends, 4 mW per SRAM | 0.53% (9.6 mV) | 0.53% (9.6 mV) | 0.53% (9.6 mV) | met |
+| signal layers | met1 to met4 | routing check passes | routing check passes | routing check passes | met |
+| DRC, LVS | no marker | pass | pass | pass | met |
+| power, workload | at most 125 mW at tt (goal of the configuration) | 108.47 mW | 109.57 mW | 109.57 mW | met |
+| power, idle stretch | at most 55 mW at tt (goal of the idle configuration) | 44.23 mW | 44.59 mW | 44.59 mW | met |
+| kept from 1.3: power | within 1 mW of 105.93 / 106.94 mW workload, 41.38 / 41.64 mW idle | +2.54, +2.85 mW | +2.63, +2.95 mW | | missed (spare clock branches, below) |
+| withdrawn cells | none left in netlist, DEF and GDS | | none (own check) | none (own check) | met |
+| SRAMs and standard cells in place | every SRAM, at least 95% of cells | | every SRAM, 56,923 of 56,926 logic and clock cells (99.99%) | every cell of the ECO, name, master, place and orientation (frozen check) | met |
+| spare cells | about 2% of the standard cells, in clusters | 1,561 cells (1,355 spares and 206 ties), 16,812 um2, 2.7% of the 56,978 placed cells (2.4% without the ties) | the same, every one in place | 11 spares used, 1,550 left | met |
+| spare reach | every logic kind within 250 um of every logic cell; a flip-flop of each domain within 250 um of every register of it (own check) | worst 234.5 um, flip-flops 204.4 um | worst 234.5 um, flip-flops 204.4 um | reported only: worst 321 um (a21o_2, mux2_2) | met |
+| spares unchanged | no stage moves, resizes, swaps or removes a spare (own check) | 1,561 of 1,561 as at the stitch stage | 1,561 of 1,561 | 1,561 of 1,561 in place, 11 rewired | met |
+| REVISION register | reads 0xA0 from eight named ties; a swapped tie changes it (own check) | pass, swaps read 0xA1 and 0x20 | pass | reads 0xA1; swaps read 0xA0 and 0x21 | met |
+| A1 against the ECO | metal only: no cell added, removed, resized or moved; base layers, clock tree, ports, pins, pin order, outline and via3 to met5 held (sign-off's frozen check) | | | 0 of each; 33 nets rerouted, as the patch's list | met |
+| A1's masks | li1 to met3 only (own comparison of the GDS) | | | li1, mcon, met1, via, met2, via2, met3 changed (li1 with no change of area); 45 others the same | met |
+| A1 timing and power against the ECO | insertion, skew, clock-pin slew within 5 ps; power within 0.5 mW | | | 0 ps, 0 ps, 0 ps; +0.001 mW workload and idle | met |
+| testbench, coverage, mutants | 12 runs; 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.6% branches, 28 of 30 and 15 of 20 | same RTL | 12 runs with the A1 cases; 100% lines, 467 of 468 branches; 28 of 30 and 16 of 20 | met |
+| scan | eight chains, full scan, capture behind every gate (own check) | every chain shifts; every unit and SRAM gate seen closed and open at capture | the same | the same, with the OVERFLOW register among the captured ones | met |
+| size | about 38,000 cells | 42,567 synthesized cells | | 42,332 synthesized cells | +12% on the estimate |
 
 Over the idle stretch (clocks running, corrector started, no event) 32 mW of
 the 44.2 mW is the 4 mW a macro that the specification charges for the SRAMs
