@@ -189,6 +189,26 @@ inputs of the five nearest clusters had no access point while the trunks
 stayed. Those tie nets are routed again within their clusters on met1 and
 met2. Every other net, the clock nets and the grid keep their wiring exactly.
 
+A1 changes these masks against revision A0's ECO layout, as the layer by
+layer comparison of the two GDS files found them (``make check-a1-masks``):
+
+=========  ==============  ===============  ==========
+mask       shapes added    shapes removed   XOR, um2
+=========  ==============  ===============  ==========
+li1        28              20               0.000
+mcon       28              20               1.387
+met1       187             93               64.633
+via        67              23               2.025
+met2       176             40               191.170
+via2       29              2                1.240
+met3       57              3                125.302
+=========  ==============  ===============  ==========
+
+The li1 shapes are the enclosures of the new and removed contacts on cell
+pins, so the li1 mask keeps its area. Every other layer, the base layers and
+via3 to met5 among them, is the ECO's. In revision A1 bit 0 of ``REVISION``
+is driven from its tie's ``HI`` pin, so the table above reads 1 for bit 0.
+
 Hand-off views
 --------------
 
