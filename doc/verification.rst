@@ -402,6 +402,25 @@ is joined to its scan input, and the chain stays whole. The report prints how
 many spare cells were taken out beside the cells that the checker leaves out.
 The REVISION tie cells are ordinary cells of the RTL and stay in the proof.
 
+A metal-only revision uses some spares, and they keep their names. Its proof
+reads the revision's list of used spares (``eco/a1/used_spares.txt`` for A1),
+with one line for each spare: the instance, the cell, and the RTL register
+that a used flip-flop implements (``-`` for the other cells). Lines that begin
+with ``#`` are comments. The copy keeps every used spare as an ordinary cell
+and a used flip-flop whole, with its chain link. It also keeps a spare tie
+that drives a used spare, so that no used cell reads an undriven net. The copy
+refuses to take out a spare whose output reaches a kept cell, other than a
+flip-flop's chain link through buffers and inverters to a scan input, so a
+list that misses a used spare fails before the proof starts. The checker pairs
+registers by what they do and not by name. A0's ECO netlist with
+``u_cdc.frame_error_count[0]`` renamed to ``spare_host_99_sdfrtp_1_clk_core``
+was still proved equal, with 9,041 registers paired and none left over. A used
+flip-flop therefore keeps its spare name in the copy. The report only checks
+that the register which the list names is a register of the reference, and
+fails otherwise. The macro takes the list, the revision's RTL files and its
+synthesis folder (for the hints) as optional arguments. A0's three proofs pass
+none of them, and their copy and job are the same as before.
+
 The proofs hold ``scan_en`` at 0 and leave ``scan_out`` out, because the RTL has
 no scan chains. ``scan_mode`` is left free. Registers are paired from the first cycle,
 so each register of the netlist must power up and act as its partner in the
@@ -496,6 +515,47 @@ registers in the RTL against 9,312 in each netlist, in 16 and 14 s, after
 same proofs compared 9,041 registers against 9,318, in 14 and 15 s; the
 sign-off ``rtl`` check proved 8,341 of 9,026 registers' next states and left
 the rest to 64 random runs of 20,000 cycles.
+
+With the used-spare handling in place, ``make equiv-eco`` on release 1.4's ECO
+netlist was again equivalent on 667 of 667 compare points, with 9,041
+registers against 9,312, after 1,561 spare cells were taken out, in 16 s. Its
+copy of the netlist, its reference and its job file were byte for byte those
+of the release build.
+
+The copy was seen to fail on an A1-like netlist, made by hand in a scratch
+copy of release 1.4's ECO netlist and DEF and never committed. In it
+``spare_host_3_inv_2`` reads ``u_cdc.frame_error_count[15]`` and drives the
+data input of ``spare_host_3_sdfrtp_1_clk_core``, whose output also drives pin
+A of ``_36935_`` beside its chain link. The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - run on the A1-like netlist
+     - exit
+     - what it printed
+   * - copy without a list
+     - 1
+     - ``spare_host_3_sdfrtp_1_clk_core (sdfrtp_1) drives _36935_ A``, and
+       ``kept cells read 1 spare outputs``
+   * - copy with a list of both cells
+     - 0
+     - 1,558 spares taken out, 104 chain links joined, 3 used spares kept
+       (the two listed and ``spare_host_3_conb_1_b``, the tie on the
+       flip-flop's reset)
+   * - copy with the gate listed as ``inv_4``
+     - 1
+     - ``used spare spare_host_3_inv_2 is inv_2 in the netlist, listed as
+       inv_4``
+   * - copy of release 1.4 (before this change), no list
+     - 0
+     - 1,561 spares taken out, and ``_36935_ A`` joined to the chain link
+       ahead of the spare flip-flop, without a word
+   * - report of A0's ECO proof given that list
+     - 1
+     - ``u_cdc.frame_error_overflow of used flip-flop
+       spare_host_3_sdfrtp_1_clk_core is no register of the reference``
 
 In release 1.0 the 580 compare points were the 102 outputs, the 472 SRAM input
 pins and the 6 inputs of the two clock gate cells. Each proof was seen to fail on a copy of its
@@ -657,6 +717,85 @@ It also fails on a missing file, on a DEF line that it cannot read and on a DEF
 without spares. ``{name}`` in the table's path becomes the DEF's folder and
 name (``layout_final``, ``eco_final``).
 
+For a metal-only revision you add ``--used`` with the revision's list of used
+spares, in the format that the equivalence proof reads. A used spare is logic
+of the design, so its ties and open outputs are not checked, and it is left
+out of the reach and of the spare clock gates' cover. A used flip-flop must
+still be clocked from the domain in its name, on a leaf and outside a clock
+gate, with its scan input, scan enable and output on its chain. The table
+gains a ``used`` column (``yes`` or ``no``). The check fails when a listed
+instance is not a spare of the layout or is another cell. Without ``--used``
+it prints the same log and writes the same table as before, as was seen on
+release 1.4's ECO layout.
+
+On the A1-like DEF of the equivalence section (the same scratch edit), the
+check without ``--used`` failed on exactly the hand-made connections::
+
+    flip-flop output drives more than the scan chain: 1, spare_host_3_sdfrtp_1_clk_core (_36935_ A)
+    input not tied to a spare tie cell alone: 2, spare_host_3_inv_2 A, spare_host_3_sdfrtp_1_clk_core D
+    output not open: 1, spare_host_3_inv_2 Y
+
+With a list of both cells it passed, and the reach table was unchanged,
+because the neighbouring clusters cover for the two cells. With all four
+``inv_2`` spares of the host region listed as used, the ``inv_2`` reach in the
+host region grew from 191.9 to 367.8 um and the check failed, so the reach is
+measured over unused spares alone.
+
+Mask comparison
+---------------
+
+A metal-only revision may change only metal and via masks.
+``scripts/compare_masks.py`` compares two GDS files layer by layer. It
+flattens the top cell of each and names every layer and datatype from the
+kit's KLayout layer table (``sky130A.lyp``, for example ``met4.drawing`` for
+71/20). A pair that the table lacks is still compared under its numbers. For
+each layer it prints, as it goes, the shapes in both files, the shapes added
+and removed (exact matches of polygons), the XOR area of the merged layers and
+the labels that changed, and it writes the same table to ``--report``. The
+XOR is measured inside the changed shapes alone, since both layers are alike
+outside them. You run it in KLayout's Python (``$PYTHON_EXE``)::
+
+    $PYTHON_EXE scripts/compare_masks.py --before build/eco/final.gds \
+      --after build/a1/final.gds --top xtc \
+      --allow li1 mcon met1 via met2 via2 met3 via3 met4 \
+      --report build/a1/masks.txt
+
+``--allow`` takes a layer name (every purpose of it), a name with its purpose
+(``met4.drawing``) or a layer and datatype (``71/20``). The script exits 1 when
+a layer outside ``--allow`` changed, and also when a file cannot be read, the
+top cell is missing, the layer table cannot be read or ``--allow`` names a
+layer that the table lacks. It still prints the base layers (``diff``,
+``poly``, ``licon1``, ``nwell`` and the others), but whether they hold is the
+verdict of sign-off's frozen check.
+
+Comparing release 1.4's ECO GDS (52 layers) took about 7 minutes and 2.4 GB
+on one thread. These runs decided the script:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 44
+
+   * - run
+     - exit
+     - result
+   * - ECO GDS against itself, metals up to ``via3`` allowed
+     - 0
+     - 0 of 52 layers changed
+   * - against a copy with one 1.6 by 10 um met4 rectangle added in the
+       top cell, met4 not allowed
+     - 1
+     - ``met4.drawing (71/20) changed: 1 shapes added, 0 removed, XOR
+       16.000 um2``, every other layer the same
+   * - the same copy with met4 allowed
+     - 0
+     - met4 changed as above and marked ``allowed``, 0 layers not allowed
+   * - against a copy cut off at 50 MB
+     - 1
+     - ``Unexpected end-of-file``
+   * - ``--allow met9``, ``--top xtc_top``, or a missing layer table
+     - 1
+     - each named in the failure line
+
 Known weaknesses
 ----------------
 
@@ -675,6 +814,12 @@ Known weaknesses
   there. The equivalence proofs cover them only at the outputs and SRAM pins.
 - The spare cells are checked for place, reach, ties and connections, but no
   test uses one. A later revision's change is first simulated when it is made.
+- A used spare is checked only for its clock and scan chain. Whether its new
+  connections are right is left to the revision's equivalence proof and bench.
+- The equivalence copy follows a spare flip-flop's chain link through at most
+  eight buffers or inverters and fails on a longer one.
+- The mask comparison matches shapes exactly. A shape split in two with the
+  same cover counts as removed and added, although its XOR area is 0.
 - The spare flip-flops take part in the scan shift and capture tests and in
   the clock check, but nothing reads their outputs, so the bench and the
   equivalence proofs say nothing about them.
