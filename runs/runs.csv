@@ -56,3 +56,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 31b,fddc3eb,release 1.4 development sign-off with --record (ECO; workload 109.57 mW; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,32_release.rst
 32a,2c65bba,release 1.4: make signoff with the release bars from a fresh checkout (frozen; idle 44.23 mW),+0.893,0,+0.124,0,0,2929955,46.98,32_release.rst
 32b,2c65bba,release 1.4: make signoff with the release bars from a fresh checkout (ECO; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,32_release.rst
+33,c39a3f5,revision A1 first patched layout: frozen antenna drc lvs (DRC 1 m3.2 beside a stub's landing),+0.810,0,+0.150,0,1,2930120,46.98,33_revision_a1.rst
+34,c39a3f5,revision A1 first patched layout: equiv rtl structure,,,,,,,,33_revision_a1.rst
+35,be00d43,revision A1 stub landing on the whole segment: frozen antenna drc lvs pass (32 nets rerouted),+0.810,0,+0.150,0,0,2930120,46.98,33_revision_a1.rst
+36,182fba3,revision A1 with the buffer on the OVERFLOW branch: make signoff-a1 with --record (SIGNOFF PASS; workload 109.57 mW; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,33_revision_a1.rst

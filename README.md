@@ -76,6 +76,37 @@ branches are free-running clock buffers and delay cells, so they toggle over
 the idle stretch too. The test enable on `scan_en` changes nothing in use,
 because `scan_en` is 0 there.
 
+## Release 1.5
+
+Release 1.5 is revision A1, commit `RELEASE15`. It is made from revision A0's
+ECO layout by metal alone and uses A0's spare cells and revision ties. Since
+1.4 it has:
+
+- `REVISION` reading 0xA1 (bit 0's tie drives its net from `HI`), `IRQ_SET`
+  at 0x0018 (write 1 to set an `IRQ_STATUS` bit) and `FRAME_ERRORS[16]`
+  (`OVERFLOW`), as the interface description gives them; A0 still reads
+  0xA0, answers ERROR at 0x0018 and reads 0 in bit 16;
+- A1's RTL as a patch of A0's slave and crossings (`eco/a1/rtl.patch`),
+  applied by make to a copy in `build/a1`, its own design description
+  (`design_a1.json`), synthesis, layout, sign-off configurations
+  (`signoff/xtc_a1.toml`, `signoff/xtc_a1_idle.toml`), own checks and views,
+  all under `build/a1`;
+- the patch itself (`eco/a1/patch.tcl`): 11 spares (two `nand2_2`, a
+  `nor2_2`, two `inv_2`, three `a21o_2`, a `buf_8`, a `mux2_2` and a
+  `sdfrtp_1`), the pin D of the slave's address decode moved to its pin C's
+  net, and the revision tie; the patch table (`eco/a1/patch_table.csv`) gives
+  each cell, its role, the nets it joins, its distance and its setup and hold;
+- stubs and new nets on met1 to met3 only, routed beside the held wiring of
+  every other net and spliced in (`eco/a1/stub_route.py`); the masks that A1
+  changes are li1, mcon, met1, via, met2, via2 and met3 (integration notes),
+  and the base layers and via3 to met5 are the ECO's;
+- the testbench's host run with `IRQ_SET`, the framing run with 65,540
+  one-beat framing errors for `OVERFLOW`, and the stop run with host and
+  adaptation writes to CM0 while `scan_mode` is 1, which catches the mutant
+  that survived release 1.4.
+
+Releases 1.0 to 1.4 remain buildable from their commits (1.4 is `2c65bba`).
+
 ## Release 1.4
 
 Release 1.4 is revision A0, the base that the block is taped out on. It is
@@ -204,7 +235,23 @@ released with that miss open and is not signed off (run 09).
   can show, and `scan_mode` stuck at 0 in CM0's chip select, which the
   testbench cannot show because it holds `scan_mode` at 0.
 - The spare clock gates' recipe in the integration notes is proved only when a
-  later revision first uses one.
+  later revision first uses one; revision A1 uses none.
+- **Revision A1's spare plan findings.** The tie nets of A0's clusters run a
+  met1 trunk over the spares' inputs: 72 of the 112 inputs of the five
+  clusters nearest the patch had no access point while their trunk stayed.
+  The tie nets of the four clusters that A1 uses were therefore routed again
+  within their clusters, on met1 and met2, instead of losing only the
+  branches of the spares taken (run 33). After A1 the reach of the spares
+  left is reported and not judged: `a21o_2` and `mux2_2` lie up to 321 um
+  from some cells of the adapt and host regions, so a later revision there
+  runs longer wires or uses other kinds.
+- The loads that A1's joined nets already had keep their wiring, but not
+  exactly their slack: the added pin and stub cost the loads of
+  `frame_err`'s local copy up to 22 ps and those of the core clear up to
+  27 ps of setup (`make check-a1-loads`); none is near a limit.
+- In the reverse-order build of release 1.5, A1's steps ran first and A0's
+  after, each in a fresh clone, with 6 layout threads where the release run
+  used 8; the layouts came out byte for byte the same.
 
 ## Hand-off views
 
