@@ -60,3 +60,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 34,c39a3f5,revision A1 first patched layout: equiv rtl structure,,,,,,,,33_revision_a1.rst
 35,be00d43,revision A1 stub landing on the whole segment: frozen antenna drc lvs pass (32 nets rerouted),+0.810,0,+0.150,0,0,2930120,46.98,33_revision_a1.rst
 36,182fba3,revision A1 with the buffer on the OVERFLOW branch: make signoff-a1 with --record (SIGNOFF PASS; workload 109.57 mW; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,33_revision_a1.rst
+37a,d0c2da2,release 1.5: make signoff with the release bars from a fresh checkout (frozen; idle 44.23 mW),+0.893,0,+0.124,0,0,2929955,46.98,37_release.rst
+37b,d0c2da2,release 1.5: make signoff with the release bars from a fresh checkout (ECO; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,37_release.rst
+37c,d0c2da2,release 1.5: make signoff with the release bars from a fresh checkout (revision A1; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,37_release.rst

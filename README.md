@@ -14,21 +14,24 @@ flat block on sky130 (sky130_fd_sc_hd) with eight 512x32 SRAMs, clocked at
 
 *The routed frozen layout of release 1.4 (`make doc-picture`, run 30; runs 31 and 32 built the same DEF).*
 
-The design is **signed off**: from a fresh checkout of release 1.4 (commit
-`2c65bba`), `make signoff` with the release bars gave SIGNOFF PASS at `xtc`
-(the frozen design) and at `xtc_eco` (the ECO onto the updated kit), every own
-check passed on both, and the idle runs of both designs met their power bound
-(run 32). Release 1.4 is revision A0, the tape-out base: it adds 1,561 spare
-cells for a later metal-only revision, a `REVISION` register on eight tie
-cells, and the clock gates' test enable on `scan_en`. Some figures that
-release 1.4 aimed to keep from release 1.3 were not kept; they are marked
-"missed" below and listed under Open items. The RTL is frozen at commit
-`352115b`, which moved the freeze for revision A0.
+The design is **signed off**: from a fresh checkout of release 1.5 (commit
+`d0c2da2`), `make signoff` with the release bars gave SIGNOFF PASS at `xtc`
+(the frozen design), at `xtc_eco` (the ECO onto the updated kit) and at
+`xtc_a1` (revision A1), every own check passed on all three, and the idle
+runs met their power bound (run 37). Release 1.4 (`2c65bba`) is revision A0,
+the tape-out base with 1,561 spare cells and a `REVISION` register on eight
+tie cells. Release 1.5 is revision A1, a metal-only change of A0's ECO
+layout that uses 11 of those spares: `REVISION` reads 0xA1, and it adds
+`IRQ_SET` and the `OVERFLOW` bit of `FRAME_ERRORS`. Some figures that release
+1.4 aimed to keep from release 1.3 were not kept; they are marked "missed"
+below and listed under Open items. The RTL of revision A0 is frozen at
+commit `352115b`; revision A1's RTL is A0's with `eco/a1/rtl.patch`.
 
 ## Targets and results
 
-Figures are from the release run of release 1.4 (run 32, commit `2c65bba`,
-rebuilt from a fresh checkout). Figures on paths through the SRAMs, and power
+Figures are from the release run of release 1.5 (run 37, commit `d0c2da2`,
+rebuilt from a fresh checkout); the frozen design's and the ECO's equal
+release 1.4's, whose layouts it rebuilt byte for byte. Figures on paths through the SRAMs, and power
 and IR drop, are estimates, because the SRAMs have a typical view only.
 
 | target | specification | frozen design | ECO, updated kit | revision A1 | status |
@@ -57,13 +60,13 @@ and IR drop, are estimates, because the SRAMs have a typical view only.
 | withdrawn cells | none left in netlist, DEF and GDS | | none (own check) | none (own check) | met |
 | SRAMs and standard cells in place | every SRAM, at least 95% of cells | | every SRAM, 56,923 of 56,926 logic and clock cells (99.99%) | every cell of the ECO, name, master, place and orientation (frozen check) | met |
 | spare cells | about 2% of the standard cells, in clusters | 1,561 cells (1,355 spares and 206 ties), 16,812 um2, 2.7% of the 56,978 placed cells (2.4% without the ties) | the same, every one in place | 11 spares used, 1,550 left | met |
-| spare reach | every logic kind within 250 um of every logic cell; a flip-flop of each domain within 250 um of every register of it (own check) | worst 234.5 um, flip-flops 204.4 um | worst 234.5 um, flip-flops 204.4 um | reported only: worst 321 um (a21o_2, mux2_2) | met |
+| spare reach | every logic kind within 250 um of every logic cell; a flip-flop of each domain within 250 um of every register of it (own check) | worst 234.5 um, flip-flops 204.4 um | worst 234.5 um, flip-flops 204.4 um | reported only: worst 321 um (a21o_2, mux2_2), flip-flops 206.6 um | met on A0; A1 reported |
 | spares unchanged | no stage moves, resizes, swaps or removes a spare (own check) | 1,561 of 1,561 as at the stitch stage | 1,561 of 1,561 | 1,561 of 1,561 in place, 11 rewired | met |
 | REVISION register | reads 0xA0 from eight named ties; a swapped tie changes it (own check) | pass, swaps read 0xA1 and 0x20 | pass | reads 0xA1; swaps read 0xA0 and 0x21 | met |
 | A1 against the ECO | metal only: no cell added, removed, resized or moved; base layers, clock tree, ports, pins, pin order, outline and via3 to met5 held (sign-off's frozen check) | | | 0 of each; 33 nets rerouted, as the patch's list | met |
 | A1's masks | li1 to met3 only (own comparison of the GDS) | | | li1, mcon, met1, via, met2, via2, met3 changed (li1 with no change of area); 45 others the same | met |
 | A1 timing and power against the ECO | insertion, skew, clock-pin slew within 5 ps; power within 0.5 mW | | | 0 ps, 0 ps, 0 ps; +0.001 mW workload and idle | met |
-| testbench, coverage, mutants | 12 runs; 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.6% branches, 28 of 30 and 15 of 20 | same RTL | 12 runs with the A1 cases; 100% lines, 467 of 468 branches; 28 of 30 and 16 of 20 | met |
+| testbench, coverage, mutants | 12 runs; 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 462 of 463 branches, 28 of 30 and 16 of 20 | same RTL | 12 runs with the A1 cases; 100% lines, 467 of 468 branches; 28 of 30 and 16 of 20 | met |
 | scan | eight chains, full scan, capture behind every gate (own check) | every chain shifts; every unit and SRAM gate seen closed and open at capture | the same | the same, with the OVERFLOW register among the captured ones | met |
 | size | about 38,000 cells | 42,567 synthesized cells | | 42,332 synthesized cells | +12% on the estimate |
 
@@ -78,7 +81,7 @@ because `scan_en` is 0 there.
 
 ## Release 1.5
 
-Release 1.5 is revision A1, commit `RELEASE15`. It is made from revision A0's
+Release 1.5 is revision A1, commit `d0c2da2`. It is made from revision A0's
 ECO layout by metal alone and uses A0's spare cells and revision ties. Since
 1.4 it has:
 
@@ -105,7 +108,8 @@ ECO layout by metal alone and uses A0's spare cells and revision ties. Since
   adaptation writes to CM0 while `scan_mode` is 1, which catches the mutant
   that survived release 1.4.
 
-Releases 1.0 to 1.4 remain buildable from their commits (1.4 is `2c65bba`).
+Releases 1.0 to 1.4 stay at their commits (1.4 is `2c65bba`); of them only
+1.4's layouts were rebuilt for this release, as A1's base.
 
 ## Release 1.4
 
