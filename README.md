@@ -12,7 +12,7 @@ flat block on sky130 (sky130_fd_sc_hd) with eight 512x32 SRAMs, clocked at
 
 ![layout](doc/layout.png)
 
-*The routed frozen layout of release 1.4 (`make doc-picture`, run 30; runs 31 and 32 built the same DEF).*
+*The routed frozen layout of release 1.4 (`make doc-picture`, run 30; runs 31, 32 and 37 built the same DEF; revision A1 differs from it in met3 and below only).*
 
 The design is **signed off**: from a fresh checkout of release 1.5 (commit
 `d0c2da2`), `make signoff` with the release bars gave SIGNOFF PASS at `xtc`
