@@ -146,10 +146,11 @@ $(VIEW_OUT)/$(TOP)_pins.csv: scripts/pin_order.py $(VIEW_DESIGN)/final.def
 	mkdir -p $(VIEW_OUT)
 	python3 scripts/pin_order.py $(VIEW_DESIGN)/final.def -o $@
 
-# spare cells of the final DEF, checked against the stage that placed them
+# Spare cells of the final DEF, checked against the stage that placed them.
+# After a revision that uses spares, the reach of those left is a figure.
 $(VIEW_OUT)/$(TOP)_spares.csv: scripts/check_spares.py $(VIEW_DESIGN)/final.def $(STITCH_DEF) $(VIEW_USED_SPARES)
 	mkdir -p $(VIEW_LOGS)
-	$(SPARE_CHECK) --def $(VIEW_DESIGN)/final.def $(if $(VIEW_USED_SPARES),--used $(VIEW_USED_SPARES)) \
+	$(SPARE_CHECK) --def $(VIEW_DESIGN)/final.def $(if $(VIEW_USED_SPARES),--used $(VIEW_USED_SPARES) --reach-figure) \
 	  --table $@ > $(VIEW_LOGS)/spares.log || { tail -20 $(VIEW_LOGS)/spares.log; exit 1; }
 
 # the revision's patch table as committed
