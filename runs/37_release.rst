@@ -38,3 +38,11 @@ A1 ``final.def``                                        ``ffe61f07...``     ``ff
 in both clones. Continuous integration (``.ci/run`` with an empty ``HOME``)
 passed on a third fresh clone of ``d0c2da2``: 7 steps passed, 0 failed, in
 370 s.
+
+``make views`` in the run 37 clone wrote the frozen design's and the ECO's
+sets and passed on both, then stopped on A1's spare table, whose check judged
+the reach of the spares left. Commit ``15d8694`` makes that table report the
+reach, as A1's own spare check does, and changes nothing else; ``make views``
+from it in the same clone passed on all three sets. A1's set holds the patch
+table (``xtc_patch.csv``), the mask report (``xtc_masks.rpt``) and the spare
+table with its ``used`` column beside A0's files.
