@@ -9,6 +9,14 @@ foreach library $::env(SYNTH_LIBS) {
 read_lef $::env(SYNTH_LEFS)
 set_dont_use $::env(DONT_USE)
 
+# cells withdrawn by the kit, where the design's settings name them
+if {[info exists ::env(FLOW_CONFIG)]} {
+  source $::env(FLOW_CONFIG)
+}
+if {[info exists withdrawn_cells]} {
+  set_dont_use $withdrawn_cells
+}
+
 # registers as written, for the RTL and equivalence checks
 set_register_policy keep
 set_keep_registers
