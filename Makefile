@@ -20,7 +20,9 @@ RTL := rtl/xtc_pkg.sv $(filter-out rtl/xtc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/xtc_func.sdc
 SHIFT_SDC := constraints/xtc_shift.sdc
 SDC_DIR := /opt/signoff
-FLOW_COMMON := flow/load.tcl flow/config.tcl flow/scan_cells.tcl $(BUILD)/flow/stamps/dont_use.txt
+# The layout stages read A0's settings unless FLOW_CONFIG names another file.
+FLOW_CONFIG ?= flow/config.tcl
+FLOW_COMMON := flow/load.tcl $(FLOW_CONFIG) flow/scan_cells.tcl $(BUILD)/flow/stamps/dont_use.txt
 # The clock tree's settings go to its stage alone, so that their change reruns
 # the flow from the clock tree and not from the floorplan.
 CLOCK_CONFIG := flow/clock_config.tcl
@@ -315,7 +317,7 @@ $(STAMP_DIR)/equiv_final.done: $(STAMP_DIR)/equiv_final.hash
 # floorplan and scan targets of the placed design
 check-floorplan: $(STAMP_DIR)/stitch.done
 	python3 scripts/check_floorplan.py --floorplan-def $(SCAN_DEF) --placed-def $(STITCH_DEF) \
-	  --lef $(LEFS) --config flow/config.tcl
+	  --lef $(LEFS) --config $(FLOW_CONFIG)
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(BUILD)/equiv_final $(BUILD)/equiv_eco $(STAMP_DIR) \
@@ -519,6 +521,9 @@ include eco/eco.mk
 
 # revision A1 on the ECO layout
 include eco/a1.mk
+
+# revision B0 on the updated kit
+include b0/b0.mk
 
 # hand-off views of the frozen design and the ECO
 include flow/views.mk

@@ -1,7 +1,13 @@
 # Design and timing set-up of each stage
 
 set flow_dir [file dirname [file normalize [info script]]]
-source $flow_dir/config.tcl
+
+# settings of the design: FLOW_CONFIG names another file than A0's
+if {[info exists ::env(FLOW_CONFIG)]} {
+  source $::env(FLOW_CONFIG)
+} else {
+  source $flow_dir/config.tcl
+}
 source $flow_dir/scan_cells.tcl
 set_thread_count $::env(THREADS)
 
@@ -22,6 +28,9 @@ foreach liberty $liberty_files {
 
 # keep repair to the cells that synthesis may use
 set_dont_use $::env(DONT_USE)
+if {[info exists withdrawn_cells]} {
+  set_dont_use $withdrawn_cells
+}
 
 # previous stage or the netlist
 if {[info exists ::env(INPUT_DB)]} {

@@ -98,16 +98,16 @@ $(VIEW_OUT)/$(TOP).gds: $(VIEW_DESIGN)/final.gds
 	cp $< $@
 
 # abstract
-$(VIEW_OUT)/$(TOP).lef: flow/views/abstract.tcl flow/config.tcl $(VIEW_DB)
+$(VIEW_OUT)/$(TOP).lef: flow/views/abstract.tcl $(FLOW_CONFIG) $(VIEW_DB)
 	mkdir -p $(VIEW_LOGS)
 	VIEW_DB=$(VIEW_DB) VIEW_LEF=$@ $(call view_session,$<,$(VIEW_LOGS)/lef.log)
 
 # netlist without and with supply pins
-$(VIEW_OUT)/$(TOP).v: flow/views/netlist.tcl flow/config.tcl $(VIEW_DB)
+$(VIEW_OUT)/$(TOP).v: flow/views/netlist.tcl $(FLOW_CONFIG) $(VIEW_DB)
 	mkdir -p $(VIEW_LOGS)
 	VIEW_DB=$(VIEW_DB) VIEW_SUPPLY_PINS=0 VIEW_NETLIST=$@ $(call view_session,$<,$(VIEW_LOGS)/netlist.log)
 
-$(VIEW_OUT)/$(TOP)_power.v: flow/views/netlist.tcl flow/config.tcl $(VIEW_DB)
+$(VIEW_OUT)/$(TOP)_power.v: flow/views/netlist.tcl $(FLOW_CONFIG) $(VIEW_DB)
 	mkdir -p $(VIEW_LOGS)
 	VIEW_DB=$(VIEW_DB) VIEW_SUPPLY_PINS=1 VIEW_NETLIST=$@ $(call view_session,$<,$(VIEW_LOGS)/netlist_power.log)
 

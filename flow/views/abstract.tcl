@@ -1,6 +1,10 @@
 # Abstract of the block
 
-source [file dirname [file dirname [file normalize [info script]]]]/config.tcl
+if {[info exists ::env(FLOW_CONFIG)]} {
+  source $::env(FLOW_CONFIG)
+} else {
+  source [file dirname [file dirname [file normalize [info script]]]]/config.tcl
+}
 read_db $::env(VIEW_DB)
 
 # block every layer in use over the whole die

@@ -1,6 +1,10 @@
 # Netlist of the block
 
-source [file dirname [file dirname [file normalize [info script]]]]/config.tcl
+if {[info exists ::env(FLOW_CONFIG)]} {
+  source $::env(FLOW_CONFIG)
+} else {
+  source [file dirname [file dirname [file normalize [info script]]]]/config.tcl
+}
 read_db $::env(VIEW_DB)
 
 # Leave the fill cells out. They have neither function nor devices.

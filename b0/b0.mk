@@ -1,0 +1,88 @@
+# Revision B0: A1's function on the updated kit, built under build/b0
+
+B0_DIR := $(BUILD)/b0
+B0_STAMP_DIR := $(B0_DIR)/stamps
+B0_RTL_DIR := $(B0_DIR)/rtl
+B0_RTL := $(patsubst rtl/%,$(B0_RTL_DIR)/%,$(RTL))
+B0_REVISION := 0xB0
+B0_SYNTH_DIR := $(B0_DIR)/synth
+B0_CONFIG := flow/config_b0.tcl
+
+# B0's kit: the updated Liberty and rules that the ECO reads. B0's settings
+# file keeps the withdrawn cells out of every stage.
+B0_LIBS := $(ECO_LIBS)
+B0_FAST_LIBS := $(ECO_FAST_LIBS)
+
+.PHONY: b0 b0-rtl b0-synth check-b0-withdrawn equiv-b0 check-b0-revision
+
+b0: $(B0_STAMP_DIR)/synth.done
+b0-rtl: $(B0_STAMP_DIR)/rtl.done
+b0-synth: $(B0_STAMP_DIR)/synth.done
+
+# B0's RTL: A1's copy with B0's own change, which must alter exactly one line
+$(B0_STAMP_DIR)/rtl.hash: private STAMP_DIR := $(B0_STAMP_DIR)
+$(B0_STAMP_DIR)/rtl.done: private STAMP_DIR := $(B0_STAMP_DIR)
+$(B0_STAMP_DIR)/rtl.hash: FORCE
+	$(call update_hash,eco/a1/rtl.patch b0/rtl.patch $(RTL))
+$(B0_STAMP_DIR)/rtl.done: $(B0_STAMP_DIR)/rtl.hash
+	rm -rf $(B0_RTL_DIR).new && mkdir -p $(B0_RTL_DIR).new
+	cp $(RTL) $(B0_RTL_DIR).new/
+	patch --quiet --directory $(B0_RTL_DIR).new --strip 2 < eco/a1/rtl.patch
+	cp -r $(B0_RTL_DIR).new $(B0_RTL_DIR).a1
+	patch --quiet --directory $(B0_RTL_DIR).new --strip 2 < b0/rtl.patch
+	changed=$$(diff $(B0_RTL_DIR).a1 $(B0_RTL_DIR).new | grep -c '^>'); rm -rf $(B0_RTL_DIR).a1; \
+	  echo "b0 rtl: $$changed line changed against A1"; test $$changed -eq 1
+	rm -rf $(B0_RTL_DIR) && mv $(B0_RTL_DIR).new $(B0_RTL_DIR)
+	touch $@
+
+# Synthesis of B0's RTL on the updated kit, with A0's script and constraints
+# and B0's settings file. The folder, stamps and sources are private to these
+# two targets, so that neither A0's nor A1's netlist is touched.
+B0_SYNTH_TARGETS := $(B0_STAMP_DIR)/synth.hash $(B0_STAMP_DIR)/synth.done
+$(B0_SYNTH_TARGETS): private STAMP_DIR := $(B0_STAMP_DIR)
+$(B0_SYNTH_TARGETS): private SYNTH_DIR := $(B0_SYNTH_DIR)
+$(B0_SYNTH_TARGETS): private RTL := $(B0_RTL)
+$(B0_SYNTH_TARGETS): private LIBS := $(B0_LIBS)
+$(B0_SYNTH_TARGETS): export FLOW_CONFIG := $(B0_CONFIG)
+$(B0_STAMP_DIR)/synth.hash: $(STAMP_DIR)/kit.done $(STAMP_DIR)/kit_update.done $(B0_STAMP_DIR)/rtl.done FORCE
+	$(call update_hash,$(SYNTH_SCRIPT) $(FLOW_CONFIG) $(RTL) $(SDC) $(LIBS) $(LEFS),$(TOP) $(RTL) $(DONT_USE))
+$(B0_STAMP_DIR)/synth.done: $(B0_STAMP_DIR)/synth.hash
+	$(synthesize)
+	touch $@
+
+# no withdrawn cell in B0's netlist
+check-b0-withdrawn: $(B0_STAMP_DIR)/synth.done
+	python3 scripts/check_withdrawn.py --netlist $(B0_SYNTH_DIR)/$(TOP).v --lef $(LEFS) \
+	  --withdrawn $(addprefix sky130_fd_sc_hd__,$(WITHDRAWN_CELLS))
+
+# Equivalence of B0's synthesis netlist with B0's RTL, on the updated Liberty
+equiv-b0: $(B0_STAMP_DIR)/equiv.done
+
+$(B0_STAMP_DIR)/equiv.hash: private STAMP_DIR := $(B0_STAMP_DIR)
+$(B0_STAMP_DIR)/equiv.hash: $(B0_STAMP_DIR)/synth.done FORCE
+	$(call update_hash,$(B0_SYNTH_DIR)/$(TOP).v $(B0_RTL) $(LIBS) $(B0_LIBS) $(EQUIV_FILES),$(TOP) $(B0_RTL) $(PHYSICAL_CELLS) $(ANTENNA_CELLS))
+$(B0_STAMP_DIR)/equiv.done: $(B0_STAMP_DIR)/equiv.hash
+	$(call prove_equivalence,$(B0_SYNTH_DIR)/$(TOP).v,$(B0_LIBS),b0/equiv,,$(B0_RTL),$(B0_SYNTH_DIR))
+	touch $@
+
+# REVISION ties of B0's netlist, read over AHB, and a planted swap
+check-b0-revision: $(B0_STAMP_DIR)/synth.done
+	$(MAKE) --no-print-directory check-revision CHECK_STAGE=$(B0_STAMP_DIR)/synth.done \
+	  CHECK_NETLIST=$(B0_SYNTH_DIR)/$(TOP).v REVISION=$(B0_REVISION) OWN_DIR=$(B0_DIR)/ownchecks
+
+# Sign-off of what B0 has before its layout: design, bench, coverage,
+# mutants, and the checks that read the synthesis netlist
+B0_SIGNOFF_OUT := $(B0_DIR)/signoff
+B0_EARLY_CHECKS := design,bench,coverage,mutants,rtl,structure,crossings
+
+B0_SIGNOFF_STEPS := check-b0-withdrawn equiv-b0 check-b0-revision signoff-b0-synth
+SIGNOFF_STEPS += $(B0_SIGNOFF_STEPS)
+
+.PHONY: signoff-b0 $(B0_SIGNOFF_STEPS)
+
+signoff-b0: b0
+	$(call run_steps,$(B0_SIGNOFF_STEPS),$(B0_DIR)/signoff-steps)
+
+signoff-b0-synth: b0
+	$(SIGNOFF) run signoff/$(TOP)_b0.toml --only $(B0_EARLY_CHECKS) -j $(LAYOUT_THREADS) \
+	  --out $(B0_SIGNOFF_OUT)/$(TOP)_b0_synth
