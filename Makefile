@@ -321,7 +321,7 @@ check-floorplan: $(STAMP_DIR)/stitch.done
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(BUILD)/equiv_final $(BUILD)/equiv_eco $(STAMP_DIR) \
-	  $(BUILD)/kit_update $(BUILD)/eco $(BUILD)/eco_check $(BUILD)/views $(BUILD)/a1
+	  $(BUILD)/kit_update $(BUILD)/eco $(BUILD)/eco_check $(BUILD)/views $(BUILD)/a1 $(BUILD)/b0
 
 FORCE:
 

@@ -70,12 +70,27 @@ check-b0-revision: $(B0_STAMP_DIR)/synth.done
 	$(MAKE) --no-print-directory check-revision CHECK_STAGE=$(B0_STAMP_DIR)/synth.done \
 	  CHECK_NETLIST=$(B0_SYNTH_DIR)/$(TOP).v REVISION=$(B0_REVISION) OWN_DIR=$(B0_DIR)/ownchecks
 
+# A0's and A1's results kept byte for byte, against the sums of the release
+# named in the list. release-sums builds them first; compare-release-sums
+# only compares.
+RELEASE_SUMS := flow/release_1.5.sha256
+
+.PHONY: release-sums compare-release-sums
+
+release-sums: $(STAMP_DIR)/synth.done $(STAMP_DIR)/finish.done $(STAMP_DIR)/eco_finish.done \
+  $(A1_STAMP_DIR)/synth.done $(A1_STAMP_DIR)/finish.done
+	$(MAKE) --no-print-directory compare-release-sums
+
+compare-release-sums:
+	grep '^#' $(RELEASE_SUMS)
+	grep -v '^#' $(RELEASE_SUMS) | sed 's#  build/#  $(BUILD)/#' | sha256sum --check --strict
+
 # Sign-off of what B0 has before its layout: design, bench, coverage,
 # mutants, and the checks that read the synthesis netlist
 B0_SIGNOFF_OUT := $(B0_DIR)/signoff
 B0_EARLY_CHECKS := design,bench,coverage,mutants,rtl,structure,crossings
 
-B0_SIGNOFF_STEPS := check-b0-withdrawn equiv-b0 check-b0-revision signoff-b0-synth
+B0_SIGNOFF_STEPS := release-sums check-b0-withdrawn equiv-b0 check-b0-revision signoff-b0-synth
 SIGNOFF_STEPS += $(B0_SIGNOFF_STEPS)
 
 .PHONY: signoff-b0 $(B0_SIGNOFF_STEPS)
