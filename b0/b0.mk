@@ -101,3 +101,12 @@ signoff-b0: b0
 signoff-b0-synth: b0
 	$(SIGNOFF) run signoff/$(TOP)_b0.toml --only $(B0_EARLY_CHECKS) -j $(LAYOUT_THREADS) \
 	  --out $(B0_SIGNOFF_OUT)/$(TOP)_b0_synth
+
+# Continuous integration: B0's RTL and synthesis, no withdrawn cell, and its
+# sign-off configuration read
+CI_STEPS += ci-b0
+
+.PHONY: ci-b0
+
+ci-b0: check-b0-withdrawn
+	$(SIGNOFF) validate signoff/$(TOP)_b0.toml
