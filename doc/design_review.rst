@@ -527,3 +527,93 @@ finding of the work itself.
      - moderate
      - The spare ``buf_8`` of the same cluster drives that branch.
      - the electrical check of A1's sign-off run
+
+Review of the revision B0 plan
+------------------------------
+
+Revision B0 is revision A1's function with ``REVISION`` 0xB0, synthesized and
+laid out anew on the updated kit in an outline about a quarter smaller than
+revision A0's. Its plan was read against the requirements, the specification,
+the floorplan, grid, clock and spare scripts, the configurations, the bench and
+the run records of the signed-off design, and the sign-off command's notes, by
+one reviewer with no part in it, looking for faults where the parts meet. No
+flow was run for the review. Its first form put the coefficient macros in a
+row inside the centre channel at 1.4:1. The plan was fixed as the rows U1 to
+U5 say. U4 and U5 are covered by the runs of B0's first step (run 38); U1 to U3
+need B0's layout, which has not been run yet, so their last column names the
+runs that must cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - At 60% and 1.4:1 the centre channel is about 798 um tall; a row of
+       coefficient macros in it leaves lane bands of 100 to 125 um after the
+       read bands and halos, where A0's region study overflowed at global
+       route with 120 um bands and was clean at 160 um. The stacked form
+       (893 um) never fits.
+     - serious
+     - A band rule from A0's runs: at least 205 um from each bank face for
+       its lane pair, 250 um to a facing coefficient macro. The centre-channel
+       row is dropped (it needs about 53%); A0's arrangement with a lower
+       centre channel (about 2,955 x 1,582 um) and an R90 column arrangement
+       at 1.4:1 are compared at global placement and global route.
+     - not yet run: the floorplan script's band check, seen to fail on a
+       planted narrow channel, and the record of the comparison (overflow,
+       congestion map, SRAM read, broadcast and cross-lane sum slack, wire
+       length per arrangement)
+   * - U2
+     - A trunk to the centre of the lane area ends between or on the
+       coefficient macros, where both macros' control pins face the gap; the
+       first split points fall on the macros, each branch goes round the
+       macro row, and balancing adds that to every sink, while A0's ECO read
+       3.412 ns and 0.691 ns against B0's 3.5 and 0.65 ns.
+     - serious
+     - The trunk ends where the lane areas join and never runs over a macro
+       or through a gap between facing control pins; no clock cell in such a
+       gap; the tree stage is held to 3.5 ns and 0.65 ns before routing.
+     - not yet run: the clock check of B0's tree stage and sign-off, and the
+       layout picture with the trunk marked
+   * - U3
+     - Spare flip-flops in the tree plan from its first build, at most
+       0.5 mW: 75 to 105 of them with a leaf and a pre-leaf cell of at least
+       ``clkbuf_2`` each cost 0.8 to 1.1 mW with wire, and putting them on
+       leaves before the levels are planned is what gave A0's tree runs 22 to
+       24 0.699 to 0.829 ns of routed skew.
+     - serious
+     - Spare flip-flops only in as many clusters as each domain's 250 um
+       reach needs, on branches added after the tree is sized, their clock
+       power measured and at most 1.0 mW.
+     - not yet run: the spare check's reach per domain on B0's final DEF,
+       the clock power of those branches from the sign-off power table, the
+       clock check
+   * - U4
+     - Every A0 stage hashes ``flow/config.tcl``, and the floorplan, grid and
+       placement scripts place A0's arrangement; editing them for B0 reruns
+       A0 with other ties and tree, changes its final DEF, and A1's patch,
+       bound to A0's nets and clusters, no longer applies.
+     - serious
+     - B0's stages read ``flow/config_b0.tcl``, named by ``FLOW_CONFIG``,
+       with ``flow/config.tcl`` as the default; each B0 behaviour of a shared
+       script sits behind a setting that A0's file does not set (so far the
+       withdrawn cells); ``make release-sums``, a step of ``make signoff``,
+       compares A0's and A1's synthesis netlists and final DEFs with
+       ``flow/release_1.5.sha256``.
+     - run 38: fresh clones built in both orders (B0's synthesis first, and
+       last), the sums equal to release 1.5's; the step fails on a planted
+       line in A1's final DEF
+   * - U5
+     - The bench took the revision's own script, else ``script.hex``, so a
+       B0 branch with scripts only where B0 differs from A1 would run A0's
+       framing script and never simulate ``OVERFLOW``.
+     - moderate
+     - A run takes B0's script, else A1's, else A0's, and the bench's log
+       names the script of each run.
+     - run 38: the bench's log on B0, and B0's framing run failing on a
+       planted copy of B0's RTL without the ``OVERFLOW`` bit

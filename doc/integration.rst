@@ -209,6 +209,19 @@ pins, so the li1 mask keeps its area. Every other layer, the base layers and
 via3 to met5 among them, is the ECO's. In revision A1 bit 0 of ``REVISION``
 is driven from its tie's ``HI`` pin, so the table above reads 1 for bit 0.
 
+Revision B0
+-----------
+
+Revision B0 is a new base: every mask is new, and nothing of revision A0's or
+A1's layout is reused. It has revision A1's function and register map, and
+``REVISION`` reads 0xB0 from the same eight tie cells (bits 4, 5 and 7 from
+``HI``). B0 is synthesized and laid out on the updated kit, so it holds none of
+the five withdrawn cells, and its parasitics and timing views come from the
+extraction rules with 10% more capacitance on met1 to met4. It has no ECO stage
+of its own. Its outline is about a quarter smaller than revision A0's, with
+A0's pin edges, and will be given here with B0's layout. Until then B0 has no
+layout, views or sign-off of its layout.
+
 Hand-off views
 --------------
 

@@ -81,12 +81,12 @@ address    name                access  reset        domain and fields
 0x000C     STATUS              RO      see below    fabric: [0] IDLE, [1] CORE_RESET, [2] LOAD_BUSY
 0x0010     IRQ_STATUS          W1C     0x00000000   fabric: [0] FRAME_ERROR, [1] ADAPT_DONE
 0x0014     IRQ_ENABLE          RW      0x00000000   fabric: [1:0], one bit for each IRQ_STATUS bit
-0x0018     IRQ_SET             W1S     0x00000000   fabric, revision A1 only: [1:0], one bit for each
-                                                    IRQ_STATUS bit, reads 0
+0x0018     IRQ_SET             W1S     0x00000000   fabric, revisions A1 and B0: [1:0], one bit for
+                                                    each IRQ_STATUS bit, reads 0
 0x001C     REVISION            RO      see below    fabric, constant: [7:0] silicon revision
 0x0020     EVENTS              RO      0            core: events corrected, wraps at 2^32
 0x0024     FRAME_ERRORS        RO      0            core: [15:0] framing errors, saturates at 0xFFFF,
-                                                    [16] OVERFLOW (revision A1 only)
+                                                    [16] OVERFLOW (revisions A1 and B0)
 0x0028     ADAPT_COUNT         RO      0            core: [15:0] UPDATES written, [31:16] SKIPPED,
                                                     each wraps at 2^16
 0x1000     CM0 window          RW      kept         core: word w of CM0 at 0x1000 + 4w, w = 0..511
@@ -114,10 +114,24 @@ core reset. SRAM contents are undefined at power-up and kept over both resets.
 - ``OVERFLOW`` (``FRAME_ERRORS[16]``) is set by a framing error that arrives
   while the count is 0xFFFF. It stays set until a core reset, and is read
   through the core like the count. In revision A0 it reads 0.
-- ``REVISION`` reads 0x000000A0 in revision A0 and 0x000000A1 in revision A1,
-  the same value after every reset and at any time. Software tells the
-  revisions apart by this register alone. A write to it, as to ``ID`` and
-  ``STATUS``, gets OKAY and changes nothing.
+- ``REVISION`` reads 0x000000A0 in revision A0, 0x000000A1 in revision A1 and
+  0x000000B0 in revision B0, the same value after every reset and at any time.
+  A write to it, as to ``ID`` and ``STATUS``, gets OKAY and changes nothing.
+
+Revision B0 has revision A1's register map, fields and conflicts, and differs
+from it in ``REVISION`` alone. Software tells the three revisions apart by
+``REVISION`` and by nothing else. The register features follow from it:
+
+========  ============  ==================  ==========================
+revision  ``REVISION``  ``IRQ_SET``         ``FRAME_ERRORS[16]``
+========  ============  ==================  ==========================
+A0        0xA0          ERROR response      reads 0
+A1        0xA1          write 1 to set      ``OVERFLOW``
+B0        0xB0          write 1 to set      ``OVERFLOW``
+========  ============  ==================  ==========================
+
+Software that needs ``IRQ_SET`` or ``OVERFLOW`` should test for a revision
+other than 0xA0, so that later revisions with the same map need no change.
 
 Timing of a transfer
 --------------------
@@ -164,13 +178,16 @@ write to CTRL while a load is in flight         loaded after the first load ends
 write to CTRL while the core is in reset        accepted; loaded when the core leaves reset
 beat on ``tin_`` during a core reset            not accepted (``tin_ready`` low)
 ``IRQ_SET`` write in the cycle in which the     the bit is set; the event and the write count
-event of the same bit arrives (A1)              as one
+event of the same bit arrives (A1, B0)          as one
+``IRQ_SET`` write of one bit in the cycle in    both bits are set; neither the write nor the
+which the event of the other bit arrives (A1,   event is lost
+B0)
 ``IRQ_SET`` write and a write of 1 to the same  they act in bus order: a clear followed by a set
 ``IRQ_STATUS`` bit in consecutive transfers     leaves the bit 1, a set followed by a clear
-(A1)                                            leaves it 0, and an event in the cycle of the
+(A1, B0)                                        leaves it 0, and an event in the cycle of the
                                                 clear keeps it 1
 framing error while ``FRAME_ERRORS`` is 0xFFFF  the count stays 0xFFFF, ``OVERFLOW`` is set
-(A1)                                            and ``IRQ_STATUS[0]`` is set as for any
+(A1, B0)                                        and ``IRQ_STATUS[0]`` is set as for any
                                                 framing error
 host or adaptation access to CM while           neither macro is selected: a write changes
 ``scan_mode`` is 1                              nothing, a read returns an undefined value, and

@@ -296,7 +296,7 @@ Revision
 --------
 
 ``REVISION`` (0x001C) gives the silicon revision in bits [7:0], 0xA0 in revision
-A0 and 0xA1 in revision A1. Each of the eight bits is driven by a ``sky130_fd_sc_hd__conb_1`` tie cell
+A0, 0xA1 in revision A1 and 0xB0 in revision B0. Each of the eight bits is driven by a ``sky130_fd_sc_hd__conb_1`` tie cell
 of its own (``u_ahb.g_revision[n].u_revision_tie.u_cell`` for bit n), taken
 from ``HI`` for a 1 and from ``LO`` for a 0, with the other pin left open. The
 read multiplexer of the slave takes the eight tie outputs directly, with no
@@ -325,6 +325,31 @@ The RTL of revision A1 is revision A0's with one patch applied to the slave and
 the crossings, kept with the ECO scripts and applied to a copy at build time.
 How the patch maps onto spare cells, and which masks it changes, is in the
 integration notes.
+
+Revision B0
+-----------
+
+Revision B0 has revision A1's function, and ``REVISION`` reads 0xB0. It is a
+new base: synthesized and laid out anew, with every mask new, on the updated
+kit, in an outline about a quarter smaller than revision A0's. Its RTL is
+revision A1's with the revision value changed, a one-line change kept beside
+A1's patch and applied to a copy at build time. The register map, the conflicts
+and the resets are revision A1's.
+
+B0 uses the updated kit from synthesis on. No stage may use the five withdrawn
+cells, and every extraction uses the rules with 10% more capacitance on met1 to
+met4. B0 has no ECO stage of its own.
+
+The outline is counted as revision A0's was (see Floorplan), at 60% starting
+utilization. B0's synthesis on the updated kit gives 42,084 standard cells of
+530,863 um2 with scan flip-flops, so the eight SRAMs (2,276,308 um2) and the
+cells need a core of about 4.68 mm2, against A0's 6.24 mm2. The aspect ratio
+lies between 1.4:1 and 2:1 and is chosen at B0's floorplan, from a comparison
+of two macro arrangements at global placement and global route. The pin edges,
+modes, clocks and ports are revision A0's.
+
+B0's layout stages read a settings file of their own, so that A0's and A1's
+stages are unchanged and rebuild their results byte for byte.
 
 Clocks
 ------
