@@ -82,6 +82,12 @@ from release 1.3 were not kept; they are marked "missed" in the table above and
 listed under Open items. The RTL of revision A0 is frozen at commit `352115b`;
 revision A1's RTL is A0's with `eco/a1/rtl.patch`.
 
+Revision B0 is A1's function with `REVISION` reading 0xB0, synthesized and
+laid out anew on the updated kit in an outline about a quarter smaller than
+A0's. Its RTL (`build/b0/rtl`, made from `rtl/`, `eco/a1/rtl.patch` and
+`b0/rtl.patch`), its settings file (`flow/config_b0.tcl`) and its synthesis on
+the updated kit exist. It has no layout yet and is not signed off.
+
 The releases, newest first, and what each one changed are listed in the
 [Release history](doc/release_history.rst).
 
@@ -144,16 +150,18 @@ Every build output goes to `build/`, and everything of revision A1 to
 
 ## Layout of the repository
 
-| folder | contents |
+| folder or file | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/cases/` | top-level testbench, its open-items list and its generated cases |
 | `model/` | bit-exact reference model and case generator |
 | `constraints/` | SDC for the modes func and shift |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, routing and view scripts and settings, and the kit scripts |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing and view scripts and settings, revision B0's settings file (`config_b0.tcl`), and the kit scripts |
 | `eco/` | the ECO's stages on the frozen layout, and revision A1's patch on the ECO |
+| `b0/` | revision B0's RTL change (`rtl.patch`) and its make include (`b0.mk`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, integration notes, verification notes, design review, release history (`release_history.rst`) |
 | `runs/` | table of runs and a record of each run that decided something |
+| `design.json`, `design_a1.json`, `design_b0.json` | design descriptions of revisions A0, A1 and B0 |
