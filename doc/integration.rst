@@ -169,12 +169,12 @@ Software tells the revisions apart by ``REVISION`` alone. Every cell of A0's
 ECO layout keeps its name, master, place and orientation in A1, and no cell is
 added or removed.
 
-The patch changes the connections of 10 spare cells, of the ``and4_1`` that
+The patch changes the connections of 11 spare cells, of the ``and4_1`` that
 decodes the slave's fabric space (its ``D`` pin takes the net of its ``C``
 pin, which drops the term that excluded word 6), of the ``D`` pins of
 ``IRQ_STATUS[1:0]`` and of ``answer_data[16]``, and of bit 0's tie cell. The
 cells, the nets they join, their distances and the timing of each term are in
-``eco/a1/patch_table.csv``. The ten spares are listed in
+``eco/a1/patch_table.csv``. The eleven spares are listed in
 ``eco/a1/used_spares.txt``, which the equivalence proofs and the spare check
 read. The spare flip-flop that holds ``OVERFLOW``
 (``spare_adapt_3_sdfrtp_1_clk_core``) keeps its clock leaf and its place on
