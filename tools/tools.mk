@@ -46,7 +46,8 @@ define prove_equivalence
 @set -e; dir=$$(readlink -f $(BUILD))/$(or $(3),equiv); rm -rf $$dir; mkdir -p $$dir/in; \
 gatesyn ref --top $(TOP) $(foreach lib,$(LIBS),--lib $(lib)) --remove-port scan_out \
   --findings $$dir/in/findings.txt -o $$dir/in/ref.v $(or $(5),$(RTL)) > $$dir/ref.log 2>&1; \
-sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(1) > $$dir/net_all.v; \
+sed -e '/^ *scan_out,$$/d' -e 's/, scan_out);$$/);/' -e 's/^\( *\)output \[7:0\] scan_out;/\1wire [7:0] scan_out;/' \
+  $(1) > $$dir/net_all.v; \
 python3 $(CURDIR)/scripts/netlist_without_spares.py $$dir/net_all.v --prefix $(SPARE_PREFIX) --output $$dir/in/net.v \
   $(if $(4),--used $(abspath $(4))) > $$dir/spares.log || { cat $$dir/spares.log; exit 1; }; cat $$dir/spares.log; \
 spares=$$(sed -n 's/^spares: \([0-9]*\) spare cells taken out.*/\1/p' $$dir/spares.log); \
