@@ -15,7 +15,7 @@ B0_FAST_LIBS := $(ECO_FAST_LIBS)
 
 .PHONY: b0 b0-rtl b0-synth check-b0-withdrawn equiv-b0 check-b0-revision
 
-b0: $(B0_STAMP_DIR)/synth.done
+b0: $(B0_STAMP_DIR)/synth.done $(B0_STAMP_DIR)/link.done
 b0-rtl: $(B0_STAMP_DIR)/rtl.done
 b0-synth: $(B0_STAMP_DIR)/synth.done
 
@@ -48,6 +48,21 @@ $(B0_STAMP_DIR)/synth.hash: $(STAMP_DIR)/kit.done $(STAMP_DIR)/kit_update.done $
 	$(call update_hash,$(SYNTH_SCRIPT) $(FLOW_CONFIG) $(RTL) $(SDC) $(LIBS) $(LEFS),$(TOP) $(RTL) $(DONT_USE))
 $(B0_STAMP_DIR)/synth.done: $(B0_STAMP_DIR)/synth.hash
 	$(synthesize)
+	touch $@
+
+# B0's synthesis netlist linked into a database, which the logic checks of
+# sign-off read until B0 has a layout
+B0_LINK_TARGETS := $(B0_STAMP_DIR)/link.hash $(B0_STAMP_DIR)/link.done
+$(B0_LINK_TARGETS): private STAMP_DIR := $(B0_STAMP_DIR)
+$(B0_LINK_TARGETS): private LAYOUT_DIR := $(B0_SYNTH_DIR)
+$(B0_LINK_TARGETS): private REPORT_DIR := $(B0_SYNTH_DIR)
+$(B0_LINK_TARGETS): private LIBS := $(B0_LIBS)
+$(B0_LINK_TARGETS): export LIBS := $(B0_LIBS)
+$(B0_LINK_TARGETS): export NETLIST := $(B0_SYNTH_DIR)/$(TOP).v
+$(B0_STAMP_DIR)/link.hash: $(B0_STAMP_DIR)/synth.done FORCE
+	$(call update_hash,flow/link_netlist.tcl $(B0_SYNTH_DIR)/$(TOP).v $(LIBS) $(LEFS))
+$(B0_STAMP_DIR)/link.done: $(B0_STAMP_DIR)/link.hash
+	$(call layout_stage,flow/link_netlist.tcl,,linked)
 	touch $@
 
 # no withdrawn cell in B0's netlist
