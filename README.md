@@ -69,7 +69,7 @@ because `scan_en` is 0 there.
 
 ## Status
 
-The design is **signed off**: from a fresh checkout of release 1.5 (commit
+Revisions A0 and A1 are **signed off**: from a fresh checkout of release 1.5 (commit
 `d0c2da2`), `make signoff` with the release bars gave SIGNOFF PASS at `xtc`
 (the frozen design), at `xtc_eco` (the ECO onto the updated kit) and at
 `xtc_a1` (revision A1), every own check passed on all three, and the idle runs
@@ -82,11 +82,14 @@ from release 1.3 were not kept; they are marked "missed" in the table above and
 listed under Open items. The RTL of revision A0 is frozen at commit `352115b`;
 revision A1's RTL is A0's with `eco/a1/rtl.patch`.
 
-Revision B0 is A1's function with `REVISION` reading 0xB0, synthesized and
-laid out anew on the updated kit in an outline about a quarter smaller than
-A0's. Its RTL (`build/b0/rtl`, made from `rtl/`, `eco/a1/rtl.patch` and
-`b0/rtl.patch`), its settings file (`flow/config_b0.tcl`) and its synthesis on
-the updated kit exist. It has no layout yet and is not signed off.
+Revision B0 is A1's function with `REVISION` reading 0xB0, to be laid out
+anew on the updated kit in an outline about a quarter smaller than A0's. Its
+RTL (`build/b0/rtl`, made from `rtl/`, `eco/a1/rtl.patch` and `b0/rtl.patch`),
+its settings file (`flow/config_b0.tcl`) and its synthesis on the updated kit
+exist: 42,084 standard cells of 530,863 um2 with scan flip-flops, none of them
+withdrawn, proved equal to B0's RTL. It has no layout yet and is not signed
+off. A step of `make signoff` (`make release-sums`) holds A0's and A1's
+netlists and final DEFs to release 1.5's sha256 (run 38).
 
 The releases, newest first, and what each one changed are listed in the
 [Release history](doc/release_history.rst).
@@ -134,9 +137,11 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make gds` | the frozen layout through the final GDS |
 | `make eco` | the kit update and the ECO on the frozen layout (`build/eco`) |
 | `make views` | the hand-off views of both designs, and of revision A1 once its layout exists |
-| `make signoff` | every layout, the sign-off runs of the frozen design, the ECO and revision A1, the own checks and the idle power runs of all three |
+| `make signoff` | every layout, the sign-off runs of the frozen design, the ECO and revision A1, the own checks and the idle power runs of all three, the release sums, and revision B0's checks before layout |
 | `make a1` | revision A1: its RTL patched in a copy, its synthesis and its layout on the ECO (`build/a1`) |
 | `make signoff-a1`, `make views-a1` | revision A1's sign-off runs and own checks alone, and its hand-off views |
+| `make b0`, `make signoff-b0` | revision B0: its RTL in a copy, its synthesis on the updated kit (`build/b0`); its checks before layout |
+| `make release-sums` | A0's and A1's netlists and final DEFs against release 1.5's sha256 |
 | `make doc-picture` | the routed layout picture in `doc/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make check-spares`, `make check-revision` | the spare cells of the frozen layout, and the REVISION ties of a netlist |
@@ -145,8 +150,8 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make clock-budget` | the clock tree's budget beside the built tree, level by level (after `make clock-diagnosis`) |
 | `python3 model/make_cases.py` | regenerates the testbench cases in `tests/cases/` |
 
-Every build output goes to `build/`, and everything of revision A1 to
-`build/a1`. A stage runs again only when the content of its inputs changes.
+Every build output goes to `build/`, everything of revision A1 to
+`build/a1` and everything of revision B0 to `build/b0`. A stage runs again only when the content of its inputs changes.
 
 ## Layout of the repository
 
