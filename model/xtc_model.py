@@ -19,8 +19,9 @@ MARKER_SAMPLE = -32768
 MARKER_WORD = 0x8000_8000_8000_8000
 
 ID_VALUE = 0x58544331
-# REVISION of each silicon revision; A1 is a metal-only change of A0
-REVISION_VALUES = {"A0": 0x000000A0, "A1": 0x000000A1}
+# REVISION of each silicon revision. A1 is a metal-only change of A0, and B0 is
+# A1's function on new masks.
+REVISION_VALUES = {"A0": 0x000000A0, "A1": 0x000000A1, "B0": 0x000000B0}
 CTRL_RESET = 0x00000080
 THRESH_RESET = 0x00000200
 
@@ -324,6 +325,10 @@ class Corrector:
         self.slots = []
         self.log = []
 
+        # samples held by the trace banks of each slot; None where a cut event left a mix
+        self.banks = [None, None]
+        self.fill_slot = 0
+
     # registers
     def load_core(self):
         self.core_ctrl, self.core_thresh = self.ctrl, self.thresh
@@ -363,13 +368,24 @@ class Corrector:
 
     # input
     def arrive(self, words, lasts):
-        """Beats accepted by the input; complete events go to a slot with their classification."""
+        """Beats accepted by the input; complete events go to a slot with their classification.
+
+        With scan_mode at 1 no trace bank is selected, so the slot keeps the samples that it
+        held, while the input unit classifies the beats that it saw."""
         for word, last in zip(words, lasts):
             kind, event = self.framer.accept(word, last)
             if kind == "event":
                 traces = traces_from_beats(event)
-                self.slots.append((traces, classify(traces, self.core_thresh)))
+                if self.scan_mode:
+                    stored = self.banks[self.fill_slot]
+                    assert stored is not None, "the slot's samples are not known"
+                else:
+                    stored = self.banks[self.fill_slot] = traces
+                self.slots.append((stored, classify(traces, self.core_thresh)))
+                self.fill_slot ^= 1
             elif kind == "error":
+                if not self.scan_mode:
+                    self.banks[self.fill_slot] = None
                 self.frame_error()
 
     def frame_error(self):
@@ -432,6 +448,9 @@ class Corrector:
             self.finish_update()
 
     def core_reset(self):
+        if self.framer.words and not self.scan_mode:
+            self.banks[self.fill_slot] = None
+        self.fill_slot = 0
         self.core_ctrl, self.core_thresh = CTRL_RESET, THRESH_RESET
         self.events = self.frame_errors = self.updates = self.skipped = 0
         self.frame_overflow = False
