@@ -37,6 +37,16 @@ REVISIONS = ("A0", "A1", "B0")
 SET_SWEEP_CYCLES = 16
 SET_SWEEP_BEATS = 8
 
+# The column write of an event corrected alone ends about 2,330 core cycles after its last
+# output beat. After this wait ADAPT_DONE reaches IRQ_STATUS in the data phase of an IRQ_SET
+# write started four hclk cycles later, at any phase of hclk, which puts it inside the sweep.
+UPDATE_SWEEP_WAIT = 2323
+UPDATE_SWEEP_CYCLES = 8
+UPDATE_SWEEP_DATA = (xm.IRQ_FRAME_ERROR, xm.IRQ_ADAPT_DONE, 0x3)
+
+# core cycles for the frames, the pipelines behind them and the bank writes to finish
+SCAN_BANK_SETTLE = 300
+
 
 # Detector and events
 
@@ -734,12 +744,49 @@ def stop_scan_mode(run):
     run.scan_mode(1)
     run.stop_and_settle()
     assert run.chip.updates == updates + 1
-    macro, word, _ = xm.matrix_location(0, 0)
-    old = run.chip.store.words[macro][word]
-    run.write_cm(macro, word, ~old & 0xFFFFFFFF)
+    words = [xm.matrix_location(0, 0)[:2], xm.matrix_location(1, 0)[:2]]
+    for macro, word in words:
+        run.write_cm(macro, word, ~run.chip.store.words[macro][word] & 0xFFFFFFFF)
     run.scan_mode(0)
-    run.check_cm(macro, word)
+    for macro, word in words:
+        run.check_cm(macro, word)
     run.check_column(segment)
+    run.check_counters()
+    stop_scan_banks(run)
+
+
+def stop_scan_banks(run):
+    """An event arrives whole with scan_mode at 1 while the sink holds the corrector between
+    frames. No trace bank is selected, so the slot keeps the samples of the event before, and
+    these are corrected in its place."""
+    run.note("scan mode banks")
+    run.write_register(xm.ADDR_CTRL, xm.ctrl_word(run=True, adapt=False, rate=3))
+
+    # The first event fills the output and stops between frames, which then leave every
+    # macro port idle.
+    run.command("SINK", SINK_HOLD)
+    run.offer_event(multiple(run))
+    run.command("WAIT_IN", run.limit)
+    run.arrive()
+    run.wait_core(SCAN_BANK_SETTLE)
+
+    run.scan_mode(1)
+    unseen = multiple(run)
+    run.offer_event(unseen)
+    run.command("WAIT_IN", run.limit)
+    run.arrive()
+    run.wait_core(SCAN_BANK_SETTLE)
+    run.scan_mode(0)
+    run.command("SINK", SINK_READY)
+    store = run.chip.store
+    written = xm.pack_output(xm.correct_event(unseen, store.matrix(), store.poles(), store.gains()))
+    packets = run.correct(back_to_back=False)
+    kept = run.tout[run.packets[packets[1]][1]:][:xm.BEATS]
+    differing = sum(1 for ours, theirs in zip(kept, written) if ours != theirs)
+    print(f"  stop: {differing} of {xm.BEATS} beats of the event differ from those of its own samples")
+    assert differing > 600
+    run.wait_packets()
+    run.stop_and_settle()
     run.check_counters()
 
 
@@ -1340,6 +1387,30 @@ def run_host(detector, revision):
     return run
 
 
+def host_set_in_update(run):
+    """Sweep each IRQ_SET write over the arrival of ADAPT_DONE, from the column write of an event
+    that is corrected alone. As for framing errors, a set of the other bit must not lose the
+    event, and a set of its own bit counts with it as one."""
+    run.note("set in update")
+    segments = (3, 16, 27, 8, 21, 34)
+    for data in UPDATE_SWEEP_DATA:
+        for offset in range(UPDATE_SWEEP_CYCLES):
+            segment = segments[offset % len(segments)]
+            run.write_register(xm.ADDR_IRQ_STATUS, 0x3)
+            run.offer_event(expect_hit(single(run, segment, 5000.0), run.chip.core_thresh, segment))
+            run.arrive()
+            run.correct(back_to_back=False)
+            assert run.chip.update is not None and run.chip.update.hit == segment
+            run.wait_packets()
+            run.wait_core(UPDATE_SWEEP_WAIT)
+            run.wait_hclk(offset)
+            run.irq_set(data)
+            run.wait_hclk(UPDATE_SWEEP_CYCLES)
+            run.chip.settle()
+            run.check_irq_status()
+    run.check_counters()
+
+
 def host_irq_set(run):
     """IRQ_SET alone, against events and clears, and in the first cycle after a fabric reset."""
     run.note("irq set")
@@ -1375,6 +1446,7 @@ def host_irq_set(run):
             run.wait_hclk(SET_SWEEP_CYCLES)
             run.check_irq_status()
     run.check_counters()
+    host_set_in_update(run)
 
     # back-to-back transfers act in bus order
     run.note("set and clear")
