@@ -621,7 +621,34 @@ def run_baseline(detector, revision):
     run.check_column(8)
     run.check_column(10)
     run.check_column(13)
+    baseline_zero_reference(run)
     return run
+
+
+def baseline_zero_reference(run):
+    """A hit on a flat segment at a threshold of 0: its reference trace and S_k are 0, so the
+    unit ends the update without a division, a write or ADAPT_DONE."""
+    segment = 17
+    run.note("zero reference")
+    run.write_register(xm.ADDR_THRESH, 0)
+    run.write_register(xm.ADDR_CTRL, xm.ctrl_word(run=True, adapt=True, rate=0))
+    traces = run.detector.flat(run.rng.uniform(-2000, 2000, xm.CHANNELS).round())
+    for channel in range(xm.CHANNELS):
+        height = 300 if channel == xm.CORE else 0 if channel == segment else -50
+        for s in range(64, xm.SAMPLES):
+            traces[channel][s] += height
+    classification = xm.classify(expect_hit(traces, 0, segment), 0)
+    assert xm.adaptation_sums(traces, classification.baselines, segment)[segment] == 0
+    run.offer_event(traces)
+    run.arrive()
+    updates = run.chip.updates
+    run.correct(back_to_back=False)
+    run.settle_wait()
+    assert run.chip.updates == updates
+    run.stop_and_settle()
+    run.check_counters()
+    run.check_column(segment)
+    run.write_register(xm.ADDR_THRESH, xm.THRESH_RESET)
 
 
 def run_backpressure(detector, revision):
