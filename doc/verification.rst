@@ -19,17 +19,35 @@ Sign-off builds the bench with Verilator and runs it once for each entry of
     signoff run signoff/xtc.toml --only design,bench
 
 The bench expects revision A0 unless it is built with the define
-``REVISION_A1``, which the design description of revision A1
-(``design_a1.json``) sets for the bench. The generator builds every run once for
-each revision from the same events, and checks that both revisions give the
-same input beats and the same packets. Where revision A1 expects other register
-values or responses, it writes A1's script beside A0's as ``script_a1.hex``, and
-an A1 bench reads that file instead of ``script.hex``. Only the ``host`` and
-``framing`` runs have one. To run revision A1, apply its patch first::
+``REVISION_A1`` or ``REVISION_B0``, which the design descriptions of revision A1
+(``design_a1.json``) and revision B0 (``design_b0.json``) set for the bench. The
+generator builds every run once for each revision from the same events, and
+checks that every revision gives the same input beats and the same packets. A
+revision gets a script of its own only where it expects other register values
+or responses than the revision before it: A1's ``script_a1.hex`` where A1
+differs from A0, and B0's ``script_b0.hex`` where B0 differs from A1. A run
+takes the first script of its revision's list that its folder holds, and
+prints the script and the revision that it was written for.
+
+========  ===============================================  ================
+revision  scripts, in order of preference                  own script in
+========  ===============================================  ================
+A0        ``script.hex``                                   every run
+A1        ``script_a1.hex``, ``script.hex``                ``framing``,
+                                                           ``host``
+B0        ``script_b0.hex``, ``script_a1.hex``,            ``host``
+          ``script.hex``
+========  ===============================================  ================
+
+B0 therefore runs every case of A1, the ``OVERFLOW`` case of the ``framing``
+run included. To run revision A1 or B0, make its RTL first::
 
     make a1-rtl
+    make b0-rtl
 
-and then give sign-off a configuration whose ``design`` is ``design_a1.json``.
+and then give sign-off the revision's configuration (``signoff/xtc_a1.toml``
+or ``signoff/xtc_b0.toml``), whose ``design`` names the revision's design
+description.
 
 After a change to the model or to the generator, regenerate the cases and commit
 them with the change, because continuous integration fails when the committed
@@ -37,13 +55,10 @@ cases differ from what the generator writes. A run prints each packet as it is
 received and each section of its script as it starts, and ends with
 ``BENCH PASS`` or ``BENCH FAIL``.
 
-The twelve runs simulate 18.2 ms together and must stay within the 40 s that
-sign-off allows. Run one after another while other jobs ran, the shortest of
-three passes took 17.0 s for A0 and 17.5 s for A1, against 16.1 s (17.5 ms
-simulated) before the revision A1 cases, which added 0.3 ms to ``host``, 0.27
-ms to ``framing`` and 0.15 ms to ``stop``. Sign-off's own sum, taken with four
-runs at a time, was 15.2 s before and 20.6 s (A0) and 22.1 s (A1) after, on a
-busier machine.
+The twelve runs simulate 21.95 ms together and must stay within the 40 s that
+sign-off allows. Their times for each run and revision are given in Revision
+B0 cases (Run times). Before the B0 cases they simulated 18.2 ms, and
+one after another took 17.0 s for A0 and 17.5 s for A1.
 
 Checks in every run
 -------------------
@@ -97,13 +112,13 @@ remaining six start from zeros. The findings are those of the design review
      - 14 single-segment events on segments 5, 12 and 30 at rate 2 with a read-back of the matrix, 6 at rate 5, then the sections core coupling and small steps.
      - R1, R5, S1, S2
    * - ``baseline``
-     - Flat inputs at -2,000 and +2,000 counts, one pulse at two baselines, and amplitudes at and one below ``THRESH``.
+     - Flat inputs at -2,000 and +2,000 counts, one pulse at two baselines, amplitudes at and one below ``THRESH``, and a hit whose reference trace is flat (S_k of 0).
      - R2
    * - ``backpressure``
      - ``tout_ready`` low for long stretches, then ready 4 of 5, 5 of 7, 2 of 19 and at random.
      - R3
    * - ``stop``
-     - A stop during a division, a refused coefficient write, a host matrix with saturating rows, a restart, and a column write and a host write with ``scan_mode`` at 1.
+     - A stop during a division, a refused coefficient write, a host matrix with saturating rows, a restart, a column write and host writes to CM0 and CM1 with ``scan_mode`` at 1, and an event that arrives with ``scan_mode`` at 1.
      - R4, C3
    * - ``framing``
      - Early, late and missing ``tin_last``, ``tin_last`` on beat 0, a core reset after 300 beats with the source resuming at beat 300, ``FRAME_ERRORS`` saturation with ``OVERFLOW``, and a core reset in a stream that clears both.
@@ -121,7 +136,7 @@ remaining six start from zeros. The findings are those of the design review
      - Odd and even numbers of register writes before each reset alone, and a reset in each core cycle of a register load and of a coefficient access.
      - R7, S3
    * - ``host``
-     - Register map, ``REVISION`` read before and after a write of its complement, refusals, pipelined transfers, IDLE and BUSY, an address phase behind another slave's wait states, writes during a load, reads while an update lands, interrupts, and ``IRQ_SET`` alone, against framing errors, against clears and after a fabric reset in a stream.
+     - Register map, ``REVISION`` read before and after a write of its complement, refusals, pipelined transfers, IDLE and BUSY, an address phase behind another slave's wait states, writes during a load, reads while an update lands, interrupts, and ``IRQ_SET`` alone, against framing errors, against adaptation updates, against clears and after a fabric reset in a stream.
      - none
    * - ``idle``
      - Bring-up and start as in ``workload``, then 8,250 core cycles (100 us) with both clocks running and no event, then one event. It gives the activity for an idle-power figure.
@@ -328,7 +343,7 @@ Revision A1 cases
 
 Revision A1 reads 0xA1 from ``REVISION``, answers ``IRQ_SET`` and keeps
 ``FRAME_ERRORS.OVERFLOW`` (*Suining-XTC interface*, register map). The cases
-below run in both revisions. Built for A0, the bench expects ERROR from every
+below run in every revision. Built for A0, the bench expects ERROR from every
 access to ``IRQ_SET``, 0 in ``OVERFLOW`` and 0xA0 in ``REVISION``, and the same
 beats and packets as in A1.
 
@@ -365,7 +380,7 @@ beats and packets as in A1.
      - A core reset cuts the second of a stream of events. A read of ``FRAME_ERRORS`` in the first ``hclk`` cycle after ``rst_core_n`` rises gets ERROR, because ``CORE_RESET`` falls only after the core's reset synchronizer and a two-flop synchronizer into ``hclk``. The count and ``OVERFLOW`` then read 0.
    * - ``stop``
      - scan mode
-     - See below. This case applies to both revisions.
+     - See Scan mode and the SRAM ports. This case applies to every revision.
 
 The bench cannot see the cycle in which a framing error reaches
 ``IRQ_STATUS``, so the sweep was checked on a copy of A1's RTL in which a write
@@ -403,19 +418,252 @@ error.
      - ``framing``
      - 2 errors: ``FRAME_ERRORS`` reads 0x0001_FFFF, 0x0000_FFFF expected
 
-Scan mode and the coefficient macros
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Scan mode and the SRAM ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench holds ``scan_mode`` at 0 except in the last section of the ``stop``
-run. There a single-segment event on segment 6 is corrected with adaptation on.
-Once its last output beat has left, ``scan_mode`` rises, the corrector is
-stopped, and the update of column 6 completes while ``IDLE`` is awaited. The
-column write starts about 2,300 core cycles after that beat, so it falls well
-inside the window. A host write of the complement of CM0 word 0 follows, with
-the corrector stopped and idle, and must get OKAY. ``scan_mode`` then falls, and
-word 0 and every word of column 6 must read their old values, while
-``ADAPT_COUNT`` counts the update. Reads while ``scan_mode`` is 1 return an
-undefined value, so none are made then.
+The specification holds every SRAM chip select inactive while ``scan_mode`` is
+1 (*Suining-XTC specification*, Scan and clock gates), so a write in test mode
+changes nothing and a read returns an undefined value. The bench holds
+``scan_mode`` at 0 except in the last two sections of the ``stop`` run.
+
+In the section ``scan mode`` a single-segment event on segment 6 is corrected
+with adaptation on. Once its last output beat has left, ``scan_mode`` rises,
+the corrector is stopped, and the update of column 6 completes while ``IDLE``
+is awaited. The column write starts about 2,300 core cycles after that beat, so
+it falls well inside the window. Host writes of the complement of CM0 word 0
+and of CM1 word 0 follow, with the corrector stopped and idle, and must get
+OKAY. ``scan_mode`` then falls, and both words and every word of column 6 must
+read their old values, while ``ADAPT_COUNT`` counts the update. Reads while
+``scan_mode`` is 1 return an undefined value, so none are made then.
+
+In the section ``scan mode banks`` the corrector runs with adaptation off and
+the sink holds ``tout_ready`` low. A first event arrives, its first frames
+fill the output, and the sequencer then waits between frames, so that no macro
+port is accessed. 300 core cycles after its last beat ``scan_mode`` rises, a
+second event of 666 beats arrives whole, and ``scan_mode`` falls 300 cycles
+after that event's last beat. No trace bank takes the second event's beats, so
+its slot keeps the samples of the event that it held before, and the second
+packet must equal the model's correction of those samples. All 666 of its
+beats differ from the correction of the event's own samples. The model follows
+the slot that each event fills (they alternate, from slot 0 after every core
+reset) and refuses a case whose slot holds a cut event.
+
+=============  =========  ===========================  ===========================
+macros         port       used by                      test with ``scan_mode`` at 1
+=============  =========  ===========================  ===========================
+TB0 to TB5     0, write   input beats                  ``stop``, scan mode banks
+TB0 to TB5     1, read    trace reads of each frame    none
+CM0, CM1       0          host, adaptation, pole and   ``stop``, scan mode
+                          gain reads
+CM0, CM1       1, read    coefficient broadcast        none
+=============  =========  ===========================  ===========================
+
+A read port cannot show a chip select that stays active in test mode. A read
+changes nothing in the macro, and the specification gives no value for what it
+returns, so the bench has nothing to compare it with. The corrector reads port
+1 of every macro only in the frames of an event, and an event corrected with
+``scan_mode`` at 1 is built from those undefined values, so its output beats
+could only be compared with what the RTL's read-data registers happen to hold.
+The ``scan mode banks`` section keeps the frames stopped while ``scan_mode`` is
+1 for that reason.
+
+Copies of B0's RTL with chip selects left active in test mode gave these
+results (``+error_limit=1000``):
+
+=============================================  =================================
+copy                                           result
+=============================================  =================================
+``scan_mode`` tied to 0 at ``u_tb0``           ``stop`` FAIL, 666 errors, from
+                                               packet 10 beat 0
+``scan_mode`` tied to 0 at ``u_tb3``           ``stop`` FAIL, 650 errors
+``scan_mode`` tied to 0 at ``u_tb5``           ``stop`` FAIL, 534 errors, from
+                                               packet 10 beat 2
+``p1_select = p1_en`` in ``xtc_sram``, port 1  all twelve runs PASS
+of every macro
+=============================================  =================================
+
+Revision B0 cases
+-----------------
+
+Revision B0 has the function of A1 and reads 0xB0 from ``REVISION``
+(*Suining-XTC interface*, register map). Its bench is built with
+``REVISION_B0``. Only the ``host`` run expects other values in B0 than in A1,
+in its six reads of ``REVISION``, so it is the only run with a script of its
+own. On B0 the runs take these scripts:
+
+==============  ==================  ===========================
+run             script              written for
+==============  ==================  ===========================
+``host``        ``script_b0.hex``   B0
+``framing``     ``script_a1.hex``   A1
+the other ten   ``script.hex``      A0, and the same in A1
+==============  ==================  ===========================
+
+Three sections were added with B0, and they run in every revision. Built for
+A0, the bench expects ERROR from every ``IRQ_SET`` write there, and the bits
+of the events alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - run
+     - section
+     - check
+   * - ``host``
+     - set in update
+     - A single-segment event on one of six segments is corrected alone with adaptation at rate 3. The wait for the ``IRQ_SET`` write counts 2,323 core cycles from the event's last output beat, then 0 to 7 ``hclk`` cycles. Each offset runs with bit 0, bit 1 and both written, 24 updates in all. ``IRQ_STATUS[1]`` and the written bits must be set every time, and every column must equal the model's.
+   * - ``stop``
+     - scan mode banks
+     - An event arrives whole with ``scan_mode`` at 1 and is corrected from the samples that its slot held before (see Scan mode and the SRAM ports).
+   * - ``baseline``
+     - zero reference
+     - With ``THRESH`` at 0 a hit on a flat segment, with every other segment stepping down by 50 counts, gives a reference trace and S_k of 0. The adaptation unit must end the update without a division or a column write, so ``ADAPT_COUNT`` and the column stay as they were, and ``ADAPT_DONE`` stays 0. The section covers the last branch that no run reached before (``xtc_adapt.sv``, the return to ``IDLE`` from ``CHECK``).
+
+The update sweep was checked as the framing sweep was, on a copy of B0's RTL
+in which a write to ``IRQ_SET`` takes the place of the events of its cycle.
+With the ``hclk`` phases of seeds 1, 2, 3 and 13 the ``host`` run failed
+exactly once in this section, at offset 4 with bit 0 written
+(``IRQ_STATUS`` read 0x1, 0x3 expected), and so it did with seeds 4 and 5 in
+a form of the section that printed a note at each offset. On the same copy
+the framing sweep failed once with seeds 2 and 13, and at two adjacent offsets
+with seeds 1 and 3.
+
+Results
+~~~~~~~
+
+Every run below used four threads and its own output folder. B0's RTL was
+made by ``make b0-rtl`` and its synthesis netlist by ``make b0-synth``. A
+scratch design description is a copy of ``design_b0.json`` in ``/tmp`` with
+another RTL folder, named by a copy of ``signoff/xtc_b0.toml`` in ``/tmp``.
+Neither is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - bench and design
+     - command
+     - result
+   * - B0 on B0's RTL
+     - ``signoff run signoff/xtc_b0.toml --only design,bench,coverage,mutants -j 4 --out build/so_b0_mut2``
+     - SIGNOFF PARTIAL, every check passed. 12 of 12 runs pass. Lines 1,277 of 1,277, branches 468 of 468. Mutants 28 of 30 and 16 of 20 (see Mutants).
+   * - B0 on B0's synthesis netlist
+     - ``signoff run signoff/xtc_b0.toml --only gatesim -j 4 --out build/so_b0_gatesim2``
+     - FAIL. All 12 runs pass on ``files.synth`` from three random starts and from all ones (48 simulations, 442 s). The final netlist's item fails with "the configuration has no files.odb", because B0 has no layout yet.
+   * - B0 on A1's RTL
+     - ``signoff run /tmp/b0_on_a1/xtc_b0_on_a1.toml --only design,bench -j 4 --out build/so_b0_on_a1`` (scratch description naming ``build/a1/rtl``, define ``REVISION_B0``)
+     - FAIL in ``host`` alone: 4 errors, ``REVISION`` reads 0x0000_00A1 where 0x0000_00B0 is expected (three reads and the pipelined one). The other 11 runs pass.
+   * - B0 on B0's RTL without ``OVERFLOW``
+     - ``signoff run /tmp/b0_no_ovf/xtc_b0_no_overflow.toml --only design,bench -j 4 --out build/so_b0_no_overflow`` (scratch description naming ``build/plant/b0_no_overflow``, a copy of B0's RTL whose ``FRAME_ERRORS[16]`` reads 0)
+     - FAIL in ``framing`` alone, which ran ``script_a1.hex``: 2 errors, ``FRAME_ERRORS`` reads 0x0000_FFFF where 0x0001_FFFF is expected. The other 11 runs pass.
+   * - A1 on A1's RTL
+     - ``signoff run signoff/xtc_a1.toml --only design,bench -j 4 --out build/so_a1_bench2``
+     - PASS, 12 of 12 runs
+   * - A0 on A0's RTL
+     - ``signoff run signoff/xtc.toml --only design,bench -j 4 --out build/so_a0_bench2``
+     - PASS, 12 of 12 runs
+   * - the bench before these changes on B0's RTL
+     - ``signoff run signoff/xtc_b0.toml --only design,bench -j 4 --out build/so_b0_base``
+     - FAIL in ``framing`` and ``host``, which ran A0's scripts: ``FRAME_ERRORS`` reads 0x0001_FFFF where 0x0000_FFFF is expected, and ``REVISION`` reads 0xB0 where 0xA0 is expected
+
+The gate simulation read B0's synthesis netlist with 42,092 cells (eight
+SRAMs among them) on the updated kit. It repeats the same scripts, and its
+logs name ``script_b0.hex`` for ``host`` and ``script_a1.hex`` for
+``framing``.
+
+Run times
+~~~~~~~~~
+
+The twelve runs simulate 21.95 ms together, against 18.21 ms before the B0
+cases. The update sweep added 3.34 ms to ``host``, the scan mode banks
+section 0.23 ms to ``stop`` and the zero reference 0.17 ms to ``baseline``. Sign-off's bench check reports the sum of the
+runs' wall times as ``rtl_simulation_s``. The wall times vary by up to a half
+between passes on the same machine, so each figure below is the shortest of
+three passes, run one after another with nothing else of the project running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - run
+     - simulated (ms)
+     - one at a time (s)
+     - sign-off, four at a time (s)
+     - script on B0
+   * - ``workload``
+     - 1.81
+     - 1.8
+     - 2.0
+     - ``script.hex``
+   * - ``adapt``
+     - 4.28
+     - 4.5
+     - 5.3
+     - ``script.hex``
+   * - ``baseline``
+     - 1.42
+     - 1.4
+     - 1.6
+     - ``script.hex``
+   * - ``backpressure``
+     - 0.79
+     - 0.7
+     - 1.2
+     - ``script.hex``
+   * - ``stop``
+     - 1.76
+     - 1.7
+     - 3.1
+     - ``script.hex``
+   * - ``framing``
+     - 2.41
+     - 2.2
+     - 3.2
+     - ``script_a1.hex``
+   * - ``core_reset``
+     - 2.67
+     - 2.5
+     - 3.4
+     - ``script.hex``
+   * - ``fabric_reset``
+     - 0.65
+     - 0.6
+     - 0.8
+     - ``script.hex``
+   * - ``both_resets``
+     - 0.80
+     - 1.2
+     - 1.1
+     - ``script.hex``
+   * - ``crossing``
+     - 0.78
+     - 1.3
+     - 1.3
+     - ``script.hex``
+   * - ``host``
+     - 4.18
+     - 4.0
+     - 4.5
+     - ``script_b0.hex``
+   * - ``idle``
+     - 0.40
+     - 0.3
+     - 0.4
+     - ``script.hex``
+   * - total
+     - 21.95
+     - 22.3
+     - 27.9
+     -
+
+Whole passes of the twelve runs, one at a time, took 23.6 to 27.8 s for B0,
+24.1 to 31.6 s for A1 and 22.9 to 30.3 s for A0. Sign-off's sums were 27.8 s
+(B0), 22.1 s (A1) and 21.0 s (A0) in the runs of the table of results, 24.4 to
+30.1 s in earlier runs of the same cases but the zero reference while other
+jobs loaded the machine, and 32.2 s for B0 in the mutants run, whose bench
+check ran beside the coverage check. Every figure is inside the 40 s that
+sign-off allows, with 7.8 s to spare at the worst.
 
 Mutants
 -------
@@ -438,6 +686,15 @@ without it. A1's patch moves one mutant of the draw: on A1's RTL the ``host``
 run catches ``write_irq_set`` stuck at 0, and A0's ``u_tin.channel[3]`` stuck at
 0 drops out. Every other mutant and verdict is the same on both.
 
+With the B0 cases the runs catch 28 of 30 and 16 of 20 on B0's RTL
+(``build/so_b0_mut2``, 471 s) and on A1's (``build/so_a1_mut``, before the
+zero reference), with 3 and 2 proved equivalent. B0's patch changes only the
+value of ``REVISION``, so its draw is A1's. The six survivors are those of the
+table below without the ``scan_mode`` mutant, which the ``stop`` run catches,
+and each stays for the reason given there. No mutant of the draw falls on a
+trace bank's chip select, so the scan mode banks section moves no count. The
+planted copies in Scan mode and the SRAM ports show that it catches one.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -455,7 +712,7 @@ run catches ``write_irq_set`` stuck at 0, and A0's ``u_tin.channel[3]`` stuck at
    * - ``u_adapt.accumulate_read`` never reset (release 1.4)
      - Not observable, as ``take_low``. It loads ``state == SUM && sum_valid``, which is low in reset, on every edge of the adaptation gate.
    * - ``scan_mode`` stuck at 0 in the port 0 chip select of ``u_coef.u_cm0`` (release 1.4)
-     - Caught from the revision A1 cases on by the ``stop`` run, whose host write and column write with ``scan_mode`` at 1 then land in CM0 (see Scan mode and the coefficient macros).
+     - Caught from the revision A1 cases on by the ``stop`` run, whose host write and column write with ``scan_mode`` at 1 then land in CM0 (see Scan mode and the SRAM ports).
    * - ``lane_hold != 4'd0`` inverted in ``u_seq``
      - Survives this check only. The lane clock gate then never closes, and every run fails on ``lane_gate_check``. The mutants check reads the RTL with its assertions left out, and every register behind the gate has an enable of its own, so no port shows the change.
 
@@ -1032,21 +1289,42 @@ Known weaknesses
   RTL without them. A mutant that only keeps a gate open survives there.
 - ``EVENTS`` and ``ADAPT_COUNT`` are never run up to their wrap, nor
   ``ADAPT_COUNT.SKIPPED`` past a few counts.
-- The bench holds ``scan_en`` at 0, and ``scan_mode`` at 0 outside the scan
-  mode section of the ``stop`` run. Scan is left to the scan check's shift and
-  capture simulations, which have no delays. With ``scan_mode`` at 1 only port
-  0 of CM0 and CM1 is written. Port 1 and the trace banks are not tried.
-- The ``IRQ_SET`` sweep meets framing errors alone. No write is swept over the
-  arrival of an adaptation event (``IRQ_STATUS[1]``), and each sweep runs at one
-  phase of ``hclk`` in a run.
+- The bench holds ``scan_en`` at 0, and ``scan_mode`` at 0 outside the two
+  scan mode sections of the ``stop`` run. Scan is left to the scan check's
+  shift and capture simulations, which have no delays. No read port is tested
+  in test mode, because the specification gives no value for a read then (see
+  Scan mode and the SRAM ports). A mutant that leaves a read port selected in
+  test mode survives every run.
+- ``scan_mode`` changes only while the macros are idle. An event whose beats
+  straddle a change of ``scan_mode``, and an event corrected with ``scan_mode``
+  at 1, are not tried, and the interface gives no outcome for either.
+- The trace bank case relies on the specification's rule that ``scan_mode``
+  holds every chip select inactive. The interface's table of conflicts has no
+  row for a beat taken with ``scan_mode`` at 1.
+- Each ``IRQ_SET`` sweep runs at one phase of ``hclk`` in a run. The update
+  sweep covers 8 ``hclk`` cycles, and ``ADAPT_DONE`` meets the write at offset
+  4, after a fixed wait from the event's last output beat. If the RTL moves the
+  column write by more than about six core cycles, the event leaves the sweep
+  without a failure, and you must move ``UPDATE_SWEEP_WAIT`` in the generator
+  and check the sweep again on the planted copy.
+- The update sweep meets ``ADAPT_DONE`` only from an event corrected alone. An
+  update whose write waits for the end of the next event is not swept.
 - ``OVERFLOW`` is reached only in the ``framing`` run, because 65,536 framing
   errors take 0.8 ms of simulated time.
-- The revision A1 cases and the ``scan_mode`` section have run on the RTL of
-  both revisions only. Sign-off's gate simulation, which repeats them on the
-  netlists, has not been run with them.
-- An A1 bench runs A0's script in every folder without ``script_a1.hex``. The
-  generator writes that file wherever the two scripts differ, and each run
-  prints the script that it read.
+- Sign-off's gate simulation has run the B0 cases on B0's synthesis netlist
+  alone. B0 has no final netlist yet, and the gate simulation of A0 and A1 has
+  not been run since the B0 cases were added.
+- A revision's bench runs the script of the revision before it in every folder
+  without a script of its own. The generator writes one wherever the two
+  scripts differ, and each run prints the script that it read and the
+  revision that it was written for.
+- The twelve runs take 21 to 32 s of sign-off's 40 s, depending on the load of
+  the machine. Another case of the length of the update sweep (3.3 ms) would
+  leave about 4 s to spare at the worst.
+- The counts of the table of A1's bench on A0's RTL and back (Revision A1
+  cases) predate the B0 cases. The update sweep adds 24 writes to
+  ``IRQ_SET`` in ``host``, so those counts are now higher. They were not run
+  again.
 - Every run uses the clock periods of the specification, 12.12 ns and 20 ns.
   Only the phase of ``hclk`` varies with the seed.
 - The mean step of S2 is a statistical property. The bench sees it only as
