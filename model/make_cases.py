@@ -29,13 +29,23 @@ CORE_PERIOD_PS = 12120
 MINIMUM_RESET_PS = 200_000
 IDLE_CYCLES = 8250
 IDLE_STATUS = (xm.STATUS_IDLE, 0x7)
-REVISIONS = ("A0", "A1")
+REVISIONS = ("A0", "A1", "B0")
 
 # An event of eight beats with an early tin_last sets IRQ_STATUS[0] in the data phase of an
 # IRQ_SET write started six hclk cycles after the event is offered, at any phase of hclk. The
 # sweep puts that offset near its middle.
 SET_SWEEP_CYCLES = 16
 SET_SWEEP_BEATS = 8
+
+# The column write of an event corrected alone ends about 2,330 core cycles after its last
+# output beat. After this wait ADAPT_DONE reaches IRQ_STATUS in the data phase of an IRQ_SET
+# write started four hclk cycles later, at any phase of hclk, which puts it inside the sweep.
+UPDATE_SWEEP_WAIT = 2323
+UPDATE_SWEEP_CYCLES = 8
+UPDATE_SWEEP_DATA = (xm.IRQ_FRAME_ERROR, xm.IRQ_ADAPT_DONE, 0x3)
+
+# core cycles for the frames, the pipelines behind them and the bank writes to finish
+SCAN_BANK_SETTLE = 300
 
 
 # Detector and events
@@ -331,26 +341,32 @@ class Run:
             for op, a, b, c, d in self.script:
                 out.write(f"{op:02x}{a:06x}{b:08x}{c:08x}{d:08x}\n")
 
-    def save_revision(self, base):
-        """A later revision shares the beats and packets of A0's run, and has its own script only where it differs."""
+    def save_revision(self, base, previous):
+        """A later revision shares the beats and packets of A0's run. It has its own script only
+        where that differs from the one that the revision before it runs, and otherwise reads
+        that one."""
         self.command("END")
         assert self.tin == base.tin and self.tout == base.tout and self.packets == base.packets, \
             f"{self.name}: the beats or packets of {self.revision} differ from A0's"
         path = CASES / self.name / f"script_{self.revision.lower()}.hex"
-        if self.script == base.script:
+        if self.script == previous.script:
             path.unlink(missing_ok=True)
-            print(f"  {self.name}: {self.revision} runs A0's script")
+            self.script_file = previous.script_file
+            print(f"  {self.name}: {self.revision} runs {self.script_file}")
             return
         self.write_script(path)
-        changed = sum(1 for ours, theirs in zip(self.script, base.script) if ours != theirs)
-        print(f"  {self.name}: {self.revision} script of {len(self.script)} commands, "
-              f"{changed + abs(len(self.script) - len(base.script))} differing from A0's")
+        self.script_file = path.name
+        changed = sum(1 for ours, theirs in zip(self.script, previous.script) if ours != theirs)
+        changed += abs(len(self.script) - len(previous.script))
+        print(f"  {self.name}: {self.revision} runs {self.script_file}, {len(self.script)} commands, "
+              f"{changed} differing from {previous.script_file}")
 
     def save(self):
         folder = CASES / self.name
         folder.mkdir(parents=True, exist_ok=True)
         self.command("END")
-        self.write_script(folder / "script.hex")
+        self.script_file = "script.hex"
+        self.write_script(folder / self.script_file)
         with open(folder / "tin.hex", "w") as out:
             out.write(HEADER)
             for word, last in self.tin:
@@ -605,7 +621,34 @@ def run_baseline(detector, revision):
     run.check_column(8)
     run.check_column(10)
     run.check_column(13)
+    baseline_zero_reference(run)
     return run
+
+
+def baseline_zero_reference(run):
+    """A hit on a flat segment at a threshold of 0: its reference trace and S_k are 0, so the
+    unit ends the update without a division, a write or ADAPT_DONE."""
+    segment = 17
+    run.note("zero reference")
+    run.write_register(xm.ADDR_THRESH, 0)
+    run.write_register(xm.ADDR_CTRL, xm.ctrl_word(run=True, adapt=True, rate=0))
+    traces = run.detector.flat(run.rng.uniform(-2000, 2000, xm.CHANNELS).round())
+    for channel in range(xm.CHANNELS):
+        height = 300 if channel == xm.CORE else 0 if channel == segment else -50
+        for s in range(64, xm.SAMPLES):
+            traces[channel][s] += height
+    classification = xm.classify(expect_hit(traces, 0, segment), 0)
+    assert xm.adaptation_sums(traces, classification.baselines, segment)[segment] == 0
+    run.offer_event(traces)
+    run.arrive()
+    updates = run.chip.updates
+    run.correct(back_to_back=False)
+    run.settle_wait()
+    assert run.chip.updates == updates
+    run.stop_and_settle()
+    run.check_counters()
+    run.check_column(segment)
+    run.write_register(xm.ADDR_THRESH, xm.THRESH_RESET)
 
 
 def run_backpressure(detector, revision):
@@ -728,12 +771,49 @@ def stop_scan_mode(run):
     run.scan_mode(1)
     run.stop_and_settle()
     assert run.chip.updates == updates + 1
-    macro, word, _ = xm.matrix_location(0, 0)
-    old = run.chip.store.words[macro][word]
-    run.write_cm(macro, word, ~old & 0xFFFFFFFF)
+    words = [xm.matrix_location(0, 0)[:2], xm.matrix_location(1, 0)[:2]]
+    for macro, word in words:
+        run.write_cm(macro, word, ~run.chip.store.words[macro][word] & 0xFFFFFFFF)
     run.scan_mode(0)
-    run.check_cm(macro, word)
+    for macro, word in words:
+        run.check_cm(macro, word)
     run.check_column(segment)
+    run.check_counters()
+    stop_scan_banks(run)
+
+
+def stop_scan_banks(run):
+    """An event arrives whole with scan_mode at 1 while the sink holds the corrector between
+    frames. No trace bank is selected, so the slot keeps the samples of the event before, and
+    these are corrected in its place."""
+    run.note("scan mode banks")
+    run.write_register(xm.ADDR_CTRL, xm.ctrl_word(run=True, adapt=False, rate=3))
+
+    # The first event fills the output and stops between frames, which then leave every
+    # macro port idle.
+    run.command("SINK", SINK_HOLD)
+    run.offer_event(multiple(run))
+    run.command("WAIT_IN", run.limit)
+    run.arrive()
+    run.wait_core(SCAN_BANK_SETTLE)
+
+    run.scan_mode(1)
+    unseen = multiple(run)
+    run.offer_event(unseen)
+    run.command("WAIT_IN", run.limit)
+    run.arrive()
+    run.wait_core(SCAN_BANK_SETTLE)
+    run.scan_mode(0)
+    run.command("SINK", SINK_READY)
+    store = run.chip.store
+    written = xm.pack_output(xm.correct_event(unseen, store.matrix(), store.poles(), store.gains()))
+    packets = run.correct(back_to_back=False)
+    kept = run.tout[run.packets[packets[1]][1]:][:xm.BEATS]
+    differing = sum(1 for ours, theirs in zip(kept, written) if ours != theirs)
+    print(f"  stop: {differing} of {xm.BEATS} beats of the event differ from those of its own samples")
+    assert differing > 600
+    run.wait_packets()
+    run.stop_and_settle()
     run.check_counters()
 
 
@@ -1334,6 +1414,30 @@ def run_host(detector, revision):
     return run
 
 
+def host_set_in_update(run):
+    """Sweep each IRQ_SET write over the arrival of ADAPT_DONE, from the column write of an event
+    that is corrected alone. As for framing errors, a set of the other bit must not lose the
+    event, and a set of its own bit counts with it as one."""
+    run.note("set in update")
+    segments = (3, 16, 27, 8, 21, 34)
+    for data in UPDATE_SWEEP_DATA:
+        for offset in range(UPDATE_SWEEP_CYCLES):
+            segment = segments[offset % len(segments)]
+            run.write_register(xm.ADDR_IRQ_STATUS, 0x3)
+            run.offer_event(expect_hit(single(run, segment, 5000.0), run.chip.core_thresh, segment))
+            run.arrive()
+            run.correct(back_to_back=False)
+            assert run.chip.update is not None and run.chip.update.hit == segment
+            run.wait_packets()
+            run.wait_core(UPDATE_SWEEP_WAIT)
+            run.wait_hclk(offset)
+            run.irq_set(data)
+            run.wait_hclk(UPDATE_SWEEP_CYCLES)
+            run.chip.settle()
+            run.check_irq_status()
+    run.check_counters()
+
+
 def host_irq_set(run):
     """IRQ_SET alone, against events and clears, and in the first cycle after a fabric reset."""
     run.note("irq set")
@@ -1369,6 +1473,7 @@ def host_irq_set(run):
             run.wait_hclk(SET_SWEEP_CYCLES)
             run.check_irq_status()
     run.check_counters()
+    host_set_in_update(run)
 
     # back-to-back transfers act in bus order
     run.note("set and clear")
@@ -1483,17 +1588,27 @@ def main():
         print(f"{name}:")
         base = build(detector, REVISIONS[0])
         base.save()
+        previous = base
         for revision in REVISIONS[1:]:
-            build(detector, revision).save_revision(base)
+            run = build(detector, revision)
+            run.save_revision(base, previous)
+            previous = run
     (CASES / "README.rst").write_text(
         "Testbench cases\n===============\n\n"
         "Every file below this folder is generated by ``python3 model/make_cases.py`` from the\n"
         "reference model and must not be edited. Each run has its own folder with the script\n"
         "(``script.hex``), the input beats (``tin.hex``), the expected output beats (``tout.hex``)\n"
-        "and the expected packets (``packets.hex``). Where revision A1 expects other register\n"
-        "values or responses, the folder also holds A1's script (``script_a1.hex``), which the\n"
-        "bench reads instead when it is built with ``REVISION_A1``.\n")
-
+        "and the expected packets (``packets.hex``). Every revision shares the beats and packets.\n"
+        "Where revision A1 expects other register values or responses than A0, the folder also\n"
+        "holds A1's script (``script_a1.hex``), and where revision B0 expects other ones than A1,\n"
+        "B0's script (``script_b0.hex``). The bench takes the first of these that the folder holds:\n\n"
+        "===============  ======================================================\n"
+        "bench define     scripts, in order of preference\n"
+        "===============  ======================================================\n"
+        "none (A0)        ``script.hex``\n"
+        "``REVISION_A1``  ``script_a1.hex``, ``script.hex``\n"
+        "``REVISION_B0``  ``script_b0.hex``, ``script_a1.hex``, ``script.hex``\n"
+        "===============  ======================================================\n")
 
 if __name__ == "__main__":
     main()
