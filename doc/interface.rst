@@ -193,6 +193,13 @@ host or adaptation access to CM while           neither macro is selected: a wri
 ``scan_mode`` is 1                              nothing, a read returns an undefined value, and
                                                 the response and its timing are those of
                                                 functional use
+beat on ``tin_`` while ``scan_mode`` is 1       taken and counted as in functional use, but no
+                                                trace bank is written: the slot keeps the
+                                                samples that it held, and the event is
+                                                corrected from them
+event corrected while ``scan_mode`` is 1        its beats, ``tout_last`` and the counters are
+                                                those of functional use; the sample values are
+                                                undefined
 stop (``RUN`` 0) during an event                the event completes; later events wait
 stop with an adaptation update pending          the update completes, then ``IDLE`` rises
 fabric reset during an event                    the corrector stops after that event and any
