@@ -110,6 +110,36 @@ final DEF::
     sha256sum: WARNING: 1 computed checksum did NOT match
     make: *** [b0/b0.mk:86: compare-release-sums] Error 1
 
+Bench
+-----
+
+The bench takes B0's script, else A1's, else A0's, and its log names the
+script and the revision that it was written for. On B0 only ``host`` has a
+script of its own (six reads of ``REVISION``), and ``framing`` runs A1's with
+its ``OVERFLOW`` case. Three sections were added and run in every revision: an
+``IRQ_SET`` sweep of 8 ``hclk`` offsets around ``ADAPT_DONE`` with bit 0, bit 1
+and both written (``host``), an event that arrives with ``scan_mode`` at 1 and
+writes no trace bank (``stop``), and a zero reference that ends an update
+without a division (``baseline``). The verification guide, section Revision
+B0 cases, gives the commands and logs.
+
+=============================================  ===========================================================
+bench and design                               result
+=============================================  ===========================================================
+B0 on B0's RTL (design, bench, coverage,       pass; lines 1,277 of 1,277, branches 468 of 468; mutants
+mutants)                                       28 of 30 and 16 of 20, as A1's
+B0 on B0's synthesis netlist (gatesim)         12 runs pass from 4 starts each; the check's final-netlist
+                                               item fails, as B0 has no layout
+B0 on A1's RTL                                 ``host`` fails: ``REVISION`` 0xA1 where 0xB0 is expected
+B0 on a copy of B0's RTL without ``OVERFLOW``  ``framing`` fails: ``FRAME_ERRORS`` 0x0000_FFFF where
+                                               0x0001_FFFF is expected
+A1 on A1's RTL, A0 on A0's RTL                 pass, 12 of 12 runs each
+=============================================  ===========================================================
+
+The twelve runs simulate 21.95 ms (18.21 ms before) and took 22.3 s one at a
+time and 27.9 s in sign-off's bench check, 32.2 s at worst beside the
+coverage check, against sign-off's 40 s.
+
 Not run
 -------
 

@@ -87,8 +87,9 @@ anew on the updated kit in an outline about a quarter smaller than A0's. Its
 RTL (`build/b0/rtl`, made from `rtl/`, `eco/a1/rtl.patch` and `b0/rtl.patch`),
 its settings file (`flow/config_b0.tcl`) and its synthesis on the updated kit
 exist: 42,084 standard cells of 530,863 um2 with scan flip-flops, none of them
-withdrawn, proved equal to B0's RTL. It has no layout yet and is not signed
-off. A step of `make signoff` (`make release-sums`) holds A0's and A1's
+withdrawn, proved equal to B0's RTL. The bench runs B0 with every A1 case
+and passes on B0's RTL and synthesis netlist, with 28 of 30 and 16 of 20
+mutants caught. It has no layout yet and is not signed off. A step of `make signoff` (`make release-sums`) holds A0's and A1's
 netlists and final DEFs to release 1.5's sha256 (run 38).
 
 The releases, newest first, and what each one changed are listed in the
