@@ -1319,8 +1319,9 @@ Known weaknesses
   scripts differ, and each run prints the script that it read and the
   revision that it was written for.
 - The twelve runs take 21 to 32 s of sign-off's 40 s, depending on the load of
-  the machine. Another case of the length of the update sweep (3.3 ms) would
-  leave about 4 s to spare at the worst.
+  the machine, and the idle configuration's bench check in a whole
+  ``make signoff`` summed 36.4 s (run 39). Another case of the length of the
+  update sweep (3.3 ms) would not fit on a loaded machine.
 - The counts of the table of A1's bench on A0's RTL and back (Revision A1
   cases) predate the B0 cases. The update sweep adds 24 writes to
   ``IRQ_SET`` in ``host``, so those counts are now higher. They were not run

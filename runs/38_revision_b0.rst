@@ -140,6 +140,31 @@ The twelve runs simulate 21.95 ms (18.21 ms before) and took 22.3 s one at a
 time and 27.9 s in sign-off's bench check, 32.2 s at worst beside the
 coverage check, against sign-off's 40 s.
 
+Run 39: make signoff after the change
+-------------------------------------
+
+A fresh clone of ``b4aee2a`` ran ``make signoff SIGNOFF_FLAGS=--release``
+with 8 layout threads in 7,926 s: 39 steps passed, 0 failed. It rebuilt A0,
+the ECO and A1 (``release-sums`` passed) and gave SIGNOFF PASS at ``xtc``
+(30 passed), ``xtc_eco`` (31) and ``xtc_a1`` (31) with the new bench and its
+``record`` check, and B0's steps passed (``signoff-b0-synth``: design, bench,
+coverage, mutants, rtl, structure and crossings, SIGNOFF PARTIAL with every
+check passed).
+
+==========  =========  ==================  ============  ===========  ==============
+level       setup, ns  branches            mutants       power, mW    idle power, mW
+==========  =========  ==================  ============  ===========  ==============
+xtc         +0.893     463 of 463          28/30, 16/20  108.47       44.23
+xtc_eco     +0.809     463 of 463          28/30, 16/20  109.57       44.59
+xtc_a1      +0.809     468 of 468          28/30, 16/20  109.57       44.59
+xtc_b0      (none)     468 of 468          28/30, 16/20  (none)       (none)
+==========  =========  ==================  ============  ===========  ==============
+
+A0's RTL, of the frozen design and the ECO, has 463 branches, and A1's and
+B0's have 468. The idle run of the frozen design summed 36.4 s of simulation wall time in its
+bench check, against sign-off's 40 s, while other checks of the same run
+shared the machine.
+
 Not run
 -------
 

@@ -64,3 +64,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 37b,d0c2da2,release 1.5: make signoff with the release bars from a fresh checkout (ECO; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,37_release.rst
 37c,d0c2da2,release 1.5: make signoff with the release bars from a fresh checkout (revision A1; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,37_release.rst
 38,51fd1cf,revision B0 before its layout: synthesis on the updated kit (42084 cells; 530863 um2 with scan); equivalence 667/667; A0 and A1 sums equal to release 1.5 in both orders,,,,,,,38_revision_b0.rst
+39a,b4aee2a,make signoff with the release bars from a fresh checkout after B0's first step (frozen; idle 44.23 mW),+0.893,0,+0.124,0,0,2929955,46.98,38_revision_b0.rst
+39b,b4aee2a,make signoff with the release bars from a fresh checkout after B0's first step (ECO; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,38_revision_b0.rst
+39c,b4aee2a,make signoff with the release bars from a fresh checkout after B0's first step (revision A1; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,38_revision_b0.rst

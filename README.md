@@ -16,9 +16,10 @@ flat block on sky130 (sky130_fd_sc_hd) with eight 512x32 SRAMs, clocked at
 
 ## Targets and results
 
-Figures are from the release run of release 1.5 (run 37, commit `d0c2da2`,
-rebuilt from a fresh checkout); the frozen design's and the ECO's equal release
-1.4's, whose layouts it rebuilt byte for byte. Figures on paths through the
+Figures are from run 39 (commit `b4aee2a`, `make signoff` with the release
+bars from a fresh checkout), which rebuilt the layouts of release 1.5 byte for
+byte and gave its figures (run 37, commit `d0c2da2`) with the bench of revision
+B0's cases; the frozen design's and the ECO's layouts are release 1.4's. Figures on paths through the
 SRAMs, and power and IR drop, are estimates, because the SRAMs have a typical
 view only.
 
@@ -54,7 +55,7 @@ view only.
 | A1 against the ECO | metal only: no cell added, removed, resized or moved; base layers, clock tree, ports, pins, pin order, outline and via3 to met5 held (sign-off's frozen check) | | | 0 of each; 33 nets rerouted, as the patch's list | met |
 | A1's masks | li1 to met3 only (own comparison of the GDS) | | | li1, mcon, met1, via, met2, via2, met3 changed (li1 with no change of area); 45 others the same | met |
 | A1 timing and power against the ECO | insertion, skew, clock-pin slew within 5 ps; power within 0.5 mW | | | 0 ps, 0 ps, 0 ps; +0.001 mW workload and idle | met |
-| testbench, coverage, mutants | 12 runs; 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 462 of 463 branches, 28 of 30 and 16 of 20 | same RTL | 12 runs with the A1 cases; 100% lines, 467 of 468 branches; 28 of 30 and 16 of 20 | met |
+| testbench, coverage, mutants | 12 runs; 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 463 of 463 branches, 28 of 30 and 16 of 20 | same RTL | 12 runs with the A1 cases; 100% lines, 468 of 468 branches; 28 of 30 and 16 of 20 | met |
 | scan | eight chains, full scan, capture behind every gate (own check) | every chain shifts; every unit and SRAM gate seen closed and open at capture | the same | the same, with the OVERFLOW register among the captured ones | met |
 | size | about 38,000 cells | 42,567 synthesized cells | | 42,332 synthesized cells | +12% on the estimate |
 
@@ -73,7 +74,8 @@ Revisions A0 and A1 are **signed off**: from a fresh checkout of release 1.5 (co
 `d0c2da2`), `make signoff` with the release bars gave SIGNOFF PASS at `xtc`
 (the frozen design), at `xtc_eco` (the ECO onto the updated kit) and at
 `xtc_a1` (revision A1), every own check passed on all three, and the idle runs
-met their power bound (run 37). Release 1.4 (`2c65bba`) is revision A0, the
+met their power bound (run 37). Run 39 repeated it from `b4aee2a`: all 39
+steps passed, with the same three verdicts. Release 1.4 (`2c65bba`) is revision A0, the
 tape-out base with 1,561 spare cells and a `REVISION` register on eight tie
 cells. Release 1.5 is revision A1, a metal-only change of A0's ECO layout that
 uses 11 of those spares: `REVISION` reads 0xA1, and it adds `IRQ_SET` and the
