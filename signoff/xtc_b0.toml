@@ -1,5 +1,5 @@
 # Revision B0, A1's function synthesized and laid out anew on the updated kit
-include = ["signoff/xtc.limits.toml", "signoff/xtc_design.toml"]
+include = ["signoff/xtc_b0.limits.toml", "signoff/xtc_design.toml"]
 design = "design_b0.json"
 
 [vars]
@@ -21,7 +21,6 @@ rcx = "$build/kit_update/rules.openrcx.sky130A.max.calibre"
 [[corner]]
 name = "tt_025C_1v80"
 lib = ["$build/kit_update/sky130_fd_sc_hd__tt_025C_1v80.lib"]
-extra_lib = ["$build/kit_update/sky130_fd_sc_hd__tt_025C_1v80_withdrawn.lib"]
 rcx = "$build/kit_update/rules.openrcx.sky130A.nom.calibre"
 
 [[corner]]
