@@ -14,6 +14,10 @@ SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 REPORT_DIR := $(LAYOUT_DIR)/reports
 STAMP_DIR := $(BUILD)/flow/stamps
+# The layout stages keep their stamps apart from synthesis, so that revision
+# B0 runs the same stages on its own netlist, settings and folder.
+LAYOUT_STAMP_DIR := $(STAMP_DIR)
+SYNTH_DONE := $(STAMP_DIR)/synth.done
 
 # sources
 RTL := rtl/xtc_pkg.sv $(filter-out rtl/xtc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -100,35 +104,35 @@ include tools/tools.mk
   equiv-final check-floorplan clean FORCE
 
 synth: $(STAMP_DIR)/synth.done
-floorplan: $(STAMP_DIR)/grid.done
-place: $(STAMP_DIR)/timing.done
-cts: $(STAMP_DIR)/cts.done
-groute: $(STAMP_DIR)/groute.done
-route: $(STAMP_DIR)/antenna.done
-finish: $(STAMP_DIR)/finish.done
-gds: $(STAMP_DIR)/gds.done
-layout-timing: $(STAMP_DIR)/final_timing.done
-layout-picture: $(STAMP_DIR)/layout_picture.done
-picture: $(STAMP_DIR)/picture.done
-equiv: $(STAMP_DIR)/equiv.done
-equiv-final: $(STAMP_DIR)/equiv_final.done
+floorplan: $(LAYOUT_STAMP_DIR)/grid.done
+place: $(LAYOUT_STAMP_DIR)/timing.done
+cts: $(LAYOUT_STAMP_DIR)/cts.done
+groute: $(LAYOUT_STAMP_DIR)/groute.done
+route: $(LAYOUT_STAMP_DIR)/antenna.done
+finish: $(LAYOUT_STAMP_DIR)/finish.done
+gds: $(LAYOUT_STAMP_DIR)/gds.done
+layout-timing: $(LAYOUT_STAMP_DIR)/final_timing.done
+layout-picture: $(LAYOUT_STAMP_DIR)/layout_picture.done
+picture: $(LAYOUT_STAMP_DIR)/picture.done
+equiv: $(LAYOUT_STAMP_DIR)/equiv.done
+equiv-final: $(LAYOUT_STAMP_DIR)/equiv_final.done
 
 # A stage runs again when the content of its inputs changes, not their dates:
 # the hash file is rewritten only when the sums differ.
 define update_hash
-@mkdir -p $(STAMP_DIR)
+@mkdir -p $(LAYOUT_STAMP_DIR)
 @{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # the cells kept out of the layout stages, rewritten only when the list changes
-$(STAMP_DIR)/dont_use.txt: FORCE
-	@mkdir -p $(STAMP_DIR)
+$(LAYOUT_STAMP_DIR)/dont_use.txt: FORCE
+	@mkdir -p $(LAYOUT_STAMP_DIR)
 	@echo '$(DONT_USE)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "dont_use.txt: list changed"; fi
 
-$(foreach stage,floorplan scan grid place spares stitch timing cts groute route antenna finish final_timing,$(STAMP_DIR)/$(stage).hash): \
-  $(STAMP_DIR)/dont_use.txt
+$(foreach stage,floorplan scan grid place spares stitch timing cts groute route antenna finish final_timing,$(LAYOUT_STAMP_DIR)/$(stage).hash): \
+  $(LAYOUT_STAMP_DIR)/dont_use.txt
 
 # kit views
 $(STAMP_DIR)/kit.hash: FORCE
@@ -145,77 +149,77 @@ $(STAMP_DIR)/synth.done: $(STAMP_DIR)/synth.hash
 	touch $@
 
 # floorplan, taps and pins
-$(STAMP_DIR)/floorplan.hash: $(STAMP_DIR)/synth.done FORCE
+$(LAYOUT_STAMP_DIR)/floorplan.hash: $(SYNTH_DONE) FORCE
 	$(call update_hash,flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(SDC) $(LIBS) $(LEFS) $(RC_FILE))
-$(STAMP_DIR)/floorplan.done: $(STAMP_DIR)/floorplan.hash
+$(LAYOUT_STAMP_DIR)/floorplan.done: $(LAYOUT_STAMP_DIR)/floorplan.hash
 	$(call layout_stage,flow/floorplan.tcl,,1_floorplan)
 	touch $@
 
 # scan flip-flops
-$(STAMP_DIR)/scan.hash: $(STAMP_DIR)/floorplan.done FORCE
+$(LAYOUT_STAMP_DIR)/scan.hash: $(LAYOUT_STAMP_DIR)/floorplan.done FORCE
 	$(call update_hash,flow/scan_swap.tcl $(FLOW_COMMON) $(FLOORPLAN_DB) $(SDC) $(LIBS) $(RC_FILE))
-$(STAMP_DIR)/scan.done: $(STAMP_DIR)/scan.hash
+$(LAYOUT_STAMP_DIR)/scan.done: $(LAYOUT_STAMP_DIR)/scan.hash
 	$(call layout_stage,flow/scan_swap.tcl,1_floorplan,2_scan)
 	touch $@
 
 # power grid
-$(STAMP_DIR)/grid.hash: $(STAMP_DIR)/scan.done FORCE
+$(LAYOUT_STAMP_DIR)/grid.hash: $(LAYOUT_STAMP_DIR)/scan.done FORCE
 	$(call update_hash,flow/pdn.tcl $(FLOW_COMMON) $(SCAN_DB) $(SDC) $(LIBS) $(RC_FILE))
-$(STAMP_DIR)/grid.done: $(STAMP_DIR)/grid.hash
+$(LAYOUT_STAMP_DIR)/grid.done: $(LAYOUT_STAMP_DIR)/grid.hash
 	$(call layout_stage,flow/pdn.tcl,2_scan,3_grid)
 	touch $@
 
 # global placement
-$(STAMP_DIR)/place.hash: $(STAMP_DIR)/grid.done FORCE
+$(LAYOUT_STAMP_DIR)/place.hash: $(LAYOUT_STAMP_DIR)/grid.done FORCE
 	$(call update_hash,flow/global_place.tcl $(FLOW_COMMON) $(GRID_DB) $(SDC) $(LIBS) $(RC_FILE))
-$(STAMP_DIR)/place.done: $(STAMP_DIR)/place.hash
+$(LAYOUT_STAMP_DIR)/place.done: $(LAYOUT_STAMP_DIR)/place.hash
 	$(call layout_stage,flow/global_place.tcl,3_grid,4_place)
 	touch $@
 
 # spare cells, placed by region before the chains take their flip-flops
-$(STAMP_DIR)/spares.hash: $(STAMP_DIR)/place.done FORCE
+$(LAYOUT_STAMP_DIR)/spares.hash: $(LAYOUT_STAMP_DIR)/place.done FORCE
 	$(call update_hash,flow/spare_cells.tcl flow/spare_plan.py $(FLOW_COMMON) $(PLACE_DB) $(LIBS))
-$(STAMP_DIR)/spares.done: $(STAMP_DIR)/spares.hash
+$(LAYOUT_STAMP_DIR)/spares.done: $(LAYOUT_STAMP_DIR)/spares.hash
 	$(call layout_stage,flow/spare_cells.tcl,4_place,4_spares)
 	grep -E '^spare' $(LAYOUT_DIR)/4_spares.log
 	touch $@
 
 # scan chains by location
-$(STAMP_DIR)/stitch.hash: $(STAMP_DIR)/spares.done FORCE
+$(LAYOUT_STAMP_DIR)/stitch.hash: $(LAYOUT_STAMP_DIR)/spares.done FORCE
 	$(call update_hash,flow/scan_stitch.tcl $(FLOW_COMMON) $(SPARE_DB) $(SDC) $(LIBS) $(RC_FILE))
-$(STAMP_DIR)/stitch.done: $(STAMP_DIR)/stitch.hash
+$(LAYOUT_STAMP_DIR)/stitch.done: $(LAYOUT_STAMP_DIR)/stitch.hash
 	$(call layout_stage,flow/scan_stitch.tcl,4_spares,5_stitch)
 	touch $@
 
 # placed timing
-$(STAMP_DIR)/timing.hash: $(STAMP_DIR)/stitch.done FORCE
+$(LAYOUT_STAMP_DIR)/timing.hash: $(LAYOUT_STAMP_DIR)/stitch.done FORCE
 	$(call update_hash,flow/place_timing.tcl $(FLOW_COMMON) $(STITCH_DB) $(SDC) $(LIBS) $(RC_FILE))
-$(STAMP_DIR)/timing.done: $(STAMP_DIR)/timing.hash
+$(LAYOUT_STAMP_DIR)/timing.done: $(LAYOUT_STAMP_DIR)/timing.hash
 	$(call layout_stage,flow/place_timing.tcl,5_stitch,6_timing)
 	cat $(REPORT_DIR)/place_wns.rpt
 	touch $@
 
 # Clock tree, then setup and hold repair of both modes at both corners. The
 # hash takes CLOCK_STRUCTURE too, because the stage reads it from the environment.
-$(STAMP_DIR)/cts.hash: $(STAMP_DIR)/stitch.done FORCE
+$(LAYOUT_STAMP_DIR)/cts.hash: $(LAYOUT_STAMP_DIR)/stitch.done FORCE
 	$(call update_hash,flow/clock_tree.tcl flow/clock_figures.tcl flow/clock_levels.tcl flow/clock_plan.py flow/liberty_tables.py $(CTS_HOOK) $(CLOCK_CONFIG) $(FLOW_COMMON) $(STITCH_DB) $(SDC) $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE),$(CLOCK_STRUCTURE))
-$(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.hash
+$(LAYOUT_STAMP_DIR)/cts.done: $(LAYOUT_STAMP_DIR)/cts.hash
 	$(call layout_stage,flow/clock_tree.tcl,5_stitch,7_cts)
 	cat $(REPORT_DIR)/cts_clock.rpt $(REPORT_DIR)/cts_wns.rpt
 	touch $@
 
 # global route, repair on its wires, antennas
-$(STAMP_DIR)/groute.hash: $(STAMP_DIR)/cts.done FORCE
+$(LAYOUT_STAMP_DIR)/groute.hash: $(LAYOUT_STAMP_DIR)/cts.done FORCE
 	$(call update_hash,flow/global_route.tcl $(FLOW_COMMON) $(CTS_DB) $(SDC) $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE))
-$(STAMP_DIR)/groute.done: $(STAMP_DIR)/groute.hash
+$(LAYOUT_STAMP_DIR)/groute.done: $(LAYOUT_STAMP_DIR)/groute.hash
 	$(call layout_stage,flow/global_route.tcl,7_cts,8_groute)
 	cat $(REPORT_DIR)/groute_wns.rpt
 	touch $@
 
 # decap and detailed route
-$(STAMP_DIR)/route.hash: $(STAMP_DIR)/groute.done FORCE
+$(LAYOUT_STAMP_DIR)/route.hash: $(LAYOUT_STAMP_DIR)/groute.done FORCE
 	$(call update_hash,flow/detail_route.tcl $(FLOW_COMMON) $(GROUTE_DB) $(LAYOUT_DIR)/8_groute.guide $(SDC) $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE))
-$(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash
+$(LAYOUT_STAMP_DIR)/route.done: $(LAYOUT_STAMP_DIR)/route.hash
 	$(call layout_stage,flow/detail_route.tcl,8_groute,9_route)
 	grep -E '^route: ' $(LAYOUT_DIR)/9_route.log
 	touch $@
@@ -230,10 +234,10 @@ LEFS="$(PLATFORM_LEFS)" INPUT_DEF=$(LAYOUT_DIR)/$(1).def ANTENNA_REPORT=$(REPORT
 grep -E '^antenna: ' $(LAYOUT_DIR)/$(1)_antennas.log
 endef
 
-$(STAMP_DIR)/antenna.hash: $(STAMP_DIR)/route.done FORCE
+$(LAYOUT_STAMP_DIR)/antenna.hash: $(LAYOUT_STAMP_DIR)/route.done FORCE
 	$(call update_hash,flow/antenna_check.tcl flow/antenna_fix.tcl $(FLOW_COMMON) $(ROUTE_DB) $(LAYOUT_DIR)/9_route.def $(PLATFORM_LEFS) \
 	  $(SDC) $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE))
-$(STAMP_DIR)/antenna.done: $(STAMP_DIR)/antenna.hash
+$(LAYOUT_STAMP_DIR)/antenna.done: $(LAYOUT_STAMP_DIR)/antenna.hash
 	$(call antenna_check,9_route)
 	$(call layout_stage,flow/antenna_fix.tcl,9_route,10_antenna)
 	grep -E '^(antenna|route): ' $(LAYOUT_DIR)/10_antenna.log
@@ -241,16 +245,16 @@ $(STAMP_DIR)/antenna.done: $(STAMP_DIR)/antenna.hash
 	touch $@
 
 # fill, final database, DEF and netlist
-$(STAMP_DIR)/finish.hash: $(STAMP_DIR)/antenna.done FORCE
+$(LAYOUT_STAMP_DIR)/finish.hash: $(LAYOUT_STAMP_DIR)/antenna.done FORCE
 	$(call update_hash,flow/finish.tcl $(FLOW_COMMON) $(ANTENNA_DB) $(LIBS))
-$(STAMP_DIR)/finish.done: $(STAMP_DIR)/finish.hash
+$(LAYOUT_STAMP_DIR)/finish.done: $(LAYOUT_STAMP_DIR)/finish.hash
 	$(call layout_stage,flow/finish.tcl,10_antenna,final)
 	touch $@
 
 # GDS merged from the final DEF and the cells' layouts
-$(STAMP_DIR)/gds.hash: $(STAMP_DIR)/finish.done FORCE
+$(LAYOUT_STAMP_DIR)/gds.hash: $(LAYOUT_STAMP_DIR)/finish.done FORCE
 	$(call update_hash,scripts/merge_gds.py $(FINAL_DEF) $(LEFS) $(CELL_GDS) $(KLAYOUT_TECH))
-$(STAMP_DIR)/gds.done: $(STAMP_DIR)/gds.hash
+$(LAYOUT_STAMP_DIR)/gds.done: $(LAYOUT_STAMP_DIR)/gds.hash
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) --tech $(KLAYOUT_TECH) --lef $(LEFS) \
 	  --gds $(CELL_GDS) --top $(TOP) --out $(FINAL_GDS) > $(LAYOUT_DIR)/gds.log 2>&1 || { tail $(LAYOUT_DIR)/gds.log; exit 1; }
 	cat $(LAYOUT_DIR)/gds.log
@@ -270,52 +274,52 @@ endef
 
 # routed parasitics, the largest capacitance for the slow scenes and the least for the fast ones
 FINAL_SPEFS := $(SPEF_DIR)/final_max.spef $(SPEF_DIR)/final_min.spef
-$(SPEF_DIR)/final_max.spef: $(STAMP_DIR)/finish.done flow/views/parasitics.tcl $(FINAL_DEF) $(LEFS) $(RC_RULES_MAX)
+$(SPEF_DIR)/final_max.spef: $(LAYOUT_STAMP_DIR)/finish.done flow/views/parasitics.tcl $(FINAL_DEF) $(LEFS) $(RC_RULES_MAX)
 	$(call routed_parasitics,$(FINAL_DEF),$(RC_RULES_MAX),$(SPEF_DIR)/final_max_spef.log)
-$(SPEF_DIR)/final_min.spef: $(STAMP_DIR)/finish.done flow/views/parasitics.tcl $(FINAL_DEF) $(LEFS) $(RC_RULES_MIN)
+$(SPEF_DIR)/final_min.spef: $(LAYOUT_STAMP_DIR)/finish.done flow/views/parasitics.tcl $(FINAL_DEF) $(LEFS) $(RC_RULES_MIN)
 	$(call routed_parasitics,$(FINAL_DEF),$(RC_RULES_MIN),$(SPEF_DIR)/final_min_spef.log)
 
 # timing of the routed block on those parasitics at both corners
-$(STAMP_DIR)/final_timing.hash: $(STAMP_DIR)/finish.done $(FINAL_SPEFS) FORCE
+$(LAYOUT_STAMP_DIR)/final_timing.hash: $(LAYOUT_STAMP_DIR)/finish.done $(FINAL_SPEFS) FORCE
 	$(call update_hash,flow/final_timing.tcl flow/clock_figures.tcl $(FLOW_COMMON) $(FINAL_DB) $(FINAL_SPEFS) $(SDC) \
 	  $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE))
-$(STAMP_DIR)/final_timing.done: $(STAMP_DIR)/final_timing.hash
+$(LAYOUT_STAMP_DIR)/final_timing.done: $(LAYOUT_STAMP_DIR)/final_timing.hash
 	$(call layout_stage,flow/final_timing.tcl,final,final_timing)
 	cat $(REPORT_DIR)/final_wns.rpt $(REPORT_DIR)/final_clock.rpt
 	touch $@
 
 # picture of the routed block
-$(STAMP_DIR)/layout_picture.hash: $(STAMP_DIR)/finish.done FORCE
+$(LAYOUT_STAMP_DIR)/layout_picture.hash: $(LAYOUT_STAMP_DIR)/finish.done FORCE
 	$(call update_hash,flow/picture.tcl $(FINAL_DEF) $(LEFS))
-$(STAMP_DIR)/layout_picture.done: $(STAMP_DIR)/layout_picture.hash
+$(LAYOUT_STAMP_DIR)/layout_picture.done: $(LAYOUT_STAMP_DIR)/layout_picture.hash
 	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(FINAL_DEF) PICTURE=$(LAYOUT_PICTURE) PICTURE_WIDTH=800 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LAYOUT_DIR)/layout_picture.log 2>&1
 	touch $@
 
 # placement picture
-$(STAMP_DIR)/picture.hash: $(STAMP_DIR)/stitch.done FORCE
+$(LAYOUT_STAMP_DIR)/picture.hash: $(LAYOUT_STAMP_DIR)/stitch.done FORCE
 	$(call update_hash,flow/picture.tcl $(STITCH_DEF) $(LEFS))
-$(STAMP_DIR)/picture.done: $(STAMP_DIR)/picture.hash
+$(LAYOUT_STAMP_DIR)/picture.done: $(LAYOUT_STAMP_DIR)/picture.hash
 	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(STITCH_DEF) PICTURE=$(PICTURE) PICTURE_WIDTH=1200 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	touch $@
 
 # equivalence of the placed netlist
-$(STAMP_DIR)/equiv.hash: $(STAMP_DIR)/stitch.done FORCE
+$(LAYOUT_STAMP_DIR)/equiv.hash: $(LAYOUT_STAMP_DIR)/stitch.done FORCE
 	$(call update_hash,$(STITCH_NETLIST) $(RTL) $(LIBS) $(SYNTH_DIR)/$(TOP).v $(EQUIV_FILES),$(TOP) $(RTL) $(PHYSICAL_CELLS) $(ANTENNA_CELLS))
-$(STAMP_DIR)/equiv.done: $(STAMP_DIR)/equiv.hash
+$(LAYOUT_STAMP_DIR)/equiv.done: $(LAYOUT_STAMP_DIR)/equiv.hash
 	$(call prove_equivalence,$(STITCH_NETLIST))
 	touch $@
 
 # equivalence of the final netlist, with clock tree, repair, diodes and fill
-$(STAMP_DIR)/equiv_final.hash: $(STAMP_DIR)/finish.done FORCE
+$(LAYOUT_STAMP_DIR)/equiv_final.hash: $(LAYOUT_STAMP_DIR)/finish.done FORCE
 	$(call update_hash,$(FINAL_NETLIST) $(RTL) $(LIBS) $(SYNTH_DIR)/$(TOP).v $(EQUIV_FILES),$(TOP) $(RTL) $(PHYSICAL_CELLS) $(ANTENNA_CELLS))
-$(STAMP_DIR)/equiv_final.done: $(STAMP_DIR)/equiv_final.hash
+$(LAYOUT_STAMP_DIR)/equiv_final.done: $(LAYOUT_STAMP_DIR)/equiv_final.hash
 	$(call prove_equivalence,$(FINAL_NETLIST),$(LIBS),equiv_final)
 	touch $@
 
 # floorplan and scan targets of the placed design
-check-floorplan: $(STAMP_DIR)/stitch.done
+check-floorplan: $(LAYOUT_STAMP_DIR)/stitch.done
 	python3 scripts/check_floorplan.py --floorplan-def $(SCAN_DEF) --placed-def $(STITCH_DEF) \
 	  --lef $(LEFS) --config $(FLOW_CONFIG)
 
@@ -328,7 +332,7 @@ FORCE:
 # Own checks of the targets that sign-off does not measure. They read the
 # placed design until the final layout replaces it in these variables.
 OWN_DIR := $(BUILD)/ownchecks
-CHECK_STAGE ?= $(STAMP_DIR)/stitch.done
+CHECK_STAGE ?= $(LAYOUT_STAMP_DIR)/stitch.done
 CHECK_NETLIST ?= $(STITCH_NETLIST)
 CHECK_DEF ?= $(STITCH_DEF)
 CHECK_RTL ?= $(RTL)
@@ -375,7 +379,7 @@ SPARE_REACH := 250
 SPARE_CHECK = python3 scripts/check_spares.py --reference $(STITCH_DEF) --lef $(LEFS) \
   --keepout $(REPORT_DIR)/spare_keepouts.txt --reach $(SPARE_REACH) --halo 20
 
-check-spares: $(STAMP_DIR)/gds.done
+check-spares: $(LAYOUT_STAMP_DIR)/gds.done
 	$(SPARE_CHECK) --def $(FINAL_DEF) --table $(REPORT_DIR)/spares_{name}.csv
 
 # utilization at the floorplan and at the end
@@ -565,7 +569,7 @@ BUDGET_WIRE_UPDATED := 0.000175
 TYPICAL_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 .PHONY: clock-budget
-clock-budget: $(STAMP_DIR)/cts.done kit-update
+clock-budget: $(LAYOUT_STAMP_DIR)/cts.done kit-update
 	mkdir -p $(DIAG_DIR)
 	TREE_LEFS="$(LEFS)" TREE_DEF=$(LAYOUT_DIR)/7_cts.def TREE_SDC=$(SDC) TREE_CLOCK=clk_core TREE_SPEF=estimate \
 	  TREE_RC=$(RC_FILE) TREE_SIGNAL_LAYERS=met1-met4 TREE_CLOCK_LAYERS=met3-met4 \
