@@ -26,7 +26,7 @@ SHIFT_SDC := constraints/xtc_shift.sdc
 SDC_DIR := /opt/signoff
 # The layout stages read A0's settings unless FLOW_CONFIG names another file.
 FLOW_CONFIG ?= flow/config.tcl
-FLOW_COMMON := flow/load.tcl $(FLOW_CONFIG) flow/scan_cells.tcl $(BUILD)/flow/stamps/dont_use.txt
+FLOW_COMMON := flow/load.tcl $(FLOW_CONFIG) flow/scan_cells.tcl $(LAYOUT_STAMP_DIR)/dont_use.txt
 # The clock tree's settings go to its stage alone, so that their change reruns
 # the flow from the clock tree and not from the floorplan.
 CLOCK_CONFIG := flow/clock_config.tcl
@@ -41,7 +41,8 @@ FAST_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 LIBS := $(SLOW_LIB) $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
 FAST_LIBS := $(FAST_LIB) $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
 LEFS := $(CELL_DIR)/techlef/sky130_fd_sc_hd__nom.tlef $(CELL_DIR)/lef/sky130_fd_sc_hd.lef $(KIT_DIR)/$(SRAM).lef
-RC_FILE := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+PLATFORM_RC_FILE := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+RC_FILE := $(PLATFORM_RC_FILE)
 
 # The antenna check reads the platform's LEF views, as sign-off does. The
 # kit's cell LEF also counts a diode's area as gate area, which hid

@@ -9,7 +9,7 @@ KIT_UPDATE_DIR := $(BUILD)/kit_update
 RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 KIT_UPDATE_SOURCES := $(foreach corner,$(KIT_CORNERS),$(CELL_DIR)/lib/sky130_fd_sc_hd__$(corner).lib) \
   $(foreach rc,max nom min,$(RC_RULES_DIR)/rules.openrcx.sky130A.$(rc).calibre) \
-  $(RC_FILE) $(CELL_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
+  $(PLATFORM_RC_FILE) $(CELL_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
 ECO_LIBS := $(KIT_UPDATE_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
 ECO_FAST_LIBS := $(KIT_UPDATE_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
 ECO_RC_FILE := $(KIT_UPDATE_DIR)/setRC.tcl

@@ -138,6 +138,17 @@ foreach inst [$levels_block getInsts] {
       [expr {double([$box yMax]) / $levels_units}]] \t]
   }
 }
+# Placement blockages count as blocks too where the trunk must keep out of
+# the gaps between facing control sides of macros.
+if {[info exists ::clock_trunk_keepouts] && $::clock_trunk_keepouts} {
+  set count 0
+  foreach blockage [$levels_block getBlockages] {
+    set box [$blockage getBBox]
+    puts $dump [join [list block blockage_[incr count] [expr {double([$box xMin]) / $levels_units}] \
+      [expr {double([$box yMin]) / $levels_units}] [expr {double([$box xMax]) / $levels_units}] \
+      [expr {double([$box yMax]) / $levels_units}]] \t]
+  }
+}
 foreach gate $levels_gates {
   lassign [levels_centre [$gate getBBox]] gx gy
   puts $dump [join [list gate [$gate getName] [[$gate getMaster] getName] \

@@ -165,8 +165,184 @@ foreach instance $macros {
     [expr {[$box xMax] / double($database_units)}] [expr {[$box yMax] / double($database_units)}]]
 }
 
+# Sides of each placed macro, from its pins: the read side holds port 1's
+# read data, a control side holds a chip select and no data.
+proc macro_box {instance} {
+  set box [$instance getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($::database_units)}}]
+}
+
+proc macro_sides {instance} {
+  lassign [macro_box $instance] x1 y1 x2 y2
+  set sides [dict create]
+  foreach iterm [$instance getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" && ![string match csb* $pin]} {
+      continue
+    }
+    lassign [lmap value [list [[$iterm getBBox] xMin] [[$iterm getBBox] yMin] [[$iterm getBBox] xMax] [[$iterm getBBox] yMax]] \
+      {expr {$value / double($::database_units)}}] px1 py1 px2 py2
+    foreach {side distance} [list west [expr {$px1 - $x1}] east [expr {$x2 - $px2}] south [expr {$py1 - $y1}] north [expr {$y2 - $py2}]] {
+      if {$distance < 1.0} {
+        dict lappend sides $side $pin
+      }
+    }
+  }
+  set read ""
+  set control {}
+  dict for {side pins} $sides {
+    if {[lsearch -glob $pins dout1*] >= 0} {
+      set read $side
+    } elseif {[lsearch -glob $pins csb*] >= 0 && [lsearch -glob $pins d*] < 0} {
+      lappend control $side
+    }
+  }
+  return [list $read $control]
+}
+
+# Space in front of one side of a macro, over the side's span: the nearest
+# other macro that the span meets, or the core edge. Returns gap, macro, its
+# facing side.
+proc space_in_front {instance side} {
+  lassign [macro_box $instance] x1 y1 x2 y2
+  set opposite [dict get {west east east west south north north south} $side]
+  switch $side {
+    west {set gap [expr {$x1 - $::core_left}]}
+    east {set gap [expr {$::core_right - $x2}]}
+    south {set gap [expr {$y1 - $::core_bottom}]}
+    north {set gap [expr {$::core_top - $y2}]}
+  }
+  set nearest ""
+  foreach other $::macros {
+    if {$other eq $instance} {
+      continue
+    }
+    lassign [macro_box $other] ox1 oy1 ox2 oy2
+    if {$side in {west east} && ($oy2 <= $y1 || $oy1 >= $y2)} {
+      continue
+    }
+    if {$side in {south north} && ($ox2 <= $x1 || $ox1 >= $x2)} {
+      continue
+    }
+    switch $side {
+      west {set distance [expr {$x1 - $ox2}]}
+      east {set distance [expr {$ox1 - $x2}]}
+      south {set distance [expr {$y1 - $oy2}]}
+      north {set distance [expr {$oy1 - $y2}]}
+    }
+    if {$distance >= 0 && $distance < $gap} {
+      set gap $distance
+      set nearest $other
+    }
+  }
+  return [list $gap $nearest $opposite]
+}
+
+proc macro_label {instance} {
+  regexp {(u_[a-z]+[0-9])\.u_macro$} [$instance getName] -> label
+  return $label
+}
+
+# Band rule: each trace bank's read side needs room for its read registers
+# and its lane pair, shared with a bank that faces it, and more where it
+# faces a coefficient macro, whose broadcast registers stand in front of it.
+if {[info exists lane_band_min]} {
+  set coefficient_instances [lmap name $coefficient_macros {find_macro $name}]
+  set short 0
+  foreach name $trace_banks {
+    set bank [find_macro $name]
+    lassign [macro_sides $bank] read_side control_sides
+    lassign [space_in_front $bank $read_side] gap facing facing_side
+    set needed $lane_band_min
+    set what "core edge"
+    if {$facing ne ""} {
+      lassign [macro_sides $facing] facing_read facing_control
+      if {$facing in $coefficient_instances} {
+        set needed [expr {$lane_band_min + $coefficient_band_min}]
+        set what "coefficient macro [macro_label $facing]"
+      } elseif {$facing_read eq $facing_side} {
+        set needed [expr {2 * $lane_band_min}]
+        set what "read side of [macro_label $facing]"
+      } else {
+        set what "[macro_label $facing]"
+      }
+    }
+    set verdict [expr {$gap + 1e-6 >= $needed ? "ok" : "SHORT"}]
+    puts [format "floorplan: band %-5s read side %-5s %7.2f um to the %s, %7.2f um needed, %s" \
+      $name $read_side $gap $what $needed $verdict]
+    if {$verdict ne "ok"} {
+      incr short
+    }
+  }
+  if {$short} {
+    error "floorplan: $short lane bands are short of the band rule"
+  }
+}
+
+# Where control sides of two macros face each other, their pins need every
+# track of the gap: no cell stands there, so the gap is blocked and its taps
+# go after tapping.
+set control_gaps {}
+if {[info exists block_control_gaps] && $block_control_gaps} {
+  foreach instance $macros {
+    lassign [macro_sides $instance] read_side control_sides
+    foreach side $control_sides {
+      lassign [space_in_front $instance $side] gap facing facing_side
+      if {$facing eq "" || [string compare [$instance getName] [$facing getName]] > 0} {
+        continue
+      }
+      lassign [macro_sides $facing] facing_read facing_control
+      if {$facing_side ni $facing_control} {
+        continue
+      }
+      lassign [macro_box $instance] x1 y1 x2 y2
+      lassign [macro_box $facing] fx1 fy1 fx2 fy2
+      if {$side in {west east}} {
+        set box [list [expr {min($x2, $fx2)}] [expr {max($y1, $fy1)}] [expr {max($x1, $fx1)}] [expr {min($y2, $fy2)}]]
+      } else {
+        set box [list [expr {max($x1, $fx1)}] [expr {min($y2, $fy2)}] [expr {min($x2, $fx2)}] [expr {max($y1, $fy1)}]]
+      }
+      lappend control_gaps $box
+      puts [format "floorplan: control gap %s %s to %s %s, %9.2f %9.2f %9.2f %9.2f" \
+        [macro_label $instance] $side [macro_label $facing] $facing_side {*}$box]
+    }
+  }
+}
+
 # cut rows under the halos and add taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# block the control gaps and take their taps out
+proc remove_taps_in {box} {
+  lassign $box bx1 by1 bx2 by2
+  set removed 0
+  foreach tap [$::block getInsts] {
+    set box [$tap getBBox]
+    if {[string match TAP_* [$tap getName]] && [$box xMax] / double($::database_units) > $bx1
+        && [$box xMin] / double($::database_units) < $bx2
+        && [$box yMax] / double($::database_units) > $by1
+        && [$box yMin] / double($::database_units) < $by2} {
+      odb::dbInst_destroy $tap
+      incr removed
+    }
+  }
+  return $removed
+}
+if {[llength $control_gaps]} {
+  set removed 0
+  foreach box $control_gaps {
+    create_blockage -region $box
+    incr removed [remove_taps_in $box]
+  }
+  puts "floorplan: [llength $control_gaps] control gaps blocked, $removed taps removed"
+  file mkdir $::env(REPORT_DIR)
+  set gap_file [open $::env(REPORT_DIR)/control_gaps.txt w]
+  puts $gap_file "# gaps between facing control sides of macros, kept free of cells: x1 y1 x2 y2 in um"
+  foreach box $control_gaps {
+    puts $gap_file [format "%.2f %.2f %.2f %.2f" {*}$box]
+  }
+  close $gap_file
+}
 
 # ports by name, scalars first, then each bus from bit 0
 proc ports {patterns} {
@@ -218,8 +394,10 @@ place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
 
 # Keep spare cells off the core clock's trunk, which runs from clk_core along
 # the south channel, up the gap between the first two south banks, along the
-# foot of the centre channel and up to the middle of the core. The boxes go
-# into the database for the spare stage and into a report for the spare check.
+# foot of the centre channel and up to the middle of the core. Where the gaps
+# between control sides are blocked, the trunk keeps out of them and runs up
+# the west edge instead. The boxes go into the database for the spare stage
+# and into a report for the spare check.
 set half $spare_trunk_half_width
 set clock_pin [[$block findBTerm clk_core] getBBox]
 set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $database_units}]
@@ -227,30 +405,28 @@ set gap_x [expr {[lindex $bank_columns 0] + $sram_width + $macro_spacing / 2.0}]
 set foot_y [expr {$south_top + $macro_halo}]
 set middle_x [expr {($core_left + $core_right) / 2.0}]
 set middle_y [expr {($core_bottom + $core_top) / 2.0}]
-set trunk_boxes [list \
-  [list [expr {min($pin_x, $core_left) }] $core_bottom [expr {$gap_x + $half}] [expr {$core_bottom + 2 * $half}]] \
-  [list [expr {$gap_x - $half}] $core_bottom [expr {$gap_x + $half}] [expr {$foot_y + 2 * $half}]] \
-  [list [expr {$gap_x - $half}] $foot_y [expr {$middle_x + 2 * $half}] [expr {$foot_y + 2 * $half}]] \
-  [list [expr {$middle_x - 4 * $half}] $foot_y [expr {$middle_x + 2 * $half}] [expr {$middle_y + 2 * $half}]]]
+if {[llength $control_gaps]} {
+  set trunk_boxes [list \
+    [list [expr {min($pin_x, $core_left)}] $core_bottom [expr {$core_left + 2 * $half}] [expr {$foot_y + 2 * $half}]] \
+    [list $core_left $foot_y [expr {$middle_x + 2 * $half}] [expr {$foot_y + 2 * $half}]] \
+    [list [expr {$middle_x - 4 * $half}] $foot_y [expr {$middle_x + 2 * $half}] [expr {$middle_y + 2 * $half}]]]
+  lappend trunk_boxes {*}$control_gaps
+} else {
+  set trunk_boxes [list \
+    [list [expr {min($pin_x, $core_left) }] $core_bottom [expr {$gap_x + $half}] [expr {$core_bottom + 2 * $half}]] \
+    [list [expr {$gap_x - $half}] $core_bottom [expr {$gap_x + $half}] [expr {$foot_y + 2 * $half}]] \
+    [list [expr {$gap_x - $half}] $foot_y [expr {$middle_x + 2 * $half}] [expr {$foot_y + 2 * $half}]] \
+    [list [expr {$middle_x - 4 * $half}] $foot_y [expr {$middle_x + 2 * $half}] [expr {$middle_y + 2 * $half}]]]
 
-# The trunk's gap is too narrow to hold a spare cluster beside it, so no cell
-# stands there, and its taps go. A logic cell in the gap would be out of reach
-# of any spare.
-set gap_box [list [expr {[lindex $bank_columns 0] + $sram_width}] $south_bottom [lindex $bank_columns 1] $south_top]
-create_blockage -region $gap_box
-set removed 0
-foreach tap [$block getInsts] {
-  set box [$tap getBBox]
-  if {[string match TAP_* [$tap getName]] && [$box xMax] / double($database_units) > [lindex $gap_box 0]
-      && [$box xMin] / double($database_units) < [lindex $gap_box 2]
-      && [$box yMax] / double($database_units) > [lindex $gap_box 1]
-      && [$box yMin] / double($database_units) < [lindex $gap_box 3]} {
-    odb::dbInst_destroy $tap
-    incr removed
-  }
+  # The trunk's gap is too narrow to hold a spare cluster beside it, so no
+  # cell stands there, and its taps go. A logic cell in the gap would be out
+  # of reach of any spare.
+  set gap_box [list [expr {[lindex $bank_columns 0] + $sram_width}] $south_bottom [lindex $bank_columns 1] $south_top]
+  create_blockage -region $gap_box
+  set removed [remove_taps_in $gap_box]
+  puts "floorplan: trunk gap blocked, $removed taps removed"
+  lappend trunk_boxes $gap_box
 }
-puts "floorplan: trunk gap blocked, $removed taps removed"
-lappend trunk_boxes $gap_box
 set keepout_text ""
 foreach box $trunk_boxes {
   append keepout_text [format "%.2f %.2f %.2f %.2f\n" {*}$box]
