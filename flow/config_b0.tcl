@@ -30,3 +30,21 @@ set coefficient_band_min 250.0
 # keeps out of those gaps.
 set block_control_gaps 1
 set clock_trunk_keepouts 1
+
+# placement
+# The input logic stands between the lane bands at the west end, which are
+# 139.5 um apart in B0 against about 670 um in A0, so its region is longer.
+set input_width 800.0
+
+# The coefficient column is 1,466 um tall with its halos in a 1,583 um core,
+# so east-west wires cross it only through the gap between its two macros.
+# A wider gap carries them, the deconvolution stage stands west of the
+# column and the adaptation unit east of it, so that few wires cross.
+set coefficient_spacing 140.0
+set deconv_length 350.0
+set adapt_east 1
+
+# spare cells
+# Global placement leaves a few cells over the west banks' halos, whose
+# nearest free edge is the core's own edge, where no row stands.
+set spare_edge_margin 20.0

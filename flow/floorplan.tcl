@@ -114,13 +114,17 @@ set north_bottom [expr {$north_top - $sram_height}]
 set centre_channel [expr {$north_bottom - $south_top}]
 
 # coefficient macros stacked about the centre line
+set coefficient_gap $macro_spacing
+if {[info exists coefficient_spacing]} {
+  set coefficient_gap $coefficient_spacing
+}
 set centre_y [expr {($south_top + $north_bottom) / 2.0}]
-set cm1_top [snap_top [expr {$centre_y + $macro_spacing / 2.0 + $sram_width}]]
+set cm1_top [snap_top [expr {$centre_y + $coefficient_gap / 2.0 + $sram_width}]]
 set cm1_bottom [expr {$cm1_top - $sram_width}]
 
 # The turned macros' met4 rings run parallel to the met5 straps. A whole number of
 # strap pitches between the two keeps one strap pair on the ring of each.
-set cm0_bottom [expr {$cm1_bottom - $met5_strap_pitch * ceil(($sram_width + $macro_spacing) / $met5_strap_pitch)}]
+set cm0_bottom [expr {$cm1_bottom - $met5_strap_pitch * ceil(($sram_width + $coefficient_gap) / $met5_strap_pitch)}]
 set cm0_top [expr {$cm0_bottom + $sram_width}]
 
 # check the arrangement against the core before placing anything

@@ -68,7 +68,15 @@ foreach cm $coefficient_macros {
 dict set units input {u_tin.*}
 dict set units core_reset {u_rst_core.*}
 dict set units fabric_reset {u_rst_fab.*}
-dict set units output {u_deconv.* u_tout.*}
+if {[info exists deconv_length]} {
+  dict set units output {u_tout.*}
+  dict set units deconv {u_deconv.*}
+} else {
+  dict set units output {u_deconv.* u_tout.*}
+}
+if {[info exists adapt_east] && $adapt_east} {
+  dict set units adapt {u_adapt.* u_divider.*}
+}
 
 # Add to each unit the logic whose fan-in cone ends at that unit's registers
 # alone. Logic shared by several units stays free, so it settles between them.
@@ -158,6 +166,25 @@ lassign [box_of [macro [lindex $coefficient_macros 0]]] cm0_x1 cm0_y1 cm0_x2 cm0
 lassign [box_of [macro [lindex $coefficient_macros 1]]] cm1_x1 cm1_y1 cm1_x2 cm1_y2
 region output [list [expr {$cm0_x2 + $macro_halo + $read_band}] [expr {$south_lanes_top - $lane_band}] $core_right \
   [expr {$north_lanes_bottom + $lane_band}]] [dict get $members output]
+
+# Where the coefficient column leaves little room round its ends, the
+# deconvolution stage stands west of it between the lane bands, so that only
+# its sample stream crosses to the packer, and the adaptation unit east of
+# it along the coefficient macros' port 0, where it writes.
+if {[info exists deconv_length]} {
+  set deconv_right [expr {$cm0_x1 - $macro_halo - $read_band}]
+  region deconv [list [expr {$deconv_right - $deconv_length}] $south_lanes_top $deconv_right $north_lanes_bottom] \
+    [dict get $members deconv]
+}
+if {[info exists adapt_east] && $adapt_east} {
+  set east_left [expr {$cm0_x2 + $macro_halo + $read_band}]
+  region adapt [list $east_left [expr {$cm0_y1 - $macro_halo}] $core_right [expr {$south_lanes_top - $lane_band}]] \
+    [dict get $members adapt]
+  set adapt_region [$block findRegion adapt]
+  odb::dbBox_create $adapt_region [expr {round($east_left * $database_units)}] \
+    [expr {round(($north_lanes_bottom + $lane_band) * $database_units)}] [expr {round($core_right * $database_units)}] \
+    [expr {round(($cm1_y2 + $macro_halo) * $database_units)}]
+}
 
 # each reset synchronizer beside its reset pin, so that the bounded path from
 # the pin stays short

@@ -129,7 +129,8 @@ puts "spares: $standard_cells standard cells, $cluster_count clusters of $kinds_
 exec python3 $flow_dir/spare_plan.py --cells $reports/spare_cells_in.tsv --blocked $reports/spare_blocked.tsv \
   --core [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]] \
   --clusters $cluster_count --radius $spare_cover_radius --free-radius $spare_free_radius --grid $spare_site_grid \
-  --halo $macro_halo --output $reports/spare_clusters.tsv >@ stdout
+  --halo $macro_halo {*}[expr {[info exists spare_edge_margin] ? [list --edge-margin $spare_edge_margin] : {}}] \
+  --output $reports/spare_clusters.tsv >@ stdout
 
 # nets and masters
 set power [$block findNet $power_net]

@@ -100,6 +100,8 @@ def main():
     parser.add_argument("--free-radius", type=float, required=True)
     parser.add_argument("--grid", type=float, default=20.0)
     parser.add_argument("--halo", type=float, required=True)
+    parser.add_argument("--edge-margin", type=float, default=0.0,
+                        help="um from the core's edge within which a cell taken out of a macro may not land")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     GRID = args.grid
@@ -127,6 +129,13 @@ def main():
     def inside(x, y):
         return [box for box in solid if box[0] < x < box[2] and box[1] < y < box[3]]
 
+    # An exit closer to the core's edge than the margin lies under a macro's
+    # halo, where no row stands.
+    def on_rows(x, y):
+        margin = args.edge_margin
+        return (args.core[0] + margin <= x <= args.core[2] - margin
+                and args.core[1] + margin <= y <= args.core[3] - margin)
+
     moved = 0
     for index, (name, x, y, region, domain) in enumerate(cells):
         boxes = inside(x, y)
@@ -135,7 +144,7 @@ def main():
         exits = []
         for bx1, by1, bx2, by2 in solid:
             exits += [(abs(x - bx1), bx1, y), (abs(bx2 - x), bx2, y), (abs(y - by1), x, by1), (abs(by2 - y), x, by2)]
-        exits = sorted(e for e in exits if not inside(e[1], e[2]))
+        exits = sorted(e for e in exits if not inside(e[1], e[2]) and on_rows(e[1], e[2]))
         _, x, y = exits[0]
         cells[index] = (name, x, y, region, domain)
         moved += 1
