@@ -234,8 +234,18 @@ foreach clock_port {clk_core hclk} {
 # every free leaf. Those within reach hang on the nearest free leaf now; the
 # rest get branches of their own once the levels stand.
 set far_flops {}
+set hclk_flops {}
+set flops_on_branches [expr {[info exists spare_flops_on_branches] && $spare_flops_on_branches}]
 foreach entry $spare_flops {
   lassign $entry flop clock_port
+  if {$flops_on_branches} {
+    if {$clock_port eq "clk_core"} {
+      lappend far_flops $flop
+    } else {
+      lappend hclk_flops $flop
+    }
+    continue
+  }
   lassign [$flop getLocation] fx fy
   set best ""
   foreach leaf $leaves($clock_port) {
@@ -256,7 +266,7 @@ foreach entry $spare_flops {
   set leaf_output [$best findITerm [expr {[$best findITerm X] ne "NULL" ? "X" : "Y"}]]
   [$flop findITerm CLK] connect [$leaf_output getNet]
 }
-puts "clock: [llength $spare_flops] spare flip-flops, [expr {[llength $spare_flops] - [llength $far_flops]}] on free leaves"
+puts "clock: [llength $spare_flops] spare flip-flops, [expr {[llength $spare_flops] - [llength $far_flops] - [llength $hclk_flops]}] on free leaves"
 
 set macro_clock_names [lmap cell $macro_clock_cells {$cell getName}]
 if {$clock_structure eq "levels"} {
@@ -412,14 +422,19 @@ proc speed_up_latest {} {
 # the net only gains a pin, and a leaf beside the flip-flop, the depth of every
 # other register. The leaf is then sized so that the flip-flop's clock lands
 # nearest the median register's.
-proc branch_far_flops {flops} {
-  set sinks {}
-  foreach instance [$::block getInsts] {
-    if {[string match clkplan_l3_* [$instance getName]]} {
-      set net [[$instance findITerm Y] getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend sinks [list [$iterm getInst] $net]
+proc branch_far_flops {flops {clock_port clk_core} {sinks {}}} {
+  set name_prefix clkbuf_spare_
+  if {$clock_port ne "clk_core"} {
+    set name_prefix clkbuf_spare_${clock_port}_
+  }
+  if {[llength $sinks] == 0} {
+    foreach instance [$::block getInsts] {
+      if {[string match clkplan_l3_* [$instance getName]]} {
+        set net [[$instance findITerm Y] getNet]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend sinks [list [$iterm getInst] $net]
+          }
         }
       }
     }
@@ -443,8 +458,8 @@ proc branch_far_flops {flops} {
     lassign $best sink net
     lassign [$sink getLocation] sx sy
     set row [[$flop getMaster] getHeight]
-    set pre [new_clock_cell $::spare_branch_buffer clkbuf_spare_pre_[incr count] $sx [expr {$sy + $row}] $net]
-    set own [new_clock_cell $::spare_leaf_buffer clkbuf_spare_$count $fx [expr {$fy + $row}] [[$pre findITerm X] getNet]]
+    set pre [new_clock_cell $::spare_branch_buffer ${name_prefix}pre_[incr count] $sx [expr {$sy + $row}] $net]
+    set own [new_clock_cell $::spare_leaf_buffer $name_prefix$count $fx [expr {$fy + $row}] [[$pre findITerm X] getNet]]
     [$flop findITerm CLK] connect [[$own findITerm X] getNet]
     lappend branches [list $flop $own $pre]
   }
@@ -461,9 +476,9 @@ proc branch_far_flops {flops} {
     array unset best_size
     estimate_parasitics -placement
     set times {}
-    foreach pin [all_registers -clock clk_core -clock_pins] {
+    foreach pin [all_registers -clock $clock_port -clock_pins] {
       if {![string match *sdlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend times [lindex [clock_arrival $pin slow clk_core] 1]
+        lappend times [lindex [clock_arrival $pin slow $clock_port] 1]
       }
     }
     set times [lsort -real $times]
@@ -478,7 +493,7 @@ proc branch_far_flops {flops} {
         estimate_parasitics -placement
         foreach branch $branches {
           lassign $branch flop own pre
-          set arrival [lindex [clock_arrival [get_pins [$flop getName]/CLK] slow clk_core] 1]
+          set arrival [lindex [clock_arrival [get_pins [$flop getName]/CLK] slow $clock_port] 1]
           set gap [expr {abs($arrival - $target)}]
           if {![info exists best_size([$own getName])] || $gap < [lindex $best_size([$own getName]) 2]} {
             set best_size([$own getName]) [list $master $pre_master $gap]
@@ -499,6 +514,39 @@ proc branch_far_flops {flops} {
   puts [format "clock: branches sized to the median register's %.3f ns at ss, farthest %.3f ns from it" $target $worst]
 }
 
+# Inputs of the buffers on every net of a tree that drives only buffers and
+# inverters, for the spare branches of a clock without planned levels
+proc upper_level_sinks {clock_port} {
+  set sinks {}
+  set nets [list [[$::block findBTerm $clock_port] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set buffers {}
+      set upper 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst isBlock] || [[$inst getMaster] isSequential] || [is_clock_gate $inst]} {
+          set upper 0
+          continue
+        }
+        lappend buffers $inst
+      }
+      foreach inst $buffers {
+        if {$upper} {
+          lappend sinks [list $inst $net]
+        }
+        lappend next [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
 proc new_clock_cell {master name x y input} {
   set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   $cell setLocation $x $y
@@ -512,6 +560,9 @@ proc new_clock_cell {master name x y input} {
 read_constraints
 speed_up_latest
 branch_far_flops $far_flops
+if {[llength $hclk_flops]} {
+  branch_far_flops $hclk_flops hclk [upper_level_sinks hclk]
+}
 global_connect
 detailed_placement
 set_dont_touch [get_cells $macro_clock_names]

@@ -30,3 +30,21 @@ set coefficient_band_min 250.0
 # keeps out of those gaps.
 set block_control_gaps 1
 set clock_trunk_keepouts 1
+
+# placement
+# The input logic stands between the lane bands at the west end, which are
+# 139.5 um apart in B0 against about 670 um in A0, so its region is longer.
+set input_width 800.0
+
+# spare cells
+# Every spare takes a tie of its own beside it, so that no tie net runs over
+# another spare's inputs and each input keeps its access point.
+set spare_tie_each_cell 1
+# Spare flip-flops stand only in the fewest clusters that put one of each
+# domain within this many um of every register of the domain. The 30 um left
+# of the 250 um reach covers the flip-flop's place in its cluster and
+# legalization.
+set spare_flop_radius 220.0
+# Every spare flip-flop gets a branch of its own once the clock tree is sized,
+# none a free leaf.
+set spare_flops_on_branches 1

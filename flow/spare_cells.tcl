@@ -126,10 +126,14 @@ set core [$block getCoreArea]
 set kinds_per_cluster [expr {[llength $spare_kinds] + 1}]
 set cluster_count [expr {round($spare_share * $standard_cells / double($kinds_per_cluster))}]
 puts "spares: $standard_cells standard cells, $cluster_count clusters of $kinds_per_cluster cells"
+set flop_options {}
+if {[info exists spare_flop_radius]} {
+  set flop_options [list --flop-radius $spare_flop_radius]
+}
 exec python3 $flow_dir/spare_plan.py --cells $reports/spare_cells_in.tsv --blocked $reports/spare_blocked.tsv \
   --core [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]] \
   --clusters $cluster_count --radius $spare_cover_radius --free-radius $spare_free_radius --grid $spare_site_grid \
-  --halo $macro_halo --output $reports/spare_clusters.tsv >@ stdout
+  --halo $macro_halo --output $reports/spare_clusters.tsv {*}$flop_options >@ stdout
 
 # nets and masters
 set power [$block findNet $power_net]
@@ -159,6 +163,7 @@ set untouched {}
 # Put a cluster's cells in two rows about its centre, or in a column in a
 # gap between macros; legalization spreads them. Tie each input low, or high where the pin is active low.
 set row_height 2.72
+set tie_each_cell [expr {[info exists spare_tie_each_cell] && $spare_tie_each_cell}]
 set created 0
 set input_file [open $reports/spare_clusters.tsv r]
 while {[gets $input_file line] >= 0} {
@@ -178,14 +183,41 @@ while {[gets $input_file line] >= 0} {
     lappend cells [list $spare_gate $prefix$spare_gate] [list $spare_gate_buffer $prefix$spare_gate_buffer]
   }
   set ties {}
-  foreach part {a b} {
-    set tie [odb::dbInst_create $block [master $spare_tie] $prefix${spare_tie}_$part]
-    lappend ties $tie
-    set low($part) [new_net $prefix${part}_low]
-    set high($part) [new_net $prefix${part}_high]
-    [$tie findITerm LO] connect $low($part)
-    [$tie findITerm HI] connect $high($part)
-    lappend cells [list $spare_tie $tie]
+  if {$tie_each_cell} {
+    # Give every spare a tie of its own beside it. A shared tie net runs a
+    # met1 trunk over the inputs of the spares that it passes, and the trunk
+    # stays while those spares are unused, so a used spare's inputs can't be
+    # reached.
+    set flop_entries [lsearch -all -inline -index 0 $cells $spare_flop]
+    set cells [lsearch -all -inline -not -index 0 $cells $spare_flop]
+    set middle [expr {[llength $cells] / ($shape eq "column" ? 2 : 4)}]
+    set cells [linsert $cells $middle {*}$flop_entries]
+    set tied {}
+    set part 0
+    foreach entry $cells {
+      incr part
+      set tie [odb::dbInst_create $block [master $spare_tie] $prefix${spare_tie}_$part]
+      lappend ties $tie
+      set low($part) [new_net $prefix${part}_low]
+      [$tie findITerm LO] connect $low($part)
+      if {[lindex $entry 0] eq $spare_flop} {
+        set high($part) [new_net $prefix${part}_high]
+        [$tie findITerm HI] connect $high($part)
+      }
+      set tie_part([lindex $entry 1]) $part
+      lappend tied $entry [list $spare_tie $tie]
+    }
+    set cells $tied
+  } else {
+    foreach part {a b} {
+      set tie [odb::dbInst_create $block [master $spare_tie] $prefix${spare_tie}_$part]
+      lappend ties $tie
+      set low($part) [new_net $prefix${part}_low]
+      set high($part) [new_net $prefix${part}_high]
+      [$tie findITerm LO] connect $low($part)
+      [$tie findITerm HI] connect $high($part)
+      lappend cells [list $spare_tie $tie]
+    }
   }
 
   # first half of the cells on tie a, the rest on tie b
@@ -198,6 +230,10 @@ while {[gets $input_file line] >= 0} {
     set width_total [expr {$width_total + [microns [[master $cell] getWidth]]}]
   }
   set row_width [expr {$width_total / 2.0}]
+  set stacked [llength $cells]
+  if {$tie_each_cell} {
+    set stacked [expr {$stacked / 2}]
+  }
   set row 0
   foreach entry $cells {
     lassign $entry cell name domain
@@ -205,7 +241,11 @@ while {[gets $input_file line] >= 0} {
       set instance $name
     } else {
       set instance [odb::dbInst_create $block [master $cell] $name]
-      set part [expr {$count < $half ? "a" : "b"}]
+      if {$tie_each_cell} {
+        set part $tie_part($name)
+      } else {
+        set part [expr {$count < $half ? "a" : "b"}]
+      }
       incr count
       foreach iterm [$instance getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -238,18 +278,22 @@ while {[gets $input_file line] >= 0} {
       }
     }
     set width [microns [[$instance getMaster] getWidth]]
-    if {$shape eq "column"} {
+    if {$shape eq "column" && $tie_each_cell && $cell eq $spare_tie} {
+      # the tie stands in its cell's row, on its right
+      set place_x [expr {$place_x + $previous_width}]
+    } elseif {$shape eq "column"} {
       set place_x [expr {$x - $width / 2.0}]
-      set place_y [expr {$y + ($row - [llength $cells] / 2.0) * $row_height}]
+      set place_y [expr {$y + ($row - $stacked / 2.0) * $row_height}]
       incr row
     } else {
-      if {$offset + $width > $row_width + 0.01 && $row == 0} {
+      if {$offset + $width > $row_width + 0.01 && $row == 0 && !($tie_each_cell && $cell eq $spare_tie)} {
         set row 1
         set offset 0.0
       }
       set place_x [expr {$x - $row_width / 2.0 + $offset}]
       set place_y [expr {$y + ($row - 0.5) * $row_height}]
     }
+    set previous_width $width
     $instance setLocation [expr {round($place_x * $database_units)}] [expr {round($place_y * $database_units)}]
     $instance setPlacementStatus PLACED
     set offset [expr {$offset + $width}]

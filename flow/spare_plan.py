@@ -101,6 +101,8 @@ def main():
     parser.add_argument("--grid", type=float, default=20.0)
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--flop-radius", type=float,
+                        help="put flip-flops of each domain only in the fewest clusters that reach its registers")
     args = parser.parse_args()
     GRID = args.grid
 
@@ -230,16 +232,28 @@ def main():
     unknown = set(by_domain) - {"clk_core", "hclk"}
     if unknown:
         sys.exit("spare plan: registers on clocks %s" % ", ".join(sorted(unknown)))
-    core_points = numpy.array(by_domain["clk_core"])
-    for index, near in enumerate((reach(places, core_points) <= args.radius).any(axis=1)):
-        if near:
-            domains[index].add("clk_core")
-    points, weights = binned(by_domain["hclk"], 20.0)
-    for index in cover(places, points, weights, args.radius, numpy.zeros(len(places), bool), strict=True):
-        domains[index].add("hclk")
-    for index, flops in enumerate(domains):
-        if not flops:
-            flops.add("clk_core")
+    if args.flop_radius is None:
+        core_points = numpy.array(by_domain["clk_core"])
+        for index, near in enumerate((reach(places, core_points) <= args.radius).any(axis=1)):
+            if near:
+                domains[index].add("clk_core")
+        points, weights = binned(by_domain["hclk"], 20.0)
+        for index in cover(places, points, weights, args.radius, numpy.zeros(len(places), bool), strict=True):
+            domains[index].add("hclk")
+        for index, flops in enumerate(domains):
+            if not flops:
+                flops.add("clk_core")
+    else:
+        # Cover the registers themselves, not their bins, because the flop
+        # radius leaves little room below the reach.
+        for domain in ("clk_core", "hclk"):
+            points = numpy.array(by_domain[domain])
+            weights = numpy.ones(len(points))
+            chosen = cover(places, points, weights, args.flop_radius, numpy.zeros(len(places), bool), strict=True)
+            for index in chosen:
+                domains[index].add(domain)
+            print("spare plan: %d %s flip-flops reach its %d registers within %.0f um" % (
+                len(chosen), domain, len(points), args.flop_radius))
 
     # a clock gate in each region, in its cluster nearest the region's centre
     gates = [0] * len(clusters)
