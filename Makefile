@@ -381,7 +381,7 @@ SPARE_CHECK = python3 scripts/check_spares.py --reference $(STITCH_DEF) --lef $(
   --keepout $(REPORT_DIR)/spare_keepouts.txt --reach $(SPARE_REACH) --halo 20
 
 check-spares: $(LAYOUT_STAMP_DIR)/gds.done
-	$(SPARE_CHECK) --def $(FINAL_DEF) --table $(REPORT_DIR)/spares_{name}.csv
+	$(SPARE_CHECK) --def $(FINAL_DEF) --table $(REPORT_DIR)/spares_{name}.csv $(SPARE_OPTIONS)
 
 # utilization at the floorplan and at the end
 check-utilization: $(CHECK_STAGE)

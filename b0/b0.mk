@@ -82,6 +82,11 @@ b0-floorplan b0-place b0-cts b0-groute b0-gds b0-timing b0-picture b0-layout-pic
   $(B0_STAMP_DIR)/synth.done $(STAMP_DIR)/kit_update.done
 	$(B0_LAYOUT) $(patsubst b0-%,%,$(subst b0-timing,b0-layout-timing,$@))
 
+# B0's spares on its final layout, with the inputs left without access
+.PHONY: check-b0-spares
+check-b0-spares: $(B0_STAMP_DIR)/synth.done $(STAMP_DIR)/kit_update.done
+	$(B0_LAYOUT) check-spares SPARE_OPTIONS=--access
+
 # no withdrawn cell in B0's netlist
 check-b0-withdrawn: $(B0_STAMP_DIR)/synth.done
 	python3 scripts/check_withdrawn.py --netlist $(B0_SYNTH_DIR)/$(TOP).v --lef $(LEFS) \

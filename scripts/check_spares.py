@@ -789,6 +789,426 @@ def compare(label, layout, reference, reference_label):
     return failures
 
 
+# Access of the spares' inputs
+MET1_SPACING = 0.14
+# half the cut and the met1 pad of the via that lands on a pin of each layer
+LANDINGS = {"li1": (0.085, ((0.145, 0.115), (0.115, 0.145))), "met1": (0.075, ((0.16, 0.13), (0.13, 0.16)))}
+ACCESS_STEP = 0.01
+BIN = 2.0
+VIA_LAYERS = {"L1M1": ("li1", "met1"), "M1M2": ("met1", "met2"), "M2M3": ("met2", "met3"),
+              "M3M4": ("met3", "met4"), "M4M5": ("met4", "met5")}
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)")
+
+
+def read_pin_shapes(paths, wanted):
+    """li1 and met1 rectangles of the signal pins of the wanted masters, in um"""
+    shapes = {}
+    for path in paths:
+        macro = pin = layer = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1] if words[1] in wanted else None
+            elif macro is None:
+                continue
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "END" and words[1:] == [pin]:
+                pin = layer = None
+            elif words[0] == "END" and words[1:] == [macro]:
+                macro = None
+            elif pin and words[0] == "LAYER":
+                layer = words[1]
+            elif pin and words[0] == "RECT" and layer in ("li1", "met1"):
+                box = tuple(float(v) for v in words[1:5])
+                shapes.setdefault((macro, pin), []).append((layer, box))
+            elif pin and words[0] == "POLYGON":
+                raise CheckError(f"{path}: pin {pin} of {macro} is a polygon, which the access count does not read")
+    return shapes
+
+
+def read_via_pads(lef_paths, def_path):
+    """met1 rectangle of each via that has one, in um about its origin, and its two routing layers"""
+    pads = {}
+    for path in lef_paths:
+        via = layer = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "VIA":
+                via, layer = words[1], None
+                pads[via] = {"layers": [], "met1": None}
+            elif via and words[:1] == ["END"] and words[1:2] == [via]:
+                via = None
+            elif via and words[0] == "LAYER":
+                layer = words[1].rstrip(";")
+                if layer in ("li1", "met1", "met2", "met3", "met4", "met5"):
+                    pads[via]["layers"].append(layer)
+            elif via and words[0] == "RECT" and layer == "met1":
+                pads[via]["met1"] = tuple(float(v) for v in words[1:5])
+    generated = re.compile(r"- (\S+) \+ VIARULE \S+ \+ CUTSIZE (\d+) (\d+) +\+ LAYERS (\S+) \S+ (\S+) "
+                           r"+\+ CUTSPACING (\d+) (\d+) +\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)(?: +\+ ROWCOL (\d+) (\d+))?")
+    with open(def_path) as lines:
+        inside = False
+        for line in lines:
+            text = line.strip()
+            if text.startswith("VIAS "):
+                inside = True
+            elif text == "END VIAS":
+                break
+            elif inside and text.startswith("- "):
+                match = generated.match(text)
+                if match is None:
+                    raise CheckError(f"{def_path}: cannot read the via '{text[:80]}'")
+                name = match.group(1)
+                cut_x, cut_y, space_x, space_y = (int(match.group(i)) for i in (2, 3, 6, 7))
+                rows, columns = (int(match.group(12)), int(match.group(13))) if match.group(12) else (1, 1)
+                bottom, top = match.group(4), match.group(5)
+                width = columns * cut_x + (columns - 1) * space_x
+                height = rows * cut_y + (rows - 1) * space_y
+                enclosure = [int(match.group(i)) for i in (8, 9, 10, 11)]
+                pad = None
+                if "met1" in (bottom, top):
+                    ex, ey = enclosure[:2] if bottom == "met1" else enclosure[2:]
+                    pad = (-(width / 2 + ex) / 1000, -(height / 2 + ey) / 1000,
+                           (width / 2 + ex) / 1000, (height / 2 + ey) / 1000)
+                pads[name] = {"layers": [bottom, top], "met1": pad}
+    return pads
+
+
+def placed_box(box, place, size, orientation):
+    x, y = place
+    width, height = size
+    x1, y1, x2, y2 = box
+    if orientation == "N":
+        return (x + x1, y + y1, x + x2, y + y2)
+    if orientation == "FS":
+        return (x + x1, y + height - y2, x + x2, y + height - y1)
+    if orientation == "S":
+        return (x + width - x2, y + height - y2, x + width - x1, y + height - y1)
+    if orientation == "FN":
+        return (x + width - x2, y + y1, x + width - x1, y + y2)
+    raise CheckError(f"orientation {orientation} is not read by the access count")
+
+
+def read_met1(def_path, pads, nets_kept, near):
+    """met1 rectangles of every net near the spares, and the whole routing of the kept nets as
+    (layer, points or via) elements"""
+    shapes = defaultdict(list)
+    routes = defaultdict(list)
+    section = None
+    net = None
+    special = False
+
+    def wire(layer, width, points):
+        out = []
+        for (ax, ay, aext), (bx, by, bext) in zip(points, points[1:]):
+            half = width / 2
+            ea = half if aext is None else aext
+            eb = half if bext is None else bext
+            if ay == by:
+                lo, hi = (ax - ea, bx + eb) if ax <= bx else (bx - eb, ax + ea)
+                out.append((lo, ay - half, hi, ay + half))
+            elif ax == bx:
+                lo, hi = (ay - ea, by + eb) if ay <= by else (by - eb, ay + ea)
+                out.append((ax - half, lo, ax + half, hi))
+            else:
+                raise CheckError(f"{def_path}: a diagonal wire on {layer} in {net}")
+        return out
+
+    def element(words, number):
+        """one routing element: layer [width] [+ SHAPE x] points, vias and RECT"""
+        layer = words[0]
+        rest = " ".join(words[1:])
+        width = None
+        if special:
+            width_match = re.match(r"(\d+)", rest)
+            if width_match:
+                width = int(width_match.group(1))
+                rest = rest[width_match.end():]
+            rest = re.sub(r"\+ SHAPE \S+", "", rest)
+        rest = re.sub(r"\+ MASK \d+|MASK \d+", "", rest)
+        points, items, previous = [], [], (None, None)
+        position = 0
+        tokens = re.findall(r"\([^)]*\)|RECT \([^)]*\)|VIRTUAL \([^)]*\)|\S+", rest)
+        for token in tokens:
+            if token.startswith("RECT"):
+                dx1, dy1, dx2, dy2 = (int(v) for v in re.findall(r"-?\d+", token))
+                items.append(("rect", layer, (previous[0] + dx1, previous[1] + dy1, previous[0] + dx2,
+                                              previous[1] + dy2, previous[0], previous[1])))
+            elif token.startswith("VIRTUAL"):
+                continue
+            elif token.startswith("("):
+                match = POINT.fullmatch(token)
+                if match is None:
+                    raise CheckError(f"{def_path} line {number}: cannot read '{token}'")
+                x = previous[0] if match.group(1) == "*" else int(match.group(1))
+                y = previous[1] if match.group(2) == "*" else int(match.group(2))
+                extension = None if match.group(3) is None else int(match.group(3))
+                previous = (x, y)
+                points.append((x, y, extension))
+            elif token in pads:
+                items.append(("via", token, previous))
+            elif token in ("TAPER",):
+                continue
+            else:
+                raise CheckError(f"{def_path} line {number}: cannot read '{token}' in {net}")
+        if len(points) > 1:
+            items.append(("wire", layer, (width, points)))
+        elif len(points) == 1 and not any(kind != "wire" for kind, *_ in items):
+            raise CheckError(f"{def_path} line {number}: a wire of one point in {net}")
+        return items
+
+    with open(def_path) as lines:
+        pending = []
+        for number, line in enumerate(lines, 1):
+            text = line.strip()
+            if section is None:
+                if text.startswith("NETS ") or text.startswith("SPECIALNETS "):
+                    section = text.split()[0]
+                    special = section == "SPECIALNETS"
+                continue
+            if text == f"END {section}":
+                section = None
+                continue
+            if text.startswith("- "):
+                net = text.split()[1]
+            for part in re.split(r"(?:\+ (?:ROUTED|FIXED|COVER|SHIELD \S+)|NEW) ", " " + text):
+                part = part.strip().rstrip(";").strip()
+                words = part.split()
+                if not words or words[0] not in ("li1", "met1", "met2", "met3", "met4", "met5"):
+                    continue
+                for kind, what, data in element(words, number):
+                    if net in nets_kept:
+                        routes[net].append((kind, what, data))
+                        continue
+                    for box in element_met1(kind, what, data, pads, wire):
+                        if near(box):
+                            shapes[net].append(box)
+    return shapes, routes
+
+
+def element_met1(kind, what, data, pads, wire):
+    """met1 rectangles in database units of one routing element"""
+    if kind == "wire" and what == "met1":
+        width, points = data
+        return wire(what, width or 140, points)
+    if kind == "rect" and what == "met1":
+        return [data[:4]]
+    if kind == "via" and pads[what]["met1"] is not None:
+        x, y = data
+        px1, py1, px2, py2 = pads[what]["met1"]
+        return [(x + px1 * 1000, y + py1 * 1000, x + px2 * 1000, y + py2 * 1000)]
+    return []
+
+
+def tie_graph(elements, pads):
+    """nodes, edges and met1 rectangles of one net's routing"""
+    edges = []
+    for kind, what, data in elements:
+        if kind == "wire":
+            width, points = data
+            for a, b in zip(points, points[1:]):
+                edges.append(((what, a[0], a[1]), (what, b[0], b[1]), ("wire", what, (width, [a, b]))))
+        elif kind == "via":
+            bottom, top = pads[what]["layers"][:2]
+            x, y = data
+            edges.append(((bottom, x, y), (top, x, y), ("via", what, data)))
+        elif kind == "rect":
+            node = (what, data[4], data[5])
+            edges.append((node, node, ("rect", what, data)))
+    # join the ends that land inside another wire of the layer
+    nodes = {n for a, b, _ in edges for n in (a, b)}
+    for a, b, (kind, *_rest) in list(edges):
+        if kind != "wire" or a == b:
+            continue
+        for node in nodes:
+            if node[0] == a[0] and node not in (a, b) and min(a[1], b[1]) <= node[1] <= max(a[1], b[1]) \
+                    and min(a[2], b[2]) <= node[2] <= max(a[2], b[2]):
+                edges.append((node, a, ("join", None, None)))
+    return edges
+
+
+def pruned_met1(edges, terminals, pads, wire):
+    """met1 rectangles of the routing that still joins the terminals"""
+    adjacent = defaultdict(set)
+    for index, (a, b, _) in enumerate(edges):
+        adjacent[a].add(index)
+        adjacent[b].add(index)
+    alive = set(range(len(edges)))
+    leaves = [n for n in adjacent if n not in terminals and len(adjacent[n]) <= 1]
+    while leaves:
+        node = leaves.pop()
+        for index in list(adjacent[node]):
+            alive.discard(index)
+            a, b, _ = edges[index]
+            for other in (a, b):
+                adjacent[other].discard(index)
+                if other not in terminals and len(adjacent[other]) <= 1 and other != node:
+                    leaves.append(other)
+    boxes = []
+    for index in alive:
+        kind, what, data = edges[index][2]
+        if kind != "join":
+            boxes += element_met1(kind, what, data, pads, wire)
+    return boxes
+
+
+def has_access(layer, pin_boxes, obstacles):
+    """A via fits on the pin with its met1 pad at met1 spacing from every obstacle"""
+    cut_half, pads = LANDINGS[layer]
+    blocked = numpy.array(obstacles, float).reshape(-1, 4)
+    for x1, y1, x2, y2 in pin_boxes:
+        xs = numpy.arange(x1 + cut_half, x2 - cut_half + 1e-6, ACCESS_STEP)
+        ys = numpy.arange(y1 + cut_half, y2 - cut_half + 1e-6, ACCESS_STEP)
+        if not len(xs) or not len(ys):
+            continue
+        cx, cy = (v.ravel()[:, None] for v in numpy.meshgrid(xs, ys))
+        for half_x, half_y in pads:
+            if not len(blocked):
+                return True
+            gap_x = numpy.maximum(0.0, numpy.maximum(blocked[None, :, 0] - (cx + half_x), (cx - half_x) - blocked[None, :, 2]))
+            gap_y = numpy.maximum(0.0, numpy.maximum(blocked[None, :, 1] - (cy + half_y), (cy - half_y) - blocked[None, :, 3]))
+            clear = (gap_x ** 2 + gap_y ** 2 >= (MET1_SPACING - 1e-6) ** 2).all(axis=1)
+            if clear.any():
+                return True
+    return False
+
+
+def check_access(label, def_path, lef_paths, layout, spares):
+    """Inputs of unused spares on spare ties that have no room left for a via to met1"""
+    failures = []
+    units = layout.units
+    tie_nets = {}
+    inputs = []
+    for name, spare in sorted(spares.items()):
+        if spare["used"] or spare["category"] == "tie" or name not in layout.boxes:
+            continue
+        for pin, direction in sorted(layout.pins(name).items()):
+            net = layout.pin_net.get((name, pin))
+            drivers = layout.drivers.get(net, []) if net else []
+            if direction == "INPUT" and len(drivers) == 1 and drivers[0][0] in spares \
+                    and spares[drivers[0][0]]["category"] == "tie":
+                inputs.append((name, pin, net))
+                tie_nets[net] = drivers[0]
+    wanted = {layout.master(name) for name in spares} | {layout.master(owner) for owner, _ in tie_nets.values()}
+    shapes_of = read_pin_shapes(lef_paths, wanted)
+
+    def pin_boxes(owner, pin):
+        """layer and placed rectangles of a pin, li1 if it has any, else met1"""
+        master, x, y, orientation = layout.design.instances[owner]
+        size = layout.masters[master]["size"]
+        shapes = shapes_of.get((master, pin), [])
+        layer = "li1" if any(kind == "li1" for kind, _ in shapes) else "met1"
+        boxes = [placed_box(box, (x / units, y / units), size, orientation) for kind, box in shapes if kind == layer]
+        if not boxes:
+            raise CheckError(f"pin {pin} of {master} has no li1 or met1 shape")
+        return layer, boxes
+
+    # bins near the inputs, in database units
+    bins = set()
+    pins = {}
+    for name, pin, net in inputs:
+        pins[(name, pin)] = pin_boxes(name, pin)
+        for x1, y1, x2, y2 in pins[(name, pin)][1]:
+            for i in range(int((x1 - 1) // BIN), int((x2 + 1) // BIN) + 1):
+                for j in range(int((y1 - 1) // BIN), int((y2 + 1) // BIN) + 1):
+                    bins.add((i, j))
+    step = BIN * units
+
+    def near(box):
+        x1, y1, x2, y2 = box
+        return any((i, j) in bins for i in range(int(x1 // step), int(x2 // step) + 1)
+                   for j in range(int(y1 // step), int(y2 // step) + 1))
+
+    started = time.monotonic()
+    pads = read_via_pads(lef_paths, def_path)
+    shapes, routes = read_met1(def_path, pads, set(tie_nets), near)
+    say(CHECK, f"{label}: met1 of {len(shapes)} nets near {len(inputs)} tied spare inputs and the routing of "
+        f"{len(routes)} tie nets read in {time.monotonic() - started:.1f} s")
+    unrouted = sorted(set(tie_nets) - set(routes))
+    for net in unrouted:
+        if len(layout.terminals(net)) > 1:
+            failures.append(f"{label}: tie net {net} has no routing, so the access of its inputs is not judged")
+
+    def wire(layer, width, points):
+        half = (width or 140) / 2
+        (ax, ay, _), (bx, by, _) = points
+        return [(min(ax, bx) - half, min(ay, by) - half, max(ax, bx) + half, max(ay, by) + half)]
+
+    # met1 of every net by bin, each tie net whole
+    index = defaultdict(list)
+
+    def put(net, box):
+        box = tuple(v / units for v in box)
+        for i in range(int(box[0] // BIN), int(box[2] // BIN) + 1):
+            for j in range(int(box[1] // BIN), int(box[3] // BIN) + 1):
+                if (i, j) in bins:
+                    index[(i, j)].append((net, box))
+
+    for net, boxes in shapes.items():
+        for box in boxes:
+            put(net, box)
+    graphs = {}
+    for net, elements in routes.items():
+        graphs[net] = tie_graph(elements, pads)
+        for _, _, (kind, what, data) in graphs[net]:
+            if kind != "join":
+                for box in element_met1(kind, what, data, pads, wire):
+                    put(net, box)
+
+    # Take each spare off its tie net, keep the tie net's routing that its
+    # other pins still need, and look for room for a via on each input.
+    def terminals(net, leave_out):
+        found = set()
+        for owner, pin in layout.terminals(net):
+            if owner == leave_out or owner == "PIN":
+                continue
+            layer, boxes = pin_boxes(owner, pin)
+            boxes = [tuple(v * units for v in box) for box in boxes]
+            hits = {node for a, b, _ in graphs.get(net, []) for node in (a, b)
+                    if node[0] == layer and any(x1 <= node[1] <= x2 and y1 <= node[2] <= y2 for x1, y1, x2, y2 in boxes)}
+            if not hits and net in graphs:
+                failures.append(f"{label}: {owner} {pin} on {net} is not reached by its routing")
+            found |= hits
+        return found
+
+    kept_of = {}
+    blocked = []
+    by_region = Counter()
+    inputs_by_region = Counter()
+    for name, pin, net in inputs:
+        region = spares[name]["region"]
+        inputs_by_region[region] += 1
+        if net not in graphs:
+            continue
+        if (name, net) not in kept_of:
+            kept = pruned_met1(graphs[net], terminals(net, name), pads, wire)
+            kept_of[(name, net)] = [tuple(v / units for v in box) for box in kept]
+        layer, boxes = pins[(name, pin)]
+        obstacles = list(kept_of[(name, net)])
+        seen = set()
+        for x1, y1, x2, y2 in boxes:
+            for i in range(int((x1 - 1) // BIN), int((x2 + 1) // BIN) + 1):
+                for j in range(int((y1 - 1) // BIN), int((y2 + 1) // BIN) + 1):
+                    for other, box in index.get((i, j), []):
+                        if other != net and (other, box) not in seen:
+                            seen.add((other, box))
+                            obstacles.append(box)
+        if not has_access(layer, boxes, obstacles):
+            blocked.append(f"{name} {pin}")
+            by_region[region] += 1
+    say(CHECK, f"{label}: tied spare inputs without room for a via to met1, with their spare taken off its tie net: "
+        f"{len(blocked)} of {len(inputs)}")
+    say(CHECK, f"  {'':<12}" + "".join(f"{region:>8}" for region in REGIONS))
+    say(CHECK, f"  {'inputs':<12}" + "".join(f"{inputs_by_region[region]:>8}" for region in REGIONS))
+    say(CHECK, f"  {'no access':<12}" + "".join(f"{by_region[region]:>8}" for region in REGIONS))
+    if blocked:
+        failures.append(f"{label}: {len(blocked)} of {len(inputs)} tied spare inputs without access: {listed(blocked)}")
+    return failures, blocked, inputs
+
+
 def write_table(path, def_path, layout, spares, used_column):
     rows = []
     for name in sorted(spares):
@@ -836,6 +1256,8 @@ def main():
     parser.add_argument("--table", nargs="+", required=True,
                         help="CSV for each DEF, or one path with {name} (folder_stem of the DEF)")
     parser.add_argument("--used", help="used spares, one 'instance cell register_or_-' a line")
+    parser.add_argument("--access", action="store_true",
+                        help="count the tied spare inputs without room for a via to met1 and fail on any")
     args = parser.parse_args()
 
     def body():
@@ -900,6 +1322,12 @@ def main():
             failures += check_gates(label, layout, spares)
             say(CHECK, f"{label}: connections")
             failures += check_connections(label, layout, spares)
+            if args.access:
+                say(CHECK, f"{label}: access of the tied inputs")
+                try:
+                    failures += check_access(label, def_path, args.lef, layout, spares)[0]
+                except CheckError as error:
+                    failures.append(f"{label}: access not counted: {error}")
             say(CHECK, f"{label}: unchanged since {args.reference}")
             if reference is None:
                 failures.append(f"{label}: not compared, the reference was not read")
