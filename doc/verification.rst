@@ -1123,6 +1123,34 @@ because the neighbouring clusters cover for the two cells. With all four
 host region grew from 191.9 to 367.8 um and the check failed, so the reach is
 measured over unused spares alone.
 
+With ``--access`` the check also counts the tied spare inputs that a later
+revision could not reach (``make check-b0-spares`` sets it for revision B0).
+Each unused spare is taken off its tie nets, and the tie routing that only its
+pins needed is removed. An input is then without access when no via from its
+pin to met1 fits anywhere on the pin (the cut inside the pin, and the via's
+met1 landing at least 0.14 um from every met1 wire and via of another net and
+from the tie routing that the other spares still need). Pins on li1 take the
+``L1M1_PR`` landing and pins on met1 (``RESET_B`` of ``sdfrtp_1``) the
+``M1M2_PR`` landing, in either orientation. Met2 above a met1 pin and the
+cells' own obstructions are not looked at. The check fails on any input
+without access, and on a tie net without routing or a tie pin that its
+routing does not reach. A0's targets run without the option.
+
+On A0's frozen DEF the access count fails as it must::
+
+    python3 scripts/check_spares.py --def build/layout/final.def \
+      --reference build/layout/5_stitch.def --lef TECH_LEF CELL_LEF SRAM_LEF \
+      --keepout build/layout/reports/spare_keepouts.txt --reach 250 --halo 20 \
+      --table 'build/layout/reports/spares_{name}.csv' --access
+
+    tied spare inputs without room for a via to met1, with their spare taken off its tie net: 1027 of 2710
+
+Every other part of the check passes on that DEF. In the four clusters that A1
+uses, 47 of their 108 tied inputs have no access (adapt_3 11 of 26, adapt_9 10
+of 26, adapt_11 13 of 28, adapt_17 13 of 28). A1's router probe counted 72 of
+112 inputs in five clusters on a scratch copy. Its clusters and its rule for
+an access point are not recorded, so the two counts are not comparable.
+
 Mask comparison
 ---------------
 
