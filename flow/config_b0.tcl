@@ -48,3 +48,14 @@ set adapt_east 1
 # Global placement leaves a few cells over the west banks' halos, whose
 # nearest free edge is the core's own edge, where no row stands.
 set spare_edge_margin 20.0
+# Every spare takes a tie of its own beside it, so that no tie net runs over
+# another spare's inputs and each input keeps its access point.
+set spare_tie_each_cell 1
+# Spare flip-flops stand only in the fewest clusters that put one of each
+# domain within this many um of every register of the domain. The 30 um left
+# of the 250 um reach covers the flip-flop's place in its cluster and
+# legalization.
+set spare_flop_radius 220.0
+# Every spare flip-flop gets a branch of its own once the clock tree is sized,
+# none a free leaf.
+set spare_flops_on_branches 1
