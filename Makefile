@@ -26,10 +26,11 @@ SHIFT_SDC := constraints/xtc_shift.sdc
 SDC_DIR := /opt/signoff
 # The layout stages read A0's settings unless FLOW_CONFIG names another file.
 FLOW_CONFIG ?= flow/config.tcl
-FLOW_COMMON := flow/load.tcl $(FLOW_CONFIG) flow/scan_cells.tcl $(LAYOUT_STAMP_DIR)/dont_use.txt
+FLOW_COMMON := flow/load.tcl $(sort flow/config.tcl $(FLOW_CONFIG)) flow/scan_cells.tcl $(LAYOUT_STAMP_DIR)/dont_use.txt
 # The clock tree's settings go to its stage alone, so that their change reruns
 # the flow from the clock tree and not from the floorplan.
 CLOCK_CONFIG := flow/clock_config.tcl
+export CLOCK_CONFIG
 
 # kit views, the SRAM ones as run-time copies
 CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -203,7 +204,7 @@ $(LAYOUT_STAMP_DIR)/timing.done: $(LAYOUT_STAMP_DIR)/timing.hash
 # Clock tree, then setup and hold repair of both modes at both corners. The
 # hash takes CLOCK_STRUCTURE too, because the stage reads it from the environment.
 $(LAYOUT_STAMP_DIR)/cts.hash: $(LAYOUT_STAMP_DIR)/stitch.done FORCE
-	$(call update_hash,flow/clock_tree.tcl flow/clock_figures.tcl flow/clock_levels.tcl flow/clock_plan.py flow/liberty_tables.py $(CTS_HOOK) $(CLOCK_CONFIG) $(FLOW_COMMON) $(STITCH_DB) $(SDC) $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE),$(CLOCK_STRUCTURE))
+	$(call update_hash,flow/clock_tree.tcl flow/clock_figures.tcl flow/clock_levels.tcl flow/clock_plan.py flow/liberty_tables.py $(CTS_HOOK) $(sort flow/clock_config.tcl $(CLOCK_CONFIG)) $(FLOW_COMMON) $(STITCH_DB) $(SDC) $(SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(RC_FILE),$(CLOCK_STRUCTURE))
 $(LAYOUT_STAMP_DIR)/cts.done: $(LAYOUT_STAMP_DIR)/cts.hash
 	$(call layout_stage,flow/clock_tree.tcl,5_stitch,7_cts)
 	cat $(REPORT_DIR)/cts_clock.rpt $(REPORT_DIR)/cts_wns.rpt

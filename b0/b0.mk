@@ -70,10 +70,11 @@ $(B0_STAMP_DIR)/link.done: $(B0_STAMP_DIR)/link.hash
 # build/b0/layout. B0_LAYOUT_DIR and B0_CONFIG name another folder and
 # settings file for a study of another arrangement.
 B0_LAYOUT_DIR ?= $(B0_DIR)/layout
+B0_CLOCK_CONFIG ?= flow/clock_config_b0.tcl
 B0_LAYOUT_STAMP_DIR = $(B0_LAYOUT_DIR)/stamps
 B0_LAYOUT = $(MAKE) --no-print-directory LAYOUT_DIR=$(B0_LAYOUT_DIR) LAYOUT_STAMP_DIR=$(B0_LAYOUT_STAMP_DIR) \
   SYNTH_DONE=$(B0_STAMP_DIR)/synth.done SYNTH_DIR=$(B0_SYNTH_DIR) NETLIST=$(B0_SYNTH_DIR)/$(TOP).v \
-  FLOW_CONFIG=$(B0_CONFIG) LIBS="$(B0_LIBS)" FAST_LIBS="$(B0_FAST_LIBS)" RC_FILE=$(ECO_RC_FILE) \
+  FLOW_CONFIG=$(B0_CONFIG) CLOCK_CONFIG=$(B0_CLOCK_CONFIG) LIBS="$(B0_LIBS)" FAST_LIBS="$(B0_FAST_LIBS)" RC_FILE=$(ECO_RC_FILE) \
   RC_RULES_MAX=$(ECO_RULES_MAX) RC_RULES_MIN=$(ECO_RULES_MIN)
 
 .PHONY: b0-floorplan b0-place b0-cts b0-groute b0-gds b0-timing b0-picture b0-layout-picture

@@ -250,6 +250,7 @@ foreach line $plan_lines {
   $net setSigType CLOCK
   [levels_output $inst] connect $net
   $inst setLocation [expr {round($x * $levels_units)}] [expr {round($y * $levels_units)}]
+  out_of_blockages $inst
   $inst setPlacementStatus PLACED
   dict set levels_net $name $net
   lappend levels_cells $inst

@@ -2,7 +2,11 @@
 
 set both_corners 1
 source [file dirname [info script]]/load.tcl
-source $flow_dir/clock_config.tcl
+if {[info exists ::env(CLOCK_CONFIG)]} {
+  source $::env(CLOCK_CONFIG)
+} else {
+  source $flow_dir/clock_config.tcl
+}
 source $flow_dir/clock_figures.tcl
 load_constraints
 set block [ord::get_db_block]
@@ -79,6 +83,35 @@ proc is_clock_gate {inst} {
   return [string match *dlclkp* [[$inst getMaster] getName]]
 }
 
+# A clock cell placed in a blocked gap between facing control sides would be
+# legalized to either end of it, and a cell and its driver could land at
+# opposite ends. Take such a cell to the nearer end of the gap first, at the
+# gap's middle, so that the plan and legalization keep it there.
+proc out_of_blockages {inst} {
+  if {![info exists ::clock_trunk_keepouts] || !$::clock_trunk_keepouts} {
+    return
+  }
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    if {$x + $width <= [$box xMin] || $x >= [$box xMax] || $y + $height <= [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    if {[$box dx] <= [$box dy]} {
+      set x [expr {([$box xMin] + [$box xMax] - $width) / 2}]
+      set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $height : [$box yMax]}]
+    } else {
+      set y [expr {([$box yMin] + [$box yMax] - $height) / 2}]
+      set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $width : [$box xMax]}]
+    }
+    $inst setLocation $x $y
+    return
+  }
+}
+
 proc drive_macro_clock {macro_pin registers} {
   lassign [split $macro_pin /] macro_name pin_name
   set name [string map {. _} $macro_name]_$pin_name
@@ -104,6 +137,7 @@ proc drive_macro_clock {macro_pin registers} {
   $gate swapMaster [[ord::get_db] findMaster $::cts_pin_gate]
   set box [$macro_iterm getBBox]
   $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  out_of_blockages $gate
   $gate setPlacementStatus PLACED
   lappend ::levels_pin_gates $gate
   set cells [list $gate]
@@ -429,7 +463,7 @@ proc branch_far_flops {flops {clock_port clk_core} {sinks {}}} {
   }
   if {[llength $sinks] == 0} {
     foreach instance [$::block getInsts] {
-      if {[string match clkplan_l3_* [$instance getName]]} {
+      if {[string match clkplan_l[llength $::clock_plan_arities]_* [$instance getName]]} {
         set net [[$instance findITerm Y] getNet]
         foreach iterm [$net getITerms] {
           if {[$iterm isInputSignal]} {
