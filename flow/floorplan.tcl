@@ -127,23 +127,69 @@ set cm1_bottom [expr {$cm1_top - $sram_width}]
 set cm0_bottom [expr {$cm1_bottom - $met5_strap_pitch * ceil(($sram_width + $coefficient_gap) / $met5_strap_pitch)}]
 set cm0_top [expr {$cm0_bottom + $sram_width}]
 
-# check the arrangement against the core before placing anything
-set width_needed [expr {$macros_right - $core_left}]
-puts [format "floorplan: macro width needed %.2f um of %.2f um" $width_needed $core_width]
-if {$macros_right > $core_right} {
-  error [format "floorplan: core too narrow, three trace banks and the coefficient column with halos and spacing need %.2f um, the core is %.2f um wide" \
-    $width_needed $core_width]
-}
-if {$centre_channel < $macro_spacing} {
-  error [format "floorplan: core too low, centre channel of %.2f um is under the %.2f um spacing" \
-    $centre_channel $macro_spacing]
-}
-if {$cm0_bottom - $macro_halo < $core_bottom || $cm1_top + $macro_halo > $core_top} {
-  error [format "floorplan: core too low for the coefficient column, %.2f um needed, %.2f um high" \
-    [expr {$cm1_top - $cm0_bottom + 2 * $macro_halo}] $core_height]
-}
-if {$south_bottom - $core_bottom < $macro_halo || $core_top - $north_top < $macro_halo} {
-  error "floorplan: outer channel narrower than the halo"
+# The columns form takes the place of the rows above.
+if {[info exists macro_arrangement] && $macro_arrangement eq "columns"} {
+  # Columns of two turned macros, each column with its read side and
+  # orientation. R270 puts port 1's read data on the east side, R90 on the
+  # west side, and port 0's data on the side opposite.
+  set macro_columns [list \
+    [lindex $trace_banks 0] [lindex $trace_banks 3] R270 \
+    [lindex $trace_banks 1] [lindex $trace_banks 4] R90 \
+    [lindex $trace_banks 2] [lindex $trace_banks 5] R270 \
+    [lindex $coefficient_macros 0] [lindex $coefficient_macros 1] R90]
+
+  # first and last columns from the input channel and the output strip
+  set first_x [snap_site [expr {$core_left + $input_channel}]]
+  set last_x [expr {$site_width * floor(($core_right - $output_strip - $macro_halo - $sram_height) / $site_width + 1e-9)}]
+
+  # Share the width left between the two lane channels as the band rule
+  # does, so that both fall short together.
+  set lane_width [expr {$last_x - $first_x - 3 * $sram_height - $write_channel}]
+  set first_share [expr {2 * $lane_band_min / (3 * $lane_band_min + $coefficient_band_min)}]
+  set second_x [snap_site [expr {$first_x + $sram_height + $first_share * $lane_width}]]
+  set third_x [snap_site [expr {$second_x + $sram_height + $write_channel}]]
+  set column_xs [list $first_x $second_x $third_x $last_x]
+  puts [format "floorplan: columns at %.2f %.2f %.2f %.2f um, lane channels %.2f and %.2f um, write channel %.2f um" \
+    {*}$column_xs [expr {$second_x - $first_x - $sram_height}] [expr {$last_x - $third_x - $sram_height}] \
+    [expr {$third_x - $second_x - $sram_height}]]
+
+  # The met4 rings of turned macros run parallel to the met5 straps, so the
+  # upper row stands a whole number of strap pitches above the lower one.
+  set row_pitch [expr {$met5_strap_pitch * ceil(($sram_width + $macro_spacing) / $met5_strap_pitch)}]
+  set upper_top [snap_top [expr {$core_bottom + $south_channel + $row_pitch + $sram_width}]]
+  set upper_bottom [expr {$upper_top - $sram_width}]
+  set lower_bottom [expr {$upper_bottom - $row_pitch}]
+
+  # check the columns against the core before placing anything
+  set width_needed [expr {$input_channel + 4 * $sram_height + $write_channel + $macro_halo + $output_strip}]
+  puts [format "floorplan: macro width needed %.2f um of %.2f um before the lane channels" $width_needed $core_width]
+  if {$lane_width < 2 * $macro_spacing} {
+    error [format "floorplan: core too narrow, four columns with their channels need %.2f um, the core is %.2f um wide" \
+      [expr {$width_needed + 2 * $macro_spacing}] $core_width]
+  }
+  if {$lower_bottom - $macro_halo < $core_bottom || $upper_top + $macro_halo > $core_top} {
+    error [format "floorplan: core too low for the columns, %.2f um needed, %.2f um high" \
+      [expr {$upper_top - $lower_bottom + 2 * $macro_halo}] $core_height]
+  }
+} else {
+  # check the arrangement against the core before placing anything
+  set width_needed [expr {$macros_right - $core_left}]
+  puts [format "floorplan: macro width needed %.2f um of %.2f um" $width_needed $core_width]
+  if {$macros_right > $core_right} {
+    error [format "floorplan: core too narrow, three trace banks and the coefficient column with halos and spacing need %.2f um, the core is %.2f um wide" \
+      $width_needed $core_width]
+  }
+  if {$centre_channel < $macro_spacing} {
+    error [format "floorplan: core too low, centre channel of %.2f um is under the %.2f um spacing" \
+      $centre_channel $macro_spacing]
+  }
+  if {$cm0_bottom - $macro_halo < $core_bottom || $cm1_top + $macro_halo > $core_top} {
+    error [format "floorplan: core too low for the coefficient column, %.2f um needed, %.2f um high" \
+      [expr {$cm1_top - $cm0_bottom + 2 * $macro_halo}] $core_height]
+  }
+  if {$south_bottom - $core_bottom < $macro_halo || $core_top - $north_top < $macro_halo} {
+    error "floorplan: outer channel narrower than the halo"
+  }
 }
 
 # outline and rows
@@ -154,13 +200,20 @@ make_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # place the trace banks and coefficient macros
-foreach south [lrange $trace_banks 0 2] north [lrange $trace_banks 3 5] column $bank_columns {
-  place_macro -macro_name [[find_macro $south] getName] -location [list $column $south_bottom] -orientation R0 -exact
-  place_macro -macro_name [[find_macro $north] getName] -location [list $column $north_bottom] -orientation MX -exact
+if {[info exists macro_arrangement] && $macro_arrangement eq "columns"} {
+  foreach {lower upper orientation} $macro_columns column $column_xs {
+    place_macro -macro_name [[find_macro $lower] getName] -location [list $column $lower_bottom] -orientation $orientation -exact
+    place_macro -macro_name [[find_macro $upper] getName] -location [list $column $upper_bottom] -orientation $orientation -exact
+  }
+} else {
+  foreach south [lrange $trace_banks 0 2] north [lrange $trace_banks 3 5] column $bank_columns {
+    place_macro -macro_name [[find_macro $south] getName] -location [list $column $south_bottom] -orientation R0 -exact
+    place_macro -macro_name [[find_macro $north] getName] -location [list $column $north_bottom] -orientation MX -exact
+  }
+  lassign $coefficient_macros cm0 cm1
+  place_macro -macro_name [[find_macro $cm0] getName] -location [list $coefficient_x $cm0_bottom] -orientation R90 -exact
+  place_macro -macro_name [[find_macro $cm1] getName] -location [list $coefficient_x $cm1_bottom] -orientation R90 -exact
 }
-lassign $coefficient_macros cm0 cm1
-place_macro -macro_name [[find_macro $cm0] getName] -location [list $coefficient_x $cm0_bottom] -orientation R90 -exact
-place_macro -macro_name [[find_macro $cm1] getName] -location [list $coefficient_x $cm1_bottom] -orientation R90 -exact
 foreach instance $macros {
   $instance setPlacementStatus FIRM
   set box [$instance getBBox]
@@ -384,8 +437,14 @@ foreach port [$block getBTerms] {
   }
 }
 
-set centre_low [expr {$south_top + $macro_halo}]
-set centre_high [expr {$north_bottom - $macro_halo}]
+# The side pins span the columns' height in the columns form.
+if {[info exists macro_arrangement] && $macro_arrangement eq "columns"} {
+  set centre_low [expr {$lower_bottom + $macro_halo}]
+  set centre_high [expr {$upper_top - $macro_halo}]
+} else {
+  set centre_low [expr {$south_top + $macro_halo}]
+  set centre_high [expr {$north_bottom - $macro_halo}]
+}
 set_io_pin_constraint -pin_names $trace_input -region left:$centre_low-$centre_high
 set_io_pin_constraint -pin_names $trace_output -region right:$centre_low-$centre_high
 set_io_pin_constraint -pin_names $host -region top:[expr {$die_width * 0.25}]-[expr {$die_width * 0.75}]
@@ -405,31 +464,47 @@ place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
 set half $spare_trunk_half_width
 set clock_pin [[$block findBTerm clk_core] getBBox]
 set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $database_units}]
-set gap_x [expr {[lindex $bank_columns 0] + $sram_width + $macro_spacing / 2.0}]
-set foot_y [expr {$south_top + $macro_halo}]
-set middle_x [expr {($core_left + $core_right) / 2.0}]
-set middle_y [expr {($core_bottom + $core_top) / 2.0}]
-if {[llength $control_gaps]} {
-  set trunk_boxes [list \
-    [list [expr {min($pin_x, $core_left)}] $core_bottom [expr {$core_left + 2 * $half}] [expr {$foot_y + 2 * $half}]] \
-    [list $core_left $foot_y [expr {$middle_x + 2 * $half}] [expr {$foot_y + 2 * $half}]] \
-    [list [expr {$middle_x - 4 * $half}] $foot_y [expr {$middle_x + 2 * $half}] [expr {$middle_y + 2 * $half}]]]
-  lappend trunk_boxes {*}$control_gaps
-} else {
-  set trunk_boxes [list \
-    [list [expr {min($pin_x, $core_left) }] $core_bottom [expr {$gap_x + $half}] [expr {$core_bottom + 2 * $half}]] \
-    [list [expr {$gap_x - $half}] $core_bottom [expr {$gap_x + $half}] [expr {$foot_y + 2 * $half}]] \
-    [list [expr {$gap_x - $half}] $foot_y [expr {$middle_x + 2 * $half}] [expr {$foot_y + 2 * $half}]] \
-    [list [expr {$middle_x - 4 * $half}] $foot_y [expr {$middle_x + 2 * $half}] [expr {$middle_y + 2 * $half}]]]
 
-  # The trunk's gap is too narrow to hold a spare cluster beside it, so no
-  # cell stands there, and its taps go. A logic cell in the gap would be out
-  # of reach of any spare.
-  set gap_box [list [expr {[lindex $bank_columns 0] + $sram_width}] $south_bottom [lindex $bank_columns 1] $south_top]
-  create_blockage -region $gap_box
-  set removed [remove_taps_in $gap_box]
-  puts "floorplan: trunk gap blocked, $removed taps removed"
-  lappend trunk_boxes $gap_box
+# In the columns form the lane channels meet in the south channel, so the
+# trunk runs east along it and ends at the foot of the write channel. A
+# corridor up the write channel would leave no room for spare clusters there.
+if {[info exists macro_arrangement] && $macro_arrangement eq "columns"} {
+  set write_x [expr {($second_x + $sram_height + $third_x) / 2.0}]
+  set trunk_boxes [list [list [expr {min($pin_x, $core_left)}] $core_bottom [expr {$write_x + $half}] \
+    [expr {$core_bottom + 2 * $half}]]]
+  lappend trunk_boxes {*}$control_gaps
+
+  # The tree stage ends the trunk here rather than at the centre of the
+  # leaves, which falls on a column in this form.
+  odb::dbStringProperty_create $block clock_trunk_end [format "%.2f %.2f" $write_x [expr {$core_bottom + $half}]]
+  puts [format "floorplan: trunk end %.2f %.2f" $write_x [expr {$core_bottom + $half}]]
+} else {
+  set gap_x [expr {[lindex $bank_columns 0] + $sram_width + $macro_spacing / 2.0}]
+  set foot_y [expr {$south_top + $macro_halo}]
+  set middle_x [expr {($core_left + $core_right) / 2.0}]
+  set middle_y [expr {($core_bottom + $core_top) / 2.0}]
+  if {[llength $control_gaps]} {
+    set trunk_boxes [list \
+      [list [expr {min($pin_x, $core_left)}] $core_bottom [expr {$core_left + 2 * $half}] [expr {$foot_y + 2 * $half}]] \
+      [list $core_left $foot_y [expr {$middle_x + 2 * $half}] [expr {$foot_y + 2 * $half}]] \
+      [list [expr {$middle_x - 4 * $half}] $foot_y [expr {$middle_x + 2 * $half}] [expr {$middle_y + 2 * $half}]]]
+    lappend trunk_boxes {*}$control_gaps
+  } else {
+    set trunk_boxes [list \
+      [list [expr {min($pin_x, $core_left) }] $core_bottom [expr {$gap_x + $half}] [expr {$core_bottom + 2 * $half}]] \
+      [list [expr {$gap_x - $half}] $core_bottom [expr {$gap_x + $half}] [expr {$foot_y + 2 * $half}]] \
+      [list [expr {$gap_x - $half}] $foot_y [expr {$middle_x + 2 * $half}] [expr {$foot_y + 2 * $half}]] \
+      [list [expr {$middle_x - 4 * $half}] $foot_y [expr {$middle_x + 2 * $half}] [expr {$middle_y + 2 * $half}]]]
+
+    # The trunk's gap is too narrow to hold a spare cluster beside it, so no
+    # cell stands there, and its taps go. A logic cell in the gap would be out
+    # of reach of any spare.
+    set gap_box [list [expr {[lindex $bank_columns 0] + $sram_width}] $south_bottom [lindex $bank_columns 1] $south_top]
+    create_blockage -region $gap_box
+    set removed [remove_taps_in $gap_box]
+    puts "floorplan: trunk gap blocked, $removed taps removed"
+    lappend trunk_boxes $gap_box
+  }
 }
 set keepout_text ""
 foreach box $trunk_boxes {

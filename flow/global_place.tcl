@@ -122,22 +122,43 @@ proc region {name box instances} {
   puts [format "place: region %-10s %8.1f %8.1f %8.1f %8.1f %6d cells" $name {*}$box [llength $instances]]
 }
 
-# Each bank's read registers along its port 1 pins, and its two lanes
-# against it in the centre channel
-for {set bank 0} {$bank < 6} {incr bank} {
-  set instance [macro [lindex $trace_banks $bank]]
-  lassign [box_of $instance] x1 y1 x2 y2
-  lassign [pin_span $instance dout1 x] pin_low pin_high
-  if {$bank < 3} {
-    set read_low [expr {$y2 + $macro_halo}]
-    set lanes_low [expr {$read_low + $read_band}]
-  } else {
-    set read_low [expr {$y1 - $macro_halo - $read_band}]
-    set lanes_low [expr {$read_low - $lane_band}]
+if {[info exists macro_arrangement] && $macro_arrangement eq "columns"} {
+  # Each turned bank's read registers along its port 1 pins, and its two
+  # lanes against it in the lane channel that its read side faces
+  for {set bank 0} {$bank < 6} {incr bank} {
+    set instance [macro [lindex $trace_banks $bank]]
+    lassign [box_of $instance] x1 y1 x2 y2
+    lassign [pin_span $instance dout1 x] pin_west pin_east
+    lassign [pin_span $instance dout1 y] pin_low pin_high
+    if {$pin_west > ($x1 + $x2) / 2.0} {
+      set read_low [expr {$x2 + $macro_halo}]
+      set lanes_low [expr {$read_low + $read_band}]
+    } else {
+      set read_low [expr {$x1 - $macro_halo - $read_band}]
+      set lanes_low [expr {$read_low - $lane_band}]
+    }
+    region read_tb$bank [list $read_low [expr {$pin_low - $read_margin}] [expr {$read_low + $read_band}] \
+      [expr {$pin_high + $read_margin}]] [dict get $members read_tb$bank]
+    region lanes_tb$bank [list $lanes_low $y1 [expr {$lanes_low + $lane_band}] $y2] [dict get $members lanes_tb$bank]
   }
-  region read_tb$bank [list [expr {$pin_low - $read_margin}] $read_low [expr {$pin_high + $read_margin}] \
-    [expr {$read_low + $read_band}]] [dict get $members read_tb$bank]
-  region lanes_tb$bank [list $x1 $lanes_low $x2 [expr {$lanes_low + $lane_band}]] [dict get $members lanes_tb$bank]
+} else {
+  # Each bank's read registers along its port 1 pins, and its two lanes
+  # against it in the centre channel
+  for {set bank 0} {$bank < 6} {incr bank} {
+    set instance [macro [lindex $trace_banks $bank]]
+    lassign [box_of $instance] x1 y1 x2 y2
+    lassign [pin_span $instance dout1 x] pin_low pin_high
+    if {$bank < 3} {
+      set read_low [expr {$y2 + $macro_halo}]
+      set lanes_low [expr {$read_low + $read_band}]
+    } else {
+      set read_low [expr {$y1 - $macro_halo - $read_band}]
+      set lanes_low [expr {$read_low - $lane_band}]
+    }
+    region read_tb$bank [list [expr {$pin_low - $read_margin}] $read_low [expr {$pin_high + $read_margin}] \
+      [expr {$read_low + $read_band}]] [dict get $members read_tb$bank]
+    region lanes_tb$bank [list $x1 $lanes_low $x2 [expr {$lanes_low + $lane_band}]] [dict get $members lanes_tb$bank]
+  }
 }
 
 # the read registers of the coefficient macros west of their port 1 pins and
@@ -153,19 +174,34 @@ foreach cm $coefficient_macros {
     [expr {$x2 + $macro_halo + $read_band}] [expr {$pin_high + $read_margin}]] [dict get $members host_$cm]
 }
 
-# input at the west end between the lane bands, output east of the
-# coefficient column across the centre channel
-set south_lanes_top [expr {[lindex [box_of [macro [lindex $trace_banks 0]]] 3] + $macro_halo + $read_band + $lane_band}]
-set north_lanes_bottom [expr {[lindex [box_of [macro [lindex $trace_banks 3]]] 1] - $macro_halo - $read_band - $lane_band}]
-set core [$block getCoreArea]
-set core_left [microns [$core xMin]]
-set core_right [microns [$core xMax]]
-region input [list $core_left $south_lanes_top [expr {$core_left + $input_width}] $north_lanes_bottom] \
-  [dict get $members input]
-lassign [box_of [macro [lindex $coefficient_macros 0]]] cm0_x1 cm0_y1 cm0_x2 cm0_y2
-lassign [box_of [macro [lindex $coefficient_macros 1]]] cm1_x1 cm1_y1 cm1_x2 cm1_y2
-region output [list [expr {$cm0_x2 + $macro_halo + $read_band}] [expr {$south_lanes_top - $lane_band}] $core_right \
-  [expr {$north_lanes_bottom + $lane_band}]] [dict get $members output]
+if {[info exists macro_arrangement] && $macro_arrangement eq "columns"} {
+  # input in the channel west of the first column, output east of the
+  # coefficient column, both over the columns' height
+  set core [$block getCoreArea]
+  set core_left [microns [$core xMin]]
+  set core_right [microns [$core xMax]]
+  lassign [box_of [macro [lindex $trace_banks 0]]] first_x1 columns_low first_x2 first_y2
+  lassign [box_of [macro [lindex $trace_banks 3]]] upper_x1 upper_y1 upper_x2 columns_high
+  region input [list $core_left $columns_low [expr {$first_x1 - $macro_halo}] $columns_high] [dict get $members input]
+  lassign [box_of [macro [lindex $coefficient_macros 0]]] cm0_x1 cm0_y1 cm0_x2 cm0_y2
+  lassign [box_of [macro [lindex $coefficient_macros 1]]] cm1_x1 cm1_y1 cm1_x2 cm1_y2
+  region output [list [expr {$cm0_x2 + $macro_halo + $read_band}] $columns_low $core_right $columns_high] \
+    [dict get $members output]
+} else {
+  # input at the west end between the lane bands, output east of the
+  # coefficient column across the centre channel
+  set south_lanes_top [expr {[lindex [box_of [macro [lindex $trace_banks 0]]] 3] + $macro_halo + $read_band + $lane_band}]
+  set north_lanes_bottom [expr {[lindex [box_of [macro [lindex $trace_banks 3]]] 1] - $macro_halo - $read_band - $lane_band}]
+  set core [$block getCoreArea]
+  set core_left [microns [$core xMin]]
+  set core_right [microns [$core xMax]]
+  region input [list $core_left $south_lanes_top [expr {$core_left + $input_width}] $north_lanes_bottom] \
+    [dict get $members input]
+  lassign [box_of [macro [lindex $coefficient_macros 0]]] cm0_x1 cm0_y1 cm0_x2 cm0_y2
+  lassign [box_of [macro [lindex $coefficient_macros 1]]] cm1_x1 cm1_y1 cm1_x2 cm1_y2
+  region output [list [expr {$cm0_x2 + $macro_halo + $read_band}] [expr {$south_lanes_top - $lane_band}] $core_right \
+    [expr {$north_lanes_bottom + $lane_band}]] [dict get $members output]
+}
 
 # Where the coefficient column leaves little room round its ends, the
 # deconvolution stage stands west of it between the lane bands, so that only
