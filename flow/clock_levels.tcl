@@ -195,6 +195,13 @@ set plan_command [list python3 $flow_dir/clock_plan.py $dump_file --liberty $clo
   --trunk-span $clock_plan_trunk_span --wire-pf-per-um $clock_plan_wire_pf_per_um \
   --port-arrival $clock_plan_port_arrival \
   --plan $plan_file --report $::env(REPORT_DIR)/clock_levels_budget.txt]
+if {[info exists ::macro_arrangement] && $::macro_arrangement eq "columns"} {
+  set trunk_end [odb::dbStringProperty_find $levels_block clock_trunk_end]
+  if {$trunk_end eq "NULL"} {
+    error "clock: the floorplan gives no trunk end"
+  }
+  lappend plan_command --root {*}[$trunk_end getValue]
+}
 puts [exec {*}$plan_command]
 set options [open $::env(REPORT_DIR)/clock_levels_options.txt w]
 puts $options [join [lrange $plan_command 3 end] \n]

@@ -288,7 +288,7 @@ class Plan:
 
         # upper levels: level 1 at the root, each part a driver at its parent's centre
         arities = a.arities
-        root_place = centre([c.place for c in pre])
+        root_place = tuple(a.root) if getattr(a, "root", None) else centre([c.place for c in pre])
         self.root_place = root_place
         frontier = [(pre, root_place)]
         nodes = []   # per level: (parent group, parent's centre, part, part's centre)
@@ -676,6 +676,8 @@ def parser():
     p.add_argument("--arities", default="2 4 4", help="parts at each upper level, from the top")
     p.add_argument("--upper-load", type=float, default=1e9, help="aim of a last upper-level driver's load, pF")
     p.add_argument("--trunk-span", type=float, default=850.0, help="longest trunk wire, um")
+    p.add_argument("--root", type=float, nargs=2, metavar=("X", "Y"),
+                   help="where the trunk ends, um; the centre of the pre-leaf cells if not given")
     p.add_argument("--wire-pf-per-um", type=float, default=0.00016)
     p.add_argument("--wire-kohm-per-um", type=float, default=0.000157)
     p.add_argument("--port-arrival", type=float, default=0.11)
