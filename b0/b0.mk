@@ -8,6 +8,11 @@ B0_REVISION := 0xB0
 B0_SYNTH_DIR := $(B0_DIR)/synth
 B0_CONFIG := flow/config_b0.tcl
 
+# Synthesis always reads B0's own settings, so that a layout study with
+# another settings file (B0_CONFIG) keeps B0's netlist and its stamp. The
+# layout's make gets FLOW_CONFIG on its command line, hence the override.
+B0_SYNTH_CONFIG := flow/config_b0.tcl
+
 # B0's kit: the updated Liberty and rules that the ECO reads. B0's settings
 # file keeps the withdrawn cells out of every stage.
 B0_LIBS := $(ECO_LIBS)
@@ -43,7 +48,7 @@ $(B0_SYNTH_TARGETS): private STAMP_DIR := $(B0_STAMP_DIR)
 $(B0_SYNTH_TARGETS): private SYNTH_DIR := $(B0_SYNTH_DIR)
 $(B0_SYNTH_TARGETS): private RTL := $(B0_RTL)
 $(B0_SYNTH_TARGETS): private LIBS := $(B0_LIBS)
-$(B0_SYNTH_TARGETS): export FLOW_CONFIG := $(B0_CONFIG)
+$(B0_SYNTH_TARGETS): export override FLOW_CONFIG := $(B0_SYNTH_CONFIG)
 $(B0_STAMP_DIR)/synth.hash: $(STAMP_DIR)/kit.done $(STAMP_DIR)/kit_update.done $(B0_STAMP_DIR)/rtl.done FORCE
 	$(call update_hash,$(SYNTH_SCRIPT) $(FLOW_CONFIG) $(RTL) $(SDC) $(LIBS) $(LEFS),$(TOP) $(RTL) $(DONT_USE))
 $(B0_STAMP_DIR)/synth.done: $(B0_STAMP_DIR)/synth.hash
@@ -86,6 +91,28 @@ b0-floorplan b0-place b0-cts b0-groute b0-gds b0-timing b0-picture b0-layout-pic
 .PHONY: check-b0-spares
 check-b0-spares: $(B0_STAMP_DIR)/synth.done $(STAMP_DIR)/kit_update.done
 	$(B0_LAYOUT) check-spares SPARE_OPTIONS=--access
+
+# Worst paths of the data flow at placement and after global route, which
+# the comparison of arrangements reads (reports/place_figures.rpt and
+# reports/groute_figures.rpt). The layout's own make runs the two stages.
+.PHONY: b0-figures layout-figures
+
+b0-figures: $(B0_STAMP_DIR)/synth.done $(STAMP_DIR)/kit_update.done
+	$(B0_LAYOUT) layout-figures
+
+layout-figures: $(LAYOUT_STAMP_DIR)/place_figures.done $(LAYOUT_STAMP_DIR)/groute_figures.done
+
+$(LAYOUT_STAMP_DIR)/place_figures.done: export FIGURES_STAGE := place
+$(LAYOUT_STAMP_DIR)/place_figures.done: export FIGURES_REPORT := $(REPORT_DIR)/place_figures.rpt
+$(LAYOUT_STAMP_DIR)/place_figures.done: $(LAYOUT_STAMP_DIR)/timing.done flow/path_figures.tcl
+	$(call layout_stage,flow/path_figures.tcl,5_stitch,6_figures)
+	touch $@
+
+$(LAYOUT_STAMP_DIR)/groute_figures.done: export FIGURES_STAGE := groute
+$(LAYOUT_STAMP_DIR)/groute_figures.done: export FIGURES_REPORT := $(REPORT_DIR)/groute_figures.rpt
+$(LAYOUT_STAMP_DIR)/groute_figures.done: $(LAYOUT_STAMP_DIR)/groute.done flow/path_figures.tcl
+	$(call layout_stage,flow/path_figures.tcl,8_groute,8_figures)
+	touch $@
 
 # no withdrawn cell in B0's netlist
 check-b0-withdrawn: $(B0_STAMP_DIR)/synth.done
