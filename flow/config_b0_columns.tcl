@@ -31,3 +31,8 @@ set output_strip 250.0
 # of clusters beyond the halo, so that no cell there is out of a spare's
 # reach.
 set south_channel 86.0
+
+# placement
+# B0's regions for the deconvolution stage and the adaptation unit are drawn
+# on the lane bands of arrangement (a), so the columns form goes without them.
+unset -nocomplain deconv_length adapt_east
