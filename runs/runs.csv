@@ -67,3 +67,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 39a,b4aee2a,make signoff with the release bars from a fresh checkout after B0's first step (frozen; idle 44.23 mW),+0.893,0,+0.124,0,0,2929955,46.98,38_revision_b0.rst
 39b,b4aee2a,make signoff with the release bars from a fresh checkout after B0's first step (ECO; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,38_revision_b0.rst
 39c,b4aee2a,make signoff with the release bars from a fresh checkout after B0's first step (revision A1; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,38_revision_b0.rst
+40a,fa1aa69,revision B0 in columns at 1.4:1 (2559.44 x 1827.84 um): floorplan stopped on the band rule (lane channels 191.12 and 211.36 um),,,,,,,,40_b0_floorplan_study.rst
+40b,fa1aa69,revision B0 in columns at 1.95:1 (3022.66 x 1547.68 um): global placement,+0.011,0,,,,,,40_b0_floorplan_study.rst
+40c,fa1aa69,revision B0 in columns at 1.95:1: global route,-0.134,-0.134,+0.105,0,,,,40_b0_floorplan_study.rst

@@ -1,0 +1,164 @@
+Run 40: revision B0, arrangement (a) against the columns form
+==============================================================
+
+Revision B0 was laid out in two arrangements at 60% starting utilization and
+taken through global route, so that the architecture's floorplan comparison
+can be made on measured figures. Arrangement (a) is A0's rows with a lower
+centre channel (``flow/config_b0.tcl``). The columns form (b') turns all eight
+macros and stands them in four columns of two (``flow/config_b0_columns.tcl``,
+``macro_arrangement columns``). No arrangement is chosen here.
+
+The columns form
+----------------
+
+From west to east the core holds the input channel, TB0 and TB3 with port 1
+facing east (R270), the first lane channel, TB1 and TB4 facing west (R90), the
+write channel between the two columns' port 0 sides, TB2 and TB5 facing east,
+the second lane channel, CM0 and CM1 facing west (R90), and the output strip.
+The upper macro of each column stands 18 met5 pitches (745.2 um) above the
+lower one, so that the grid's met5 pairs land on every turned ring.
+
+=======================================  ==========  =============================
+part, west to east                       width, um   reason
+=======================================  ==========  =============================
+input channel, core edge to TB0's face   100         A0's outer channel for one write side and the input logic
+four turned macros                       4 x 416.54
+first lane channel                       410         band rule, two facing read sides (2 x 205)
+write channel                            120         two halos and the 80 um that the input channel has beyond its halo
+second lane channel                      455         band rule, read side facing a coefficient macro (205 + 250)
+halo and output strip                    20 + 250    A0's output strip
+total                                    3,021.16
+=======================================  ==========  =============================
+
+At 1.4:1 (2,559.44 x 1,827.84 um, 60.0%) the floorplan shares the 402.76 um
+left between the lane channels in the band rule's proportion and stops::
+
+    floorplan: columns at 110.40 718.06 1254.88 1882.78 um, lane channels 191.12 and 211.36 um, write channel 120.28 um
+    floorplan: band u_tb0 read side east   191.12 um to the read side of u_tb1,  410.00 um needed, SHORT
+    floorplan: band u_tb1 read side west   191.12 um to the read side of u_tb0,  410.00 um needed, SHORT
+    floorplan: band u_tb2 read side east   211.36 um to the coefficient macro u_cm0,  455.00 um needed, SHORT
+    floorplan: band u_tb3 read side east   191.12 um to the read side of u_tb4,  410.00 um needed, SHORT
+    floorplan: band u_tb4 read side west   191.12 um to the read side of u_tb3,  410.00 um needed, SHORT
+    floorplan: band u_tb5 read side east   211.36 um to the coefficient macro u_cm1,  455.00 um needed, SHORT
+    Error: floorplan.tcl, 334 floorplan: 6 lane bands are short of the band rule
+
+The narrowest core on the site and row grid that holds 3,021.16 um at 60% is
+3,022.66 x 1,547.68 um (6,571 sites by 569 rows, 1.95:1), with a die of
+3,042.90 x 1,569.44 um (4,775,609 um2, under the bound of 4,786,000 um2). All
+six bands pass there (410.54 and 455.16 um), and the grid stage's check finds
+every shape of both supply nets connected, the eight rings included.
+
+Failures on the way
+-------------------
+
+The first placement of (b') stopped at the spare stage with
+``spare plan: 149 points can't be reached from a free site within 200 um``.
+The trunk's corridor then ran along a south channel of 59 um and up the whole
+write channel, which left no site for a cluster in either. The corridor now
+ends at the foot of the write channel, where the two lane channels meet
+through the south channel, and the columns stand 86 um above the core's
+south edge (``south_channel``), so that a row of clusters fits above the
+corridor. A second try left 2 points out of reach: cells that global
+placement had put on TB4 were taken to its north edge, in a north channel of
+26 um with no cluster site. The settings keep 32.86 um there now, one row of
+sites beyond the halo.
+
+The first clock tree of (b') ran its trunk over TB0 and TB1 (trunk cells at
+525, 238 um and 1,001, 476 um). The tree ends the trunk at the centre of the
+pre-leaf cells, which fell on the west edge of TB2, inside the halos, and the
+way round the macros found no path to it. The floorplan now stores the
+trunk's end (1,414.16, 35.88 um) and the tree stage passes it to the clock
+plan in the columns form only. The trunk then ran along the south edge, and
+none of the 482 clock tree cells stands on a macro or in a control gap.
+
+Figures
+-------
+
+Both layouts come from the same scripts and from B0's settings, which place
+CM0 and CM1 144.9 um apart in (a), give its input region 800 um of length and
+its deconvolution stage and adaptation unit regions west and east of the
+coefficient column. The columns form leaves those two regions out. (b') was
+built by ``make b0-groute`` and measured by ``make b0-figures``
+(``flow/path_figures.tcl``) on its placed and its globally routed database.
+(a) is the layout in ``build/b0/layout``, whose placed DEF is the one that
+this commit gives, measured by the same script on a copy of its databases.
+Setup is at ss, placement with ideal clocks.
+
+================================================  =====================  ==================
+figure                                            (a)                    (b') columns
+================================================  =====================  ==================
+core, um (aspect)                                 2,955.04 x 1,583.04    3,022.66 x 1,547.68
+                                                  (1.87:1)               (1.95:1)
+utilization at the floorplan                      60.0%                  60.0%
+placement WNS / TNS, ns                           -0.502 / -11.766       +0.011 / 0
+clock tree insertion / skew at ss, ns             3.755 / 0.864          3.283 / 0.564
+global route WNS / TNS, ns                        +0.252 / 0             -0.134 / -0.134
+global route hold WNS, ns                         +0.093                 +0.105
+worst SRAM read path, placed / routed, ns         +2.817 / +3.718        +3.090 / +3.695
+trace broadcast, placed / routed, ns              +9.418 / +9.044        +9.543 / +9.185
+coefficient broadcast, placed / routed, ns        +5.136 / +4.777        +4.566 / +3.342
+broadcast register to lanes, placed / routed, ns  +8.135 / +7.529        +6.910 / +6.073
+cross-lane sum, placed / routed, ns               +0.481 / +0.683        +0.401 / +0.322
+first route, edges over, first to last round      7,014; 8 to 0          20,524; 2,074 to 2,885,
+                                                                         then off the tracks
+                                                                         19,406; 1,421 to 0
+second route, edges over, first to last round     6,606; 5 to 0          20,154; 2,144 to 3,123,
+                                                                         then off the tracks
+                                                                         18,775; 1,529 to 0
+overflow in the final table                       0                      0
+tightest area, share of the die above 100%        117%, 0.8%             134%, 4.4%
+wire length after the second route, um            4,440,442              5,093,225
+================================================  =====================  ==================
+
+The broadcast rows are the worst paths from the banks' read registers
+(``u_tb*.p1_*``) and the coefficient macros' read registers
+(``u_coef.u_cm*.p1_*``) to any register of the lane array, from the
+broadcast register (``u_lanes.broadcast*``) to the lanes, and into
+``u_xsum``. The routed path figures come from the script's own global route
+of the final placement, because a guide file gives no parasitics. That route
+is not the stage's: its worst slack is +0.226 ns in (a) against the stage's
++0.252 ns, and +0.295 ns in (b') against the stage's -0.134 ns. The routed
+rows can therefore be off by a few tenths of a nanosecond, most of all in
+(b').
+
+What the figures show
+---------------------
+
+(a) starts 0.502 ns short at placement, on ``u_lanes.frame_base_i[44]`` to
+``alpha_i`` of lane 6, and closes setup after global route at +0.252 ns. (b')
+starts at +0.011 ns and misses by 0.134 ns after global route on one path,
+``u_lanes.frame_base_k[16]`` to ``alpha_k[14]`` of lane 3. Every SRAM read
+path keeps more than the 2 ns that the plan asks in both. (b') needs a core
+67.62 um wider, at 1.95:1, and its lane channels pass the band rule by 0.54
+and 0.16 um.
+
+The columns cost routing. Both of (b')'s routes stalled on the tracks and
+converged only after the router had moved met3 and met4 off them. Its
+tightest area, at 134%, is the east end of the gap between TB1 and TB4 next
+to the write channel (1,324.8, 814.2 to 1,352.4, 841.8 um), and its wire is
+14.7% longer. (a) converged on the tracks in three rounds, with its tightest
+area at 117% west of the coefficient column (1,945.8, 800.4 to 1,973.4,
+828.0 um). The coefficient broadcast crosses from the east column to the
+broadcast registers in the first lane channel (median x of 906 um against
+2,307 um for CM1's read registers), and its routed slack is +3.342 ns
+against +4.777 ns in (a). The broadcast to the lanes and the cross-lane sum
+are also tighter in (b'), the cross-lane sum being the tightest group in both.
+The clock tree of (b') is 0.47 ns shorter, and its skew of 0.564 ns is within
+the 0.65 ns that the tree stage is held to, where (a)'s 0.864 ns is not.
+
+Not measured
+------------
+
+Detailed routing, DRC and the spare check of the final DEF were not run for
+either arrangement. The router wrote no congestion report file in either run
+(``reports/groute_congestion.rpt``), so the layer tables and the tightest
+areas above stand for the congestion map. The SRAM figures rest on the typical
+SRAM model and are estimates. The (a) databases were copied as soon as its
+global route had finished, because that folder was being rebuilt during this
+run.
+
+.. image:: 40_placement_a.png
+   :alt: placement of arrangement (a)
+
+.. image:: 40_placement_columns.png
+   :alt: placement of the columns form (b')
