@@ -83,32 +83,72 @@ proc is_clock_gate {inst} {
   return [string match *dlclkp* [[$inst getMaster] getName]]
 }
 
-# A clock cell placed in a blocked gap between facing control sides would be
-# legalized to either end of it, and a cell and its driver could land at
-# opposite ends. Take such a cell to the nearer end of the gap first, at the
-# gap's middle, so that the plan and legalization keep it there.
+# A clock cell that the plan or an SRAM pin puts on a macro, its halo or a
+# blocked gap between facing control sides is legalized to whichever free
+# row is nearest, and a cell and its driver could land far apart (a
+# write-port gate and its pre-leaf buffer once stood at the two ends of a
+# 420 um gap). Take such a cell to the nearest free place first, so that
+# cells planned together stay together.
+proc clock_obstacles {} {
+  set boxes {}
+  set halo [expr {round($::macro_halo * $::database_units)}]
+  foreach inst [$::block getInsts] {
+    if {[$inst isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc overlapped {x y width height boxes} {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x + $width > $x1 && $x < $x2 && $y + $height > $y1 && $y < $y2} {
+      return $box
+    }
+  }
+  return ""
+}
+
 proc out_of_blockages {inst} {
   if {![info exists ::clock_trunk_keepouts] || !$::clock_trunk_keepouts} {
     return
   }
+  if {![info exists ::clock_obstacle_boxes]} {
+    set ::clock_obstacle_boxes [clock_obstacles]
+  }
   lassign [$inst getLocation] x y
-  set master [$inst getMaster]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  foreach blockage [$::block getBlockages] {
-    set box [$blockage getBBox]
-    if {$x + $width <= [$box xMin] || $x >= [$box xMax] || $y + $height <= [$box yMin] || $y >= [$box yMax]} {
-      continue
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set places [list [list $x $y 0]]
+  set best ""
+  for {set step 0} {$step < 3 && $best eq ""} {incr step} {
+    set next {}
+    foreach place $places {
+      lassign $place px py moved
+      set box [overlapped $px $py $width $height $::clock_obstacle_boxes]
+      if {$box eq ""} {
+        if {$best eq "" || $moved < [lindex $best 2]} {
+          set best $place
+        }
+        continue
+      }
+      lassign $box x1 y1 x2 y2
+      lappend next [list [expr {$x1 - $width}] $py [expr {$moved + abs($px + $width - $x1)}]] \
+        [list $x2 $py [expr {$moved + abs($x2 - $px)}]] \
+        [list $px [expr {$y1 - $height}] [expr {$moved + abs($py + $height - $y1)}]] \
+        [list $px $y2 [expr {$moved + abs($y2 - $py)}]]
     }
-    if {[$box dx] <= [$box dy]} {
-      set x [expr {([$box xMin] + [$box xMax] - $width) / 2}]
-      set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $height : [$box yMax]}]
-    } else {
-      set y [expr {([$box yMin] + [$box yMax] - $height) / 2}]
-      set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $width : [$box xMax]}]
-    }
-    $inst setLocation $x $y
-    return
+    set places $next
+  }
+  if {$best ne "" && [lindex $best 2] > 0} {
+    $inst setLocation [lindex $best 0] [lindex $best 1]
   }
 }
 

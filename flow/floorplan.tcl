@@ -359,6 +359,14 @@ if {[info exists block_control_gaps] && $block_control_gaps} {
       } else {
         set box [list [expr {max($x1, $fx1)}] [expr {min($y2, $fy2)}] [expr {min($x2, $fx2)}] [expr {max($y1, $fy1)}]]
       }
+      # Widen the box to whole rows and sites, so that no row is left with a
+      # sliver of the gap in it, where cells would stand without a tap.
+      lassign $box bx1 by1 bx2 by2
+      set bx1 [expr {$core_left + $site_width * floor(($bx1 - $core_left) / $site_width + 1e-6)}]
+      set bx2 [expr {$core_left + $site_width * ceil(($bx2 - $core_left) / $site_width - 1e-6)}]
+      set by1 [expr {$core_bottom + $row_height * floor(($by1 - $core_bottom) / $row_height + 1e-6)}]
+      set by2 [expr {$core_bottom + $row_height * ceil(($by2 - $core_bottom) / $row_height - 1e-6)}]
+      set box [list $bx1 $by1 $bx2 $by2]
       lappend control_gaps $box
       puts [format "floorplan: control gap %s %s to %s %s, %9.2f %9.2f %9.2f %9.2f" \
         [macro_label $instance] $side [macro_label $facing] $facing_side {*}$box]
