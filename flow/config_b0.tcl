@@ -30,3 +30,8 @@ set coefficient_band_min 250.0
 # keeps out of those gaps.
 set block_control_gaps 1
 set clock_trunk_keepouts 1
+
+# placement
+# The input logic stands between the lane bands at the west end, which are
+# 139.5 um apart in B0 against about 670 um in A0, so its region is longer.
+set input_width 800.0
