@@ -322,7 +322,7 @@ $(LAYOUT_STAMP_DIR)/equiv_final.done: $(LAYOUT_STAMP_DIR)/equiv_final.hash
 # floorplan and scan targets of the placed design
 check-floorplan: $(LAYOUT_STAMP_DIR)/stitch.done
 	python3 scripts/check_floorplan.py --floorplan-def $(SCAN_DEF) --placed-def $(STITCH_DEF) \
-	  --lef $(LEFS) --config $(FLOW_CONFIG)
+	  --lef $(LEFS) --config $(FLOW_CONFIG) --utilization $(START_UTILIZATION) --aspect $(CORE_ASPECT)
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(BUILD)/equiv_final $(BUILD)/equiv_eco $(STAMP_DIR) \
@@ -343,6 +343,8 @@ CLOCK_LIB_DIR ?= $(CELL_DIR)/lib
 CLOCK_MAX_INSERTION := 3.5
 CLOCK_MAX_SKEW := 0.7
 START_UTILIZATION := 45
+# core width over height, least and most
+CORE_ASPECT := 1.4 1.4
 
 # the revision that the REVISION tie cells must read
 REVISION := 0xA0

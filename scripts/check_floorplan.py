@@ -8,15 +8,16 @@ import sys
 from pathlib import Path
 
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
-ORIENTATIONS = {
+# orientations of A0's arrangement, for settings that name no other
+A0_ORIENTATIONS = {
     "u_tb0": "N", "u_tb1": "N", "u_tb2": "N",
     "u_tb3": "FS", "u_tb4": "FS", "u_tb5": "FS",
     "u_cm0": "W", "u_cm1": "W",
 }
+DEF_ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
+                    "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
-# outline fixed at RTL freeze
-CORE_SIZE = (2955.04, 2110.72)
-DIE_SIZE = (2975.28, 2132.48)
+OPPOSITE = {"west": "east", "east": "west", "south": "north", "north": "south"}
 failures = []
 
 
@@ -26,12 +27,34 @@ def check(ok, message):
         failures.append(message)
 
 
-def read_config(path):
-    settings = {}
-    for line in Path(path).read_text().splitlines():
+def sourced_file(path, line):
+    names = re.findall(r"[\w./-]+\.tcl", line)
+    if not names:
+        sys.exit(f"check_floorplan: FAIL cannot read the source line of {path}: {line.strip()}")
+    # A file named beside [info script] is read from the settings file's folder.
+    if "info script" in line:
+        return Path(path).resolve().parent / names[-1]
+    return Path(names[-1])
+
+
+def read_config(path, settings=None):
+    settings = {} if settings is None else settings
+    lines = iter(Path(path).read_text().splitlines())
+    for line in lines:
+        if re.match(r"\s*source\s", line):
+            sourced = sourced_file(path, line)
+            if not sourced.is_file():
+                sys.exit(f"check_floorplan: FAIL cannot read {sourced}, sourced by {path}")
+            read_config(sourced, settings)
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
+            value = match.group(2)
+            while value.count("{") > value.count("}"):
+                value += " " + next(lines).strip()
+            if value.startswith("{") and value.endswith("}"):
+                value = value[1:-1]
+            settings[match.group(1)] = " ".join(value.split())
     return settings
 
 
@@ -46,7 +69,7 @@ def read_lefs(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                masters[name] = {"class": "", "size": (0.0, 0.0), "pins": {}, "shapes": {}}
             elif name and words[0] == "END" and words[1:] == [name]:
                 name = None
             elif name and words[0] == "CLASS":
@@ -55,11 +78,18 @@ def read_lefs(paths):
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
                 pin = words[1]
+            elif name and pin and words[0] == "END" and words[1:] == [pin]:
+                pin = None
+            elif words[0] == "OBS":
+                pin = None
             elif name and pin and words[0] == "DIRECTION":
                 masters[name]["pins"][pin] = words[1]
             elif name and pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
                 masters[name]["pins"].pop(pin, None)
+                masters[name]["shapes"].pop(pin, None)
                 pin = None
+            elif name and pin and words[0] == "RECT":
+                masters[name]["shapes"].setdefault(pin, []).append(tuple(float(v) for v in words[1:5]))
     return masters
 
 
@@ -135,12 +165,16 @@ def macro_name(instance):
     return match.group(1) if match else None
 
 
-def check_settings(settings):
+def outline(settings):
     core = (float(settings["core_width"]), float(settings["core_height"]))
     die = (core[0] + 2 * float(settings["core_margin_x"]), core[1] + 2 * float(settings["core_margin_y"]))
-    check(core == CORE_SIZE, f"core setting {core[0]:.2f} x {core[1]:.2f} um (fixed {CORE_SIZE[0]} x {CORE_SIZE[1]})")
-    check(abs(die[0] - DIE_SIZE[0]) < 1e-6 and abs(die[1] - DIE_SIZE[1]) < 1e-6,
-          f"die from the settings {die[0]:.2f} x {die[1]:.2f} um (fixed {DIE_SIZE[0]} x {DIE_SIZE[1]})")
+    return core, die
+
+
+def check_settings(settings):
+    core, die = outline(settings)
+    print(f"check_floorplan: outline from the settings: core {core[0]:.2f} x {core[1]:.2f} um, "
+          f"die {die[0]:.2f} x {die[1]:.2f} um")
     check(float(settings["macro_halo"]) >= 20.0, f"macro halo setting {settings['macro_halo']} um")
     check(float(settings["macro_spacing"]) >= 60.0, f"macro spacing setting {settings['macro_spacing']} um")
     for name in ("signal_layers", "clock_layers"):
@@ -152,7 +186,7 @@ def check_settings(settings):
     check(sorted(chains) == [str(n) for n in range(8)], f"chains {' '.join(chains)}")
 
 
-def check_utilization(design, masters):
+def check_utilization(design, masters, settings, target, aspect_range):
     cells = 0.0
     for instance in design["instances"].values():
         master = masters[instance["master"]]
@@ -161,12 +195,30 @@ def check_utilization(design, masters):
         cells += master["size"][0] * master["size"][1]
     core = design["core"]
     utilization = 100.0 * cells / area(core)
-    check(abs(utilization - 45.0) <= 1.0, f"utilization at the floorplan {utilization:.2f}% (45% +-1)")
-    aspect = (core[2] - core[0]) / (core[3] - core[1])
-    check(abs(aspect - 1.4) <= 0.014, f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, aspect {aspect:.3f}")
+    check(abs(utilization - target) <= 1.0, f"utilization at the floorplan {utilization:.2f}% ({target:g}% +-1)")
+    core_size, die_size = outline(settings)
+    width, height = core[2] - core[0], core[3] - core[1]
+    check(abs(width - core_size[0]) < 1e-6 and abs(height - core_size[1]) < 1e-6,
+          f"core {width:.2f} x {height:.2f} um ({core_size[0]:.2f} x {core_size[1]:.2f} in the settings)")
+    aspect = width / height
+    low, high = aspect_range
+    check(low * 0.99 <= aspect <= high * 1.01, f"core aspect {aspect:.3f} ({low:g} to {high:g}, +-1%)")
     die = design["die"]
-    check(abs(die[2] - die[0] - DIE_SIZE[0]) < 1e-6 and abs(die[3] - die[1] - DIE_SIZE[1]) < 1e-6,
-          f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um (fixed {DIE_SIZE[0]} x {DIE_SIZE[1]})")
+    check(abs(die[2] - die[0] - die_size[0]) < 1e-6 and abs(die[3] - die[1] - die_size[1]) < 1e-6,
+          f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um ({die_size[0]:.2f} x {die_size[1]:.2f} in the settings)")
+
+
+def expected_orientations(settings):
+    if "macro_arrangement" not in settings:
+        return A0_ORIENTATIONS
+    if "macro_orientations" not in settings:
+        check(False, f"macro arrangement {settings['macro_arrangement']} without a setting macro_orientations")
+        return None
+    words = settings["macro_orientations"].split()
+    if len(words) % 2:
+        check(False, f"macro_orientations is not a list of pairs: {settings['macro_orientations']}")
+        return None
+    return {name: DEF_ORIENTATIONS.get(orient, orient) for name, orient in zip(words[0::2], words[1::2])}
 
 
 def check_macros(design, masters, settings):
@@ -176,24 +228,31 @@ def check_macros(design, masters, settings):
     offset = float(settings["macro_top_offset"])
     macros = {macro_name(name): instance for name, instance in design["instances"].items()
               if instance["master"] == SRAM}
-    check(sorted(k for k in macros if k) == sorted(ORIENTATIONS), f"SRAMs found: {' '.join(sorted(k or '?' for k in macros))}")
-    if sorted(k for k in macros if k) != sorted(ORIENTATIONS):
-        return
+    names = settings["trace_banks"].split() + settings["coefficient_macros"].split()
+    check(sorted(k for k in macros if k) == sorted(names), f"SRAMs found: {' '.join(sorted(k or '?' for k in macros))}")
+    if sorted(k for k in macros if k) != sorted(names):
+        return None
+    orientations = expected_orientations(settings)
+    if orientations is not None:
+        check(sorted(orientations) == sorted(names), f"orientations given for {' '.join(sorted(orientations))}")
     core = design["core"]
-    for name, orient in ORIENTATIONS.items():
+    for name in names:
         box = macros[name]["box"]
-        check(macros[name]["orient"] == orient, f"{name} orientation {macros[name]['orient']} ({orient})")
+        if orientations is not None and name in orientations:
+            check(macros[name]["orient"] == orientations[name],
+                  f"{name} orientation {macros[name]['orient']} ({orientations[name]})")
         inside = box[0] >= core[0] and box[1] >= core[1] and box[2] <= core[2] and box[3] <= core[3]
         check(inside, f"{name} inside the core")
         steps = (box[3] - offset) / grid
         check(abs(steps - round(steps)) < 1e-3, f"{name} top edge {box[3]:.2f} um on the {grid} um grid")
-    south = [macros[f"u_tb{n}"]["box"] for n in range(3)]
-    north = [macros[f"u_tb{n}"]["box"] for n in range(3, 6)]
-    check(len({b[1] for b in south}) == 1 and len({b[1] for b in north}) == 1 and south[0][3] < north[0][1],
-          "trace banks in a south and a north row")
-    check(all(south[n][2] < south[n + 1][0] for n in range(2)), "trace banks ordered west to east")
-    cm0, cm1 = macros["u_cm0"]["box"], macros["u_cm1"]["box"]
-    check(cm0[3] < cm1[1] and cm0[0] == cm1[0] and cm0[0] > south[2][2], "coefficient macros stacked east of the banks")
+    if "macro_arrangement" not in settings:
+        south = [macros[f"u_tb{n}"]["box"] for n in range(3)]
+        north = [macros[f"u_tb{n}"]["box"] for n in range(3, 6)]
+        check(len({b[1] for b in south}) == 1 and len({b[1] for b in north}) == 1 and south[0][3] < north[0][1],
+              "trace banks in a south and a north row")
+        check(all(south[n][2] < south[n + 1][0] for n in range(2)), "trace banks ordered west to east")
+        cm0, cm1 = macros["u_cm0"]["box"], macros["u_cm1"]["box"]
+        check(cm0[3] < cm1[1] and cm0[0] == cm1[0] and cm0[0] > south[2][2], "coefficient macros stacked east of the banks")
     closest = min(gap(a["box"], b["box"]) for a, b in itertools.combinations(macros.values(), 2))
     check(closest >= spacing - 1e-6, f"closest SRAM neighbours {closest:.2f} um apart (at least {spacing})")
 
@@ -204,12 +263,116 @@ def check_macros(design, masters, settings):
         if instance["master"] == SRAM or box is None:
             continue
         for keep_out in keep_outs:
-            if box[0] < keep_out[2] and box[2] > keep_out[0] and box[1] < keep_out[3] and box[3] > keep_out[1]:
+            if overlaps(box, keep_out):
                 intruders += 1
                 break
     check(intruders == 0, f"cells inside the {halo} um SRAM halos: {intruders}")
     unplaced = sum(1 for i in design["instances"].values() if i["box"] is None)
     check(unplaced == 0, f"unplaced instances: {unplaced}")
+    return macros
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and a[2] > b[0] + 1e-6 and a[1] < b[3] - 1e-6 and a[3] > b[1] + 1e-6
+
+
+# Turn a point of the master into the placed frame, with the box's lower
+# left corner at the origin, as DEF orientations do.
+def placed_point(x, y, orient, width, height):
+    return {
+        "N": (x, y), "S": (width - x, height - y), "W": (height - y, x), "E": (y, width - x),
+        "FN": (width - x, y), "FS": (x, height - y), "FW": (y, x), "FE": (height - y, width - x),
+    }[orient]
+
+
+def macro_sides(instance, master):
+    box = instance["box"]
+    width, height = master["size"]
+    sides = {}
+    for pin, rects in master["shapes"].items():
+        corners = [placed_point(x, y, instance["orient"], width, height)
+                   for x1, y1, x2, y2 in rects for x, y in ((x1, y1), (x2, y2))]
+        low_x, low_y = min(c[0] for c in corners), min(c[1] for c in corners)
+        high_x, high_y = max(c[0] for c in corners), max(c[1] for c in corners)
+        distances = {"west": low_x, "east": box[2] - box[0] - high_x,
+                     "south": low_y, "north": box[3] - box[1] - high_y}
+        for side, distance in distances.items():
+            if distance < 1.0:
+                sides.setdefault(side, []).append(pin)
+    read = [side for side, pins in sides.items() if any(p.startswith("dout1") for p in pins)]
+    control = [side for side, pins in sides.items()
+               if any(p.startswith("csb") for p in pins) and not any(p.startswith(("din", "dout")) for p in pins)]
+    return read, control
+
+
+# Space in front of one side of a macro over the side's span: to the nearest
+# macro that the span meets, or to the core edge.
+def space_in_front(name, side, macros, core):
+    x1, y1, x2, y2 = macros[name]["box"]
+    space = {"west": x1 - core[0], "east": core[2] - x2, "south": y1 - core[1], "north": core[3] - y2}[side]
+    nearest = None
+    for other, instance in macros.items():
+        if other == name:
+            continue
+        ox1, oy1, ox2, oy2 = instance["box"]
+        if side in ("west", "east") and (oy2 <= y1 or oy1 >= y2):
+            continue
+        if side in ("south", "north") and (ox2 <= x1 or ox1 >= x2):
+            continue
+        distance = {"west": x1 - ox2, "east": ox1 - x2, "south": y1 - oy2, "north": oy1 - y2}[side]
+        if 0 <= distance < space:
+            space, nearest = distance, other
+    return space, nearest
+
+
+def check_bands(design, masters, settings, macros):
+    lane = float(settings["lane_band_min"])
+    coefficient = float(settings["coefficient_band_min"])
+    coefficient_macros = settings["coefficient_macros"].split()
+    sides = {name: macro_sides(macros[name], masters[SRAM]) for name in macros}
+    for name in settings["trace_banks"].split():
+        read, _ = sides[name]
+        if len(read) != 1:
+            check(False, f"band of {name}: read side not found from the dout1 pins ({' '.join(read) or 'none'})")
+            continue
+        space, facing = space_in_front(name, read[0], macros, design["core"])
+        needed, what = lane, "the core edge"
+        if facing in coefficient_macros:
+            needed, what = lane + coefficient, f"coefficient macro {facing}"
+        elif facing is not None and OPPOSITE[read[0]] in sides[facing][0]:
+            needed, what = 2 * lane, f"the read side of {facing}"
+        elif facing is not None:
+            what = facing
+        check(space + 1e-6 >= needed,
+              f"band of {name}: {space:.2f} um from its {read[0]} read side to {what}, at least {needed:.2f}")
+
+
+def control_gaps(masters, macros, core):
+    sides = {name: macro_sides(macros[name], masters[SRAM]) for name in macros}
+    gaps = []
+    for name in sorted(macros):
+        for side in sides[name][1]:
+            _, facing = space_in_front(name, side, macros, core)
+            if facing is None or facing < name or OPPOSITE[side] not in sides[facing][1]:
+                continue
+            x1, y1, x2, y2 = macros[name]["box"]
+            fx1, fy1, fx2, fy2 = macros[facing]["box"]
+            if side in ("west", "east"):
+                box = (min(x2, fx2), max(y1, fy1), max(x1, fx1), min(y2, fy2))
+            else:
+                box = (max(x1, fx1), min(y2, fy2), min(x2, fx2), max(y1, fy1))
+            gaps.append((f"{name} {side} to {facing} {OPPOSITE[side]}", box))
+    return gaps
+
+
+def check_control_gaps(design, masters, macros):
+    gaps = control_gaps(masters, macros, design["core"])
+    print(f"check_floorplan: {len(gaps)} gaps between facing control sides")
+    for label, box in gaps:
+        inside = sorted(name for name, instance in design["instances"].items()
+                        if instance["master"] != SRAM and instance["box"] is not None and overlaps(instance["box"], box))
+        check(not inside, f"control gap {label} ({box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f}): "
+              f"{len(inside)} cells" + (f", {' '.join(inside[:5])}" if inside else ""))
 
 
 def bit_index(name):
@@ -347,6 +510,9 @@ def main():
     parser.add_argument("--placed-def", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--utilization", type=float, required=True, help="starting utilization in percent")
+    parser.add_argument("--aspect", type=float, nargs=2, default=(1.4, 1.4), metavar=("LOW", "HIGH"),
+                        help="core width over height")
     args = parser.parse_args()
     for path in [args.floorplan_def, args.placed_def, args.config, *args.lef]:
         if not Path(path).is_file():
@@ -361,9 +527,21 @@ def main():
     print("check_floorplan: settings")
     check_settings(settings)
     print("check_floorplan: outline")
-    check_utilization(floorplan, masters)
+    check_utilization(floorplan, masters, settings, args.utilization, args.aspect)
     print("check_floorplan: macros")
-    check_macros(placed, masters, settings)
+    macros = check_macros(placed, masters, settings)
+    if "lane_band_min" in settings:
+        print("check_floorplan: lane bands")
+        if macros:
+            check_bands(placed, masters, settings, macros)
+        else:
+            check(False, "lane bands not measured without the SRAMs")
+    if settings.get("block_control_gaps", "0") not in ("0", ""):
+        print("check_floorplan: control gaps")
+        if macros:
+            check_control_gaps(placed, masters, macros)
+        else:
+            check(False, "control gaps not measured without the SRAMs")
     print("check_floorplan: pins")
     check_pins(placed)
     print("check_floorplan: scan chains")
