@@ -117,28 +117,117 @@ compare-release-sums:
 	grep '^#' $(RELEASE_SUMS)
 	grep -v '^#' $(RELEASE_SUMS) | sed 's#  build/#  $(BUILD)/#' | sha256sum --check --strict
 
-# Sign-off of what B0 has before its layout: design, bench, coverage,
-# mutants, and the checks that read the synthesis netlist
-B0_SIGNOFF_OUT := $(B0_DIR)/signoff
-B0_EARLY_CHECKS := design,bench,coverage,mutants,rtl,structure,crossings
+# Equivalence of B0's placed and stitched netlist with B0's RTL
+B0_PLACED_NETLIST = $(B0_LAYOUT_DIR)/5_stitch.v
 
-B0_SIGNOFF_STEPS := release-sums check-b0-withdrawn equiv-b0 check-b0-revision signoff-b0-synth
+.PHONY: equiv-b0-place check-b0-floorplan
+
+equiv-b0-place: $(B0_STAMP_DIR)/equiv_place.done
+
+$(B0_STAMP_DIR)/equiv_place.hash: b0-place FORCE
+	$(call update_hash,$(B0_PLACED_NETLIST) $(B0_RTL) $(B0_LIBS) $(B0_SYNTH_DIR)/$(TOP).v $(EQUIV_FILES),$(TOP) $(B0_RTL) $(PHYSICAL_CELLS) $(ANTENNA_CELLS))
+$(B0_STAMP_DIR)/equiv_place.done: $(B0_STAMP_DIR)/equiv_place.hash
+	$(call prove_equivalence,$(B0_PLACED_NETLIST),$(B0_LIBS),b0/equiv_place,,$(B0_RTL),$(B0_SYNTH_DIR))
+	touch $@
+
+# Floorplan and scan targets of B0's placed design, with the band rule and no
+# cell between facing control sides. The aspect ratio may lie between 1.4:1
+# and 2:1.
+B0_UTILIZATION := 60
+B0_ASPECT := 1.4 2.0
+
+check-b0-floorplan: $(B0_STAMP_DIR)/synth.done $(STAMP_DIR)/kit_update.done
+	$(B0_LAYOUT) check-floorplan START_UTILIZATION=$(B0_UTILIZATION) CORE_ASPECT="$(B0_ASPECT)"
+
+# Own checks of B0's final layout, on the updated kit
+B0_SIGNOFF_OUT := $(B0_DIR)/signoff
+B0_FINAL_NETLIST = $(B0_LAYOUT_DIR)/final.v
+B0_FINAL_DEF = $(B0_LAYOUT_DIR)/final.def
+B0_FINAL_GDS = $(B0_LAYOUT_DIR)/final.gds
+B0_CHECKS = CHECK_STAGE=$(B0_LAYOUT_STAMP_DIR)/gds.done CHECK_NETLIST=$(B0_FINAL_NETLIST) \
+  CHECK_DEF=$(B0_FINAL_DEF) CHECK_RTL="$(B0_RTL)" REVISION=$(B0_REVISION) SCAN_DEF=$(B0_LAYOUT_DIR)/2_scan.def \
+  CLOCK_PARASITICS=$(B0_SIGNOFF_OUT)/$(TOP)_b0/parasitics CLOCK_LIB_DIR=$(BUILD)/kit_update RC_FILE=$(ECO_RC_FILE) \
+  START_UTILIZATION=$(B0_UTILIZATION) OWN_DIR=$(B0_DIR)/ownchecks
+
+# Each step builds B0's layout first, so that a failure there fails B0's
+# steps and leaves A0's and A1's to run.
+B0_SIGNOFF_STEPS := release-sums check-b0-withdrawn equiv-b0 check-b0-revision signoff-b0-run equiv-b0-final \
+  signoff-b0-scan signoff-b0-xprop signoff-b0-revision signoff-b0-clock signoff-b0-utilization signoff-b0-spares \
+  signoff-b0-withdrawn signoff-b0-sources signoff-b0-idle
 SIGNOFF_STEPS += $(B0_SIGNOFF_STEPS)
 
-.PHONY: signoff-b0 $(B0_SIGNOFF_STEPS)
+.PHONY: signoff-b0 signoff-b0-synth $(B0_SIGNOFF_STEPS)
 
 signoff-b0: b0
 	$(call run_steps,$(B0_SIGNOFF_STEPS),$(B0_DIR)/signoff-steps)
+
+# SIGNOFF_FLAGS=--record renews B0's rows of runs/signoff.csv
+signoff-b0-run: b0-gds
+	$(SIGNOFF) run signoff/$(TOP)_b0.toml -j $(LAYOUT_THREADS) $(SIGNOFF_FLAGS) --out $(B0_SIGNOFF_OUT)/$(TOP)_b0
+
+# Equivalence of B0's final netlist with B0's RTL, on the updated Liberty
+equiv-b0-final: $(B0_STAMP_DIR)/equiv_final.done
+
+$(B0_STAMP_DIR)/equiv_final.hash: b0-gds FORCE
+	$(call update_hash,$(B0_FINAL_NETLIST) $(B0_RTL) $(B0_LIBS) $(B0_SYNTH_DIR)/$(TOP).v $(EQUIV_FILES),$(TOP) $(B0_RTL) $(PHYSICAL_CELLS) $(ANTENNA_CELLS))
+$(B0_STAMP_DIR)/equiv_final.done: $(B0_STAMP_DIR)/equiv_final.hash
+	$(call prove_equivalence,$(B0_FINAL_NETLIST),$(B0_LIBS),b0/equiv_final,,$(B0_RTL),$(B0_SYNTH_DIR))
+	touch $@
+
+signoff-b0-scan: b0-gds
+	$(MAKE) --no-print-directory check-scan $(B0_CHECKS)
+
+signoff-b0-xprop: b0-rtl b0-gds
+	$(MAKE) --no-print-directory check-xprop $(B0_CHECKS)
+
+signoff-b0-revision: b0-gds
+	$(MAKE) --no-print-directory check-revision $(B0_CHECKS)
+
+signoff-b0-clock: b0-gds
+	$(MAKE) --no-print-directory check-clock $(B0_CHECKS)
+
+signoff-b0-utilization: b0-gds
+	$(MAKE) --no-print-directory check-utilization $(B0_CHECKS)
+
+# Spare cells of B0's final layout against where B0's stitch stage left them,
+# with B0's own keep-outs
+signoff-b0-spares: private STITCH_DEF = $(B0_LAYOUT_DIR)/5_stitch.def
+signoff-b0-spares: private REPORT_DIR = $(B0_LAYOUT_DIR)/reports
+signoff-b0-spares: b0-gds
+	mkdir -p $(B0_DIR)/spares
+	$(SPARE_CHECK) --def $(B0_FINAL_DEF) --table $(B0_DIR)/spares/spares_{name}.csv
+
+# no withdrawn cell in B0's final netlist, DEF and GDS
+signoff-b0-withdrawn: b0-gds
+	python3 scripts/check_withdrawn.py --netlist $(B0_FINAL_NETLIST) --def $(B0_FINAL_DEF) --gds $(B0_FINAL_GDS) \
+	  --lef $(LEFS) --withdrawn $(addprefix sky130_fd_sc_hd__,$(WITHDRAWN_CELLS))
+
+# The committed feed points equal those of B0's final layout. After a change
+# of B0's grid, the generated file replaces the committed one.
+signoff-b0-sources: b0-gds
+	mkdir -p $(B0_DIR)/sources
+	python3 scripts/power_sources.py $(B0_FINAL_DEF) -o $(B0_DIR)/sources/$(TOP)_b0_sources.toml
+	diff -I "^#" signoff/$(TOP)_b0_sources.toml $(B0_DIR)/sources/$(TOP)_b0_sources.toml
+
+signoff-b0-idle: b0-gds
+	$(SIGNOFF) run signoff/$(TOP)_b0_idle.toml --only $(IDLE_CHECKS) --out $(B0_SIGNOFF_OUT)/$(TOP)_b0_idle \
+	  -j $(LAYOUT_THREADS)
+
+# Sign-off of what B0 has before its layout: design, bench, coverage,
+# mutants, and the checks that read the synthesis netlist
+B0_EARLY_CHECKS := design,bench,coverage,mutants,rtl,structure,crossings
 
 signoff-b0-synth: b0
 	$(SIGNOFF) run signoff/$(TOP)_b0.toml --only $(B0_EARLY_CHECKS) -j $(LAYOUT_THREADS) \
 	  --out $(B0_SIGNOFF_OUT)/$(TOP)_b0_synth
 
-# Continuous integration: B0's RTL and synthesis, no withdrawn cell, and its
-# sign-off configuration read
+# Continuous integration: B0's RTL and synthesis without a withdrawn cell,
+# B0 placed and its placed netlist proved, early sign-off on the placed DEF,
+# the floorplan check, and its sign-off configuration read
 CI_STEPS += ci-b0
 
 .PHONY: ci-b0
 
-ci-b0: check-b0-withdrawn
+ci-b0: check-b0-withdrawn b0-place equiv-b0-place check-b0-floorplan
+	$(SIGNOFF) run signoff/$(TOP)_b0.toml --early $(B0_LAYOUT_DIR)/5_stitch.def --out $(CI_DIR)/early_b0
 	$(SIGNOFF) validate signoff/$(TOP)_b0.toml
