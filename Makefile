@@ -121,7 +121,7 @@ equiv-final: $(LAYOUT_STAMP_DIR)/equiv_final.done
 # A stage runs again when the content of its inputs changes, not their dates:
 # the hash file is rewritten only when the sums differ.
 define update_hash
-@mkdir -p $(LAYOUT_STAMP_DIR)
+@mkdir -p $(dir $@)
 @{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
