@@ -139,12 +139,15 @@ B0_ASPECT := 1.4 2.0
 check-b0-floorplan: $(B0_STAMP_DIR)/synth.done $(STAMP_DIR)/kit_update.done
 	$(B0_LAYOUT) check-floorplan START_UTILIZATION=$(B0_UTILIZATION) CORE_ASPECT="$(B0_ASPECT)"
 
-# Own checks of B0's final layout, on the updated kit
+# Own checks of B0's final layout, on the updated kit. Before B0 routes, the
+# checks can try an earlier stage: name it in B0_CHECK_STAGE, B0_FINAL_NETLIST
+# and B0_FINAL_DEF, and keep make from building the layout with -o b0-gds.
 B0_SIGNOFF_OUT := $(B0_DIR)/signoff
 B0_FINAL_NETLIST = $(B0_LAYOUT_DIR)/final.v
 B0_FINAL_DEF = $(B0_LAYOUT_DIR)/final.def
 B0_FINAL_GDS = $(B0_LAYOUT_DIR)/final.gds
-B0_CHECKS = CHECK_STAGE=$(B0_LAYOUT_STAMP_DIR)/gds.done CHECK_NETLIST=$(B0_FINAL_NETLIST) \
+B0_CHECK_STAGE = $(B0_LAYOUT_STAMP_DIR)/gds.done
+B0_CHECKS = CHECK_STAGE=$(B0_CHECK_STAGE) CHECK_NETLIST=$(B0_FINAL_NETLIST) \
   CHECK_DEF=$(B0_FINAL_DEF) CHECK_RTL="$(B0_RTL)" REVISION=$(B0_REVISION) SCAN_DEF=$(B0_LAYOUT_DIR)/2_scan.def \
   CLOCK_PARASITICS=$(B0_SIGNOFF_OUT)/$(TOP)_b0/parasitics CLOCK_LIB_DIR=$(BUILD)/kit_update RC_FILE=$(ECO_RC_FILE) \
   START_UTILIZATION=$(B0_UTILIZATION) OWN_DIR=$(B0_DIR)/ownchecks
@@ -222,12 +225,12 @@ signoff-b0-synth: b0
 	  --out $(B0_SIGNOFF_OUT)/$(TOP)_b0_synth
 
 # Continuous integration: B0's RTL and synthesis without a withdrawn cell,
-# B0 placed and its placed netlist proved, early sign-off on the placed DEF,
-# the floorplan check, and its sign-off configuration read
+# B0 placed and its placed netlist proved, the floorplan check, its sign-off
+# configuration read, and early sign-off on the placed DEF
 CI_STEPS += ci-b0
 
 .PHONY: ci-b0
 
 ci-b0: check-b0-withdrawn b0-place equiv-b0-place check-b0-floorplan
-	$(SIGNOFF) run signoff/$(TOP)_b0.toml --early $(B0_LAYOUT_DIR)/5_stitch.def --out $(CI_DIR)/early_b0
 	$(SIGNOFF) validate signoff/$(TOP)_b0.toml
+	$(SIGNOFF) run signoff/$(TOP)_b0.toml --early $(B0_LAYOUT_DIR)/5_stitch.def --out $(CI_DIR)/early_b0
