@@ -564,10 +564,11 @@ runs that must cover them.
        row is dropped (it needs about 53%); A0's arrangement with a lower
        centre channel (about 2,955 x 1,582 um) and an R90 column arrangement
        at 1.4:1 are compared at global placement and global route.
-     - not yet run: the floorplan script's band check, seen to fail on a
-       planted narrow channel, and the record of the comparison (overflow,
-       congestion map, SRAM read, broadcast and cross-lane sum slack, wire
-       length per arrangement)
+     - The floorplan check's band rule on B0's placed DEF in
+       ``make check``, seen to fail on a copy with TB3 moved 150 um into the
+       centre channel (run 40). Not yet run: the record of the comparison
+       (overflow, congestion map, SRAM read, broadcast and cross-lane sum
+       slack, wire length per arrangement)
    * - U2
      - A trunk to the centre of the lane area ends between or on the
        coefficient macros, where both macros' control pins face the gap; the

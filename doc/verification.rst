@@ -1282,6 +1282,159 @@ The ``record`` check of A1's run needs rows for ``xtc_a1`` in
 ``runs/signoff.csv``. They are written by a run on A1's own layout with
 ``make signoff-a1-run SIGNOFF_FLAGS=--record``, and until then the check fails.
 
+Revision B0
+-----------
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py`` holds a placed design to the settings file that
+built it. The outline (core and die) is read from that file, after the file
+that it sources, and the starting utilization and the range of the core's
+aspect ratio are given as options. ``make check-floorplan`` gives A0's 45% and
+1.4:1, and ``make check-b0-floorplan`` gives B0's 60% and 1.4:1 to 2:1, on
+``flow/config_b0.tcl``. The macro orientations are A0's unless the settings
+name another arrangement in ``macro_arrangement``. Its orientations must then
+be given in ``macro_orientations``, and the check fails without them.
+
+Where the settings give ``lane_band_min``, the read side of each trace bank is
+found from the placed orientation and the SRAM LEF's ``dout1`` pins. The space
+in front of it, to the nearest macro across the side's span or else to the
+core edge, must be at least:
+
+=========================================  ======================================  ======
+the read side faces                        at least                                B0
+=========================================  ======================================  ======
+the read side of another trace bank        2 x ``lane_band_min``                   410 um
+a coefficient macro                        ``lane_band_min`` +                     455 um
+                                           ``coefficient_band_min``
+another side of a macro, or the core edge  ``lane_band_min``                       205 um
+=========================================  ======================================  ======
+
+Where ``block_control_gaps`` is set, every gap between two macro sides that
+face each other and carry ``csb`` pins and no data pins is found from the DEF
+and the LEF. No standard cell may overlap such a gap, tap cells included. The
+check does not read the floorplan's list of gaps (``reports/control_gaps.txt``),
+so that a fault in the floorplan's search is not repeated. On B0's placed
+design it finds the floorplan's five gaps, between CM0 and CM1 and between the
+neighbouring banks of each row::
+
+    check_floorplan: ok   band of u_tb0: 549.46 um from its north read side to the read side of u_tb3, at least 410.00
+    check_floorplan: 5 gaps between facing control sides
+    check_floorplan: ok   control gap u_cm0 north to u_cm1 south (2260.44 766.70 2676.98 828.80): 0 cells
+    check_floorplan: ok   control gap u_tb0 east to u_tb1 west (713.46 108.66 773.72 525.20): 0 cells
+
+The check was seen to fail on planted copies of B0's placed DEF, run with the
+same options as ``make check-b0-floorplan`` (LEFS stands for the kit's
+technology and cell LEFs and the SRAM's LEF). A cell moved into the gap
+between CM0 and CM1 fails the gap check alone::
+
+    sed 's/- _35778_ sky130_fd_sc_hd__nand2_1 + PLACED ( 2043320 1555840 ) N/- _35778_ sky130_fd_sc_hd__nand2_1 + PLACED ( 2400000 790000 ) N/' \
+      build/b0/layout/5_stitch.def > build/b0/planted/cell_in_gap.def
+    python3 scripts/check_floorplan.py --floorplan-def build/b0/layout/2_scan.def \
+      --placed-def build/b0/planted/cell_in_gap.def --lef LEFS --config flow/config_b0.tcl \
+      --utilization 60 --aspect 1.4 2.0
+
+    check_floorplan: FAIL control gap u_cm0 north to u_cm1 south (2260.44 766.70 2676.98 828.80): 1 cells, _35778_
+    check_floorplan: 1 failed
+
+TB3 moved 150 um south into the centre channel shortens the band between TB0
+and TB3 to 399.46 um. The row, grid and halo checks fail with it::
+
+    sed 's/- u_tb3.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 30360 1074660 ) FS/- u_tb3.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 30360 924660 ) FS/' \
+      build/b0/layout/5_stitch.def > build/b0/planted/short_band.def
+
+    check_floorplan: FAIL u_tb3 top edge 1341.20 um on the 6.9 um grid
+    check_floorplan: FAIL trace banks in a south and a north row
+    check_floorplan: FAIL cells inside the 20.0 um SRAM halos: 5106
+    check_floorplan: FAIL band of u_tb0: 399.46 um from its north read side to the read side of u_tb3, at least 410.00
+    check_floorplan: FAIL band of u_tb3: 399.46 um from its south read side to the read side of u_tb0, at least 410.00
+    check_floorplan: 5 failed
+
+A settings file that sources ``flow/config_b0.tcl`` and sets
+``macro_arrangement`` alone fails with ``macro arrangement columns without a
+setting macro_orientations``. With ``macro_orientations`` giving TB5 as
+``R0`` it fails with ``u_tb5 orientation FS (N)``. On B0's placed design with
+A0's options it fails the utilization (60.01% against 45%) and the aspect
+ratio (1.867 against 1.4). On A0's placed design it passes as before.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The step ``ci-b0`` of ``make check`` checks B0's synthesis netlist for
+withdrawn cells, places B0 (``make b0-place``), proves the placed netlist
+``build/b0/layout/5_stitch.v`` equal to B0's RTL (``make equiv-b0-place``),
+runs the floorplan check (``make check-b0-floorplan``) and
+``signoff run --early`` on ``build/b0/layout/5_stitch.def``, and reads B0's
+sign-off configuration. Like A0's, B0's placement fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply.
+
+The early run fails B0's placed design on its taps, because the floorplan
+takes out the taps of every row that a control gap's edge crosses (run 40).
+``ci-b0`` fails until the gaps are snapped to whole rows.
+
+Final layout
+~~~~~~~~~~~~
+
+B0's own checks read its final layout in ``build/b0/layout``, the updated
+Liberty and the parasitics of B0's sign-off run. ``make signoff-b0`` runs
+these steps alone and in this order, and ``make signoff`` runs them after
+A1's. Every step builds B0's layout first, so that a failure there fails B0's
+steps and leaves the others to run.
+
+==========================  =====================================================
+step                        what must hold
+==========================  =====================================================
+``release-sums``            A0's and A1's synthesis netlists and final DEFs equal
+                            release 1.5's sha256.
+``check-b0-withdrawn``      No withdrawn cell in B0's synthesis netlist.
+``equiv-b0``                B0's synthesis netlist is proved equal to B0's RTL.
+``check-b0-revision``       ``REVISION`` reads 0xB0 from the synthesis netlist.
+``signoff-b0-run``          The sign-off run of ``signoff/xtc_b0.toml`` passes,
+                            into ``build/b0/signoff/xtc_b0``.
+``equiv-b0-final``          B0's final netlist is proved equal to B0's RTL, read
+                            with the updated Liberty and the hints of B0's
+                            synthesis.
+``signoff-b0-scan``         Every chain shifts and every gate is seen closed and
+                            open at capture.
+``signoff-b0-xprop``        No control output is unknown after reset, on B0's RTL
+                            and on its final netlist.
+``signoff-b0-revision``     ``REVISION`` reads 0xB0 from its eight ties, and the
+                            planted swaps read as given above.
+``signoff-b0-clock``        Insertion delay and skew of ``clk_core`` are within
+                            3.5 ns and 0.7 ns at every corner, on the updated
+                            Liberty and the parasitics of B0's sign-off run.
+``signoff-b0-utilization``  60% at the floorplan, and the figure at the end.
+``signoff-b0-spares``       The spare check passes on B0's final DEF, against
+                            B0's stitch DEF and B0's keep-outs.
+``signoff-b0-withdrawn``    No withdrawn cell in B0's final netlist, DEF and GDS.
+``signoff-b0-sources``      The feed points of B0's final DEF equal the committed
+                            ``signoff/xtc_b0_sources.toml``.
+``signoff-b0-idle``         The idle run of ``signoff/xtc_b0_idle.toml`` gives its
+                            figures and stays within the idle power bound.
+==========================  =====================================================
+
+``signoff/xtc_b0_sources.toml`` is written by ``signoff-b0-sources`` into
+``build/b0/sources`` and committed from there once B0's grid is final. Until
+it is committed, ``signoff-b0-sources`` fails, and so do
+``signoff validate signoff/xtc_b0_idle.toml`` and ``signoff-b0-idle``, because
+the idle configuration includes it.
+
+B0's first layout stopped at global route (run 40), so these steps have not
+run on a final layout. Each step fails there, because it builds the layout
+first. Before B0 routes, you can try the checks on an earlier stage. Name the
+stage in ``B0_CHECK_STAGE``, ``B0_FINAL_NETLIST`` and ``B0_FINAL_DEF``, and add
+``-o b0-gds`` so that make does not build the layout::
+
+    make -o b0-gds signoff-b0-scan B0_CHECK_STAGE=build/b0/layout/stamps/cts.done \
+      B0_FINAL_NETLIST=build/b0/standin/7_cts.v B0_FINAL_DEF=build/b0/layout/7_cts.def
+
+On B0's clock tree stage the equivalence proof, scan, four-state reset,
+REVISION and utilization checks passed. The clock check had no extracted
+parasitics, and the spare check failed on one spare clock gate 24.0 um from
+its buffer. Run 40 gives the figures.
+
 Known weaknesses
 ----------------
 
@@ -1311,6 +1464,9 @@ Known weaknesses
   update whose write waits for the end of the next event is not swept.
 - ``OVERFLOW`` is reached only in the ``framing`` run, because 65,536 framing
   errors take 0.8 ms of simulated time.
+- The floorplan check takes the outline from the settings file that it is
+  given, so a changed outline in ``flow/config.tcl`` passes it. The outline
+  is held by sign-off's goal on ``die_area_um2`` and by the release sums.
 - Sign-off's gate simulation has run the B0 cases on B0's synthesis netlist
   alone. B0 has no final netlist yet, and the gate simulation of A0 and A1 has
   not been run since the B0 cases were added.

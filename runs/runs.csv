@@ -67,3 +67,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 39a,b4aee2a,make signoff with the release bars from a fresh checkout after B0's first step (frozen; idle 44.23 mW),+0.893,0,+0.124,0,0,2929955,46.98,38_revision_b0.rst
 39b,b4aee2a,make signoff with the release bars from a fresh checkout after B0's first step (ECO; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,38_revision_b0.rst
 39c,b4aee2a,make signoff with the release bars from a fresh checkout after B0's first step (revision A1; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,38_revision_b0.rst
+40,23c6a72,B0 checks: make check from a fresh clone 546 s (ci-b0 fails early sign-off on taps at the control gaps); B0 clock tree stage then global route failed (1951 edges short near the CM0-CM1 gap); own final checks tried on the clock tree stage,+0.466,0,+0.101,1951,,,,40_b0_checks.rst

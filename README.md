@@ -140,10 +140,11 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make gds` | the frozen layout through the final GDS |
 | `make eco` | the kit update and the ECO on the frozen layout (`build/eco`) |
 | `make views` | the hand-off views of both designs, and of revision A1 once its layout exists |
-| `make signoff` | every layout, the sign-off runs of the frozen design, the ECO and revision A1, the own checks and the idle power runs of all three, the release sums, and revision B0's checks before layout |
+| `make signoff` | every layout, the sign-off runs of the frozen design, the ECO and revisions A1 and B0, the own checks and the idle power runs of all four, and the release sums |
 | `make a1` | revision A1: its RTL patched in a copy, its synthesis and its layout on the ECO (`build/a1`) |
 | `make signoff-a1`, `make views-a1` | revision A1's sign-off runs and own checks alone, and its hand-off views |
-| `make b0`, `make signoff-b0` | revision B0: its RTL in a copy, its synthesis on the updated kit (`build/b0`); its checks before layout |
+| `make b0`, `make b0-place`, `make b0-gds` | revision B0: its RTL in a copy, its synthesis on the updated kit, its layout through placement and through the GDS (`build/b0`) |
+| `make signoff-b0`, `make check-b0-floorplan` | revision B0's sign-off run and own checks of its final layout, and the floorplan check of its placed design |
 | `make release-sums` | A0's and A1's netlists and final DEFs against release 1.5's sha256 |
 | `make doc-picture` | the routed layout picture in `doc/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
