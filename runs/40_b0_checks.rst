@@ -68,15 +68,14 @@ B0's layout
 
 The first pass of ``make b0-gds`` was killed at the clock tree stage by the
 kernel's out-of-memory killer (22.4 GB resident, beside other jobs). The
-second reached global route, which failed::
+second reached global route, which stopped on congestion. Near
+(2,635.8, 828.0) um the demand reached 201% of what detailed routing can
+fill, and 7.0% of the die was over 100% (``tools/logs/b0_groute_congestion.log``).
 
-    [INFO GRT-9011] Tightest area (2635.8, 828.0) (2663.4, 855.6) um: 201% of what detailed routing can fill; 7.0% of the die is above 100%.
-    [ERROR GRT-0116] Global routing finished with congestion.
-
-The tightest area lies at the north-east corner of the gap between CM0 and
-CM1 (2,260.44 to 2,676.98 um by 766.70 to 828.80 um), where the blocked gap
-and the coefficient macros' pins meet the output strip. 1,951 gcell edges
-stayed short after 10 extra iterations. The clock tree stage reported
+The tightest area lies at the east end of the top edge of the gap between CM0
+and CM1 (2,260.44 to 2,676.98 um by 766.70 to 828.80 um), which is blocked
+for cells. 1,951 gcell edges stayed short after 10 extra iterations. The cause
+was not studied in this run. The clock tree stage reported
 3.371 ns insertion and 0.549 ns skew at ss, 0.466 ns of setup slack and
 0.101 ns of hold slack.
 
