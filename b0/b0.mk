@@ -125,7 +125,7 @@ B0_PLACED_NETLIST = $(B0_LAYOUT_DIR)/5_stitch.v
 equiv-b0-place: $(B0_STAMP_DIR)/equiv_place.done
 
 $(B0_STAMP_DIR)/equiv_place.hash: b0-place FORCE
-	$(call update_hash,$(B0_PLACED_NETLIST) $(B0_RTL) $(B0_LIBS) $(B0_SYNTH_DIR)/$(TOP).v $(EQUIV_FILES),$(TOP) $(B0_RTL) $(PHYSICAL_CELLS) $(ANTENNA_CELLS))
+	$(call update_hash,$(B0_PLACED_NETLIST) $(B0_RTL) $(LIBS) $(B0_LIBS) $(B0_SYNTH_DIR)/$(TOP).v $(EQUIV_FILES),$(TOP) $(B0_RTL) $(PHYSICAL_CELLS) $(ANTENNA_CELLS))
 $(B0_STAMP_DIR)/equiv_place.done: $(B0_STAMP_DIR)/equiv_place.hash
 	$(call prove_equivalence,$(B0_PLACED_NETLIST),$(B0_LIBS),b0/equiv_place,,$(B0_RTL),$(B0_SYNTH_DIR))
 	touch $@
@@ -172,7 +172,7 @@ signoff-b0-run: b0-gds
 equiv-b0-final: $(B0_STAMP_DIR)/equiv_final.done
 
 $(B0_STAMP_DIR)/equiv_final.hash: b0-gds FORCE
-	$(call update_hash,$(B0_FINAL_NETLIST) $(B0_RTL) $(B0_LIBS) $(B0_SYNTH_DIR)/$(TOP).v $(EQUIV_FILES),$(TOP) $(B0_RTL) $(PHYSICAL_CELLS) $(ANTENNA_CELLS))
+	$(call update_hash,$(B0_FINAL_NETLIST) $(B0_RTL) $(LIBS) $(B0_LIBS) $(B0_SYNTH_DIR)/$(TOP).v $(EQUIV_FILES),$(TOP) $(B0_RTL) $(PHYSICAL_CELLS) $(ANTENNA_CELLS))
 $(B0_STAMP_DIR)/equiv_final.done: $(B0_STAMP_DIR)/equiv_final.hash
 	$(call prove_equivalence,$(B0_FINAL_NETLIST),$(B0_LIBS),b0/equiv_final,,$(B0_RTL),$(B0_SYNTH_DIR))
 	touch $@
