@@ -60,7 +60,8 @@ sit against the top of the gap between TB3 and TB4 (1,491.20 um). The fix
 belongs to the floorplan: snap each gap to whole rows before its taps are
 taken out. It was not made in this run, so ``make check`` fails at ``ci-b0``
 until then. On the shared machine ``make check`` took 9 min 6 s, inside the 20
-minutes aimed at. ``lock`` was N/A in the clone, which has no lock folder
+minutes aimed at, and 8 min 33 s in a third pass with ``ci-b0``'s order of
+steps as committed. ``lock`` was N/A in the clone, which has no lock folder
 beside it.
 
 B0's layout
