@@ -1430,7 +1430,9 @@ stage in ``B0_CHECK_STAGE``, ``B0_FINAL_NETLIST`` and ``B0_FINAL_DEF``, and add
     make -o b0-gds signoff-b0-scan B0_CHECK_STAGE=build/b0/layout/stamps/cts.done \
       B0_FINAL_NETLIST=build/b0/standin/7_cts.v B0_FINAL_DEF=build/b0/layout/7_cts.def
 
-On B0's clock tree stage the equivalence proof, scan, four-state reset,
+The clock tree stage writes no netlist, so the one named here was written from
+``7_cts.odb`` with ``write_verilog``. On B0's clock tree stage the
+equivalence proof, scan, four-state reset,
 REVISION and utilization checks passed. The clock check had no extracted
 parasitics, and the spare check failed on one spare clock gate 24.0 um from
 its buffer. Run 40 gives the figures.
