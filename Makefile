@@ -122,7 +122,7 @@ equiv-final: $(LAYOUT_STAMP_DIR)/equiv_final.done
 # A stage runs again when the content of its inputs changes, not their dates:
 # the hash file is rewritten only when the sums differ.
 define update_hash
-@mkdir -p $(LAYOUT_STAMP_DIR)
+@mkdir -p $(dir $@)
 @{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
@@ -323,7 +323,7 @@ $(LAYOUT_STAMP_DIR)/equiv_final.done: $(LAYOUT_STAMP_DIR)/equiv_final.hash
 # floorplan and scan targets of the placed design
 check-floorplan: $(LAYOUT_STAMP_DIR)/stitch.done
 	python3 scripts/check_floorplan.py --floorplan-def $(SCAN_DEF) --placed-def $(STITCH_DEF) \
-	  --lef $(LEFS) --config $(FLOW_CONFIG)
+	  --lef $(LEFS) --config $(FLOW_CONFIG) --utilization $(START_UTILIZATION) --aspect $(CORE_ASPECT)
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD)/equiv $(BUILD)/equiv_final $(BUILD)/equiv_eco $(STAMP_DIR) \
@@ -344,6 +344,8 @@ CLOCK_LIB_DIR ?= $(CELL_DIR)/lib
 CLOCK_MAX_INSERTION := 3.5
 CLOCK_MAX_SKEW := 0.7
 START_UTILIZATION := 45
+# core width over height, least and most
+CORE_ASPECT := 1.4 1.4
 
 # the revision that the REVISION tie cells must read
 REVISION := 0xA0
