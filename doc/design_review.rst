@@ -566,7 +566,7 @@ runs that must cover them.
        at 1.4:1 are compared at global placement and global route.
      - The floorplan check's band rule on B0's placed DEF in
        ``make check``, seen to fail on a copy with TB3 moved 150 um into the
-       centre channel (run 40). Not yet run: the record of the comparison
+       centre channel (run 41). Not yet run: the record of the comparison
        (overflow, congestion map, SRAM read, broadcast and cross-lane sum
        slack, wire length per arrangement)
    * - U2
