@@ -231,7 +231,7 @@ signoff-b0-spares: private STITCH_DEF = $(B0_LAYOUT_DIR)/5_stitch.def
 signoff-b0-spares: private REPORT_DIR = $(B0_LAYOUT_DIR)/reports
 signoff-b0-spares: b0-gds
 	mkdir -p $(B0_DIR)/spares
-	$(SPARE_CHECK) --def $(B0_FINAL_DEF) --table $(B0_DIR)/spares/spares_{name}.csv
+	$(SPARE_CHECK) --def $(B0_FINAL_DEF) --table $(B0_DIR)/spares/spares_{name}.csv --access
 
 # no withdrawn cell in B0's final netlist, DEF and GDS
 signoff-b0-withdrawn: b0-gds

@@ -652,6 +652,7 @@ report_worst_slack -min -digits 3
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+free_loads_of_hold_delay
 detailed_placement
 check_placement
 global_connect

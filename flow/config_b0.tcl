@@ -44,6 +44,20 @@ set coefficient_spacing 140.0
 set deconv_length 350.0
 set adapt_east 1
 
+# The core reset's release reaches the north-east corner over 4 mm from the
+# reset pin at the south-west corner and missed the 0.3 ns setup margin at
+# global route (+0.198 ns). At the core's middle the pin's own path, which
+# has half a period, missed by 0.276 ns, so the synchronizer stands at the
+# east end of the input region, about 1.6 mm from the pin.
+set core_reset_past_input 1
+
+# timing repair
+# The reset synchronizers' first stages are false for hold, and hold repair
+# had put them behind a 0.93 ns delay cell on hresetn, which left the
+# crossing's 12 ns bound +0.003 ns.
+set hold_free_loads {u_rst_fab.stage1*/D u_rst_core.stage1*/D}
+set hold_free_buffer sky130_fd_sc_hd__buf_2
+
 # spare cells
 # Global placement leaves a few cells over the west banks' halos, whose
 # nearest free edge is the core's own edge, where no row stands.

@@ -228,6 +228,16 @@ foreach {unit port} {core_reset rst_core_n fabric_reset hresetn} {
   set box [[$block findBTerm $port] getBBox]
   set x [expr {min(max([microns [$box xMin]], $core_left + $reset_box), $core_right - $reset_box)}]
   set y [expr {min(max([microns [$box yMin]], [microns [$core yMin]] + $reset_box), [microns [$core yMax]] - $reset_box)}]
+
+  # In a core whose far corner lies 4 mm from the reset pin, the core reset
+  # synchronizer stands east of the input region on the centre line, part of
+  # the way to the middle of its loads. Its release must reach every register
+  # in one cycle, and the pin's path must fit the half period that the port's
+  # budget leaves it.
+  if {$unit eq "core_reset" && [info exists core_reset_past_input] && $core_reset_past_input} {
+    set x [expr {$core_left + $input_width + $reset_box}]
+    set y [expr {($south_lanes_top + $north_lanes_bottom) / 2.0}]
+  }
   region $unit [list [expr {$x - $reset_box}] [expr {$y - $reset_box}] [expr {$x + $reset_box}] [expr {$y + $reset_box}]] \
     [dict get $members $unit]
 }

@@ -32,6 +32,7 @@ proc repair_slew_with_margin {} {
 repair_slew_with_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+free_loads_of_hold_delay
 repair_slew_with_margin
 detailed_placement
 check_placement

@@ -82,3 +82,60 @@ proc load_constraints {} {
 if {[info exists ::env(INPUT_DB)]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# Loads on paths that are false for hold need no hold delay, but hold repair
+# lumps each load with the other loads of its net, and the delay then eats
+# the bound of a reset crossing. Give each such load a buffer of its own and
+# take that buffer's input back past the cells that repair put in.
+proc free_loads_of_hold_delay {} {
+  if {![info exists ::hold_free_loads]} {
+    return
+  }
+  set block [ord::get_db_block]
+  foreach pattern $::hold_free_loads {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0} {
+      error "hold: no pin matches $pattern"
+    }
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      set load [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+      set own_name hold_free_[string map {. _ / _ \[ _ \] _ $ _} $name]
+      set own [$block findInst $own_name]
+      if {$own eq "NULL"} {
+        set own [odb::dbInst_create $block [[ord::get_db] findMaster $::hold_free_buffer] $own_name]
+        lassign [$inst getLocation] x y
+        $own setLocation $x $y
+        $own setPlacementStatus PLACED
+        set own_net [odb::dbNet_create $block ${own_name}_net]
+        set source [$load getNet]
+        $load disconnect
+        $load connect $own_net
+        [$own findITerm X] connect $own_net
+        [$own findITerm A] connect $source
+      }
+      set input [$own findITerm A]
+      set net [$input getNet]
+      set passed 0
+      while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![regexp {^(hold|rebuffer|load_slew|split)[0-9]+$} [$driver getName]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+        incr passed
+      }
+      if {$passed} {
+        $input disconnect
+        $input connect $net
+      }
+      puts "hold: $name on its own buffer from [$net getName], $passed repair cells passed"
+    }
+  }
+}

@@ -35,6 +35,12 @@ A1_VIEW_SIGNOFF_SPEF := $(A1_SIGNOFF_OUT)/$(TOP)_a1/parasitics
 $(foreach corner,$(VIEW_CORNERS),$(eval A1_VIEW_LIB_$(corner) := $(ECO_LIB_$(corner))))
 $(foreach corner,$(VIEW_CORNERS),$(eval A1_VIEW_RC_$(corner) := $(ECO_RC_$(corner))))
 
+# Revision B0 on the updated kit, its set in build/b0/views
+B0_VIEW_DIR = $(B0_LAYOUT_DIR)
+B0_VIEW_SIGNOFF_SPEF = $(B0_SIGNOFF_OUT)/$(TOP)_b0/parasitics
+$(foreach corner,$(VIEW_CORNERS),$(eval B0_VIEW_LIB_$(corner) := $(ECO_LIB_$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval B0_VIEW_RC_$(corner) := $(ECO_RC_$(corner))))
+
 # Agreement with sign-off's extraction of the same layout: each corner's total
 # capacitance and resistance in percent, and the clock arrivals at ss in ns.
 VIEW_MAX_TOTAL_DIFFERENCE := 1.0
@@ -47,13 +53,15 @@ VIEW_MAKE_FLAGS := --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 view_inputs = VIEW_DESIGN=$($(1)_DIR) VIEW_SIGNOFF_SPEF=$($(1)_SIGNOFF_SPEF) \
   $(foreach corner,$(VIEW_CORNERS),VIEW_LIB_$(corner)=$($(1)_LIB_$(corner)) VIEW_RC_$(corner)=$($(1)_RC_$(corner)))
 
-.PHONY: views views-frozen views-eco views-a1 view-set
+.PHONY: views views-frozen views-eco views-a1 views-b0 view-set
 
 views: views-frozen
 	@if [ -f $(ECO_DIR)/final.odb ]; then $(MAKE) $(VIEW_MAKE_FLAGS) views-eco; \
 	  else echo "views: no ECO database in $(ECO_DIR), so only the frozen design's views"; fi
 	@if [ -f $(A1_LAYOUT_DIR)/final.odb ]; then $(MAKE) $(VIEW_MAKE_FLAGS) views-a1; \
 	  else echo "views: no A1 database in $(A1_LAYOUT_DIR), so no views of revision A1"; fi
+	@if [ -f $(B0_LAYOUT_DIR)/final.odb ]; then $(MAKE) $(VIEW_MAKE_FLAGS) views-b0; \
+	  else echo "views: no B0 database in $(B0_LAYOUT_DIR), so no views of revision B0"; fi
 
 views-frozen: $(STAMP_DIR)/gds.done
 	$(MAKE) $(VIEW_MAKE_FLAGS) view-set VIEW_NAME=frozen $(call view_inputs,FROZEN)
@@ -64,6 +72,13 @@ views-eco:
 views-a1: $(A1_STAMP_DIR)/gds.done
 	$(MAKE) $(VIEW_MAKE_FLAGS) view-set VIEW_NAME=a1 VIEW_OUT=$(A1_DIR)/views $(call view_inputs,A1_VIEW) \
 	  VIEW_USED_SPARES=$(A1_USED_SPARES) VIEW_PATCH_TABLE=$(A1_PATCH_TABLE)
+
+# B0's spare table is checked against B0's stitch stage and keep-outs, and
+# the set is built with B0's settings file.
+views-b0: b0-gds
+	$(MAKE) $(VIEW_MAKE_FLAGS) view-set VIEW_NAME=b0 VIEW_OUT=$(B0_DIR)/views $(call view_inputs,B0_VIEW) \
+	  STITCH_DEF=$(B0_LAYOUT_DIR)/5_stitch.def REPORT_DIR=$(B0_LAYOUT_DIR)/reports FLOW_CONFIG=$(B0_CONFIG) \
+	  VIEW_SPARE_OPTIONS=--access
 
 # One set of views, for the design in VIEW_DESIGN, into VIEW_DIR/VIEW_NAME or
 # the VIEW_OUT given
@@ -151,7 +166,7 @@ $(VIEW_OUT)/$(TOP)_pins.csv: scripts/pin_order.py $(VIEW_DESIGN)/final.def
 $(VIEW_OUT)/$(TOP)_spares.csv: scripts/check_spares.py $(VIEW_DESIGN)/final.def $(STITCH_DEF) $(VIEW_USED_SPARES)
 	mkdir -p $(VIEW_LOGS)
 	$(SPARE_CHECK) --def $(VIEW_DESIGN)/final.def $(if $(VIEW_USED_SPARES),--used $(VIEW_USED_SPARES) --reach-figure) \
-	  --table $@ > $(VIEW_LOGS)/spares.log || { tail -20 $(VIEW_LOGS)/spares.log; exit 1; }
+	  $(VIEW_SPARE_OPTIONS) --table $@ > $(VIEW_LOGS)/spares.log || { tail -20 $(VIEW_LOGS)/spares.log; exit 1; }
 
 # the revision's patch table as committed
 $(VIEW_OUT)/$(TOP)_patch.csv: $(VIEW_PATCH_TABLE)
