@@ -374,6 +374,35 @@ if {[info exists block_control_gaps] && $block_control_gaps} {
   }
 }
 
+# Take the rows out of the control gaps before tapping, so that the rows
+# beside a gap get the taps of row ends instead of losing a neighbour's.
+foreach box $control_gaps {
+  lassign [lmap value $box {expr {round($value * $database_units)}}] gx1 gy1 gx2 gy2
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= $gx1 || [$row_box xMin] >= $gx2 || [$row_box yMax] <= $gy1 || [$row_box yMin] >= $gy2} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set orient [$row getOrient]
+    set name [$row getName]
+    set x1 [$row_box xMin]
+    set x2 [$row_box xMax]
+    set y [$row_box yMin]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($gx1 - $x1) / $step}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x1 $y $orient HORIZONTAL $left_sites $step
+    }
+    set right_x [expr {$x1 + (($gx2 - $x1 + $step - 1) / $step) * $step}]
+    set right_sites [expr {($x2 - $right_x) / $step}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_x $y $orient HORIZONTAL $right_sites $step
+    }
+  }
+}
+
 # cut rows under the halos and add taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -394,12 +423,10 @@ proc remove_taps_in {box} {
   return $removed
 }
 if {[llength $control_gaps]} {
-  set removed 0
   foreach box $control_gaps {
     create_blockage -region $box
-    incr removed [remove_taps_in $box]
   }
-  puts "floorplan: [llength $control_gaps] control gaps blocked, $removed taps removed"
+  puts "floorplan: [llength $control_gaps] control gaps without rows and blocked"
   file mkdir $::env(REPORT_DIR)
   set gap_file [open $::env(REPORT_DIR)/control_gaps.txt w]
   puts $gap_file "# gaps between facing control sides of macros, kept free of cells: x1 y1 x2 y2 in um"
