@@ -2,3 +2,10 @@
 
 # B0 takes A0's tree settings and changes those below.
 source [file join [file dirname [file normalize [info script]]] clock_config.tcl]
+
+# levels above the leaves
+# The coefficient column spans most of B0's core height, and a part of an
+# upper level that held sinks on both sides of it put its driver west of the
+# column and its loads east of it: CM1's port 0 read-data registers came
+# 3.80 ns late through the gap between the macros twice.
+set clock_plan_walls {{u_coef.u_cm0.u_macro u_coef.u_cm1.u_macro}}

@@ -202,6 +202,28 @@ if {[info exists ::macro_arrangement] && $::macro_arrangement eq "columns"} {
   }
   lappend plan_command --root {*}[$trunk_end getValue]
 }
+# No part of an upper level may straddle a column of macros, so that no
+# branch crosses the column twice.
+if {[info exists ::clock_plan_walls]} {
+  foreach wall $::clock_plan_walls {
+    set box ""
+    foreach name $wall {
+      set inst [$levels_block findInst $name]
+      if {$inst eq "NULL"} {
+        error "clock: no macro $name for a wall of the plan"
+      }
+      set b [$inst getBBox]
+      set edges [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+      if {$box eq ""} {
+        set box $edges
+      } else {
+        set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
+          [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
+      }
+    }
+    lappend plan_command --wall {*}[lmap value $box {expr {double($value) / $levels_units}}]
+  }
+}
 puts [exec {*}$plan_command]
 set options [open $::env(REPORT_DIR)/clock_levels_options.txt w]
 puts $options [join [lrange $plan_command 3 end] \n]

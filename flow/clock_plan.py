@@ -77,8 +77,17 @@ def spanning_length(points):
     return total
 
 
+WALLS = []
+
+
 def halve(items, key):
-    """Split items at the median of the longer side of their box."""
+    """Split items at the median of the longer side of their box, or first
+    at a wall of macros that lies between some of them."""
+    for x1, y1, x2, y2 in WALLS:
+        west = [i for i in items if key(i)[0] < (x1 + x2) / 2]
+        east = [i for i in items if key(i)[0] >= (x1 + x2) / 2]
+        if any(key(i)[0] < x1 for i in west) and any(key(i)[0] > x2 for i in east):
+            return [west, east]
     xs = [key(i)[0] for i in items]
     ys = [key(i)[1] for i in items]
     axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
@@ -678,6 +687,8 @@ def parser():
     p.add_argument("--trunk-span", type=float, default=850.0, help="longest trunk wire, um")
     p.add_argument("--root", type=float, nargs=2, metavar=("X", "Y"),
                    help="where the trunk ends, um; the centre of the pre-leaf cells if not given")
+    p.add_argument("--wall", type=float, nargs=4, action="append", default=[], metavar=("X1", "Y1", "X2", "Y2"),
+                   help="a column of macros that no part may straddle, um")
     p.add_argument("--wire-pf-per-um", type=float, default=0.00016)
     p.add_argument("--wire-kohm-per-um", type=float, default=0.000157)
     p.add_argument("--port-arrival", type=float, default=0.11)
@@ -706,6 +717,7 @@ def parser():
 
 def prepare(a):
     """the balanced plan, its Liberty and the typical Liberty"""
+    WALLS[:] = [tuple(w) for w in getattr(a, "wall", [])]
     a.arities = [int(k) for k in str(a.arities).split()] if not isinstance(a.arities, list) else a.arities
     for k in a.arities:
         if k not in (2, 4, 8):

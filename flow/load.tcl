@@ -85,8 +85,8 @@ if {[info exists ::env(INPUT_DB)]} {
 
 # Loads on paths that are false for hold need no hold delay, but hold repair
 # lumps each load with the other loads of its net, and the delay then eats
-# the bound of a reset crossing. Give each such load a buffer of its own and
-# take that buffer's input back past the cells that repair put in.
+# the bound of a reset crossing. Give each such load a buffer of its own,
+# kept from repair, and take that buffer's input back past the hold cells.
 proc free_loads_of_hold_delay {} {
   if {![info exists ::hold_free_loads]} {
     return
@@ -114,6 +114,8 @@ proc free_loads_of_hold_delay {} {
         $load connect $own_net
         [$own findITerm X] connect $own_net
         [$own findITerm A] connect $source
+        $own setDoNotTouch 1
+        $own_net setDoNotTouch 1
       }
       set input [$own findITerm A]
       set net [$input getNet]
@@ -125,7 +127,7 @@ proc free_loads_of_hold_delay {} {
             set driver [$iterm getInst]
           }
         }
-        if {$driver eq "" || ![regexp {^(hold|rebuffer|load_slew|split)[0-9]+$} [$driver getName]]} {
+        if {$driver eq "" || ![regexp {^hold[0-9]+$} [$driver getName]]} {
           break
         }
         set net [[$driver findITerm A] getNet]
