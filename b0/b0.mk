@@ -115,6 +115,34 @@ $(LAYOUT_STAMP_DIR)/groute_figures.done: $(LAYOUT_STAMP_DIR)/groute.done flow/pa
 	$(call layout_stage,flow/path_figures.tcl,8_groute,8_figures)
 	touch $@
 
+# Congestion map at global route (congestion.png in the layout folder): the
+# crowded places of a route of the clock tree stage's database, drawn over a
+# picture of the die. It reads the 7_cts.odb and 5_stitch.def that the folder
+# holds, so that it also maps a copied layout. make b0-cts builds both.
+.PHONY: b0-congestion layout-congestion
+
+b0-congestion: $(B0_STAMP_DIR)/synth.done $(STAMP_DIR)/kit_update.done
+	$(B0_LAYOUT) layout-congestion
+
+CONGESTION_CLASSES ?= 90 100 110
+CONGESTION_TABLE := $(REPORT_DIR)/congestion_map.txt
+CONGESTION_DIE := $(LAYOUT_DIR)/congestion_die.png
+
+layout-congestion: $(LAYOUT_STAMP_DIR)/congestion.done
+
+$(LAYOUT_STAMP_DIR)/congestion.done: export CONGESTION_REPORT := $(REPORT_DIR)/congestion_crowded.rpt
+$(LAYOUT_STAMP_DIR)/congestion.done: export CONGESTION_TABLE := $(CONGESTION_TABLE)
+$(LAYOUT_STAMP_DIR)/congestion.done: $(CTS_DB) $(STITCH_DEF) flow/congestion_map.tcl flow/congestion_picture.tcl \
+  scripts/congestion_map.py
+	$(call layout_stage,flow/congestion_map.tcl,7_cts,8_congestion)
+	grep '^congestion map:' $(LAYOUT_DIR)/8_congestion.log
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(STITCH_DEF) PICTURE=$(CONGESTION_DIE) PICTURE_WIDTH=800 \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/congestion_picture.tcl > $(LAYOUT_DIR)/congestion_picture.log 2>&1
+	python3 scripts/congestion_map.py --table $(CONGESTION_TABLE) --def $(STITCH_DEF) --picture $(CONGESTION_DIE) \
+	  --output $(LAYOUT_DIR)/congestion.png --classes $(CONGESTION_CLASSES)
+	mkdir -p $(LAYOUT_STAMP_DIR)
+	touch $@
+
 # no withdrawn cell in B0's netlist
 check-b0-withdrawn: $(B0_STAMP_DIR)/synth.done
 	python3 scripts/check_withdrawn.py --netlist $(B0_SYNTH_DIR)/$(TOP).v --lef $(LEFS) \
