@@ -4,6 +4,13 @@ SYNTH_SCRIPT := tools/synth.tcl
 CTS_HOOK := tools/hooks/clock_tree.tcl
 export CTS_HOOK
 
+# laypnr's check_routability for the congestion map. Its table counts the
+# detailed routing violations expected at each crowded place, so the map's
+# colours start at 1, 10 and 50 of them.
+CONGESTION_HOOK := tools/hooks/congestion_map.tcl
+export CONGESTION_HOOK
+CONGESTION_CLASSES := 1 10 50
+
 # synthesis into $(SYNTH_DIR)
 define synthesize
 mkdir -p $(SYNTH_DIR)
