@@ -146,6 +146,65 @@ are also tighter in (b'), the cross-lane sum being the tightest group in both.
 The clock tree of (b') is 0.47 ns shorter, and its skew of 0.564 ns is within
 the 0.65 ns that the tree stage is held to, where (a)'s 0.864 ns is not.
 
+Congestion map
+--------------
+
+``make b0-congestion`` draws where the router expects trouble at global route.
+It loads the clock tree stage's database (``7_cts.odb``) with the global route
+stage's settings, has the router check a route with the stage's 50 rounds, and
+draws the crowded places that the check reports over a picture of the die
+(``flow/congestion_map.tcl``, ``flow/congestion_picture.tcl`` and
+``scripts/congestion_map.py``, commits a09cd1a and 0c447a2). The check gives
+each crowded place as a box with the number of detailed routing violations
+that it expects there, and no usage, so the map is coloured by that number:
+yellow from 1, orange from 10 and red from 50. Usage, the demand over what
+detailed routing can fill, is given by the router only for the tightest area
+and as a share of the die. The check routes a copy without timing, so its
+tightest area can lie a gcell or two from the stage's.
+
+Both maps were made on copies in a scratch build. The columns form was copied
+from its study folder. Arrangement (a) was copied from ``build/b0/layout`` at
+23:35 UTC on 2026-12-24, as soon as its global route had finished, while that
+folder was being rebuilt. It is a later build than the (a) of the table under
+Figures, and its global route stage puts the tightest area elsewhere and
+higher. The gcell counts below are the router's share of the die times the
+number of gcells (431 x 232 in (a), 441 x 227 in (b'), 6.9 um each), because
+neither report counts gcells.
+
+===============================================  ==========================  ==========================
+figure                                           (a)                         (b') columns
+===============================================  ==========================  ==========================
+detailed routing violations expected             0                           1,678
+crowded places reported                          0                           200
+places with 50 or more, 10 to 49, 1 to 9         none                        8, 28, 164
+worst place, violations                          none                        150 at (1,435.4, 55.2) to
+                                                                             (1,489.4, 88.4) um
+tightest area by the check, usage                128% at (2,663.4, 869.4)    133% at (1,311.0, 828.0)
+tightest area by the stage's second route        119% at (2,249.4, 1,242.0)  134% at (1,324.8, 814.2)
+share of the die above 100%, stage's route       1.6%                        4.4%
+gcells above 100%, from that share               about 1,600                 about 4,400
+===============================================  ==========================  ==========================
+
+In (b') 41 of the 200 places, with 1,199 of the 1,678 violations, lie in the
+south channel below the columns (under y = 110 um), where the trunk's corridor
+and the row of spare clusters share the 86 um between the core edge and the
+macros. All eight red places lie there, from x = 1,325 to 1,875 um. Another 35
+places (206 violations) lie in the gaps between the upper and the lower macro
+of each column, around y = 780 to 845 um, and they include the tightest area
+by usage at the east end of the gap between TB1 and TB4. The remaining 124
+places (273 violations) are spread over the lane channels. The router expects
+(a) to route without a violation, although its tightest area asks for 128%.
+
+The map of (a) was not drawn. Its report is empty, and ``make b0-congestion``
+stops there with ``congestion map: no row can be read``, as it must for a
+table without rows. Without the router's own check, the script keeps the
+gcells that still overflow after a plain global route. Both layouts converge,
+so that path leaves no row either, and its reading of the report was not
+exercised.
+
+.. image:: 40_congestion_columns.png
+   :alt: crowded places of the columns form (b') at global route
+
 Not measured
 ------------
 
