@@ -6,7 +6,8 @@ taken through global route, so that the architecture's floorplan comparison
 can be made on measured figures. Arrangement (a) is A0's rows with a lower
 centre channel (``flow/config_b0.tcl``). The columns form (b') turns all eight
 macros and stands them in four columns of two (``flow/config_b0_columns.tcl``,
-``macro_arrangement columns``). No arrangement is chosen here.
+``macro_arrangement columns``). Arrangement (a) is taken, for the reasons
+given at the end.
 
 The columns form
 ----------------
@@ -91,9 +92,9 @@ core, um (aspect)                                 2,955.04 x 1,583.04    3,022.6
                                                   (1.87:1)               (1.95:1)
 utilization at the floorplan                      60.0%                  60.0%
 placement WNS / TNS, ns                           -0.502 / -11.766       +0.011 / 0
-clock tree insertion / skew at ss, ns             3.755 / 0.864          3.283 / 0.564
-global route WNS / TNS, ns                        +0.252 / 0             -0.134 / -0.134
-global route hold WNS, ns                         +0.093                 +0.105
+clock tree insertion / skew at ss, ns             3.460 / 0.573          3.283 / 0.564
+global route WNS / TNS, ns                        +0.198 / 0             -0.134 / -0.134
+global route hold WNS, ns                         +0.105                 +0.105
 worst SRAM read path, placed / routed, ns         +2.817 / +3.718        +3.090 / +3.695
 trace broadcast, placed / routed, ns              +9.418 / +9.044        +9.543 / +9.185
 coefficient broadcast, placed / routed, ns        +5.136 / +4.777        +4.566 / +3.342
@@ -106,8 +107,8 @@ second route, edges over, first to last round     6,606; 5 to 0          20,154;
                                                                          then off the tracks
                                                                          18,775; 1,529 to 0
 overflow in the final table                       0                      0
-tightest area, share of the die above 100%        117%, 0.8%             134%, 4.4%
-wire length after the second route, um            4,440,442              5,093,225
+tightest area, share of the die above 100%        116%, 0.8%             134%, 4.4%
+wire length after the second route, um            4,450,660              5,093,225
 ================================================  =====================  ==================
 
 The broadcast rows are the worst paths from the banks' read registers
@@ -205,16 +206,41 @@ exercised.
 .. image:: 40_congestion_columns.png
    :alt: crowded places of the columns form (b') at global route
 
+The (a) column's clock tree and global route rows come from a later run of
+the same placement (commit 374c7ab), whose tree stage takes a clock cell that
+the plan puts on a macro or in a blocked gap to the nearest free place. The
+first tree of (a) had placed TB4's write-port gate and its pre-leaf buffer at
+the two ends of the gap between TB3 and TB4, 420 um apart, and read 3.755 ns
+of insertion and 0.864 ns of skew. Its route then read +0.252 ns of setup and
+the same wire length within 0.3%.
+
+Choice
+------
+
+Arrangement (a) is taken. Both forms meet the band rule, route with no
+overflow in the final table and keep every SRAM read path above 2 ns, and both
+trees come in under 3.5 ns and 0.65 ns at the tree stage. The difference lies
+in routing. The columns form needs 14.7% more wire, its routes converge only
+after the router has left the tracks, and the router expects 1,678 detailed
+routing violations in it, most of them in the 86 um south channel that carries
+the trunk and the spare clusters under the columns. The router expects none in
+(a). The columns form also needs a core 67.62 um wider at 1.95:1, leaves its
+lane channels 0.54 and 0.16 um over the band rule with nothing to spare, and
+misses setup after global route, where (a) closes. What (a) pays is placed
+setup (-0.502 ns against +0.011 ns) and a clock tree 0.18 ns longer, because
+its coefficient column reaches nearly from the south to the north edge and
+every east-west wire crosses it through the 145 um gap between the two
+macros. Placed setup within 5% of the period (0.606 ns) is all that the plan
+asks before routing, and the tree stays within its bounds, so neither
+decides against (a).
+
 Not measured
 ------------
 
 Detailed routing, DRC and the spare check of the final DEF were not run for
-either arrangement. The router wrote no congestion report file in either run
-(``reports/groute_congestion.rpt``), so the layer tables and the tightest
-areas above stand for the congestion map. The SRAM figures rest on the typical
-SRAM model and are estimates. The (a) databases were copied as soon as its
-global route had finished, because that folder was being rebuilt during this
-run.
+the columns form. The SRAM figures rest on the typical SRAM model and are
+estimates. The (a) databases were copied as soon as its global route had
+finished, because that folder was being rebuilt during this run.
 
 .. image:: 40_placement_a.png
    :alt: placement of arrangement (a)

@@ -70,4 +70,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 40a,fa1aa69,revision B0 in columns at 1.4:1 (2559.44 x 1827.84 um): floorplan stopped on the band rule (lane channels 191.12 and 211.36 um),,,,,,,,40_b0_floorplan_study.rst
 40b,fa1aa69,revision B0 in columns at 1.95:1 (3022.66 x 1547.68 um): global placement,+0.011,0,,,,,,40_b0_floorplan_study.rst
 40c,fa1aa69,revision B0 in columns at 1.95:1: global route,-0.134,-0.134,+0.105,0,,,,40_b0_floorplan_study.rst
+40d,aa7f975,revision B0 in arrangement (a) at 1.87:1 (2955.04 x 1583.04 um): global placement,-0.502,-11.766,,,,,,40_b0_floorplan_study.rst
+40e,374c7ab,revision B0 in arrangement (a): global route (tree 3.460 ns insertion and 0.573 ns skew at ss),+0.198,0,+0.105,0,,,,40_b0_floorplan_study.rst
 41,23c6a72,B0 checks: make check from a fresh clone 546 s (ci-b0 fails early sign-off on taps at the control gaps); B0 clock tree stage then global route failed (1951 edges short near the CM0-CM1 gap); own final checks tried on the clock tree stage,+0.466,0,+0.101,1951,,,,41_b0_checks.rst
