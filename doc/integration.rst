@@ -218,9 +218,38 @@ A1's layout is reused. It has revision A1's function and register map, and
 ``HI``). B0 is synthesized and laid out on the updated kit, so it holds none of
 the five withdrawn cells, and its parasitics and timing views come from the
 extraction rules with 10% more capacitance on met1 to met4. It has no ECO stage
-of its own. Its outline is about a quarter smaller than revision A0's, with
-A0's pin edges, and will be given here with B0's layout. Until then B0 has no
-layout, views or sign-off of its layout.
+of its own.
+
+B0 keeps A0's pin edges, layers and pin order in a die 527.68 um lower:
+
+==================  =====================================  =====================================
+item                revision A0 and A1                     revision B0
+==================  =====================================  =====================================
+die                 2,975.28 x 2,132.48 um (6.34 mm2)      2,975.28 x 1,604.80 um (4.77 mm2)
+core                2,955.04 x 2,110.72 um                 2,955.04 x 1,583.04 um
+``tin_`` (west)     y 1,376.66 to 1,466.42 um, met3        y 923.78 to 1,013.54 um, met3
+``tout_`` (east)    y 1,018.98 to 1,108.74 um, met3        y 719.78 to 809.54 um, met3
+AHB-Lite (north)    x 2,146.59 to 2,231.23 um, met2        the same x, on the north edge
+scan (south)        x 1,232.11 to 1,247.75 um, met2        x 1,073.87 to 1,089.51 um, met2
+``clk_core``,       x 48.99 and 49.91 um, met2             the same
+``rst_core_n``
+feed points         204 met5 strap ends                    152 met5 strap ends
+                    (``signoff/xtc_sources.toml``)         (``signoff/xtc_b0_sources.toml``)
+==================  =====================================  =====================================
+
+When you replace A0 or A1 with B0, you change:
+
+- the block's footprint and every pin's position (the trace input and output
+  pins move down by 453 um and 299 um, the scan pins west by 158 um), so the
+  channels to the trigger buffer and the event builder are routed again;
+- the feed points of your grid, from B0's own list;
+- the views: B0's set (``make views-b0``) is on the updated kit only, and its
+  timing model, parasitics and LEF replace A0's or A1's whole;
+- software that reads ``REVISION``, which sees 0xB0.
+
+The constraints, modes, clocks, port budgets, the register map and the
+behaviour at the ports are A1's. B0's spare cells are listed in its own spare
+table, and a later metal change of B0 starts from B0's final database.
 
 Hand-off views
 --------------

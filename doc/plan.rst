@@ -343,13 +343,47 @@ met4. B0 has no ECO stage of its own.
 The outline is counted as revision A0's was (see Floorplan), at 60% starting
 utilization. B0's synthesis on the updated kit gives 42,084 standard cells of
 530,863 um2 with scan flip-flops, so the eight SRAMs (2,276,308 um2) and the
-cells need a core of about 4.68 mm2, against A0's 6.24 mm2. The aspect ratio
-lies between 1.4:1 and 2:1 and is chosen at B0's floorplan, from a comparison
-of two macro arrangements at global placement and global route. The pin edges,
+cells need a core of 4,678,618 um2, against A0's 6.24 mm2. The pin edges,
 modes, clocks and ports are revision A0's.
 
-B0's layout stages read a settings file of their own, so that A0's and A1's
+B0's layout stages read a settings file of their own (``flow/config_b0.tcl``,
+and ``flow/clock_config_b0.tcl`` for the clock tree), so that A0's and A1's
 stages are unchanged and rebuild their results byte for byte.
+
+Revision B0's floorplan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+B0 keeps A0's arrangement with a lower centre channel. The core is A0's width
+and 582 rows tall, 2,955.04 x 1,583.04 um (1.87:1, 60.0%), and the die
+2,975.28 x 1,604.80 um (4,774,729 um2). A column form at 1.95:1 was compared at
+global placement and global route and not taken, because its routes left the
+tracks and the router expected 1,678 detailed routing violations in it, where
+it expected none in this arrangement (run 40).
+
+Each trace bank's lane pair needs a band of at least 205 um in front of the
+bank's read side (20 um halo, 25 um read band, 160 um lane band), and 250 um
+more where the band faces a coefficient macro. In B0 the banks' read sides
+face each other across a centre channel of 549.46 um, against the 410 um that
+two bands need. The floorplan measures every band before it places anything
+else, and stops with the band and its width where one is short.
+
+No cell stands in a gap where the control sides of two macros face each other
+(a control side carries a chip select and no data). The floorplan takes the
+rows out of those gaps, widened to whole rows and sites, before tapping, and
+blocks them. There are five: between the two macros of each row pair
+(TB0-TB1, TB1-TB2, TB3-TB4, TB4-TB5) and between CM0 and CM1.
+
+The coefficient column is 1,466 um tall with its halos in a 1,583 um core, so
+wires between the lanes and the east strip can cross it only between its two
+macros. The macros stand 144.9 um apart (a whole number of met5 strap pitches
+apart, as in A0), the deconvolution stage sits west of the column between the
+lane bands, and the adaptation unit sits in the east strip along the
+macros' port 0, which it writes. Only the deconvolution stage's sample stream
+and the adaptation unit's sums then cross. The input logic's region is 800 um
+long, because the lane bands at the west end are 139.5 um apart. The core
+reset synchronizer stands at the east end of the input region on the channel's
+centre line, about 1.6 mm from its pin, where both the pin's half-period path
+and the release to the north-east corner fit.
 
 Clocks
 ------
@@ -680,6 +714,15 @@ other spare, every tie and every tie net is ``dont_touch``.
 Spare instances are named ``spare_<region>_<cluster>_<cell>`` and no other
 instance starts with ``spare_``.
 
+Revision B0 changes three things. Every spare has a tie cell of its own
+beside it, so that no tie net runs over another spare's inputs and every input
+keeps a place where a via can land (revision A0's frozen layout leaves 1,027
+of its 2,710 tied inputs without one). Spare flip-flops stand only in the
+fewest clusters that put one of each domain within 220 um of every register
+of the domain, and every one of them hangs on a branch of its own added after
+the tree is sized. Their clock branches must take at most 1.0 mW, against the
+1.99 mW of revision A0's.
+
 Clock tree and power grid
 -------------------------
 
@@ -689,6 +732,15 @@ SRAM clock pin is driven from the same leaf level as its read-data register and
 arrives no later than that register's clock. The insertion delay must be at
 most 3.5 ns and the skew at most 0.7 ns over all ``clk_core`` sinks, SRAM clock
 pins included, at every corner.
+
+In revision B0 the trunk keeps out of every macro and every blocked gap. It
+runs up the west edge to the foot of the centre channel and along it to the
+middle of the core, where the lane areas join. Every clock cell that the plan
+or an SRAM pin puts on a macro, its halo or a blocked gap is taken to the
+nearest free place before legalization, so that a gate and its driver stay
+together, and no part of an upper level spans the coefficient column, so that
+no branch crosses it twice. The tree is held to 3.5 ns of insertion and
+0.65 ns of skew at the tree stage.
 
 The grid has met1 rails, met4 vertical straps and met5 horizontal straps, and
 reaches each SRAM's met4 ring from met5. The met5 straps cover at most a fifth

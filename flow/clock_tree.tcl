@@ -469,6 +469,7 @@ proc speed_up_latest {} {
       }
     }
     set slowed 0
+    set slowed_leaves {}
     foreach sink $sinks time $times {
       set leaf [lindex $sink 1 0]
       if {$time > $earliest + $::clock_speed_window || [dict exists $held [$leaf getName]]
@@ -477,6 +478,7 @@ proc speed_up_latest {} {
         continue
       }
       dict set picked [$leaf getName] [list $leaf [slower_master $leaf]]
+      lappend slowed_leaves $leaf [$leaf getMaster]
       incr slowed
     }
     if {[dict size $picked] == 0} {
@@ -489,6 +491,27 @@ proc speed_up_latest {} {
       swap_clock_cell $inst [[ord::get_db] findMaster $master]
     }
     puts "clock: measured round $round, [expr {[dict size $picked] - $slowed}] cells a size faster, $slowed leaves a size slower"
+
+    # A leaf made slower must keep its output slew at ss within the bound
+    # that keeps its clock pins under sign-off's limit at typical; one that
+    # does not takes its size back and keeps it.
+    if {$slowed && [info exists ::clock_leaf_slew_bound]} {
+      estimate_parasitics -placement
+      set undone 0
+      foreach {inst master} $slowed_leaves {
+        if {[$inst findITerm X] eq "NULL"} {
+          continue
+        }
+        set pin [get_pins [$inst getName]/X]
+        set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+        if {$slew > $::clock_leaf_slew_bound} {
+          swap_clock_cell $inst $master
+          dict set held [$inst getName] 1
+          incr undone
+        }
+      }
+      puts "clock: measured round $round, $undone slower leaves taken back over [format %.3f $::clock_leaf_slew_bound] ns of slew"
+    }
   }
 }
 # A far spare flip-flop gets a branch of its own from the nearest upper-level
@@ -631,8 +654,39 @@ proc new_clock_cell {master name x y input} {
   return $cell
 }
 
+# Give every leaf over the slew bound at ss a faster size, since sign-off
+# holds its clock pins to a limit at typical that the plan's wire model
+# underestimates.
+proc bound_leaf_slews {} {
+  if {![info exists ::clock_leaf_slew_bound]} {
+    return
+  }
+  set resized 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach inst [$::block getInsts] {
+      if {![string match clkbuf_leaf_* [$inst getName]] || [$inst findITerm X] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/X]
+      set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+      if {$slew > $::clock_leaf_slew_bound && [set faster [faster_master $inst]] ne ""} {
+        swap_clock_cell $inst [[ord::get_db] findMaster $faster]
+        incr changed
+      }
+    }
+    incr resized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "clock: $resized leaf sizes faster to keep [format %.3f $::clock_leaf_slew_bound] ns of slew at ss"
+}
+
 read_constraints
 speed_up_latest
+bound_leaf_slews
 branch_far_flops $far_flops
 if {[llength $hclk_flops]} {
   branch_far_flops $hclk_flops hclk [upper_level_sinks hclk]

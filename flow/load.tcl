@@ -86,7 +86,8 @@ if {[info exists ::env(INPUT_DB)]} {
 # Loads on paths that are false for hold need no hold delay, but hold repair
 # lumps each load with the other loads of its net, and the delay then eats
 # the bound of a reset crossing. Give each such load a buffer of its own,
-# kept from repair, and take that buffer's input back past the hold cells.
+# kept from repair, and take that buffer's input back past the hold cells
+# and the port's input buffer, which hold repair puts behind its delay.
 proc free_loads_of_hold_delay {} {
   if {![info exists ::hold_free_loads]} {
     return
@@ -127,7 +128,7 @@ proc free_loads_of_hold_delay {} {
             set driver [$iterm getInst]
           }
         }
-        if {$driver eq "" || ![regexp {^hold[0-9]+$} [$driver getName]]} {
+        if {$driver eq "" || ![regexp {^(hold|input)[0-9]+$} [$driver getName]]} {
           break
         }
         set net [[$driver findITerm A] getNet]
