@@ -143,6 +143,16 @@ $(LAYOUT_STAMP_DIR)/congestion.done: $(CTS_DB) $(STITCH_DEF) flow/congestion_map
 	mkdir -p $(LAYOUT_STAMP_DIR)
 	touch $@
 
+# B0's routed layout for the README, with the clock trunk drawn over it
+.PHONY: b0-doc-picture
+b0-doc-picture: b0-gds
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(B0_LAYOUT_DIR)/final.def PICTURE=$(B0_DIR)/layout_die.png PICTURE_WIDTH=1280 \
+	  PICTURE_DIE=1 LEFS="$(LEFS)" openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	  > $(B0_DIR)/layout_picture.log 2>&1 || { tail -20 $(B0_DIR)/layout_picture.log; exit 1; }
+	python3 scripts/mark_trunk.py --def $(B0_LAYOUT_DIR)/final.def --picture $(B0_DIR)/layout_die.png \
+	  --output $(B0_DIR)/layout_trunk.png --net clk_core --net 'clkplan_trunk_[0-9]+_clk'
+	convert $(B0_DIR)/layout_trunk.png -resize 640x -colors 64 $(DOC_PICTURE)
+
 # no withdrawn cell in B0's netlist
 check-b0-withdrawn: $(B0_STAMP_DIR)/synth.done
 	python3 scripts/check_withdrawn.py --netlist $(B0_SYNTH_DIR)/$(TOP).v --lef $(LEFS) \

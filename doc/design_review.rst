@@ -539,9 +539,8 @@ the run records of the signed-off design, and the sign-off command's notes, by
 one reviewer with no part in it, looking for faults where the parts meet. No
 flow was run for the review. Its first form put the coefficient macros in a
 row inside the centre channel at 1.4:1. The plan was fixed as the rows U1 to
-U5 say. U4 and U5 are covered by the runs of B0's first step (run 38); U1 to U3
-need B0's layout, which has not been run yet, so their last column names the
-runs that must cover them.
+U5 say. U4 and U5 are covered by the runs of B0's first step (run 38), U1 to U3 by
+B0's floorplan comparison (run 40) and its layout and sign-off (run 42).
 
 .. list-table::
    :header-rows: 1
@@ -564,11 +563,14 @@ runs that must cover them.
        row is dropped (it needs about 53%); A0's arrangement with a lower
        centre channel (about 2,955 x 1,582 um) and an R90 column arrangement
        at 1.4:1 are compared at global placement and global route.
-     - The floorplan check's band rule on B0's placed DEF in
-       ``make check``, seen to fail on a copy with TB3 moved 150 um into the
-       centre channel (run 41). Not yet run: the record of the comparison
-       (overflow, congestion map, SRAM read, broadcast and cross-lane sum
-       slack, wire length per arrangement)
+     - Run 40: the columns form at 1.4:1 stopped by the floorplan's band
+       check (lane channels 191.12 and 211.36 um), (a) and the columns form
+       at 1.95:1 compared at global placement and global route (overflow in
+       every round, congestion map, SRAM read, broadcast and cross-lane sum
+       slack, wire length), and (a) taken. The floorplan stage stops on a
+       planted 404.56 um centre channel (``tools/logs``), and the floorplan
+       check of ``make check`` fails on a copy with TB3 moved 150 um into the
+       channel (run 41)
    * - U2
      - A trunk to the centre of the lane area ends between or on the
        coefficient macros, where both macros' control pins face the gap; the
@@ -579,8 +581,11 @@ runs that must cover them.
      - The trunk ends where the lane areas join and never runs over a macro
        or through a gap between facing control pins; no clock cell in such a
        gap; the tree stage is held to 3.5 ns and 0.65 ns before routing.
-     - not yet run: the clock check of B0's tree stage and sign-off, and the
-       layout picture with the trunk marked
+     - Run 42: the trunk up the west edge and along the foot of the centre
+       channel to the middle of the core, no clock cell in a blocked gap (the
+       floorplan check on the final DEF), the tree stage's and sign-off's
+       clock figures against 3.5 ns and 0.65 ns, and the layout picture
+       with the trunk marked
    * - U3
      - Spare flip-flops in the tree plan from its first build, at most
        0.5 mW: 75 to 105 of them with a leaf and a pre-leaf cell of at least
@@ -591,9 +596,9 @@ runs that must cover them.
      - Spare flip-flops only in as many clusters as each domain's 250 um
        reach needs, on branches added after the tree is sized, their clock
        power measured and at most 1.0 mW.
-     - not yet run: the spare check's reach per domain on B0's final DEF,
-       the clock power of those branches from the sign-off power table, the
-       clock check
+     - Run 42: the spare check's reach per kind and per domain and its count
+       of inputs without access on B0's final DEF, the 53 spare flip-flops'
+       branches at 0.87 mW in sign-off's instance table, the clock check
    * - U4
      - Every A0 stage hashes ``flow/config.tcl``, and the floorplan, grid and
        placement scripts place A0's arrangement; editing them for B0 reruns

@@ -135,8 +135,10 @@ proc free_loads_of_hold_delay {} {
         incr passed
       }
       if {$passed} {
+        $own setDoNotTouch 0
         $input disconnect
         $input connect $net
+        $own setDoNotTouch 1
       }
       puts "hold: $name on its own buffer from [$net getName], $passed repair cells passed"
     }
