@@ -15,3 +15,7 @@ set clock_plan_walls {{u_coef.u_cm0.u_macro u_coef.u_cm1.u_macro}}
 # clkbuf_4 over 29 registers, and 577 clock pins routed over sign-off's
 # 150 ps at typical. Every leaf keeps within the slew that A0's leaves aim at.
 set clock_leaf_slew_bound $cts_leaf_slew
+# A leaf that is early but may not be slower for its slew gets a clkbuf_2
+# ahead of it, about 0.13 ns at ss, less than the 0.15 ns by which its
+# latest register must lead the tree's latest pin to be slowed at all.
+set clock_leaf_delay_cell sky130_fd_sc_hd__clkbuf_2

@@ -508,6 +508,9 @@ proc speed_up_latest {} {
           swap_clock_cell $inst $master
           dict set held [$inst getName] 1
           incr undone
+          if {[info exists ::clock_leaf_delay_cell]} {
+            delay_leaf $inst
+          }
         }
       }
       puts "clock: measured round $round, $undone slower leaves taken back over [format %.3f $::clock_leaf_slew_bound] ns of slew"
@@ -652,6 +655,24 @@ proc new_clock_cell {master name x y input} {
   set output [odb::dbNet_create $::block ${name}_clk]
   [$cell findITerm X] connect $output
   return $cell
+}
+
+# A leaf that may not be slower for its slew gets a delay cell ahead of it
+# instead, which drives only the leaf's input.
+proc delay_leaf {leaf} {
+  set input [$leaf findITerm A]
+  set net [$input getNet]
+  set name clkbuf_delay_[$leaf getName]
+  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_leaf_delay_cell] $name]
+  lassign [$leaf getLocation] x y
+  $cell setLocation $x [expr {$y + [[$leaf getMaster] getHeight]}]
+  $cell setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $::block ${name}_clk]
+  $delayed setSigType CLOCK
+  $input disconnect
+  $input connect $delayed
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $delayed
 }
 
 # Give every leaf over the slew bound at ss a faster size, since sign-off
