@@ -73,3 +73,7 @@ set spare_flop_radius 220.0
 # Every spare flip-flop gets a branch of its own once the clock tree is sized,
 # none a free leaf.
 set spare_flops_on_branches 1
+# The B input of xor2_2 is a met1 strip over the A input. Tied to the same
+# net, the router joined the two with a via beside the cell's own contact
+# and broke the mcon spacing rule, so B takes the tie's HI output.
+set spare_high_inputs {{xor2_2 B}}

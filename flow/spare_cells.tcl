@@ -165,6 +165,9 @@ set untouched {}
 # gap between macros; legalization spreads them. Tie each input low, or high where the pin is active low.
 set row_height 2.72
 set tie_each_cell [expr {[info exists spare_tie_each_cell] && $spare_tie_each_cell}]
+if {![info exists spare_high_inputs]} {
+  set spare_high_inputs {}
+}
 set created 0
 set input_file [open $reports/spare_clusters.tsv r]
 while {[gets $input_file line] >= 0} {
@@ -201,7 +204,7 @@ while {[gets $input_file line] >= 0} {
       lappend ties $tie
       set low($part) [new_net $prefix${part}_low]
       [$tie findITerm LO] connect $low($part)
-      if {[lindex $entry 0] eq $spare_flop} {
+      if {[lindex $entry 0] eq $spare_flop || [lsearch -glob $spare_high_inputs "[lindex $entry 0] *"] >= 0} {
         set high($part) [new_net $prefix${part}_high]
         [$tie findITerm HI] connect $high($part)
       }
@@ -264,6 +267,8 @@ while {[gets $input_file line] >= 0} {
             RESET_B {$iterm connect $high($part)}
             default {$iterm connect $low($part)}
           }
+        } elseif {[lsearch -exact $spare_high_inputs "$cell $pin"] >= 0} {
+          $iterm connect $high($part)
         } else {
           $iterm connect $low($part)
         }

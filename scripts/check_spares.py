@@ -1059,12 +1059,29 @@ def has_access(layer, pin_boxes, obstacles):
     """A via fits on the pin with its met1 pad at met1 spacing from every obstacle"""
     cut_half, pads = LANDINGS[layer]
     blocked = numpy.array(obstacles, float).reshape(-1, 4)
-    for x1, y1, x2, y2 in pin_boxes:
-        xs = numpy.arange(x1 + cut_half, x2 - cut_half + 1e-6, ACCESS_STEP)
-        ys = numpy.arange(y1 + cut_half, y2 - cut_half + 1e-6, ACCESS_STEP)
-        if not len(xs) or not len(ys):
-            continue
-        cx, cy = (v.ravel()[:, None] for v in numpy.meshgrid(xs, ys))
+    rects = numpy.array(pin_boxes, float).reshape(-1, 4)
+
+    # A pin drawn as several touching rectangles (the B pin of xor2 is a
+    # strip with a tab at each end) takes a cut wherever their union covers it.
+    def covered(px, py):
+        return ((rects[None, :, 0] <= px[:, None] + 1e-6) & (px[:, None] <= rects[None, :, 2] + 1e-6)
+                & (rects[None, :, 1] <= py[:, None] + 1e-6) & (py[:, None] <= rects[None, :, 3] + 1e-6)).any(axis=1)
+
+    x1, y1 = rects[:, 0].min(), rects[:, 1].min()
+    x2, y2 = rects[:, 2].max(), rects[:, 3].max()
+    xs = numpy.arange(x1 + cut_half, x2 - cut_half + 1e-6, ACCESS_STEP)
+    ys = numpy.arange(y1 + cut_half, y2 - cut_half + 1e-6, ACCESS_STEP)
+    if len(xs) and len(ys):
+        gx, gy = (v.ravel() for v in numpy.meshgrid(xs, ys))
+        inside = numpy.ones(len(gx), bool)
+        for dx in (-cut_half, 0.0, cut_half):
+            for dy in (-cut_half, 0.0, cut_half):
+                inside &= covered(gx + dx, gy + dy)
+        gx, gy = gx[inside], gy[inside]
+    else:
+        gx = gy = numpy.zeros(0)
+    if len(gx):
+        cx, cy = gx[:, None], gy[:, None]
         for half_x, half_y in pads:
             if not len(blocked):
                 return True
@@ -1184,7 +1201,13 @@ def check_access(label, def_path, lef_paths, layout, spares):
         if net not in graphs:
             continue
         if (name, net) not in kept_of:
-            kept = pruned_met1(graphs[net], terminals(net, name), pads, wire)
+            # A tie net that serves this spare alone goes whole with it, via
+            # pads and patches too, which the pruning keeps.
+            others = [owner for owner, _ in layout.terminals(net) if owner not in (name, tie_nets[net][0], "PIN")]
+            if others:
+                kept = pruned_met1(graphs[net], terminals(net, name), pads, wire)
+            else:
+                kept = []
             kept_of[(name, net)] = [tuple(v / units for v in box) for box in kept]
         layer, boxes = pins[(name, pin)]
         obstacles = list(kept_of[(name, net)])

@@ -1,0 +1,84 @@
+Run 42: revision B0 laid out in arrangement (a)
+=============================================
+
+Revision B0 was taken from its synthesis netlist to GDS in arrangement (a) of
+run 40 (``make b0-gds``, 8 layout threads), on the updated kit in every stage,
+and signed off. The first layouts stopped or failed at six places, and each
+fix below went into the next run. Setup is at ss and hold at ff, from the
+flow's own reports up to routing and from the routed extraction after that.
+
+Global route overflow at the coefficient column
+-----------------------------------------------
+
+The first global route ended with 1,951 gcell edges short (7% of the die over
+100%, 201% at the east end of the gap between CM0 and CM1). The coefficient
+column is 1,466 um tall with its halos in a 1,583 um core, so every wire
+between the lanes and the east strip crossed the 62 um gap between the two
+macros. The adaptation unit, which had no region, spread over the centre,
+both outer channels and the east strip (1,432, 429 and 706 of its 2,575
+registers), and its wires to the lanes crossed the bank rows through the
+gaps between the banks. The macros now stand 144.9 um apart, the
+deconvolution stage has a region west of the column between the lane bands,
+and the adaptation unit one east of it along port 0. Only the sample stream
+and the adaptation sums then cross the column. The next global route had no
+overflow in its final table, 4 and 6 edges in its first rounds.
+
+Clock cells at the two ends of a gap
+------------------------------------
+
+TB4's write-port clock pin lies on its west edge, in the blocked gap between
+TB3 and TB4. Its gate was put at the pin and its pre-leaf buffer on the
+macro, and legalization took the gate to the north end of the gap and the
+buffer to the south end, 420 um apart. That pin came 3.755 ns late (0.864 ns
+of skew). The tree stage now takes any clock cell that the plan or an SRAM
+pin puts on a macro, its halo or a blocked gap to the nearest free place
+before legalization: 3.460 ns and 0.573 ns.
+
+Reset paths
+-----------
+
+The release of the core reset, from its synchronizer beside the pin at the
+south-west corner, reached CM1's port 0 registers in the north-east corner
+with +0.198 ns at global route, under the plan's 0.3 ns. With the
+synchronizer at the core's middle, the pin's own path, which the port budget
+leaves half a period, missed by 0.276 ns. The synchronizer now stands at the
+east end of the input region on the channel's centre line, about 1.6 mm from
+the pin.
+
+Hold repair put a 0.93 ns delay cell at the root of ``hresetn`` for the
+removal checks of the slave's registers, and the fabric reset
+synchronizer's first stage, whose path is false for hold, sat behind it:
++0.003 ns on the crossing's 12 ns bound in one run. Each reset
+synchronizer's first stage now has a buffer of its own, kept from repair, fed
+from ahead of the hold cells and the port's input buffer.
+
+Taps at the ends of the control gaps
+------------------------------------
+
+A partial sign-off run of the first complete layout failed placement: 17
+cells at the ends of the gaps between the banks lay on wells without a tap.
+The floorplan had removed the taps inside each gap, and with them the tap of
+the row that shares its well with the first row beyond the gap. The floorplan
+now takes the rows out of each gap, widened to whole rows, before tapping.
+Early sign-off's tap rule and the full run's placement check pass.
+
+A branch across the coefficient column
+--------------------------------------
+
+The routed tree of the next layout read 3.799 ns of insertion and 0.908 ns
+of skew at ss. The latest pins were CM1's port 0 read-data registers, east of
+the column: their upper-level part held sinks on both sides of the column,
+so its driver stood west of it and the branch crossed the gap twice. The
+plan now splits a part at the column before it splits by medians (a wall in
+B0's tree settings): 3.399 ns and 0.535 ns at the tree stage, 3.392 ns and
+0.543 ns routed.
+
+Clock-pin slew
+--------------
+
+Sign-off then failed clock-pin slew at typical: 577 of 9,064 pins over
+150 ps, the worst 337 ps. The balance of the measured tree had made 17 leaves
+``clkbuf_4``, over up to 29 registers of the packer and the adaptation unit,
+which read 0.44 to 0.54 ns of slew at ss. A leaf made slower now takes its
+size back when its slew at ss passes 0.26 ns (the aim of A0's leaves), and a
+last pass sizes up every leaf still over it.
