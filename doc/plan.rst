@@ -716,7 +716,7 @@ instance starts with ``spare_``.
 
 Revision B0 changes three things. Every spare has a tie cell of its own
 beside it, so that no tie net runs over another spare's inputs and every input
-keeps a place where a via can land (revision A0's frozen layout leaves 1,027
+keeps a place where a via can land (revision A0's frozen layout leaves 906
 of its 2,710 tied inputs without one). Spare flip-flops stand only in the
 fewest clusters that put one of each domain within 220 um of every register
 of the domain, and every one of them hangs on a branch of its own added after

@@ -1126,8 +1126,9 @@ measured over unused spares alone.
 With ``--access`` the check also counts the tied spare inputs that a later
 revision could not reach (``make check-b0-spares`` sets it for revision B0).
 Each unused spare is taken off its tie nets, and the tie routing that only its
-pins needed is removed. An input is then without access when no via from its
-pin to met1 fits anywhere on the pin (the cut inside the pin, and the via's
+pins needed is removed, all of it where the tie serves that spare alone. An
+input is then without access when no via from its pin to met1 fits anywhere
+on the pin, its touching rectangles taken as one shape (the cut inside the pin, and the via's
 met1 landing at least 0.14 um from every met1 wire and via of another net and
 from the tie routing that the other spares still need). Pins on li1 take the
 ``L1M1_PR`` landing and pins on met1 (``RESET_B`` of ``sdfrtp_1``) the
@@ -1143,13 +1144,20 @@ On A0's frozen DEF the access count fails as it must::
       --keepout build/layout/reports/spare_keepouts.txt --reach 250 --halo 20 \
       --table 'build/layout/reports/spares_{name}.csv' --access
 
-    tied spare inputs without room for a via to met1, with their spare taken off its tie net: 1027 of 2710
+    tied spare inputs without room for a via to met1, with their spare taken off its tie net: 906 of 2710
 
-Every other part of the check passes on that DEF. In the four clusters that A1
-uses, 47 of their 108 tied inputs have no access (adapt_3 11 of 26, adapt_9 10
-of 26, adapt_11 13 of 28, adapt_17 13 of 28). A1's router probe counted 72 of
-112 inputs in five clusters on a scratch copy. Its clusters and its rule for
-an access point are not recorded, so the two counts are not comparable.
+Every other part of the check passes on that DEF. The first form of the count
+read 1,027 of 2,710 there, and 101 of 2,102 on B0's first signed layout, 82 of
+them the B pin of ``xor2_2``. That pin is a met1 strip 0.14 um tall with a tab
+at each end, drawn as five rectangles, and the count had looked for a cut
+inside each rectangle alone, where none fits. It had also kept the via pads and
+patches of a tie net that served the spare alone. With both mended, B0's layout
+read 0 of 2,102 (run 42). In the four clusters that A1 uses, the first form
+found 47 of their 108 tied inputs without access (adapt_3 11 of 26, adapt_9 10
+of 26, adapt_11 13 of 28, adapt_17 13 of 28); this was not counted again. A1's
+router probe counted 72 of 112 inputs in five clusters on a scratch copy. Its
+clusters and its rule for an access point are not recorded, so the counts are
+not comparable.
 
 Mask comparison
 ---------------

@@ -19,3 +19,9 @@ set clock_leaf_slew_bound $cts_leaf_slew
 # ahead of it, about 0.13 ns at ss, less than the 0.15 ns by which its
 # latest register must lead the tree's latest pin to be slowed at all.
 set clock_leaf_delay_cell sky130_fd_sc_hd__clkbuf_2
+# Each row of trace banks is a wall too, for the pre-leaf cells alone. A
+# pre-leaf buffer for the slave's crossing registers in the north channel
+# and for lanes in the centre channel stood south of TB5 and reached its
+# north leaf across the macro, the latest pin at 3.517 ns after routing.
+# As a wall of the upper levels the rows took the tree to 4.1 ns.
+lappend clock_plan_walls {u_tb0.u_macro u_tb1.u_macro u_tb2.u_macro} {u_tb3.u_macro u_tb4.u_macro u_tb5.u_macro}

@@ -80,14 +80,31 @@ def spanning_length(points):
 WALLS = []
 
 
-def halve(items, key):
+def across_wall(items, key, rows=False):
+    """the two sides of the first wall of macros that lies between some of
+    the items, or None; a wall taller than wide parts west from east, and a
+    wider one (a row of macros) south from north, where rows is given"""
+    for x1, y1, x2, y2 in WALLS:
+        axis = 0 if y2 - y1 >= x2 - x1 else 1
+        if axis == 1 and not rows:
+            continue
+        low, high = (x1, x2) if axis == 0 else (y1, y2)
+        other = 1 - axis
+        span = (y1, y2) if axis == 0 else (x1, x2)
+        before = [i for i in items if key(i)[axis] < (low + high) / 2]
+        after = [i for i in items if key(i)[axis] >= (low + high) / 2]
+        facing = lambda i: span[0] <= key(i)[other] <= span[1]
+        if any(key(i)[axis] < low and facing(i) for i in before) and any(key(i)[axis] > high and facing(i) for i in after):
+            return [before, after]
+    return None
+
+
+def halve(items, key, rows=False):
     """Split items at the median of the longer side of their box, or first
     at a wall of macros that lies between some of them."""
-    for x1, y1, x2, y2 in WALLS:
-        west = [i for i in items if key(i)[0] < (x1 + x2) / 2]
-        east = [i for i in items if key(i)[0] >= (x1 + x2) / 2]
-        if any(key(i)[0] < x1 for i in west) and any(key(i)[0] > x2 for i in east):
-            return [west, east]
+    sides = across_wall(items, key, rows)
+    if sides:
+        return sides
     xs = [key(i)[0] for i in items]
     ys = [key(i)[1] for i in items]
     axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
@@ -243,10 +260,12 @@ class Plan:
         while todo:
             group = todo.pop()
             _, load = self.load_of(centre([l.place for l in group]), group)
-            if load <= aim or len(group) == 1:
+            # A pre-leaf cell serves leaves on one side of a row of macros
+            # only, because legalization puts it on one side.
+            if (load <= aim and not across_wall(group, lambda l: l.place, rows=True)) or len(group) == 1:
                 done.append(group)
             else:
-                todo.extend(halve(group, lambda l: l.place))
+                todo.extend(halve(group, lambda l: l.place, rows=True))
         return done
 
     def build(self):
