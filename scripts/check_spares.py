@@ -671,6 +671,11 @@ def check_gates(label, layout, spares):
     return failures
 
 
+# Repair and hold buffers on a scan link that crosses the die: a spare hclk
+# flip-flop in the east strip reached its chain through more than 8.
+CHAIN_DEPTH = 16
+
+
 def check_connections(label, layout, spares):
     failures = []
     problems = defaultdict(list)
@@ -683,7 +688,7 @@ def check_connections(label, layout, spares):
         """Scan inputs or scan_out reached from a flip-flop's Q, and any other load"""
         ends, others = [], []
         frontier = [net]
-        for _ in range(8):
+        for _ in range(CHAIN_DEPTH):
             following = []
             for current in frontier:
                 for owner, pin in layout.loads.get(current, []):

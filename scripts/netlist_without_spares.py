@@ -12,7 +12,7 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "SUM", "COUT"}
 TIE_PINS = {"HI", "LO"}
 DIODE_PINS = {"DIODE"}
 SCAN_INPUT = "SCD"
-CHAIN_DEPTH = 8
+CHAIN_DEPTH = 16
 
 
 def short(master):
