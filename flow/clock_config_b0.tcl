@@ -13,8 +13,10 @@ set clock_plan_walls {{u_coef.u_cm0.u_macro u_coef.u_cm1.u_macro}}
 # measured sizing of the placed tree
 # Leaves that the balance made slower reached 0.54 ns of slew at ss with
 # clkbuf_4 over 29 registers, and 577 clock pins routed over sign-off's
-# 150 ps at typical. Every leaf keeps within the slew that A0's leaves aim at.
-set clock_leaf_slew_bound $cts_leaf_slew
+# 150 ps at typical. Every leaf keeps within the slew that A0's leaves aim
+# at, less 15 ps, because with 0.26 ns at ss one leaf of the cross-lane sum
+# still routed to 150.13 ps at typical.
+set clock_leaf_slew_bound [expr {$cts_leaf_slew - 0.015}]
 # A leaf that is early but may not be slower for its slew gets a clkbuf_2
 # ahead of it, about 0.13 ns at ss, less than the 0.15 ns by which its
 # latest register must lead the tree's latest pin to be slowed at all.
