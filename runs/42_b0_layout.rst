@@ -1,5 +1,5 @@
 Run 42: revision B0 laid out in arrangement (a)
-=============================================
+===============================================
 
 Revision B0 was taken from its synthesis netlist to GDS in arrangement (a) of
 run 40 (``make b0-gds``, 8 layout threads), on the updated kit in every stage,
@@ -82,3 +82,33 @@ Sign-off then failed clock-pin slew at typical: 577 of 9,064 pins over
 which read 0.44 to 0.54 ns of slew at ss. A leaf made slower now takes its
 size back when its slew at ss passes 0.26 ns (the aim of A0's leaves), and a
 last pass sizes up every leaf still over it.
+Sign-off runs
+-------------
+
+The fixes above were made in this order, each tried on a full layout, and
+each sign-off run of the later layouts (``make signoff-b0-run``) found one
+fault more:
+
+=====  ================================================  =================================================
+run    layout                                            sign-off
+=====  ================================================  =================================================
+42a    reset synchronizer past the input region,         28 of 29 checks; clock-pin slew 336.99 ps
+       column wall (3.392 ns, 0.543 ns routed)           (577 pins), setup +0.270 ns on hresetn's bound
+42b    leaf slew bound 0.26 ns, delay cells ahead of     27 of 29 checks; one mcon spacing marker on a
+       early leaves                                      spare ``xor2_2`` tie, in routing and DRC
+42c    ``xor2_2`` B tied high, rows as walls of the      28 of 29 checks; clock-pin slew 150.13 ps
+       pre-leaf groups (3.377 ns, 0.460 ns routed)       (27 pins of one cross-lane sum leaf)
+42d    leaf slew bound 0.245 ns (3.324 ns, 0.447 ns      see the README's B0 column
+       routed)
+=====  ================================================  =================================================
+
+Run 42c passed every other check: setup +0.137 ns at ss (the core reset's
+release to the slave's copies in the north channel), hold +0.102 ns at ff,
+DRC and LVS clean, 107.6 mW on the workload. The spare check's first run on
+42b counted 101 of 2,102 tied inputs without access, 82 of them ``xor2_2``'s B
+pin, which the count had measured wrongly (see the verification notes); with
+the count mended, B0 reads 0.
+
+Not run on B0: a release run from a fresh clone, and the build of B0 first in
+a second clone. The SRAM figures rest on the typical SRAM model and are
+estimates.

@@ -73,3 +73,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 40d,aa7f975,revision B0 in arrangement (a) at 1.87:1 (2955.04 x 1583.04 um): global placement,-0.502,-11.766,,,,,,40_b0_floorplan_study.rst
 40e,374c7ab,revision B0 in arrangement (a): global route (tree 3.460 ns insertion and 0.573 ns skew at ss),+0.198,0,+0.105,0,,,,40_b0_floorplan_study.rst
 41,23c6a72,B0 checks: make check from a fresh clone 546 s (ci-b0 fails early sign-off on taps at the control gaps); B0 clock tree stage then global route failed (1951 edges short near the CM0-CM1 gap); own final checks tried on the clock tree stage,+0.466,0,+0.101,1951,,,,41_b0_checks.rst
+42a,2a1b043,revision B0 in arrangement (a): make signoff-b0-run (clocks failed: clock-pin slew 336.99 ps at tt),+0.270,0,+0.090,0,0,,,42_b0_layout.rst
+42b,8af97de,revision B0: make signoff-b0-run (routing and drc failed: one mcon spacing marker on a spare tie),+0.800,0,+0.102,0,1,,,42_b0_layout.rst
+42c,8945227,revision B0: make signoff-b0-run (clocks failed: clock-pin slew 150.13 ps at tt on 27 pins),+0.137,0,+0.102,0,0,,,42_b0_layout.rst
