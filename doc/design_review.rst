@@ -598,7 +598,7 @@ B0's floorplan comparison (run 40) and its layout and sign-off (run 42).
        power measured and at most 1.0 mW.
      - Run 42: the spare check's reach per kind and per domain and its count
        of inputs without access on B0's final DEF, the 53 spare flip-flops'
-       branches at 0.87 mW in sign-off's instance table, the clock check
+       branches at 0.89 mW in sign-off's instance table, the clock check
    * - U4
      - Every A0 stage hashes ``flow/config.tcl``, and the floorplan, grid and
        placement scripts place A0's arrangement; editing them for B0 reruns

@@ -109,6 +109,32 @@ DRC and LVS clean, 107.6 mW on the workload. The spare check's first run on
 pin, which the count had measured wrongly (see the verification notes); with
 the count mended, B0 reads 0.
 
+Run 42d gave SIGNOFF PASS at ``xtc_b0`` (29 checks, recorded with
+``--record``):
+
+==============================================  ================
+figure                                          run 42d
+==============================================  ================
+setup at ss, hold at ff                         +0.565, +0.102 ns
+clock insertion, skew at ss, every clk_core     3.324, 0.447 ns
+sink with the SRAM pins (own check)
+clock-pin slew at typical                       141.4 ps
+SRAM clock pins ahead of their registers        +0.033 ns at least
+workload power at tt                            107.49 mW
+idle power at tt (``make signoff-b0-idle``)     43.16 mW
+static IR drop                                  0.57% (10.2 mV)
+utilization, floorplan and end (own check)      60.01%, 62.57%
+spare inputs without access                     0 of 2,102
+spare flip-flops' clock branches                0.89 mW (106 cells)
+wire length                                     3.35 m
+==============================================  ================
+
+Every own check of ``make signoff``'s B0 steps passed on it: equivalence of
+the final netlist, scan shift and capture, the four-state reset check,
+``REVISION`` 0xB0 with its planted swaps, clock, utilization, spares,
+withdrawn cells, feed points and the floorplan check; ``make views-b0`` wrote
+and checked B0's views.
+
 Not run on B0: a release run from a fresh clone, and the build of B0 first in
 a second clone. The SRAM figures rest on the typical SRAM model and are
 estimates.

@@ -76,3 +76,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 42a,2a1b043,revision B0 in arrangement (a): make signoff-b0-run (clocks failed: clock-pin slew 336.99 ps at tt),+0.270,0,+0.090,0,0,,,42_b0_layout.rst
 42b,8af97de,revision B0: make signoff-b0-run (routing and drc failed: one mcon spacing marker on a spare tie),+0.800,0,+0.102,0,1,,,42_b0_layout.rst
 42c,8945227,revision B0: make signoff-b0-run (clocks failed: clock-pin slew 150.13 ps at tt on 27 pins),+0.137,0,+0.102,0,0,,,42_b0_layout.rst
+42d,613ce21,revision B0: make signoff-b0-run with --record: SIGNOFF PASS (29 checks); own checks pass (insertion 3.324 ns and skew 0.447 ns at ss over every clk_core sink),+0.565,0,+0.102,0,0,2927178,62.57,42_b0_layout.rst

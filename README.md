@@ -12,7 +12,7 @@ flat block on sky130 (sky130_fd_sc_hd) with eight 512x32 SRAMs, clocked at
 
 ![layout](doc/layout.png)
 
-*The routed frozen layout of release 1.4 (`make doc-picture`, run 30; runs 31, 32 and 37 built the same DEF; revision A1 differs from it in met3 and below only).*
+*Revision B0's routed layout with the clock trunk drawn in cyan, from the south-west corner up the west edge and along the foot of the centre channel to where the lane areas join (`make b0-doc-picture`, run 42d).*
 
 ## Targets and results
 
@@ -21,43 +21,46 @@ bars from a fresh checkout), which rebuilt the layouts of release 1.5 byte for
 byte and gave its figures (run 37, commit `d0c2da2`) with the bench of revision
 B0's cases; the frozen design's and the ECO's layouts are release 1.4's. Figures on paths through the
 SRAMs, and power and IR drop, are estimates, because the SRAMs have a typical
-view only.
+view only. Revision B0's figures are from run 42d (its layout built at commit
+`613ce21`, `make signoff-b0-run` and its own checks in the development build,
+not yet from a fresh checkout); B0 is held to the same limits and the release
+1.3 power bounds, and its outline is its own (60% at the floorplan).
 
-| target | specification | frozen design | ECO, updated kit | revision A1 | status |
-|---|---|---|---|---|---|
-| core clock, setup | 12.12 ns at ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | +0.893 ns | +0.809 ns | +0.809 ns | met |
-| hold | at ff_n40C_1v95, 0.05 ns uncertainty | +0.124 ns | +0.150 ns | +0.150 ns | met |
-| setup kept for the ECO | at least 0.3 ns at ss (plan) | +0.893 ns | | | met |
-| fabric clock, scan shift | 50 MHz; 25 MHz in shift | every mode and corner passes | every mode and corner passes | every mode and corner passes | met |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | none over | none over | none over | met |
-| clock insertion delay | at most 3.5 ns over all clk_core sinks with the SRAM pins (own check) | 3.251 ns at ss | 3.412 ns at ss | 3.412 ns at ss | met |
-| kept from 1.3: insertion | 3.2 ns frozen, 3.4 ns ECO | 3.251 ns | 3.412 ns | 3.412 ns | missed by 51 and 12 ps |
-| clock skew | at most 0.7 ns, same sinks (own check) | 0.623 ns | 0.691 ns | 0.691 ns | met |
-| kept from 1.3: skew | 0.55 ns frozen, 0.7 ns ECO | 0.623 ns | 0.691 ns | 0.691 ns | frozen missed |
-| clock-pin slew | at most 150 ps at tt_025C_1v80 (sign-off); 140 ps kept from 1.3 | 139.1 ps | 145.5 ps | 145.5 ps | 140 ps missed on the ECO |
-| SRAM clock pins | no later than their read-data registers | all ahead at every corner | all ahead at every corner | all ahead at every corner | met |
-| cycles per event | at most 8,700 | 8,449 | 8,449 | 8,449 | met |
-| events per second | at least 6,000 | 9,765 | 9,765 | 9,765 | met |
-| outline | 1.4 : 1, 45% at the floorplan, fixed at RTL freeze | die 2,975.28 x 2,132.48 um, 45.03% | same die | same die | met |
-| utilization at the end | with the spares in (own check) | 46.98% | 46.98% | 46.98% | |
-| static IR drop | at most 3% per rail, fed at the met5 strap ends, 4 mW per SRAM | 0.53% (9.6 mV) | 0.53% (9.6 mV) | 0.53% (9.6 mV) | met |
-| signal layers | met1 to met4 | routing check passes | routing check passes | routing check passes | met |
-| DRC, LVS | no marker | pass | pass | pass | met |
-| power, workload | at most 125 mW at tt (goal of the configuration) | 108.47 mW | 109.57 mW | 109.57 mW | met |
-| power, idle stretch | at most 55 mW at tt (goal of the idle configuration) | 44.23 mW | 44.59 mW | 44.59 mW | met |
-| kept from 1.3: power | within 1 mW of 105.93 / 106.94 mW workload, 41.38 / 41.64 mW idle | +2.54, +2.85 mW | +2.63, +2.95 mW | | missed (spare clock branches, below) |
-| withdrawn cells | none left in netlist, DEF and GDS | | none (own check) | none (own check) | met |
-| SRAMs and standard cells in place | every SRAM, at least 95% of cells | | every SRAM, 56,923 of 56,926 logic and clock cells (99.99%) | every cell of the ECO, name, master, place and orientation (frozen check) | met |
-| spare cells | about 2% of the standard cells, in clusters | 1,561 cells (1,355 spares and 206 ties), 16,812 um2, 2.7% of the 56,978 placed cells (2.4% without the ties) | the same, every one in place | 11 spares used, 1,550 left | met |
-| spare reach | every logic kind within 250 um of every logic cell; a flip-flop of each domain within 250 um of every register of it (own check) | worst 234.5 um, flip-flops 204.4 um | worst 234.5 um, flip-flops 204.4 um | reported only: worst 321 um (a21o_2, mux2_2), flip-flops 206.6 um | met on A0; A1 reported |
-| spares unchanged | no stage moves, resizes, swaps or removes a spare (own check) | 1,561 of 1,561 as at the stitch stage | 1,561 of 1,561 | 1,561 of 1,561 in place, 11 rewired | met |
-| REVISION register | reads 0xA0 from eight named ties; a swapped tie changes it (own check) | pass, swaps read 0xA1 and 0x20 | pass | reads 0xA1; swaps read 0xA0 and 0x21 | met |
-| A1 against the ECO | metal only: no cell added, removed, resized or moved; base layers, clock tree, ports, pins, pin order, outline and via3 to met5 held (sign-off's frozen check) | | | 0 of each; 33 nets rerouted, as the patch's list | met |
-| A1's masks | li1 to met3 only (own comparison of the GDS) | | | li1, mcon, met1, via, met2, via2, met3 changed (li1 with no change of area); 45 others the same | met |
-| A1 timing and power against the ECO | insertion, skew, clock-pin slew within 5 ps; power within 0.5 mW | | | 0 ps, 0 ps, 0 ps; +0.001 mW workload and idle | met |
-| testbench, coverage, mutants | 12 runs; 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 463 of 463 branches, 28 of 30 and 16 of 20 | same RTL | 12 runs with the A1 cases; 100% lines, 468 of 468 branches; 28 of 30 and 16 of 20 | met |
-| scan | eight chains, full scan, capture behind every gate (own check) | every chain shifts; every unit and SRAM gate seen closed and open at capture | the same | the same, with the OVERFLOW register among the captured ones | met |
-| size | about 38,000 cells | 42,567 synthesized cells | | 42,332 synthesized cells | +12% on the estimate |
+| target | specification | frozen design | ECO, updated kit | revision A1 | revision B0, updated kit | status |
+|---|---|---|---|---|---|---|
+| core clock, setup | 12.12 ns at ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | +0.893 ns | +0.809 ns | +0.809 ns | +0.565 ns | met |
+| hold | at ff_n40C_1v95, 0.05 ns uncertainty | +0.124 ns | +0.150 ns | +0.150 ns | +0.102 ns | met |
+| setup kept for the ECO | at least 0.3 ns at ss (plan) | +0.893 ns | | | +0.565 ns (B0: kept for a later metal revision) | met |
+| fabric clock, scan shift | 50 MHz; 25 MHz in shift | every mode and corner passes | every mode and corner passes | every mode and corner passes | every mode and corner passes | met |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | none over | none over | none over | none over | met |
+| clock insertion delay | at most 3.5 ns over all clk_core sinks with the SRAM pins (own check) | 3.251 ns at ss | 3.412 ns at ss | 3.412 ns at ss | 3.324 ns at ss | met |
+| kept from 1.3: insertion | 3.2 ns frozen, 3.4 ns ECO | 3.251 ns | 3.412 ns | 3.412 ns |  | missed by 51 and 12 ps |
+| clock skew | at most 0.7 ns, same sinks (own check) | 0.623 ns | 0.691 ns | 0.691 ns | 0.447 ns | met |
+| kept from 1.3: skew | 0.55 ns frozen, 0.7 ns ECO | 0.623 ns | 0.691 ns | 0.691 ns |  | frozen missed |
+| clock-pin slew | at most 150 ps at tt_025C_1v80 (sign-off); 140 ps kept from 1.3 | 139.1 ps | 145.5 ps | 145.5 ps | 141.4 ps | 140 ps missed on the ECO |
+| SRAM clock pins | no later than their read-data registers | all ahead at every corner | all ahead at every corner | all ahead at every corner | all ahead at every corner (+0.033 ns at least) | met |
+| cycles per event | at most 8,700 | 8,449 | 8,449 | 8,449 | 8,449 | met |
+| events per second | at least 6,000 | 9,765 | 9,765 | 9,765 | 9,765 | met |
+| outline | 1.4 : 1, 45% at the floorplan, fixed at RTL freeze | die 2,975.28 x 2,132.48 um, 45.03% | same die | same die | die 2,975.28 x 1,604.80 um (4,774,729 um2, bound 4,786,000), 60.0% | met |
+| utilization at the end | with the spares in (own check) | 46.98% | 46.98% | 46.98% | 62.57% |  |
+| static IR drop | at most 3% per rail, fed at the met5 strap ends, 4 mW per SRAM | 0.53% (9.6 mV) | 0.53% (9.6 mV) | 0.53% (9.6 mV) | 0.57% (10.2 mV) | met |
+| signal layers | met1 to met4 | routing check passes | routing check passes | routing check passes | routing check passes | met |
+| DRC, LVS | no marker | pass | pass | pass | pass | met |
+| power, workload | at most 125 mW at tt (goal of the configuration) | 108.47 mW | 109.57 mW | 109.57 mW | 107.49 mW | met |
+| power, idle stretch | at most 55 mW at tt (goal of the idle configuration) | 44.23 mW | 44.59 mW | 44.59 mW | 43.16 mW | met |
+| kept from 1.3: power | within 1 mW of 105.93 / 106.94 mW workload, 41.38 / 41.64 mW idle | +2.54, +2.85 mW | +2.63, +2.95 mW | | | missed (spare clock branches, below) |
+| withdrawn cells | none left in netlist, DEF and GDS | | none (own check) | none (own check) | none, synthesized on the updated kit (own check) | met |
+| SRAMs and standard cells in place | every SRAM, at least 95% of cells | | every SRAM, 56,923 of 56,926 logic and clock cells (99.99%) | every cell of the ECO, name, master, place and orientation (frozen check) | | met |
+| spare cells | about 2% of the standard cells, in clusters | 1,561 cells (1,355 spares and 206 ties), 16,812 um2, 2.7% of the 56,978 placed cells (2.4% without the ties) | the same, every one in place | 11 spares used, 1,550 left | 1,051 spares and 1,051 ties, one tie a spare: 15,809 um2, 1.9% of the 56,894 other standard cells (3.6% with the ties); 0 of 2,102 tied inputs without access; 53 flip-flops, their branches 0.89 mW | met |
+| spare reach | every logic kind within 250 um of every logic cell; a flip-flop of each domain within 250 um of every register of it (own check) | worst 234.5 um, flip-flops 204.4 um | worst 234.5 um, flip-flops 204.4 um | reported only: worst 321 um (a21o_2, mux2_2), flip-flops 206.6 um | worst 237.1 um (a21o_2), flip-flops 217.7 um | met on A0; A1 reported |
+| spares unchanged | no stage moves, resizes, swaps or removes a spare (own check) | 1,561 of 1,561 as at the stitch stage | 1,561 of 1,561 | 1,561 of 1,561 in place, 11 rewired | 2,102 of 2,102 as at the stitch stage | met |
+| REVISION register | reads 0xA0 from eight named ties; a swapped tie changes it (own check) | pass, swaps read 0xA1 and 0x20 | pass | reads 0xA1; swaps read 0xA0 and 0x21 | reads 0xB0; swaps read 0xB1 and 0x30 | met |
+| A1 against the ECO | metal only: no cell added, removed, resized or moved; base layers, clock tree, ports, pins, pin order, outline and via3 to met5 held (sign-off's frozen check) | | | 0 of each; 33 nets rerouted, as the patch's list | | met |
+| A1's masks | li1 to met3 only (own comparison of the GDS) | | | li1, mcon, met1, via, met2, via2, met3 changed (li1 with no change of area); 45 others the same | | met |
+| A1 timing and power against the ECO | insertion, skew, clock-pin slew within 5 ps; power within 0.5 mW | | | 0 ps, 0 ps, 0 ps; +0.001 mW workload and idle | | met |
+| testbench, coverage, mutants | 12 runs; 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 463 of 463 branches, 28 of 30 and 16 of 20 | same RTL | 12 runs with the A1 cases; 100% lines, 468 of 468 branches; 28 of 30 and 16 of 20 | 12 runs with the B0 cases; 100% lines and branches; 28 of 30 and 16 of 20 | met |
+| scan | eight chains, full scan, capture behind every gate (own check) | every chain shifts; every unit and SRAM gate seen closed and open at capture | the same | the same, with the OVERFLOW register among the captured ones | every chain shifts; every gate seen closed and open at capture | met |
+| size | about 38,000 cells | 42,567 synthesized cells | | 42,332 synthesized cells | 42,084 synthesized cells | +12% on the estimate |
 
 Over the idle stretch (clocks running, corrector started, no event) 32 mW of
 the 44.2 mW is the 4 mW a macro that the specification charges for the SRAMs
@@ -84,20 +87,30 @@ from release 1.3 were not kept; they are marked "missed" in the table above and
 listed under Open items. The RTL of revision A0 is frozen at commit `352115b`;
 revision A1's RTL is A0's with `eco/a1/rtl.patch`.
 
-Revision B0 is A1's function with `REVISION` reading 0xB0, to be laid out
-anew on the updated kit in an outline about a quarter smaller than A0's. Its
-RTL (`build/b0/rtl`, made from `rtl/`, `eco/a1/rtl.patch` and `b0/rtl.patch`),
-its settings file (`flow/config_b0.tcl`) and its synthesis on the updated kit
-exist: 42,084 standard cells of 530,863 um2 with scan flip-flops, none of them
-withdrawn, proved equal to B0's RTL. The bench runs B0 with every A1 case
-and passes on B0's RTL and synthesis netlist, with 28 of 30 and 16 of 20
-mutants caught. It has no layout yet and is not signed off. A step of `make signoff` (`make release-sums`) holds A0's and A1's
-netlists and final DEFs to release 1.5's sha256 (run 38).
+Revision B0 is A1's function with `REVISION` reading 0xB0, laid out anew on
+the updated kit in A0's arrangement with a lower centre channel: a die of
+2,975.28 x 1,604.80 um (4.77 mm2 against A0's 6.34 mm2) at 60% starting
+utilization. Its RTL (`build/b0/rtl`, made from `rtl/`, `eco/a1/rtl.patch` and
+`b0/rtl.patch`), synthesis (42,084 standard cells, none withdrawn) and layout
+(`make b0-gds`, settings in `flow/config_b0.tcl` and `flow/clock_config_b0.tcl`)
+are built under `build/b0`. The arrangement was chosen against a column form
+at global route (run 40), and the layout's closure is run 42. In the
+development build B0 gives **SIGNOFF PASS** at `xtc_b0` (29 checks, run 42d),
+and every own check of its final layout passes, its views included. It is
+**not yet released**: `make signoff` with the release bars from a fresh
+checkout, and a second checkout built B0 first, have not been run for it, so
+release 1.6 is still open. A step of `make signoff` (`make release-sums`)
+holds A0's and A1's netlists and final DEFs to release 1.5's sha256; with
+every shared script changed for B0, a rebuild of A0, the ECO and A1 in the
+development build still matched them.
 
 The releases, newest first, and what each one changed are listed in the
 [Release history](doc/release_history.rst).
 
 ## Open items
+
+- Revision B0 is signed off in the development build only; its release run from a fresh checkout (with A0, the ECO and A1) and the B0-first build's sums are still to be run.
+- B0's worst setup path is the core reset's release from its synchronizer to the lanes (+0.565 ns at sign-off); in the layout before the last it was the release to the slave's copies in the north channel at +0.137 ns, so the reset's release is the path that a later change of B0 should watch.
 
 - Release 1.4 misses some figures kept from release 1.3, though every one is within the specification's limits and sign-off's ([detail][open-items]).
 - The ECO's skew is 0.691 ns against the clock check's 0.7 ns, so a change that adds to it may fail that check.
@@ -145,6 +158,8 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make signoff-a1`, `make views-a1` | revision A1's sign-off runs and own checks alone, and its hand-off views |
 | `make b0`, `make b0-place`, `make b0-gds` | revision B0: its RTL in a copy, its synthesis on the updated kit, its layout through placement and through the GDS (`build/b0`) |
 | `make signoff-b0`, `make check-b0-floorplan` | revision B0's sign-off run and own checks of its final layout, and the floorplan check of its placed design |
+| `make views-b0`, `make b0-doc-picture` | revision B0's hand-off views (`build/b0/views`), and its routed layout with the clock trunk drawn for this README |
+| `make b0-figures`, `make b0-congestion` | the data-flow paths and the congestion map of a B0 layout, for the floorplan comparison (`B0_LAYOUT_DIR`, `B0_CONFIG`) |
 | `make release-sums` | A0's and A1's netlists and final DEFs against release 1.5's sha256 |
 | `make doc-picture` | the routed layout picture in `doc/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
