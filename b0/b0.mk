@@ -132,12 +132,12 @@ layout-congestion: $(LAYOUT_STAMP_DIR)/congestion.done
 
 $(LAYOUT_STAMP_DIR)/congestion.done: export CONGESTION_REPORT := $(REPORT_DIR)/congestion_crowded.rpt
 $(LAYOUT_STAMP_DIR)/congestion.done: export CONGESTION_TABLE := $(CONGESTION_TABLE)
-$(LAYOUT_STAMP_DIR)/congestion.done: $(CTS_DB) $(STITCH_DEF) flow/congestion_map.tcl flow/congestion_picture.tcl \
+$(LAYOUT_STAMP_DIR)/congestion.done: $(CTS_DB) $(STITCH_DEF) flow/congestion_map.tcl flow/picture.tcl \
   scripts/congestion_map.py
 	$(call layout_stage,flow/congestion_map.tcl,7_cts,8_congestion)
 	grep '^congestion map:' $(LAYOUT_DIR)/8_congestion.log
-	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(STITCH_DEF) PICTURE=$(CONGESTION_DIE) PICTURE_WIDTH=800 \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/congestion_picture.tcl > $(LAYOUT_DIR)/congestion_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen INPUT_DEF=$(STITCH_DEF) PICTURE=$(CONGESTION_DIE) PICTURE_WIDTH=800 PICTURE_DIE=1 \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(LAYOUT_DIR)/congestion_picture.log 2>&1
 	python3 scripts/congestion_map.py --table $(CONGESTION_TABLE) --def $(STITCH_DEF) --picture $(CONGESTION_DIE) \
 	  --output $(LAYOUT_DIR)/congestion.png --classes $(CONGESTION_CLASSES)
 	mkdir -p $(LAYOUT_STAMP_DIR)

@@ -154,7 +154,7 @@ Congestion map
 It loads the clock tree stage's database (``7_cts.odb``) with the global route
 stage's settings, has the router check a route with the stage's 50 rounds, and
 draws the crowded places that the check reports over a picture of the die
-(``flow/congestion_map.tcl``, ``flow/congestion_picture.tcl`` and
+(``flow/congestion_map.tcl``, a die picture script, now ``flow/picture.tcl``, and
 ``scripts/congestion_map.py``, commits a09cd1a and 0c447a2). The check gives
 each crowded place as a box with the number of detailed routing violations
 that it expects there, and no usage, so the map is coloured by that number:
