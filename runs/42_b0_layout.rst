@@ -135,6 +135,11 @@ the final netlist, scan shift and capture, the four-state reset check,
 withdrawn cells, feed points and the floorplan check; ``make views-b0`` wrote
 and checked B0's views.
 
+Every shared layout script changed for B0, and A0's stages, the ECO and A1
+ran again in the development build at commit ``e28daf4``. ``make
+release-sums`` then found A0's and A1's synthesis netlists and the final DEFs
+of A0, the ECO and A1 equal to release 1.5's sha256 (five files OK).
+
 Not run on B0: a release run from a fresh clone, and the build of B0 first in
 a second clone. The SRAM figures rest on the typical SRAM model and are
 estimates.
