@@ -539,8 +539,9 @@ the run records of the signed-off design, and the sign-off command's notes, by
 one reviewer with no part in it, looking for faults where the parts meet. No
 flow was run for the review. Its first form put the coefficient macros in a
 row inside the centre channel at 1.4:1. The plan was fixed as the rows U1 to
-U5 say. U4 and U5 are covered by the runs of B0's first step (run 38), U1 to U3 by
-B0's floorplan comparison (run 40) and its layout and sign-off (run 42).
+U5 say. U4 and U5 are covered by the runs of B0's first step (run 38), U4
+also by the release run (run 43), and U1 to U3 by B0's floorplan comparison
+(run 40) and its layout and sign-off (run 42).
 
 .. list-table::
    :header-rows: 1
@@ -613,7 +614,8 @@ B0's floorplan comparison (run 40) and its layout and sign-off (run 42).
        ``flow/release_1.5.sha256``.
      - run 38: fresh clones built in both orders (B0's synthesis first, and
        last), the sums equal to release 1.5's; the step fails on a planted
-       line in A1's final DEF
+       line in A1's final DEF. Run 43: the same with B0's whole layout, in
+       the release run and in a clone that built B0 first
    * - U5
      - The bench took the revision's own script, else ``script.hex``, so a
        B0 branch with scripts only where B0 differs from A1 would run A0's

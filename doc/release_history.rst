@@ -4,6 +4,38 @@ Release history
 Every release of Suining-XTC is given here with its commit and its changes,
 newest first, followed by the open items in detail.
 
+Release 1.6
+-----------
+
+Release 1.6 is revision B0, commit ``0874ce2``. B0 is revision A1's function
+with ``REVISION`` reading 0xB0, synthesized and laid out anew on the updated
+kit, so every mask is new. Since 1.5 it has:
+
+- B0's RTL as A1's with ``b0/rtl.patch``, made in a copy under
+  ``build/b0``, its design description (``design_b0.json``), synthesis on the
+  updated kit (42,084 standard cells, no withdrawn cell) and its bench cases;
+- a die of 2,975.28 x 1,604.80 um (4.77 mm2 against A0's 6.34 mm2), 60.0%
+  utilization at the floorplan and 62.6% at the end, in A0's arrangement with
+  a lower centre channel, chosen against a column form at global route
+  (run 40), with a band check in the floorplan stage that stops on a lane
+  channel narrower than the architecture's band rule;
+- a clock trunk from the south-west corner up the west edge and along the
+  foot of the centre channel to where the lane areas join, with no clock cell
+  over a macro or in a gap between facing control pins (3.324 ns insertion,
+  0.447 ns skew at ss over every clk_core sink with the SRAM pins);
+- 1,051 spare cells with a tie each, every spare input with a routing access
+  point, and 53 spare flip-flops on branches added after the tree is sized
+  (0.89 mW);
+- its sign-off configurations (``signoff/xtc_b0.toml``,
+  ``signoff/xtc_b0_idle.toml``) on B0's own outline limit, its own checks in
+  ``make signoff``, and its views (``make views-b0``); the integration notes
+  say what changes when B0 replaces A0 or A1.
+
+A0, the ECO and A1 are unchanged: the release run rebuilt their netlists and
+final DEFs byte for byte as release 1.5's, and so did a second checkout that
+built B0 first (run 43). Releases 1.0 to 1.5 stay at their commits (1.5 is
+``d0c2da2``).
+
 Release 1.5
 -----------
 

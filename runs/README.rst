@@ -11,7 +11,8 @@ run, the DRC deck's.
 ``cell_area_um2`` is the area of the standard cells without taps, decap and
 fill, plus the eight SRAMs, read from the stage's DEF by
 ``scripts/check_utilization.py``. ``utilization_pct`` is that area over the
-core of 6,237,262 um2. Both are empty for runs whose layouts were not kept, as
+core, 6,237,262 um2 for revisions A0 and A1 and 4,677,947 um2 for revision B0.
+Both are empty for runs whose layouts were not kept, as
 their area figures had been taken in other ways.
 
 ``signoff.csv`` holds the figures that the sign-off command's ``record`` check

@@ -77,3 +77,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 42b,8af97de,revision B0: make signoff-b0-run (routing and drc failed: one mcon spacing marker on a spare tie),+0.800,0,+0.102,0,1,,,42_b0_layout.rst
 42c,8945227,revision B0: make signoff-b0-run (clocks failed: clock-pin slew 150.13 ps at tt on 27 pins),+0.137,0,+0.102,0,0,,,42_b0_layout.rst
 42d,613ce21,revision B0: make signoff-b0-run with --record: SIGNOFF PASS (29 checks); own checks pass (insertion 3.324 ns and skew 0.447 ns at ss over every clk_core sink),+0.565,0,+0.102,0,0,2927178,62.57,42_b0_layout.rst
+43a,0874ce2,release 1.6: make signoff with the release bars from a fresh checkout (frozen; idle 44.23 mW),+0.893,0,+0.124,0,0,2929955,46.98,43_release.rst
+43b,0874ce2,release 1.6: make signoff with the release bars from a fresh checkout (ECO; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,43_release.rst
+43c,0874ce2,release 1.6: make signoff with the release bars from a fresh checkout (revision A1; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,43_release.rst
+43d,0874ce2,release 1.6: make signoff with the release bars from a fresh checkout (revision B0; idle 43.16 mW; 49 steps passed),+0.565,0,+0.102,0,0,2927178,62.57,43_release.rst
+43e,0874ce2,release 1.6: B0 built first in a second fresh checkout (make b0-gds then make release-sums: five files equal to release 1.5; B0's DEF equal to run 43's),,,,,,,,43_release.rst

@@ -16,15 +16,15 @@ flat block on sky130 (sky130_fd_sc_hd) with eight 512x32 SRAMs, clocked at
 
 ## Targets and results
 
-Figures are from run 39 (commit `b4aee2a`, `make signoff` with the release
-bars from a fresh checkout), which rebuilt the layouts of release 1.5 byte for
-byte and gave its figures (run 37, commit `d0c2da2`) with the bench of revision
-B0's cases; the frozen design's and the ECO's layouts are release 1.4's. Figures on paths through the
-SRAMs, and power and IR drop, are estimates, because the SRAMs have a typical
-view only. Revision B0's figures are from run 42d (its layout built at commit
-`613ce21`, `make signoff-b0-run` and its own checks in the development build,
-not yet from a fresh checkout); B0 is held to the same limits and the release
-1.3 power bounds, and its outline is its own (60% at the floorplan).
+Figures are from run 43, the release run of release 1.6 (commit `0874ce2`,
+`make signoff` with the release bars from a fresh checkout). It rebuilt the
+layouts of release 1.5 byte for byte, so the frozen design's, the ECO's and
+revision A1's figures are those of release 1.5 (run 37, commit `d0c2da2`),
+and it built revision B0's layout from its synthesis to the same DEF as run
+42d. Figures on paths through the SRAMs, and power and IR drop, are
+estimates, because the SRAMs have a typical view only. B0 is held to the same
+limits and the release 1.3 power bounds, and its outline is its own (60% at
+the floorplan).
 
 | target | specification | frozen design | ECO, updated kit | revision A1 | revision B0, updated kit | status |
 |---|---|---|---|---|---|---|
@@ -73,45 +73,39 @@ because `scan_en` is 0 there.
 
 ## Status
 
-Revisions A0 and A1 are **signed off**: from a fresh checkout of release 1.5 (commit
-`d0c2da2`), `make signoff` with the release bars gave SIGNOFF PASS at `xtc`
-(the frozen design), at `xtc_eco` (the ECO onto the updated kit) and at
-`xtc_a1` (revision A1), every own check passed on all three, and the idle runs
-met their power bound (run 37). Run 39 repeated it from `b4aee2a`: all 39
-steps passed, with the same three verdicts. Release 1.4 (`2c65bba`) is revision A0, the
-tape-out base with 1,561 spare cells and a `REVISION` register on eight tie
-cells. Release 1.5 is revision A1, a metal-only change of A0's ECO layout that
-uses 11 of those spares: `REVISION` reads 0xA1, and it adds `IRQ_SET` and the
-`OVERFLOW` bit of `FRAME_ERRORS`. Some figures that release 1.4 aimed to keep
-from release 1.3 were not kept; they are marked "missed" in the table above and
-listed under Open items. The RTL of revision A0 is frozen at commit `352115b`;
+Revisions A0, A1 and B0 are **signed off**: from a fresh checkout of release
+1.6 (commit `0874ce2`), `make signoff` with the release bars gave SIGNOFF PASS
+at `xtc` (the frozen design), at `xtc_eco` (the ECO onto the updated kit), at
+`xtc_a1` (revision A1) and at `xtc_b0` (revision B0), every own check passed
+on all four, and the idle runs met their power bound (run 43). Its
+`release-sums` step found A0's and A1's netlists and final DEFs equal to
+release 1.5's, and so did a second checkout that built B0 first.
+
+Release 1.4 (`2c65bba`) is revision A0, the tape-out base with 1,561 spare
+cells and a `REVISION` register on eight tie cells. Release 1.5 (`d0c2da2`)
+is revision A1, a metal-only change of A0's ECO layout that uses 11 of those
+spares: `REVISION` reads 0xA1, and it adds `IRQ_SET` and the `OVERFLOW` bit
+of `FRAME_ERRORS`. Some figures that release 1.4 aimed to keep from release
+1.3 were not kept; they are marked "missed" in the table above and listed
+under Open items. The RTL of revision A0 is frozen at commit `352115b`;
 revision A1's RTL is A0's with `eco/a1/rtl.patch`.
 
-Revision B0 is A1's function with `REVISION` reading 0xB0, laid out anew on
-the updated kit in A0's arrangement with a lower centre channel: a die of
-2,975.28 x 1,604.80 um (4.77 mm2 against A0's 6.34 mm2) at 60% starting
-utilization. Its RTL (`build/b0/rtl`, made from `rtl/`, `eco/a1/rtl.patch` and
-`b0/rtl.patch`), synthesis (42,084 standard cells, none withdrawn) and layout
-(`make b0-gds`, settings in `flow/config_b0.tcl` and `flow/clock_config_b0.tcl`)
-are built under `build/b0`. The arrangement was chosen against a column form
-at global route (run 40), and the layout's closure is run 42. In the
-development build B0 gives **SIGNOFF PASS** at `xtc_b0` (29 checks, run 42d),
-and every own check of its final layout passes, its views included. It is
-**not yet released**: `make signoff` with the release bars from a fresh
-checkout, and a second checkout built B0 first, have not been run for it, so
-release 1.6 is still open. A step of `make signoff` (`make release-sums`)
-holds A0's and A1's netlists and final DEFs to release 1.5's sha256; with
-every shared script changed for B0, a rebuild of A0, the ECO and A1 in the
-development build still matched them.
+Release 1.6 is revision B0, A1's function with `REVISION` reading 0xB0, laid
+out anew on the updated kit in A0's arrangement with a lower centre channel:
+a die of 2,975.28 x 1,604.80 um (4.77 mm2 against A0's 6.34 mm2) at 60%
+starting utilization. Every mask is new. Its RTL (`build/b0/rtl`, made from
+`rtl/`, `eco/a1/rtl.patch` and `b0/rtl.patch`), synthesis (42,084 standard
+cells, none withdrawn) and layout (`make b0-gds`, settings in
+`flow/config_b0.tcl` and `flow/clock_config_b0.tcl`) are built under
+`build/b0`. The arrangement was chosen against a column form at global route
+(run 40), and the layout's closure is run 42.
 
 The releases, newest first, and what each one changed are listed in the
 [Release history](doc/release_history.rst).
 
 ## Open items
 
-- Revision B0 is signed off in the development build only; its release run from a fresh checkout (with A0, the ECO and A1) and the B0-first build's sums are still to be run.
 - B0's worst setup path is the core reset's release from its synchronizer to the lanes (+0.565 ns at sign-off); in the layout before the last it was the release to the slave's copies in the north channel at +0.137 ns, so the reset's release is the path that a later change of B0 should watch.
-
 - Release 1.4 misses some figures kept from release 1.3, though every one is within the specification's limits and sign-off's ([detail][open-items]).
 - The ECO's skew is 0.691 ns against the clock check's 0.7 ns, so a change that adds to it may fail that check.
 - The global route prints overflowing gcell edges in its intermediate rounds, though its final table shows none ([detail][open-items]).
