@@ -83,6 +83,12 @@ Views
 design, the ECO, A1 and B0 in 870 s, and the views check passed on each. B0's
 set read 3.324 ns of insertion on its own parasitics and on sign-off's.
 
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty ``HOME`` on a fresh clone of ``7b494ec``, the
+commit that records this run, passed in 385 s: 8 steps passed, 0 failed.
+
 Not run
 -------
 
