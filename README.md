@@ -125,7 +125,8 @@ The releases, newest first, and what each one changed are listed in the
 those of the ECO to `build/views/eco`, checks them against each other, and
 holds their parasitics to those of the sign-off run (run 10). Once revision
 A1's layout exists, it also writes A1's set to `build/a1/views`, which adds the
-patch table and the report of the masks changed against the ECO.
+patch table and the report of the masks changed against the ECO, and once
+revision B0's exists, B0's set to `build/b0/views` (run 43 wrote all four).
 Each set holds the GDS, a LEF abstract, a Liberty timing model and SPEF at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist with and without
 supply pins, a stand-alone SDC for each mode, the pin order
@@ -146,7 +147,7 @@ Only its verdict SIGNOFF PASS counts as signed off.
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages through placement |
 | `make gds` | the frozen layout through the final GDS |
 | `make eco` | the kit update and the ECO on the frozen layout (`build/eco`) |
-| `make views` | the hand-off views of both designs, and of revision A1 once its layout exists |
+| `make views` | the hand-off views of the frozen design and the ECO, and of revisions A1 and B0 once their layouts exist |
 | `make signoff` | every layout, the sign-off runs of the frozen design, the ECO and revisions A1 and B0, the own checks and the idle power runs of all four, and the release sums |
 | `make a1` | revision A1: its RTL patched in a copy, its synthesis and its layout on the ECO (`build/a1`) |
 | `make signoff-a1`, `make views-a1` | revision A1's sign-off runs and own checks alone, and its hand-off views |
