@@ -94,7 +94,9 @@ set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_cdc.load_
 set_false_path -hold -from [get_cells u_cdc.load_request*] -to [get_cells u_cdc.u_sync_load_request.stage1*]
 
 # Bound the held register values and drop their hold check. They settle two
-# core cycles before the synchronized request lets the copies take them.
+# core cycles before the synchronized request lets the copies take them, and
+# hold until its acknowledge. Revision B0 keeps them through a fabric reset,
+# while A0 and A1 clear them with it.
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_cdc.config_hold*] -to [get_cells u_cdc.config_copy*]
 set_false_path -hold -from [get_cells u_cdc.config_hold*] -to [get_cells u_cdc.config_copy*]
 
@@ -110,7 +112,9 @@ set_max_delay $crossing_delay -ignore_clock_latency -from [get_cells u_cdc.acces
 set_false_path -hold -from [get_cells u_cdc.access_request*] -to [get_cells u_cdc.u_sync_access_request.stage1*]
 
 # Bound the held write flag, address and data and drop their hold check.
-# They settle two core cycles before the synchronized request takes them.
+# They settle two core cycles before the synchronized request takes them, and
+# hold until its acknowledge. Revision B0 keeps them through a fabric reset,
+# while A0 and A1 clear them with it.
 set access_held [get_cells {u_cdc.access_write* u_cdc.access_address* u_cdc.access_wdata*}]
 set access_taken [get_cells {u_cdc.request_write* u_cdc.request_address* u_cdc.request_wdata*}]
 set_max_delay $crossing_delay -ignore_clock_latency -from $access_held -to $access_taken

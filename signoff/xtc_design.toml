@@ -33,7 +33,7 @@ reason = "Acknowledge toggles of the register load and of a core access, each sa
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.config_hold*", "u_cdc.access_write*", "u_cdc.access_address*", "u_cdc.access_wdata*"]
-reason = "Held register values and access request, stable from the request toggle until its acknowledge. The core takes them only when the synchronized request toggle differs from its acknowledge."
+reason = "Held register values and access request, written only with the request toggle and stable from it until its acknowledge. The core takes them only when the synchronized request toggle differs from its acknowledge. Revision B0 gives them no reset, so a fabric reset that clears the toggle while the core copies them leaves them whole. In A0 and A1 the fabric reset clears them, and a copy that it meets may take a mix of old bits and zeros."
 
 [[crossing]]
 scheme = "qualified"
