@@ -341,25 +341,53 @@ class Run:
             for op, a, b, c, d in self.script:
                 out.write(f"{op:02x}{a:06x}{b:08x}{c:08x}{d:08x}\n")
 
-    def save_revision(self, base, previous):
-        """A later revision shares the beats and packets of A0's run. It has its own script only
-        where that differs from the one that the revision before it runs, and otherwise reads
-        that one."""
+    def write_beats(self, folder, suffix):
+        with open(folder / f"tin{suffix}.hex", "w") as out:
+            out.write(HEADER)
+            for word, last in self.tin:
+                out.write(f"{(last << 64) | word:017x}\n")
+        with open(folder / f"tout{suffix}.hex", "w") as out:
+            out.write(HEADER)
+            for word in self.tout:
+                out.write(f"{word:016x}\n")
+        with open(folder / f"packets{suffix}.hex", "w") as out:
+            out.write(HEADER)
+            for kind, offset in self.packets:
+                out.write(f"{(kind << 28) | offset:08x}\n")
+            out.write(f"{0xF << 28:08x}\n")
+
+    def save_revision(self, previous):
+        """A later revision has its own script, and its own beats and packets, only where these
+        differ from those that the revision before it runs, and otherwise reads those."""
         self.command("END")
-        assert self.tin == base.tin and self.tout == base.tout and self.packets == base.packets, \
-            f"{self.name}: the beats or packets of {self.revision} differ from A0's"
-        path = CASES / self.name / f"script_{self.revision.lower()}.hex"
+        folder = CASES / self.name
+        suffix = f"_{self.revision.lower()}"
+        path = folder / f"script{suffix}.hex"
         if self.script == previous.script:
             path.unlink(missing_ok=True)
             self.script_file = previous.script_file
             print(f"  {self.name}: {self.revision} runs {self.script_file}")
+        else:
+            self.write_script(path)
+            self.script_file = path.name
+            changed = sum(1 for ours, theirs in zip(self.script, previous.script) if ours != theirs)
+            changed += abs(len(self.script) - len(previous.script))
+            print(f"  {self.name}: {self.revision} runs {self.script_file}, {len(self.script)} commands, "
+                  f"{changed} differing from {previous.script_file}")
+
+        # Own beats may only add events after those of the revision before, whose cases it runs too.
+        if (self.tin, self.tout, self.packets) == (previous.tin, previous.tout, previous.packets):
+            for stem in ("tin", "tout", "packets"):
+                (folder / f"{stem}{suffix}.hex").unlink(missing_ok=True)
+            self.beats_file = previous.beats_file
             return
-        self.write_script(path)
-        self.script_file = path.name
-        changed = sum(1 for ours, theirs in zip(self.script, previous.script) if ours != theirs)
-        changed += abs(len(self.script) - len(previous.script))
-        print(f"  {self.name}: {self.revision} runs {self.script_file}, {len(self.script)} commands, "
-              f"{changed} differing from {previous.script_file}")
+        assert self.tin[:len(previous.tin)] == previous.tin and self.tout[:len(previous.tout)] == previous.tout \
+            and self.packets[:len(previous.packets)] == previous.packets, \
+            f"{self.name}: the beats or packets of {self.revision} change those of {previous.revision}"
+        self.write_beats(folder, suffix)
+        self.beats_file = f"tin{suffix}.hex"
+        print(f"  {self.name}: {self.revision} reads {self.beats_file}, {len(self.tin) - len(previous.tin)} more "
+              f"input beats and {len(self.packets) - len(previous.packets)} more packets than {previous.beats_file}")
 
     def save(self):
         folder = CASES / self.name
@@ -367,19 +395,8 @@ class Run:
         self.command("END")
         self.script_file = "script.hex"
         self.write_script(folder / self.script_file)
-        with open(folder / "tin.hex", "w") as out:
-            out.write(HEADER)
-            for word, last in self.tin:
-                out.write(f"{(last << 64) | word:017x}\n")
-        with open(folder / "tout.hex", "w") as out:
-            out.write(HEADER)
-            for word in self.tout:
-                out.write(f"{word:016x}\n")
-        with open(folder / "packets.hex", "w") as out:
-            out.write(HEADER)
-            for kind, offset in self.packets:
-                out.write(f"{(kind << 28) | offset:08x}\n")
-            out.write(f"{0xF << 28:08x}\n")
+        self.beats_file = "tin.hex"
+        self.write_beats(folder, "")
         events = sum(1 for kind, _ in self.packets if kind == PACKET_EVENT)
         print(f"  {self.name}: {len(self.script)} commands, {len(self.tin)} input beats, "
               f"{len(self.packets)} packets ({events} events)")
@@ -1586,29 +1603,35 @@ def main():
         if names and name not in names:
             continue
         print(f"{name}:")
-        base = build(detector, REVISIONS[0])
-        base.save()
-        previous = base
+        previous = build(detector, REVISIONS[0])
+        previous.save()
         for revision in REVISIONS[1:]:
             run = build(detector, revision)
-            run.save_revision(base, previous)
+            run.save_revision(previous)
             previous = run
     (CASES / "README.rst").write_text(
         "Testbench cases\n===============\n\n"
         "Every file below this folder is generated by ``python3 model/make_cases.py`` from the\n"
         "reference model and must not be edited. Each run has its own folder with the script\n"
         "(``script.hex``), the input beats (``tin.hex``), the expected output beats (``tout.hex``)\n"
-        "and the expected packets (``packets.hex``). Every revision shares the beats and packets.\n"
-        "Where revision A1 expects other register values or responses than A0, the folder also\n"
-        "holds A1's script (``script_a1.hex``), and where revision B0 expects other ones than A1,\n"
-        "B0's script (``script_b0.hex``). The bench takes the first of these that the folder holds:\n\n"
-        "===============  ======================================================\n"
-        "bench define     scripts, in order of preference\n"
-        "===============  ======================================================\n"
-        "none (A0)        ``script.hex``\n"
-        "``REVISION_A1``  ``script_a1.hex``, ``script.hex``\n"
-        "``REVISION_B0``  ``script_b0.hex``, ``script_a1.hex``, ``script.hex``\n"
-        "===============  ======================================================\n")
+        "and the expected packets (``packets.hex``). Where revision A1 expects other register values\n"
+        "or responses than A0, the folder also holds A1's script (``script_a1.hex``), and where\n"
+        "revision B0 expects other ones than A1, B0's script (``script_b0.hex``). A revision that\n"
+        "sends events of its own has its own beats and packets in the same way (``tin_b0.hex``,\n"
+        "``tout_b0.hex`` and ``packets_b0.hex`` for B0), which begin with those of the revision\n"
+        "before it. The bench takes the first script, and the first set of beats and packets, that\n"
+        "the folder holds in this order:\n\n"
+        "===============  =====================================================  ===========================\n"
+        "bench define     scripts, in order of preference                        beats and packets\n"
+        "===============  =====================================================  ===========================\n"
+        "none (A0)        ``script.hex``                                         ``tin.hex``\n"
+        "``REVISION_A1``  ``script_a1.hex``, ``script.hex``                      ``tin_a1.hex``, ``tin.hex``\n"
+        "``REVISION_B0``  ``script_b0.hex``, ``script_a1.hex``, ``script.hex``   ``tin_b0.hex``,\n"
+        "                                                                        ``tin_a1.hex``, ``tin.hex``\n"
+        "===============  =====================================================  ===========================\n\n"
+        "A set of beats and packets is named by its ``tin`` file and includes the ``tout`` and\n"
+        "``packets`` files of the same suffix.\n")
+
 
 if __name__ == "__main__":
     main()
