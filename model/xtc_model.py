@@ -306,6 +306,12 @@ class Corrector:
         self.revision = revision
         self.has_irq_set = revision != "A0"
         self.has_frame_overflow = revision != "A0"
+
+        # B0 compares every trace of an event with the THRESH of its first beat. A0 and A1
+        # compare each trace with the THRESH of its own last beat, which the model takes as
+        # the one in force when the event completes.
+        self.thresh_from_first_beat = revision == "B0"
+        self.event_thresh = THRESH_RESET
         self.scan_mode = False
         self.store = CoefficientStore()
         self.ctrl = CTRL_RESET
@@ -373,6 +379,8 @@ class Corrector:
         With scan_mode at 1 no trace bank is selected, so the slot keeps the samples that it
         held, while the input unit classifies the beats that it saw."""
         for word, last in zip(words, lasts):
+            if not self.framer.dropping and self.framer.count == 0:
+                self.event_thresh = self.core_thresh
             kind, event = self.framer.accept(word, last)
             if kind == "event":
                 traces = traces_from_beats(event)
@@ -381,7 +389,8 @@ class Corrector:
                     assert stored is not None, "the slot's samples are not known"
                 else:
                     stored = self.banks[self.fill_slot] = traces
-                self.slots.append((stored, classify(traces, self.core_thresh)))
+                threshold = self.event_thresh if self.thresh_from_first_beat else self.core_thresh
+                self.slots.append((stored, classify(traces, threshold)))
                 self.fill_slot ^= 1
             elif kind == "error":
                 if not self.scan_mode:
