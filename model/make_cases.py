@@ -47,6 +47,9 @@ UPDATE_SWEEP_DATA = (xm.IRQ_FRAME_ERROR, xm.IRQ_ADAPT_DONE, 0x3)
 # core cycles for the frames, the pipelines behind them and the bank writes to finish
 SCAN_BANK_SETTLE = 300
 
+# The input waits at the first beat of this channel while THRESH changes.
+THRESH_PAUSE_CHANNEL = 26
+
 
 # Detector and events
 
@@ -386,8 +389,9 @@ class Run:
             f"{self.name}: the beats or packets of {self.revision} change those of {previous.revision}"
         self.write_beats(folder, suffix)
         self.beats_file = f"tin{suffix}.hex"
-        print(f"  {self.name}: {self.revision} reads {self.beats_file}, {len(self.tin) - len(previous.tin)} more "
-              f"input beats and {len(self.packets) - len(previous.packets)} more packets than {previous.beats_file}")
+        packets = len(self.packets) - len(previous.packets)
+        print(f"  {self.name}: {self.revision} reads {self.beats_file}, {len(self.tin) - len(previous.tin)} input beats "
+              f"and {packets} packet{'s' if packets != 1 else ''} more than {previous.beats_file}")
 
     def save(self):
         folder = CASES / self.name
@@ -521,6 +525,8 @@ def run_adapt(detector, revision):
 
     adapt_core_coupling(run)
     adapt_small_steps(run)
+    if revision == "B0":
+        adapt_thresh_in_event(run)
     return run
 
 
@@ -595,6 +601,54 @@ def adapt_small_steps(run):
     run.stop_and_settle()
     run.check_counters()
     run.check_column(hit)
+
+
+def adapt_thresh_in_event(run):
+    """THRESH rises from 1000 to 3000 while the input waits at the start of channel 26. Segments 5
+    and 29 reach 1000 and neither reaches 3000, so the event is not single-segment under either
+    value, and B0 compares every trace with the value of the first beat."""
+    low, high, pause = 1000, 3000, THRESH_PAUSE_CHANNEL * xm.SAMPLES // 4
+    run.note("thresh in event")
+    run.write_register(xm.ADDR_THRESH, low)
+    run.write_register(xm.ADDR_CTRL, xm.ctrl_word(run=True, adapt=True, rate=8))
+    run.poll(xm.ADDR_STATUS, 0, xm.STATUS_LOAD_BUSY)
+    assert run.chip.update is None
+
+    # each trace steps from -a/2 to +a/2 at sample 64, so its amplitude is a
+    amplitudes = [2 * int(run.rng.integers(-250, -4)) for _ in range(xm.CHANNELS)]
+    amplitudes[5] = amplitudes[29] = 2000
+    amplitudes[xm.CORE] = 5000
+    traces = [[-a // 2] * 64 + [a // 2] * 8 for a in amplitudes]
+    assert xm.classify(traces, low).amplitudes == amplitudes
+    assert xm.classify(traces, low).hit is None and xm.classify(traces, high).hit is None
+
+    # Compared with the live value at each trace's last beat, only segment 5 reaches its
+    # threshold, and the update would move column 5.
+    matrix = run.chip.store.matrix()
+    over = [c for c in range(xm.SEGMENTS) if amplitudes[c] >= (low if c < THRESH_PAUSE_CHANNEL else high)]
+    assert over == [5] and amplitudes[xm.CORE] >= high
+    sums = xm.adaptation_sums(traces, xm.classify(traces, low).baselines, 5)
+    entries, _ = xm.column_update(matrix, sums, 5, 8, run.chip.lfsr)
+    moved = sum(1 for i, value in entries.items() if value != matrix[i][5])
+    print(f"  adapt: the live threshold would select segment 5 and move {moved} entries of column 5")
+    assert moved >= 10
+
+    first, end = run.offer_event(traces, send=False)
+    run.send(first + pause)
+    run.command("WAIT_IN", first + pause)
+    run.arrive(first + pause)
+    run.write_register(xm.ADDR_THRESH, high)
+    run.poll(xm.ADDR_STATUS, 0, xm.STATUS_LOAD_BUSY)
+    run.send(end)
+    run.arrive()
+    assert run.chip.slots[-1][1].hit is None
+    updates, skipped = run.chip.updates, run.chip.skipped
+    run.correct(back_to_back=False)
+    run.wait_packets()
+    run.stop_and_settle()
+    assert (run.chip.updates, run.chip.skipped) == (updates, skipped)
+    run.check_counters()
+    run.check_column(5)
 
 
 def run_baseline(detector, revision):
