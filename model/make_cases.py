@@ -50,6 +50,14 @@ SCAN_BANK_SETTLE = 300
 # The input waits at the first beat of this channel while THRESH changes.
 THRESH_PAUSE_CHANNEL = 26
 
+# The request toggle of a coefficient write flips 40 ns after its address phase starts, that of
+# a CTRL load 60 ns after it, and the core copies the held values about three clk_core edges
+# later. Fabric resets from 0 to 120 ns after the address phase, 2.5 ns apart, meet every hclk
+# cycle of that window at eight phases and every clk_core cycle at four or five.
+RESET_SWEEP_STEP_PS = 2500
+RESET_SWEEP_STEPS = 49
+RESET_SWEEP_WORD = 100
+
 
 # Detector and events
 
@@ -1185,7 +1193,69 @@ def run_fabric_reset(detector, revision):
     run.check_register(xm.ADDR_EVENTS)
     run.poll(xm.ADDR_STATUS, *IDLE_STATUS)
     run.check_counters()
+    if revision == "B0":
+        fabric_reset_in_write(run)
+        fabric_reset_in_load(run)
+        run.check_counters()
     return run
+
+
+def fabric_reset_in_write(run):
+    """A fabric reset at each step from the address phase of a coefficient write to past the
+    core's write of the word: the word holds its old or its new value, and its neighbours stay."""
+    run.note("write sweep")
+    run.command("EITHER_TALLY", 0)
+    touched = []
+    for step in range(RESET_SWEEP_STEPS):
+        delay = step * RESET_SWEEP_STEP_PS
+        macro, word = step % 2, RESET_SWEEP_WORD + step
+        old = run.chip.store.words[macro][word]
+        new = old
+        while new == old:
+            new = int(run.rng.integers(0, 1 << 32))
+        run.note(f"write +{delay / 1000:g} ns")
+        run.reset(FABRIC, delay_ps=delay, flags=BACKGROUND)
+        run.write(run.cm_address(macro, word), new, EITHER)
+        run.command("WAIT_RESETS")
+        run.chip.fabric_reset()
+        run.poll(xm.ADDR_STATUS, *IDLE_STATUS)
+        run.read_either(run.cm_address(macro, word), old, new)
+        run.check_cm(macro, word - 1)
+
+        # Read the other neighbour on odd steps, so that the swept write's request toggle
+        # rises in one step and falls in the next.
+        if step % 2:
+            run.check_cm(macro, word + 1)
+        run.write_cm(macro, word, new)
+        touched.append((macro, word))
+
+    # Both outcomes must be seen, or the sweep no longer spans the write.
+    run.command("EITHER_TALLY", 1)
+    run.command("EITHER_TALLY", 2, 1)
+    for macro, word in touched:
+        run.check_cm(macro, word)
+
+
+def fabric_reset_in_load(run):
+    """A fabric reset at each step from the address phase of a CTRL write to past the core's copy
+    of CTRL and THRESH: both read their reset values afterwards."""
+    run.note("load sweep")
+    for step in range(RESET_SWEEP_STEPS):
+        delay = step * RESET_SWEEP_STEP_PS
+        run.note(f"load +{delay / 1000:g} ns")
+        run.write_register(xm.ADDR_THRESH, 0x300 + step)
+
+        # A second load on odd steps, as for the coefficient write
+        if step % 2:
+            run.write_register(xm.ADDR_THRESH, 0x380 + step)
+        run.poll(xm.ADDR_STATUS, 0, xm.STATUS_LOAD_BUSY)
+        run.reset(FABRIC, delay_ps=delay, flags=BACKGROUND)
+        run.write(xm.ADDR_CTRL, xm.ctrl_word(run=False, adapt=True, rate=step % 16), EITHER)
+        run.command("WAIT_RESETS")
+        run.chip.fabric_reset()
+        run.poll(xm.ADDR_STATUS, *IDLE_STATUS)
+        run.check_register(xm.ADDR_CTRL)
+        run.check_register(xm.ADDR_THRESH)
 
 
 def run_both_resets(detector, revision):
