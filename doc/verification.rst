@@ -18,26 +18,30 @@ Sign-off builds the bench with Verilator and runs it once for each entry of
 
     signoff run signoff/xtc.toml --only design,bench
 
-The bench expects revision A0 unless it is built with the define
-``REVISION_A1`` or ``REVISION_B0``, which the design descriptions of revision A1
+The bench expects revision A0 unless it is built with the define ``REVISION_A1``
+or ``REVISION_B0``, which the design descriptions of revision A1
 (``design_a1.json``) and revision B0 (``design_b0.json``) set for the bench. The
-generator builds every run once for each revision from the same events, and
-checks that every revision gives the same input beats and the same packets. A
-revision gets a script of its own only where it expects other register values
-or responses than the revision before it: A1's ``script_a1.hex`` where A1
-differs from A0, and B0's ``script_b0.hex`` where B0 differs from A1. A run
-takes the first script of its revision's list that its folder holds, and
-prints the script and the revision that it was written for.
+generator builds every run once for each revision. A revision gets a script of
+its own only where it expects other register values or responses than the
+revision before it: A1's ``script_a1.hex`` where A1 differs from A0, and B0's
+``script_b0.hex`` where B0 differs from A1. It gets beats and packets of its own
+(``tin_b0.hex``, ``tout_b0.hex`` and ``packets_b0.hex`` for B0) only where it
+sends events after those of the revision before it, and the generator checks
+that they begin with that revision's beats and packets. A run takes the first
+script of its revision's list that its folder holds, and the first set of beats
+and packets in the same order, with ``tin``, ``tout`` and ``packets`` in place
+of ``script``. It prints each with the revision that it was written for.
 
-========  ===============================================  ================
-revision  scripts, in order of preference                  own script in
-========  ===============================================  ================
-A0        ``script.hex``                                   every run
-A1        ``script_a1.hex``, ``script.hex``                ``framing``,
+========  ===============================================  ==================  ============
+revision  scripts, in order of preference                  own script in       own beats in
+========  ===============================================  ==================  ============
+A0        ``script.hex``                                   every run           every run
+A1        ``script_a1.hex``, ``script.hex``                ``framing``,        none
                                                            ``host``
-B0        ``script_b0.hex``, ``script_a1.hex``,            ``host``
-          ``script.hex``
-========  ===============================================  ================
+B0        ``script_b0.hex``, ``script_a1.hex``,            ``adapt``,          ``adapt``
+          ``script.hex``                                   ``fabric_reset``,
+                                                           ``host``
+========  ===============================================  ==================  ============
 
 B0 therefore runs every case of A1, the ``OVERFLOW`` case of the ``framing``
 run included. To run revision A1 or B0, make its RTL first::
@@ -55,7 +59,7 @@ cases differ from what the generator writes. A run prints each packet as it is
 received and each section of its script as it starts, and ends with
 ``BENCH PASS`` or ``BENCH FAIL``.
 
-The twelve runs simulate 21.95 ms together and must stay within the 40 s that
+The twelve runs simulate 22.17 ms together and must stay within the 40 s that
 sign-off allows. Their times for each run and revision are given in Revision
 B0 cases (Run times). Before the B0 cases they simulated 18.2 ms, and
 one after another took 17.0 s for A0 and 17.5 s for A1.
@@ -109,7 +113,7 @@ remaining six start from zeros. The findings are those of the design review
      - 16 events back to back, single- and multi-segment, with adaptation at rate 4. It prints ``FIGURE event_cycles`` and gives the activity for power.
      - R5
    * - ``adapt``
-     - 14 single-segment events on segments 5, 12 and 30 at rate 2 with a read-back of the matrix, 6 at rate 5, then the sections core coupling and small steps.
+     - 14 single-segment events on segments 5, 12 and 30 at rate 2 with a read-back of the matrix, 6 at rate 5, then the sections core coupling and small steps, and in B0 a change of ``THRESH`` within an event.
      - R1, R5, S1, S2
    * - ``baseline``
      - Flat inputs at -2,000 and +2,000 counts, one pulse at two baselines, amplitudes at and one below ``THRESH``, and a hit whose reference trace is flat (S_k of 0).
@@ -127,7 +131,7 @@ remaining six start from zeros. The findings are those of the design review
      - A core reset in a stream during a division, the marker held by ``tout_ready``, accesses during a long reset, core resets after exactly 664, 665 and 666 output beats of an event, and core resets around a column write.
      - R8, S3, S5, C3
    * - ``fabric_reset``
-     - A fabric reset during a division at rate 2, and a write and a read in the first cycle after ``hresetn`` rises.
+     - A fabric reset during a division at rate 2, and a write and a read in the first cycle after ``hresetn`` rises, and in B0 fabric resets swept over a coefficient write and a ``CTRL`` load.
      - R8, S6
    * - ``both_resets``
      - Both resets in a stream, then releases 60 ns apart in either order.
@@ -487,17 +491,20 @@ Revision B0 cases
 
 Revision B0 has the function of A1 and reads 0xB0 from ``REVISION``
 (*Suining-XTC interface*, register map). Its bench is built with
-``REVISION_B0``. Only the ``host`` run expects other values in B0 than in A1,
-in its six reads of ``REVISION``, so it is the only run with a script of its
-own. On B0 the runs take these scripts:
+``REVISION_B0``. The ``host`` run expects other values in B0 than in A1 in
+its six reads of ``REVISION``, and the ``adapt`` and ``fabric_reset`` runs end
+with sections that B0 alone runs (see Sections of B0 alone). On B0 the runs
+take these files:
 
-==============  ==================  ===========================
-run             script              written for
-==============  ==================  ===========================
-``host``        ``script_b0.hex``   B0
-``framing``     ``script_a1.hex``   A1
-the other ten   ``script.hex``      A0, and the same in A1
-==============  ==================  ===========================
+================  ==================  ====================  ===========================
+run               script              beats and packets     written for
+================  ==================  ====================  ===========================
+``host``          ``script_b0.hex``   ``tin.hex``           B0, beats A0
+``adapt``         ``script_b0.hex``   ``tin_b0.hex``        B0
+``fabric_reset``  ``script_b0.hex``   ``tin.hex``           B0, beats A0
+``framing``       ``script_a1.hex``   ``tin.hex``           A1, beats A0
+the other eight   ``script.hex``      ``tin.hex``           A0, and the same in A1
+================  ==================  ====================  ===========================
 
 Three sections were added with B0, and they run in every revision. Built for
 A0, the bench expects ERROR from every ``IRQ_SET`` write there, and the bits
@@ -528,6 +535,92 @@ exactly once in this section, at offset 4 with bit 0 written
 a form of the section that printed a note at each offset. On the same copy
 the framing sweep failed once with seeds 2 and 13, and at two adjacent offsets
 with seeds 1 and 3.
+
+Sections of B0 alone
+~~~~~~~~~~~~~~~~~~~~
+
+Revisions A0 and A1 keep both faults that the two sections below cover, so
+the sections stand in B0's scripts alone and every case file of A0 and A1
+stays as it was.
+
+In the ``fabric_reset`` run the section ``write sweep`` follows the reset in
+idle, with the corrector stopped and idle. Each of its 49 steps launches a
+fabric reset of 200 ns and then starts a host write of a new value to a CM0 or
+CM1 word (from word 100 on, the two macros in turn). The reset falls 0 to
+120 ns after the write's address phase starts, 2.5 ns later at each step. The
+write's request toggle flips 40 ns after the address phase starts and the core
+copies the held write about three ``clk_core`` edges later, so the resets land
+in every ``hclk`` cycle of the transfer at eight phases and in every
+``clk_core`` cycle at four or five. After each reset the bench waits for
+``IDLE``, reads the word, which must hold its old or its new value, reads one
+neighbour, which must be unchanged, and writes the new value. Odd steps read
+the other neighbour too, so that the swept write's request toggle rises in one
+step and falls in the next. Over the sweep both values must be read back at
+least once, and every swept word is read again at the end. The section
+``load sweep`` steps a fabric reset in the same way over a ``CTRL`` write,
+whose load request flips 60 ns after the address phase starts, after one or
+two ``THRESH`` writes have been loaded. ``CTRL`` and ``THRESH`` must then read
+their reset values.
+
+A fault of the held values does not show at the ports in these sweeps. The
+core then takes the cleared hold as a read of a counter, and the word keeps
+its old value, which the interface allows. The sweeps rely on the two
+assertions of the held values in ``xtc_cdc`` (``access_hold_check`` and
+``config_hold_check``), which fail when the held values change between the
+request toggle and the core's copy.
+
+In the ``adapt`` run the section ``thresh in event`` follows the small steps.
+``THRESH`` is set to 1000 and ``CTRL`` to ``RUN`` 1, ``ADAPT_EN`` 1 and
+``RATE`` 8, and the bench waits for ``LOAD_BUSY`` 0, with the adaptation unit
+free. In the event that follows, trace c holds -a_c/2 in samples 0 to 63
+and +a_c/2 in samples 64 to 71, so its amplitude is a_c: 2,000 on segments 5
+and 29, 5,000 on the core and -500 to -10 on every other segment. The source holds
+``tin_valid`` low after 468 beats (the first beat of channel 26), ``THRESH`` is
+written to 3000 and loaded, and the rest of the event follows. B0 compares
+every trace of an event with the ``THRESH`` in force when the event's first
+beat is taken, and so does the model for B0. Segments 5 and 29 both reach 1000
+and neither reaches 3000, so the event is not single-segment under either
+value. The corrected event must equal the model's, ``ADAPT_COUNT`` must show no
+new update and no new skip, and column 5 must read back unchanged. The
+generator checks that a compare with the live ``THRESH`` at each trace's last
+beat would select segment 5 and move all 35 entries of column 5. The section
+needs an event of its own, so B0's ``adapt`` folder holds its own beats and
+packets, which add that event to A0's.
+
+The runs below used four threads. The copies of B0's RTL with the hold
+assertions were made with the steps of ``make b0-rtl``, whose check that B0
+changes exactly one line against A1 stops it for them. A run stops at its first
+failed assertion, so the steps at which each assertion fails were found by
+running the ``fabric_reset`` run again with ``+verilator+error+limit+1000``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - RTL
+     - run
+     - result
+   * - B0 without the fixes (``b0/rtl.patch`` of release 1.6)
+     - ``adapt``
+     - FAIL, 36 errors with ``+error_limit=1000``. ``ADAPT_COUNT`` reads 0x000A_0015 where 0x000A_0014 is expected, and all 35 words of column 5 differ (the first, at 0x1008, reads 0xFF65_0002 where 0xFF5C_0002 is expected). The corrected event equals the model's.
+   * - B0 without the fixes
+     - ``fabric_reset``
+     - PASS, 28 old and 21 new words in the write sweep
+   * - B0 with the hold assertions and without the fixes
+     - ``fabric_reset``
+     - FAIL, ``xtc_cdc.sv:366: Assertion failed in xtc_tb.dut.u_cdc.access_hold_check`` at 645.560 us, in the write step of +50 ns. With the higher error limit ``access_hold_check`` fails at the 8 write steps from +50 to +67.5 ns, and ``config_hold_check`` at the 11 load steps from +67.5 to +92.5 ns.
+   * - B0 with the hold assertions and without the fixes
+     - ``crossing``
+     - FAIL, ``xtc_cdc.sv:252: Assertion failed in xtc_tb.dut.u_cdc.config_hold_check`` at 189.714 us, in the section reset in load
+   * - B0 with the hold assertions and without the fixes
+     - ``adapt``
+     - FAIL, as without the assertions
+   * - B0 with the hold assertions and both fixes
+     - all twelve
+     - PASS in three passes, 28 old and 21 new words in the write sweep
+   * - A0, and A1 (``make a1-rtl``)
+     - all twelve
+     - PASS, ``signoff/xtc.toml`` and ``signoff/xtc_a1.toml``
 
 Results
 ~~~~~~~
@@ -575,12 +668,15 @@ logs name ``script_b0.hex`` for ``host`` and ``script_a1.hex`` for
 Run times
 ~~~~~~~~~
 
-The twelve runs simulate 21.95 ms together, against 18.21 ms before the B0
+The twelve runs simulate 22.17 ms together, against 18.21 ms before the B0
 cases. The update sweep added 3.34 ms to ``host``, the scan mode banks
-section 0.23 ms to ``stop`` and the zero reference 0.17 ms to ``baseline``. Sign-off's bench check reports the sum of the
-runs' wall times as ``rtl_simulation_s``. The wall times vary by up to a half
-between passes on the same machine, so each figure below is the shortest of
-three passes, run one after another with nothing else of the project running.
+section 0.23 ms to ``stop`` and the zero reference 0.17 ms to ``baseline``.
+The sections of B0 alone add 0.12 ms to ``adapt`` and 0.09 ms to
+``fabric_reset``, and the wall times of the table were measured before them.
+Sign-off's bench check reports the sum of the runs' wall times as
+``rtl_simulation_s``. The wall times vary by up to a half between passes on
+the same machine, so each figure below is the shortest of three passes, run
+one after another with nothing else of the project running.
 
 .. list-table::
    :header-rows: 1
@@ -597,10 +693,10 @@ three passes, run one after another with nothing else of the project running.
      - 2.0
      - ``script.hex``
    * - ``adapt``
-     - 4.28
+     - 4.40
      - 4.5
      - 5.3
-     - ``script.hex``
+     - ``script_b0.hex``
    * - ``baseline``
      - 1.42
      - 1.4
@@ -627,10 +723,10 @@ three passes, run one after another with nothing else of the project running.
      - 3.4
      - ``script.hex``
    * - ``fabric_reset``
-     - 0.65
+     - 0.74
      - 0.6
      - 0.8
-     - ``script.hex``
+     - ``script_b0.hex``
    * - ``both_resets``
      - 0.80
      - 1.2
@@ -652,7 +748,7 @@ three passes, run one after another with nothing else of the project running.
      - 0.4
      - ``script.hex``
    * - total
-     - 21.95
+     - 22.17
      - 22.3
      - 27.9
      -
@@ -664,6 +760,12 @@ Whole passes of the twelve runs, one at a time, took 23.6 to 27.8 s for B0,
 jobs loaded the machine, and 32.2 s for B0 in the mutants run, whose bench
 check ran beside the coverage check. Every figure is inside the 40 s that
 sign-off allows, with 7.8 s to spare at the worst.
+
+With the sections of B0 alone, sign-off's sums for B0 on its RTL with both
+fixes were 22.0, 20.1 and 20.8 s in three passes while a layout job ran on the
+machine, and the whole command took 21.0, 19.2 and 18.9 s. B0's runs without
+these sections summed 21.8 s on the RTL without the fixes, and A0's and A1's
+runs 23.5 s and 22.6 s on their RTL.
 
 Mutants
 -------
