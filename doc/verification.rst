@@ -587,9 +587,10 @@ beat would select segment 5 and move all 35 entries of column 5. The section
 needs an event of its own, so B0's ``adapt`` folder holds its own beats and
 packets, which add that event to A0's.
 
-The runs below used four threads. The copies of B0's RTL with the hold
-assertions were made with the steps of ``make b0-rtl``, whose check that B0
-changes exactly one line against A1 stops it for them. A run stops at its first
+The runs below used four threads. Each copy of B0's RTL was made by
+``make b0-rtl`` with the patch of that row in place of ``b0/rtl.patch``: the
+patch of release 1.6, that patch with the two hold assertions added, and the
+committed patch with both fixes. A run stops at its first
 failed assertion, so the steps at which each assertion fails were found by
 running the ``fabric_reset`` run again with ``+verilator+error+limit+1000``.
 
