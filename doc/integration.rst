@@ -213,9 +213,11 @@ Revision B0
 -----------
 
 Revision B0 is a new base: every mask is new, and nothing of revision A0's or
-A1's layout is reused. It has revision A1's function and register map, and
-``REVISION`` reads 0xB0 from the same eight tie cells (bits 4, 5 and 7 from
-``HI``). B0 is synthesized and laid out on the updated kit, so it holds none of
+A1's layout is reused. It has revision A1's register map and function, with
+the two outcomes that the interface lists for B0 (one ``THRESH`` for each
+event, and no other coefficient word changed by a fabric reset during a host
+access). ``REVISION`` reads 0xB0 from the same eight tie cells (bits 4, 5 and
+7 from ``HI``). B0 is synthesized and laid out on the updated kit, so it holds none of
 the five withdrawn cells, and its parasitics and timing views come from the
 extraction rules with 10% more capacitance on met1 to met4. It has no ECO stage
 of its own.
@@ -247,8 +249,8 @@ When you replace A0 or A1 with B0, you change:
   timing model, parasitics and LEF replace A0's or A1's whole;
 - software that reads ``REVISION``, which sees 0xB0.
 
-The constraints, modes, clocks, port budgets, the register map and the
-behaviour at the ports are A1's. B0's spare cells are listed in its own spare
+The constraints, modes, clocks, port budgets and the register map are A1's,
+and so is the behaviour at the ports but for those two outcomes. B0's spare cells are listed in its own spare
 table, and a later metal change of B0 starts from B0's final database.
 
 Hand-off views

@@ -99,14 +99,16 @@ core reset. SRAM contents are undefined at power-up and kept over both resets.
 - ``RUN`` starts (1) and stops (0) the corrector.
 - ``ADAPT_EN`` lets single-segment events adapt the matrix.
 - ``RATE`` sets the update step 2^-RATE, 0 to 15. Its reset value is 8.
-- ``THRESH`` is compared with each trace's amplitude (``a_c >= THRESH``).
+- ``THRESH`` is unsigned and is compared with each trace's amplitude
+  (``a_c >= THRESH``).
 - ``IDLE`` is 1 when the corrector is stopped and idle as the specification
   defines it, seen through a synchronizer. It is 0 while the core is in reset.
 - ``CORE_RESET`` is 1 while the fabric side sees the core domain in reset. It is
   1 after ``hresetn`` until the synchronizer has seen the core.
 - ``LOAD_BUSY`` is 1 while a load of ``CTRL`` and ``THRESH`` into the core is in
   flight.
-- ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1.
+- ``irq`` is a register that follows ``IRQ_STATUS & IRQ_ENABLE`` one ``hclk``
+  cycle later.
 - A write of 1 to a bit of ``IRQ_SET`` sets that bit of ``IRQ_STATUS`` exactly
   as its event does, so ``irq`` follows through ``IRQ_ENABLE``. Bits 31:2 are
   ignored. The write gets a zero-wait OKAY, and a read returns 0 with OKAY.
@@ -118,9 +120,12 @@ core reset. SRAM contents are undefined at power-up and kept over both resets.
   0x000000B0 in revision B0, the same value after every reset and at any time.
   A write to it, as to ``ID`` and ``STATUS``, gets OKAY and changes nothing.
 
-Revision B0 has revision A1's register map, fields and conflicts, and differs
-from it in ``REVISION`` alone. Software tells the three revisions apart by
-``REVISION`` and by nothing else. The register features follow from it:
+Revision B0 has revision A1's register map and fields. It differs from A1 in
+``REVISION`` and in two outcomes: every trace of an event is compared with the
+``THRESH`` in force when the event's first beat is taken, and a fabric reset
+during a host access changes no coefficient word but the one addressed (see the
+conflicts below). Software tells the three revisions apart by ``REVISION`` and
+by nothing else. The register features follow from it:
 
 ========  ============  ==================  ==========================
 revision  ``REVISION``  ``IRQ_SET``         ``FRAME_ERRORS[16]``
@@ -154,9 +159,11 @@ core register, write             ERROR                       one
 
 A write to ``CTRL`` or ``THRESH`` completes at once. The register file then
 starts a load of both registers into the core, which ends within 8 hclk cycles
-and 4 clk_core cycles. A write during a load is loaded by a second load after
-the first. A coefficient write is allowed only while ``CTRL.RUN`` is 0, no load
-is in flight, ``STATUS.IDLE`` is 1 and the core is not in reset.
+and 4 clk_core cycles. The load is in flight, and ``LOAD_BUSY`` reads 1, from
+the cycle after the write's data phase. A write during a load is loaded by a
+second load after the first. A coefficient write is allowed only while
+``CTRL.RUN`` is 0, no load is in flight, ``STATUS.IDLE`` is 1 and the core is
+not in reset.
 
 Conflicts and their outcomes
 ----------------------------
@@ -174,6 +181,10 @@ host access to a core register or CM while the  ERROR
 core domain is in reset
 core reset while a host access is in flight     ERROR; a write may or may not have landed, and
                                                 the word holds its old or its new value
+fabric reset while a host access is in flight   a write may or may not land; the word holds its
+(B0)                                            old or its new value, and no other word changes
+core reset while an adaptation update writes    each word of the column holds its old or its
+its column                                      new value
 write to CTRL while a load is in flight         loaded after the first load ends
 write to CTRL while the core is in reset        accepted; loaded when the core leaves reset
 beat on ``tin_`` during a core reset            not accepted (``tin_ready`` low)

@@ -218,7 +218,8 @@ The input classifies each event as it arrives. For each trace c::
 
 The 37 baselines b_c stay with the slot. An event is single-segment, with hit
 segment k, when exactly one segment c in 0 to 35 has a_c >= ``THRESH`` and the
-core has a_36 >= ``THRESH``.
+core has a_36 >= ``THRESH``. Every trace of an event is compared with the
+``THRESH`` in force when the event's first beat is taken.
 
 Adaptation
 ----------
@@ -265,9 +266,8 @@ M[k][k] and the core row M[36][k] are never updated. If S_k is zero, the update
 is abandoned and nothing is written.
 
 The 35 new entries are written through port 0 as soon as the sequencer is
-between events, and always before the next event's first frame, so an event
-never sees a partly updated matrix. The sequencer does not start an event while
-a write is pending. A completed write increments ``ADAPT_COUNT.UPDATES`` and
+between events, and always before the next event's first frame. The sequencer
+does not start an event while a write is pending. A completed write increments ``ADAPT_COUNT.UPDATES`` and
 sets ``IRQ_STATUS.ADAPT_DONE``. The computation takes at most 4,000 cycles. In
 back-to-back streaming the event after a selected one therefore finds the unit
 busy, and the one after that can be selected again.
@@ -278,10 +278,10 @@ Run, stop and idle
 ``CTRL.RUN`` starts and stops the corrector. While it is 0, ``tin_ready`` is
 low, the event in correction is completed, and no new event starts. Complete
 events that wait in a slot are corrected after the next start. The corrector is
-idle when ``RUN`` is 0, no event is in correction or in the output pipeline, and
-the adaptation unit holds no sums, division or pending write. A stop therefore
-completes a pending update, division and write included, before
-``STATUS.IDLE`` rises.
+idle when ``RUN`` is 0, no event is in correction or in the output pipeline, up
+to its last beat leaving on ``tout_``, and the adaptation unit holds no sums,
+division or pending write. A stop therefore completes a pending update,
+division and write included, before ``STATUS.IDLE`` rises.
 
 Host access
 -----------
@@ -332,9 +332,12 @@ Revision B0
 Revision B0 has revision A1's function, and ``REVISION`` reads 0xB0. It is a
 new base: synthesized and laid out anew, with every mask new, on the updated
 kit, in an outline about a quarter smaller than revision A0's. Its RTL is
-revision A1's with the revision value changed, a one-line change kept beside
-A1's patch and applied to a copy at build time. The register map, the conflicts
-and the resets are revision A1's.
+revision A1's with B0's patch (``b0/rtl.patch``) applied to a copy at build
+time. The patch changes the revision value, leaves the held buses of the
+crossing out of the fabric reset (see Crossings), and has the input take
+``THRESH`` with each event's first beat (see Classification). The register map
+and the resets are revision A1's, and the interface lists the outcomes in which
+B0 differs.
 
 B0 uses the updated kit from synthesis on. No stage may use the five withdrawn
 cells, and every extraction uses the rules with 10% more capacitance on met1 to
@@ -424,8 +427,11 @@ interrupt events         to fabric  toggle with acknowledge; events that meet
 fabric reset             to core    reset synchronizer
 =======================  =========  ============================================
 
-Every crossing path is bounded by ``set_max_delay`` of at most 12.0 ns, the
-specification's limit, with the hold check removed.
+The held buses to the core change only with their request and are not cleared
+by the fabric reset, so the core never copies a bus that is changing. The held
+answer is cleared by the fabric reset only after ``hresetn`` has cleared the
+fabric side that takes it. Every crossing path is bounded by ``set_max_delay``
+of at most 12.0 ns, the specification's limit, with the hold check removed.
 
 Resets
 ------
@@ -465,7 +471,7 @@ both together               Each domain as above.
 ==========================  ===================================================
 
 Each reset must stay asserted for at least 200 ns with both clocks running. That
-is 8 cycles of ``hclk`` and 16 of ``clk_core``, enough for the other domain's
+is 10 cycles of ``hclk`` and 16 of ``clk_core``, enough for the other domain's
 synchronizers and every handshake to clear.
 
 Scan and clock gates
