@@ -194,8 +194,15 @@ while {[gets $input_file line] >= 0} {
     # reached.
     set flop_entries [lsearch -all -inline -index 0 $cells $spare_flop]
     set cells [lsearch -all -inline -not -index 0 $cells $spare_flop]
+
+    # Put the clock gate and its buffer side by side in the middle with the
+    # flip-flops, where legalization moves cells least. A gate's recipe needs
+    # the buffer within 20 um, and legalization can split a pair at a
+    # cluster's end across several rows.
+    set gate_entries [lsearch -all -inline -regexp -index 0 $cells "^($spare_gate|$spare_gate_buffer)\$"]
+    set cells [lsearch -all -inline -not -regexp -index 0 $cells "^($spare_gate|$spare_gate_buffer)\$"]
     set middle [expr {[llength $cells] / ($shape eq "column" ? 2 : 4)}]
-    set cells [linsert $cells $middle {*}$flop_entries]
+    set cells [linsert $cells $middle {*}$gate_entries {*}$flop_entries]
     set tied {}
     set part 0
     foreach entry $cells {
