@@ -1065,16 +1065,17 @@ that feeds a gate's enable to 0, pattern 2 sets them to 1, and every other bit
 is random. Each pattern is shifted in with ``scan_en`` at 1, ``scan_en`` falls
 in the low phase before one capture edge on both clocks, and the next pattern
 shifts the capture out. Just before the capture edge the bench samples every
-gate's GATE and SCE and every register's D and Q, through references that the
-check writes for the netlist in hand.
+gate's GATE and SCE and every register's D, data enable (DE) and Q, through
+references that the check writes for the netlist in hand. A register without a
+DE pin counts as enabled.
 
 =========================================  ==================================================
 rule                                       failure
 =========================================  ==================================================
-behind a gate whose GATE was 0             the register shifts out anything but its loaded
-                                           value
+behind a gate whose GATE was 0, or with    the register shifts out anything but its loaded
+DE 0                                       value
 on a free-running clock or behind open     the register shifts out anything but its D
-gates
+gates, with DE 1
 every gate in the capture cycle            SCE is not 0
 lanes, deconvolution and adaptation gates  not seen both closed and open
 registers behind closed gates              none had a D that differed from its value
@@ -1099,7 +1100,13 @@ REVISION RTL with the gates on              31          FAIL    SCE 1 on 31 of 3
 ``scan_mode``, placed and stitched                              behind a closed gate took D, held 0
 release 1.4 RTL, placed and stitched        31          PASS    held 9,093, 2,432 not judged
 release 1.4 RTL, final                      281         PASS    held 9,093, 2,432 not judged
+B0 with the held crossing buses without     326         FAIL    473 captures with DE 0 counted as behind
+reset, final, before the check read DE                          open gates that did not take D
 ==========================================  ==========  ======  =========================================
+
+The held buses of the crossing have no reset in B0, so synthesis maps them to
+flip-flops with a data enable pin (``sedfxtp``), which keep their value with DE
+at 0 under an open clock. The check read DE from then on.
 
 On the final netlist of the release 1.4 RTL the 143,968 captures split into
 78,779 that took D and 62,757 that kept their value behind a closed gate. The

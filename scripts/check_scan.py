@@ -430,14 +430,18 @@ def escaped(name):
     return f"scan_capture_tb.dut.\\{name} "
 
 
-def write_probes(path, gates, flops):
-    """A module that writes each gate's GATE and SCE and each register's D and Q, a line each."""
+def write_probes(path, gates, flops, enabled):
+    """A module that writes each gate's GATE and SCE and each register's D, data enable and Q, a line
+    each. A register without a DE pin reads 1 for its data enable."""
     lines = ["// Probes of one netlist for the scan capture bench", "", "module scan_capture_probes;", "",
              "  task automatic record(input int fd);"]
-    for label, names, pin in (("gate", gates, "GATE"), ("sce", gates, "SCE"), ("d", flops, "D"), ("q", flops, "Q")):
+    for label, names, pin in (("gate", gates, "GATE"), ("sce", gates, "SCE"), ("d", flops, "D"), ("de", flops, "DE"),
+                              ("q", flops, "Q")):
         lines.append(f'    $fwrite(fd, "{label} ");')
         for first in range(0, len(names), 128):
-            part = ", ".join(f"{escaped(name)}.{pin}" for name in names[first:first + 128])
+            terms = [f"{escaped(name)}.{pin}" if pin != "DE" or name in enabled else "1'b1"
+                     for name in names[first:first + 128]]
+            part = ", ".join(terms)
             lines.append(f'    $fwrite(fd, "%b", {{{part}}});')
         lines.append('    $fwrite(fd, "\\n");')
     lines += ["  endtask", "", "endmodule", ""]
@@ -479,7 +483,8 @@ def read_captures(path, patterns, shifts, gates, flops):
         if index >= len(lines) or lines[index] != f"pattern {pattern}":
             raise CheckError(f"{path}: pattern {pattern} is missing")
         index += 1
-        for label, count in (("gate", len(gates)), ("sce", len(gates)), ("d", len(flops)), ("q", len(flops))):
+        for label, count in (("gate", len(gates)), ("sce", len(gates)), ("d", len(flops)), ("de", len(flops)),
+                             ("q", len(flops))):
             words = lines[index].split() if index < len(lines) else []
             if len(words) != 2 or words[0] != label or not re.fullmatch(rf"[01xz]{{{count}}}", words[1]):
                 raise CheckError(f"{path}: pattern {pattern} has no readable line of {count} {label} values")
@@ -527,7 +532,9 @@ def capture(args, netlist, masters, chains, work):
     result_file = work / "capture_out.txt"
     probe_file = work / "scan_capture_probes.sv"
     load_file.write_text("".join(f"{value:02x}\n" for load in loads for value in load))
-    write_probes(probe_file, gates, flops)
+    enabled = {flop for flop in flops if "DE" in masters[netlist.instances[flop][0]]["pins"]}
+    say(CHECK, f"capture: {len(enabled)} registers have a data enable pin (DE)")
+    write_probes(probe_file, gates, flops, enabled)
     if result_file.exists():
         result_file.unlink()
 
@@ -563,20 +570,22 @@ def capture(args, netlist, masters, chains, work):
             seen = out if out not in "01" else str(int(out) ^ int(parity) ^ int(inverted))
             before = record["q"][index]
             data = record["d"][index]
+            enable = record["de"][index]
             if before != loaded:
                 counts["loaded_wrong"] += 1
                 examples.setdefault("loaded_wrong", f"{flop} in pattern {pattern}: loaded {loaded}, holds {before}")
             states = [record["gate"][gate_index[gate]] for gate in clocks[flop][0]]
-            if "0" in states:
+            if "0" in states or enable == "0":
                 if seen == loaded:
                     counts["held"] += 1
                     if data in "01" and data != loaded:
                         counts["held_differing"] += 1
                 else:
                     counts["changed"] += 1
-                    examples.setdefault("changed", f"{flop} behind {clocks[flop][0][states.index('0')]} in pattern "
-                                        f"{pattern}: GATE 0, kept {loaded} expected, D {data}, shifted out {seen}")
-            elif any(state not in "01" for state in states) or data not in "01":
+                    stop = f"behind {clocks[flop][0][states.index('0')]}" if "0" in states else "with DE 0"
+                    examples.setdefault("changed", f"{flop} {stop} in pattern {pattern}: kept {loaded} expected, "
+                                        f"D {data}, shifted out {seen}")
+            elif any(state not in "01" for state in states) or data not in "01" or enable != "1":
                 counts["unknown"] += 1
             elif seen == data:
                 counts["captured"] += 1
@@ -616,7 +625,7 @@ def capture(args, netlist, masters, chains, work):
 
     judged = len(flops) * patterns
     say(CHECK, f"capture: {judged} register captures, {counts['captured']} took D behind an open gate, "
-        f"{counts['held']} kept their value behind a closed gate ({counts['held_differing']} of them against "
+        f"{counts['held']} kept their value behind a closed gate or with DE 0 ({counts['held_differing']} of them against "
         f"a different D), {counts['unknown']} not judged for an unknown D or enable")
     if test_enable_high:
         failures.append(f"SCE was not 0 in a capture cycle on {len(test_enable_high)} of {len(gates)} clock gates, "
@@ -625,7 +634,7 @@ def capture(args, netlist, masters, chains, work):
         failures.append(f"{counts['loaded_wrong']} registers did not hold their shifted-in value before capture, "
                         f"such as {examples['loaded_wrong']}")
     if counts["changed"]:
-        failures.append(f"{counts['changed']} registers behind a closed gate changed in the capture cycle, "
+        failures.append(f"{counts['changed']} registers behind a closed gate or with DE 0 changed in the capture cycle, "
                         f"such as {examples['changed']}")
     if counts["missed"]:
         failures.append(f"{counts['missed']} registers behind open gates did not take D, such as {examples['missed']}")
