@@ -38,14 +38,20 @@ Power
 The supplies are ``vccd1`` and ``vssd1`` at 1.8 V. Connect them at the ends of
 the block's met5 straps on the east and west edges. The feed points are the
 204 strap ends listed in ``signoff/xtc_sources.toml`` (the ECO's grid is the
-same, ``signoff/xtc_eco_sources.toml``). The static IR-drop figures of the
-block assume exactly those feed points.
+same, ``signoff/xtc_eco_sources.toml``), and B0's the 152 listed in
+``signoff/xtc_b0_sources.toml``. The static IR-drop figures of the block
+assume exactly those feed points.
 
-The limit of 3% of the supply is shared between the levels, because the drops
-add. Inside the block the worst rail drops 0.76% (13.8 mV) at the workload's
-power, with 4 mW for each SRAM, on the frozen design and on the ECO alike. The
-block therefore uses about a quarter of the limit, and your grid may drop the
-remaining 2.2% (40 mV) to the feed points.
+The limit of 3% of the supply (54 mV) is shared between the levels, because
+the drops add. Inside the block the worst rail drops, at the workload's power
+with 4 mW for each SRAM:
+
+==================================  ===============  ==========================
+revision                            block            left for your grid
+==================================  ===============  ==========================
+A0 (frozen and ECO) and A1          0.53% (9.6 mV)   2.47% (44.4 mV)
+B0                                  0.57% (10.2 mV)  2.43% (43.8 mV)
+==================================  ===============  ==========================
 
 Clocks and resets
 -----------------
