@@ -830,6 +830,8 @@ def run_stop(detector, revision):
     run.check_matrix()
 
     stop_scan_mode(run)
+    if revision == "B0":
+        stop_run_in_load(run)
     return run
 
 
@@ -894,6 +896,45 @@ def stop_scan_banks(run):
     run.wait_packets()
     run.stop_and_settle()
     run.check_counters()
+
+
+def stop_run_in_load(run):
+    """An event waits in a slot while the corrector is stopped and idle, and two back-to-back
+    CTRL writes set RUN to 1 and then to 0. The second write comes during the first load, so the
+    first load carries RUN 1 to the core, which starts the event and completes it after the
+    second load has stopped it."""
+    run.note("run in load")
+    stopped = xm.ctrl_word(run=False, adapt=False, rate=3)
+    started = stopped | xm.CTRL_RUN
+    run.write_register(xm.ADDR_CTRL, started)
+
+    # hold the first event between frames while the second fills the other slot
+    run.command("SINK", SINK_HOLD)
+    run.offer_event(multiple(run))
+    run.offer_event(multiple(run))
+    run.command("WAIT_IN", run.limit)
+    run.arrive()
+    run.write_register(xm.ADDR_CTRL, stopped)
+    run.command("SINK", SINK_READY)
+    run.correct(1, back_to_back=False)
+    run.wait_packets()
+    run.poll(xm.ADDR_STATUS, *IDLE_STATUS)
+    run.command("CHECK_PACKETS", len(run.packets))
+    run.check_counters()
+    assert len(run.chip.slots) == 1
+
+    # start the waiting event under the first load alone
+    run.pipeline([("write", xm.ADDR_CTRL, started, OKAY), ("write", xm.ADDR_CTRL, stopped, OKAY)])
+    run.chip.write_register(xm.ADDR_CTRL, started)
+    assert run.chip.core_ctrl & xm.CTRL_RUN
+    run.correct(back_to_back=False)
+    run.chip.write_register(xm.ADDR_CTRL, stopped)
+
+    # LOAD_BUSY stays 1 until the event has started, so IDLE comes after its last beat
+    run.poll(xm.ADDR_STATUS, *IDLE_STATUS)
+    run.command("CHECK_PACKETS", len(run.packets))
+    run.check_counters()
+    run.check_register(xm.ADDR_CTRL)
 
 
 def run_framing(detector, revision):
