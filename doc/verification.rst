@@ -38,9 +38,9 @@ revision  scripts, in order of preference                  own script in       o
 A0        ``script.hex``                                   every run           every run
 A1        ``script_a1.hex``, ``script.hex``                ``framing``,        none
                                                            ``host``
-B0        ``script_b0.hex``, ``script_a1.hex``,            ``adapt``,          ``adapt``
-          ``script.hex``                                   ``fabric_reset``,
-                                                           ``host``
+B0        ``script_b0.hex``, ``script_a1.hex``,            ``adapt``,          ``adapt``,
+          ``script.hex``                                   ``fabric_reset``,   ``stop``
+                                                           ``host``, ``stop``
 ========  ===============================================  ==================  ============
 
 B0 therefore runs every case of A1, the ``OVERFLOW`` case of the ``framing``
@@ -59,7 +59,7 @@ cases differ from what the generator writes. A run prints each packet as it is
 received and each section of its script as it starts, and ends with
 ``BENCH PASS`` or ``BENCH FAIL``.
 
-The twelve runs simulate 22.17 ms together and must stay within the 40 s that
+The twelve runs simulate 22.39 ms together and must stay within the 40 s that
 sign-off allows. Their times for each run and revision are given in Revision
 B0 cases (Run times). Before the B0 cases they simulated 18.2 ms, and
 one after another took 17.0 s for A0 and 17.5 s for A1.
@@ -122,7 +122,7 @@ remaining six start from zeros. The findings are those of the design review
      - ``tout_ready`` low for long stretches, then ready 4 of 5, 5 of 7, 2 of 19 and at random.
      - R3
    * - ``stop``
-     - A stop during a division, a refused coefficient write, a host matrix with saturating rows, a restart, a column write and host writes to CM0 and CM1 with ``scan_mode`` at 1, and an event that arrives with ``scan_mode`` at 1.
+     - A stop during a division, a refused coefficient write, a host matrix with saturating rows, a restart, a column write and host writes to CM0 and CM1 with ``scan_mode`` at 1, an event that arrives with ``scan_mode`` at 1, and in B0 a waiting event started by a ``RUN`` of 1 that lasts one load.
      - R4, C3
    * - ``framing``
      - Early, late and missing ``tin_last``, ``tin_last`` on beat 0, a core reset after 300 beats with the source resuming at beat 300, ``FRAME_ERRORS`` saturation with ``OVERFLOW``, and a core reset in a stream that clears both.
@@ -428,7 +428,7 @@ Scan mode and the SRAM ports
 The specification holds every SRAM chip select inactive while ``scan_mode`` is
 1 (*Suining-XTC specification*, Scan and clock gates), so a write in test mode
 changes nothing and a read returns an undefined value. The bench holds
-``scan_mode`` at 0 except in the last two sections of the ``stop`` run.
+``scan_mode`` at 0 except in the two scan mode sections of the ``stop`` run.
 
 In the section ``scan mode`` a single-segment event on segment 6 is corrected
 with adaptation on. Once its last output beat has left, ``scan_mode`` rises,
@@ -492,9 +492,9 @@ Revision B0 cases
 Revision B0 has the function of A1 and reads 0xB0 from ``REVISION``
 (*Suining-XTC interface*, register map). Its bench is built with
 ``REVISION_B0``. The ``host`` run expects other values in B0 than in A1 in
-its six reads of ``REVISION``, and the ``adapt`` and ``fabric_reset`` runs end
-with sections that B0 alone runs (see Sections of B0 alone). On B0 the runs
-take these files:
+its six reads of ``REVISION``, and the ``adapt``, ``fabric_reset`` and
+``stop`` runs end with sections that B0 alone runs (see Sections of B0 alone).
+On B0 the runs take these files:
 
 ================  ==================  ====================  ===========================
 run               script              beats and packets     written for
@@ -502,8 +502,9 @@ run               script              beats and packets     written for
 ``host``          ``script_b0.hex``   ``tin.hex``           B0, beats A0
 ``adapt``         ``script_b0.hex``   ``tin_b0.hex``        B0
 ``fabric_reset``  ``script_b0.hex``   ``tin.hex``           B0, beats A0
+``stop``          ``script_b0.hex``   ``tin_b0.hex``        B0
 ``framing``       ``script_a1.hex``   ``tin.hex``           A1, beats A0
-the other eight   ``script.hex``      ``tin.hex``           A0, and the same in A1
+the other seven   ``script.hex``      ``tin.hex``           A0, and the same in A1
 ================  ==================  ====================  ===========================
 
 Three sections were added with B0, and they run in every revision. Built for
@@ -539,9 +540,11 @@ with seeds 1 and 3.
 Sections of B0 alone
 ~~~~~~~~~~~~~~~~~~~~
 
-Revisions A0 and A1 keep both faults that the two sections below cover, so
-the sections stand in B0's scripts alone and every case file of A0 and A1
-stays as it was.
+Revisions A0 and A1 keep both faults that the fabric reset sweeps and the
+``THRESH`` change below cover, so these sections stand in B0's scripts alone
+and every case file of A0 and A1 stays as it was. The third section, run in
+load, checks a rule that A0 and A1 meet as well. It stands in B0's script
+alone because the case files of A0 and A1 are those of released silicon.
 
 In the ``fabric_reset`` run the section ``write sweep`` follows the reset in
 idle, with the corrector stopped and idle. Each of its 49 steps launches a
@@ -623,6 +626,79 @@ running the ``fabric_reset`` run again with ``+verilator+error+limit+1000``.
      - all twelve
      - PASS, ``signoff/xtc.toml`` and ``signoff/xtc_a1.toml``
 
+In the ``stop`` run the section ``run in load`` follows the scan mode banks.
+It checks the interface's rule that a write during a load is loaded by a
+second load after the first. ``CTRL`` is written with ``RUN`` 1, ``ADAPT_EN``
+0 and ``RATE`` 3 while the sink holds ``tout_ready`` low. Of two
+multi-segment events, the first fills the output and waits between frames,
+and the second arrives whole in the other slot. ``RUN`` is then written 0 and
+the sink takes every beat, so the first event completes and the second stays
+in its slot. Once ``IDLE`` is 1, the packet count and ``EVENTS`` must show the
+first event alone.
+
+Two pipelined ``CTRL`` writes follow, ``RUN`` 1 and then ``RUN`` 0, whose data
+phases end in consecutive ``hclk`` cycles. The second write falls in the load
+of the first, so the core must hold ``RUN`` at 1 from the first load's copy to
+the second's. In that time the acknowledge and the second request each cross
+two synchronizer stages, which takes six or seven ``clk_core`` cycles, and the
+sequencer starts a waiting event in the first cycle in which it sees ``RUN``
+at 1. The event then completes with ``RUN`` at 0. ``LOAD_BUSY`` stays 1 until
+the second load ends, when the event has already started, so the wait for
+``IDLE`` ends after its last beat. The second packet must equal the model's,
+and the packet count, ``EVENTS`` and ``CTRL`` (``RUN`` 0) are read. The model
+loads each write on its own and starts the event between the two writes. The
+section adds two events to A0's, so B0's ``stop`` folder holds its own beats
+and packets.
+
+The section kills a mutant that survived every run before it:
+``xtc_cdc.sv:155: u_cdc.load_start inverted as the condition of
+'config_hold <= cfg_h;'``. The held bus then follows the register file in
+every ``hclk`` cycle but the one in which a load starts. It still holds
+``RUN`` 0 when the first load starts and takes the second write's ``RUN`` 0
+one cycle later, before the core copies it, so ``RUN`` never reaches the core
+as 1 and the event stays in its slot. On a copy of B0's RTL with the mutant
+and without ``config_hold_check``, because the mutants check reads the RTL
+without assertions, the ``stop`` run fails and the other eleven pass::
+
+    xtc_tb: ERROR at 1851.049 us (core cycle 152726): 12 packets received, expected 13 so far
+    xtc_tb: ERROR at 1851.229 us (core cycle 152741): read of 0020: expected 0000000c (mask ffffffff), got 0000000b
+    xtc_tb: ERROR at 4275.681 us (core cycle 352778): watchdog: no progress for 200000 core cycles
+    BENCH FAIL (3 errors, test stop)
+
+With ``config_hold_check`` left in, the same copy fails every run at that
+assertion (``xtc_cdc.sv:263``) in the first load of the bring-up, at
+135.562 us in the ``stop`` run, because the bus changes between the request
+and the core's copy at every load.
+
+The scratch files below are copies of ``design_b0.json`` and
+``signoff/xtc_b0.toml`` under ``build``, and are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - bench and design
+     - command
+     - result
+   * - B0 on B0's RTL
+     - ``signoff run signoff/xtc_b0.toml --only design,bench -j 4 --out build/so_bench_b0_run1``
+     - PASS, 12 of 12 runs, ``rtl_simulation_s`` 21.0 s
+   * - B0 on the mutant copy without ``config_hold_check``
+     - ``signoff run build/mutant155/xtc_b0_mutant.toml --only design,bench -j 4 --out build/so_bench_mutant155``
+     - FAIL in ``stop`` alone, 3 errors as above
+   * - B0 on the mutant copy with ``config_hold_check``
+     - the same, in a first pass into the same folder
+     - FAIL in all twelve runs at ``config_hold_check``
+   * - B0 on A1's RTL
+     - ``signoff run build/b0_on_a1/xtc_b0_on_a1.toml --only design,bench -j 4 --out build/so_b0_on_a1_run_in_load``
+     - ``stop`` PASS. ``host`` fails on ``REVISION`` (0x0000_00A1 for 0x0000_00B0) and ``adapt`` on the ``THRESH`` change (``ADAPT_COUNT`` 0x000A_0015 for 0x000A_0014), as before.
+   * - A0 on A0's RTL
+     - ``signoff run signoff/xtc.toml --only design,bench -j 4 --out build/so_bench_a0``
+     - PASS, 12 of 12 runs, ``rtl_simulation_s`` 20.1 s
+   * - A1 on A1's RTL
+     - ``signoff run signoff/xtc_a1.toml --only design,bench -j 4 --out build/so_bench_a1``
+     - PASS, 12 of 12 runs, ``rtl_simulation_s`` 19.8 s
+
 Results
 ~~~~~~~
 
@@ -669,11 +745,12 @@ logs name ``script_b0.hex`` for ``host`` and ``script_a1.hex`` for
 Run times
 ~~~~~~~~~
 
-The twelve runs simulate 22.17 ms together, against 18.21 ms before the B0
+The twelve runs simulate 22.39 ms together, against 18.21 ms before the B0
 cases. The update sweep added 3.34 ms to ``host``, the scan mode banks
 section 0.23 ms to ``stop`` and the zero reference 0.17 ms to ``baseline``.
-The sections of B0 alone add 0.12 ms to ``adapt`` and 0.09 ms to
-``fabric_reset``, and the wall times of the table were measured before them.
+The sections of B0 alone add 0.12 ms to ``adapt``, 0.09 ms to
+``fabric_reset`` and 0.22 ms to ``stop``, and the wall times of the table were
+measured before them.
 Sign-off's bench check reports the sum of the runs' wall times as
 ``rtl_simulation_s``. The wall times vary by up to a half between passes on
 the same machine, so each figure below is the shortest of three passes, run
@@ -709,10 +786,10 @@ one after another with nothing else of the project running.
      - 1.2
      - ``script.hex``
    * - ``stop``
-     - 1.76
+     - 1.98
      - 1.7
      - 3.1
-     - ``script.hex``
+     - ``script_b0.hex``
    * - ``framing``
      - 2.41
      - 2.2
@@ -749,7 +826,7 @@ one after another with nothing else of the project running.
      - 0.4
      - ``script.hex``
    * - total
-     - 22.17
+     - 22.39
      - 22.3
      - 27.9
      -
@@ -789,14 +866,49 @@ without it. A1's patch moves one mutant of the draw: on A1's RTL the ``host``
 run catches ``write_irq_set`` stuck at 0, and A0's ``u_tin.channel[3]`` stuck at
 0 drops out. Every other mutant and verdict is the same on both.
 
-With the B0 cases the runs catch 28 of 30 and 16 of 20 on B0's RTL
+With the B0 cases the runs caught 28 of 30 and 16 of 20 on B0's RTL
 (``build/so_b0_mut2``, 471 s) and on A1's (``build/so_a1_mut``, before the
-zero reference), with 3 and 2 proved equivalent. B0's patch changes only the
-value of ``REVISION``, so its draw is A1's. The six survivors are those of the
-table below without the ``scan_mode`` mutant, which the ``stop`` run catches,
-and each stays for the reason given there. No mutant of the draw falls on a
-trace bank's chip select, so the scan mode banks section moves no count. The
-planted copies in Scan mode and the SRAM ports show that it catches one.
+zero reference), with 3 and 2 proved equivalent. B0's patch then changed only
+the value of ``REVISION``, so its draw was A1's.
+
+B0's patch now also changes ``xtc_cdc.sv`` (the held buses of the crossing
+without reset, and their assertions) and ``xtc_tin.sv`` (``THRESH`` taken
+with the first beat), and the control draw on it holds ``load_start``
+inverted as the condition of ``config_hold``. The table gives the draw on the
+present B0 RTL before and after the run in load section, from
+``signoff run signoff/xtc_b0.toml --only mutants -j 4``. The run before it read
+a checkout of the cases without the section. Both draws hold the same 55
+mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - cases
+     - all modules
+     - control
+     - proved equivalent
+     - survivors
+   * - without run in load (``build/so_mut_before``, 404 s)
+     - 28 of 30
+     - 15 of 20
+     - 3 and 2
+     - 7, ``config_hold`` among them
+   * - with run in load (``build/so_mut``, 405 s)
+     - 28 of 30
+     - 16 of 20
+     - 3 and 2
+     - 6
+
+The ``stop`` run catches the ``config_hold`` mutant. The six survivors left are
+those of the table below without the ``scan_mode`` mutant, which the ``stop``
+run also catches, and each stays for the reason given there:
+``u_seq.slot_release`` and ``u_lanes.frame_base_k`` in the draw over all
+modules, and ``u_adapt.accumulate_read``, ``u_adapt.take_low``,
+``u_cdc.update_count[12]`` and ``lane_hold != 4'd0`` in the control draw. No
+mutant of the draw falls on a trace bank's chip select, so the scan mode banks
+section moves no count. The planted copies in Scan mode and the SRAM ports
+show that it catches one.
 
 .. list-table::
    :header-rows: 1
@@ -816,6 +928,8 @@ planted copies in Scan mode and the SRAM ports show that it catches one.
      - Not observable, as ``take_low``. It loads ``state == SUM && sum_valid``, which is low in reset, on every edge of the adaptation gate.
    * - ``scan_mode`` stuck at 0 in the port 0 chip select of ``u_coef.u_cm0`` (release 1.4)
      - Caught from the revision A1 cases on by the ``stop`` run, whose host write and column write with ``scan_mode`` at 1 then land in CM0 (see Scan mode and the SRAM ports).
+   * - ``load_start`` inverted as the condition of ``config_hold <= cfg_h`` in ``u_cdc`` (B0)
+     - Caught by the ``stop`` run in B0 from the run in load section on. The first of two back-to-back ``CTRL`` loads then carries the second write's ``RUN`` 0, and a waiting event is never started (see Sections of B0 alone).
    * - ``lane_hold != 4'd0`` inverted in ``u_seq``
      - Survives this check only. The lane clock gate then never closes, and every run fails on ``lane_gate_check``. The mutants check reads the RTL with its assertions left out, and every register behind the gate has an enable of its own, so no port shows the change.
 
