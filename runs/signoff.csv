@@ -30,20 +30,20 @@ xtc_a1,synth_cells,42332
 xtc_a1,timed_endpoints,55649
 xtc_a1,wire_length_um,3.45522e+06
 xtc_b0,bench_event_cycles,8449
-xtc_b0,cell_area_um2,650870
+xtc_b0,cell_area_um2,648606
 xtc_b0,core_area_um2,4.67795e+06
 xtc_b0,die_area_um2,4.77473e+06
 xtc_b0,events_per_s,9765.45
 xtc_b0,excepted_endpoints,436
 xtc_b0,exceptions,49
-xtc_b0,hold_slack_ns,0.102412
+xtc_b0,hold_slack_ns,0.106298
 xtc_b0,max_delays_ns,12
 xtc_b0,period_ns,12.12
-xtc_b0,power_mw,107.489
-xtc_b0,setup_slack_ns,0.56491
-xtc_b0,synth_cells,42084
-xtc_b0,timed_endpoints,55537
-xtc_b0,wire_length_um,3.35015e+06
+xtc_b0,power_mw,108.023
+xtc_b0,setup_slack_ns,0.702379
+xtc_b0,synth_cells,42062
+xtc_b0,timed_endpoints,55804
+xtc_b0,wire_length_um,3.26019e+06
 xtc_eco,bench_event_cycles,8449
 xtc_eco,cell_area_um2,653812
 xtc_eco,core_area_um2,6.23726e+06
