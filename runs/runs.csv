@@ -47,7 +47,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 20c,51b1d2c,gated design: ECO signed off (workload 106.94 mW; idle 41.64 mW),+0.863,0,+0.146,0,0,2914993,46.74,20_gated_design.rst
 21a,51b1d2c,release 1.3: make signoff with the release bars from a fresh checkout (frozen; idle 41.38 mW),+0.903,0,+0.094,0,0,2914608,46.73,21_release.rst
 21b,51b1d2c,release 1.3: make signoff with the release bars from a fresh checkout (ECO; idle 41.64 mW),+0.863,0,+0.146,0,0,2914993,46.74,21_release.rst
-22a,3fabe58,revision A0: first database with spares, clock tree stage (3.260 / 0.493 ns),,,,,,,,22_revision_a0.rst
+22a,3fabe58,revision A0: first database with spares at the clock tree stage (3.260 / 0.493 ns),,,,,,,,22_revision_a0.rst
 22b,3fabe58,revision A0: ECO routed (clock check 3.429 / 0.699 ns),+0.817,0,+0.149,,,,,22_revision_a0.rst
 24,c85cd0f,measured tree sizing: routed (frozen 3.408 / 0.760 ns; ECO 3.587 / 0.829 ns),+1.005,0,+0.122,,,,,22_revision_a0.rst
 25,86b02ef,spare branches after sizing: routed (frozen 3.220 / 0.625 ns; ECO 3.365 / 0.675 ns); slew 0.756 ns over 0.75,+0.894,0,+0.124,0,,,,22_revision_a0.rst
@@ -63,7 +63,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 37a,d0c2da2,release 1.5: make signoff with the release bars from a fresh checkout (frozen; idle 44.23 mW),+0.893,0,+0.124,0,0,2929955,46.98,37_release.rst
 37b,d0c2da2,release 1.5: make signoff with the release bars from a fresh checkout (ECO; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,37_release.rst
 37c,d0c2da2,release 1.5: make signoff with the release bars from a fresh checkout (revision A1; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,37_release.rst
-38,51fd1cf,revision B0 before its layout: synthesis on the updated kit (42084 cells; 530863 um2 with scan); equivalence 667/667; A0 and A1 sums equal to release 1.5 in both orders,,,,,,,38_revision_b0.rst
+38,51fd1cf,revision B0 before its layout: synthesis on the updated kit (42084 cells; 530863 um2 with scan); equivalence 667/667; A0 and A1 sums equal to release 1.5 in both orders,,,,,,,,38_revision_b0.rst
 39a,b4aee2a,make signoff with the release bars from a fresh checkout after B0's first step (frozen; idle 44.23 mW),+0.893,0,+0.124,0,0,2929955,46.98,38_revision_b0.rst
 39b,b4aee2a,make signoff with the release bars from a fresh checkout after B0's first step (ECO; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,38_revision_b0.rst
 39c,b4aee2a,make signoff with the release bars from a fresh checkout after B0's first step (revision A1; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,38_revision_b0.rst
@@ -82,3 +82,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pc
 43c,0874ce2,release 1.6: make signoff with the release bars from a fresh checkout (revision A1; idle 44.59 mW),+0.809,0,+0.150,0,0,2930120,46.98,43_release.rst
 43d,0874ce2,release 1.6: make signoff with the release bars from a fresh checkout (revision B0; idle 43.16 mW; 49 steps passed),+0.565,0,+0.102,0,0,2927178,62.57,43_release.rst
 43e,0874ce2,release 1.6: B0 built first in a second fresh checkout (make b0-gds then make release-sums: five files equal to release 1.5; B0's DEF equal to run 43's),,,,,,,,43_release.rst
+44,6119211,revision B0 mended RTL: first layout through route (sign-off steps failed: a spare clock gate 23.4 um from its buffer; the scan capture check misread data enables),+0.613,0,+0.103,0,0,,,44_b0_mends.rst
+44a,4ac2f12,revision B0 mended RTL: make signoff-b0 with --record: SIGNOFF PASS (29 checks); own checks pass (insertion 3.337 ns and skew 0.487 ns at ss; idle 42.95 mW),+0.702,0,+0.106,0,0,2924914,62.53,44_b0_mends.rst
+44b,9476502,release 1.7: make signoff-b0 with the release bars from a fresh checkout (revision B0; SIGNOFF PASS with 30 checks; 15 steps passed; idle 42.95 mW),+0.702,0,+0.106,0,0,2924914,62.53,44_b0_mends.rst
