@@ -346,8 +346,10 @@ met4. B0 has no ECO stage of its own.
 The outline is counted as revision A0's was (see Floorplan), at 60% starting
 utilization. B0's synthesis on the updated kit gives 42,084 standard cells of
 530,863 um2 with scan flip-flops, so the eight SRAMs (2,276,308 um2) and the
-cells need a core of 4,678,618 um2, against A0's 6.24 mm2. The pin edges,
-modes, clocks and ports are revision A0's.
+cells need a core of 4,678,618 um2, against A0's 6.24 mm2. The outline stays
+as it was fixed: the mended RTL of release 1.7 gives 42,062 cells of
+531,903 um2, 60.03% of that core. The pin edges, modes, clocks and ports are
+revision A0's.
 
 B0's layout stages read a settings file of their own (``flow/config_b0.tcl``,
 and ``flow/clock_config_b0.tcl`` for the clock tree), so that A0's and A1's

@@ -4,6 +4,35 @@ Release history
 Every release of Suining-XTC is given here with its commit and its changes,
 newest first, followed by the open items in detail.
 
+Release 1.7
+-----------
+
+Release 1.7 is revision B0 with two faults of the shared RTL mended, commit
+``9476502``. ``REVISION`` still reads 0xB0, and the die, pins, grid and
+feed points are release 1.6's. B0 was synthesized and laid out again with its
+own settings (run 44). Since 1.6 it has:
+
+- the held register bus and the held write flag, address and data of a core
+  access left out of the fabric reset, so that a fabric reset during a
+  coefficient write or a load of ``CTRL`` and ``THRESH`` leaves every word
+  but the addressed one, and the core's copies, whole;
+- one ``THRESH`` for each event, taken with the event's first beat and used
+  for all 37 compares of its classification;
+- two assertions in the crossing that hold each held bus unchanged from its
+  request to the core's copy, and B0 sections of the bench runs that fail on
+  release 1.6's B0;
+- each spare cluster's clock gate beside its clock buffer in the middle of
+  the cluster, and a scan capture check that reads a register's data enable;
+- 42,062 synthesized standard cells, +0.702 ns of setup and +0.106 ns of hold
+  at sign-off, 108.02 mW with the workload and 42.95 mW idle.
+
+Both faults are in revisions A0 and A1 and in release 1.6's B0: a fabric reset
+that meets the core's copy of a held bus can write a coefficient word that the
+host never addressed or copy a ``RATE`` that nobody wrote, and a ``THRESH``
+load during an event's arrival classifies the event with two thresholds. A0's
+and A1's RTL, layouts and case files are unchanged, and ``make release-sums``
+found their netlists and final DEFs equal to release 1.5's.
+
 Release 1.6
 -----------
 

@@ -1216,6 +1216,9 @@ release 1.4 RTL, placed and stitched        31          PASS    held 9,093, 2,43
 release 1.4 RTL, final                      281         PASS    held 9,093, 2,432 not judged
 B0 with the held crossing buses without     326         FAIL    473 captures with DE 0 counted as behind
 reset, final, before the check read DE                          open gates that did not take D
+release 1.7 B0, final (run 44), DE read     316         FAIL    39 changed with DE 0, 473 missed
+inverted in a scratch copy of the check
+release 1.7 B0, final (run 44)              316         PASS    held 11,322, 2,592 not judged
 ==========================================  ==========  ======  =========================================
 
 The held buses of the crossing have no reset in B0, so synthesis maps them to
