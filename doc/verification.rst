@@ -1732,9 +1732,14 @@ Known weaknesses
 - The floorplan check takes the outline from the settings file that it is
   given, so a changed outline in ``flow/config.tcl`` passes it. The outline
   is held by sign-off's goal on ``die_area_um2`` and by the release sums.
-- Sign-off's gate simulation has run the B0 cases on B0's synthesis netlist
-  alone. B0 has no final netlist yet, and the gate simulation of A0 and A1 has
-  not been run since the B0 cases were added.
+- Sign-off's gate simulation has run the B0 cases on B0's synthesis and final
+  netlists (run 44). The gate simulation of A0 and A1 has not been run since
+  the B0 cases were added, though their case files are unchanged.
+- A fabric reset that meets the core's copy of a held crossing bus shows only
+  through the two hold assertions of the crossing, because a zero-delay
+  simulation clears every bit at once and the copy then takes whole values.
+  The mutants check and the gate simulation read no assertion, and no
+  simulation reproduces the spread of the clear pins on the reset's tree.
 - A revision's bench runs the script of the revision before it in every folder
   without a script of its own. The generator writes one wherever the two
   scripts differ, and each run prints the script that it read and the
