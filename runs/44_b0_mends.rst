@@ -150,3 +150,6 @@ development build (sha256 ``dd8d01ac...``, ``a7a9d15d...`` and
 ``8ef60eee...``). The idle run read 42.95 mW and the bench's runs summed
 21.2 s of the 40 s.
 
+``make views-b0`` in the same checkout then wrote B0's hand-off views and
+passed their check in 121 s (insertion 3.337 ns on the views' parasitics, as
+on sign-off's, and SPEF within 0.001% of sign-off's).

@@ -134,7 +134,8 @@ those of the ECO to `build/views/eco`, checks them against each other, and
 holds their parasitics to those of the sign-off run (run 10). Once revision
 A1's layout exists, it also writes A1's set to `build/a1/views`, which adds the
 patch table and the report of the masks changed against the ECO, and once
-revision B0's exists, B0's set to `build/b0/views` (run 43 wrote all four).
+revision B0's exists, B0's set to `build/b0/views` (run 43 wrote all four,
+and run 44's checkout wrote B0's again from the mended RTL's layout).
 Each set holds the GDS, a LEF abstract, a Liberty timing model and SPEF at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist with and without
 supply pins, a stand-alone SDC for each mode, the pin order
