@@ -153,3 +153,6 @@ development build (sha256 ``dd8d01ac...``, ``a7a9d15d...`` and
 ``make views-b0`` in the same checkout then wrote B0's hand-off views and
 passed their check in 121 s (insertion 3.337 ns on the views' parasitics, as
 on sign-off's, and SPEF within 0.001% of sign-off's).
+
+Continuous integration (``.ci/run`` with an empty ``HOME``) on a fresh clone
+of ``bb5f865`` passed in 403 s: 8 steps passed, 0 failed.
